@@ -227,6 +227,11 @@ status queue instead, and change nothing.
      - read
      - 0
      - completions with a nonzero code, modulo 2^32
+   * - 0x06
+     - ``CREDITS``
+     - read
+     - 0x4040_4040
+     - word credits that the top holds for slice s in bits ``8*s+6 : 8*s``
 
 Mask-table writes
 ~~~~~~~~~~~~~~~~~
@@ -528,6 +533,14 @@ On a format error the slice delivers the vectors of the records before it,
 delivers nothing for the failing record and the tile's later records, drops
 the tile's remaining words, reports the error, and goes on with the next
 tile, which decodes exactly.
+
+Latency
+-------
+
+Latency is counted in clock edges. The edge at which a descriptor is captured
+is edge 0, and the latency is the number of the first edge after which the
+tile's first vector shows a strobe on its leaf ports. Without contention it is
+17 for a first record of one cycle and at most 20 for every first record.
 
 Mask table
 ----------

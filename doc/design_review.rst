@@ -1,0 +1,239 @@
+Como-WBD design review
+======================
+
+The plan was reviewed against the requirements before design work, and its
+changes were reviewed again. Each finding below was shown on a concrete case.
+The table gives that case, its severity, the change made or the reason for
+none, and the test or run that covers it. A row stays open until its covering
+test or run has passed.
+
+Test runs are those of the top-level testbench (``+test=NAME``). The models
+are the Murphi models that ``make model`` runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 27 20 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-1
+     - A descriptor for all four slices on an idle store. With one grant per
+       bank per cycle the four first reads are spread over four cycles, and
+       the last slice strobes at cycle 20, or 21 with a two-cycle first
+       record.
+     - high
+     - A bank read is delivered to every slice whose next word it is and
+       which holds a credit.
+     - ``test=latency`` (``FIGURE latency_cycles``, each slice alone and all
+       four, every first-record type)
+     - open
+   * - DR-2
+     - Half 0 holds layer L and is read while the refill for L+2 waits. Once
+       the last word of L is fetched the half has no readers but is still
+       published, and a descriptor for L+2 accepted then decodes L's words
+       without an error. In the other order a reuse of L is lost.
+     - high
+     - Each half has an epoch that toggles on publication. Descriptors name
+       it, the last one of an epoch releases the half, fills wait for the
+       release and the readers, and a descriptor out of order gets an error
+       completion.
+     - interlock model, ``test=interlock`` (refill and reuse in both orders,
+       with skewed port timing)
+     - open
+   * - DR-3
+     - At 30% density the last record of a tile ends past byte 32 in 42% of
+       tiles, so the next tile needs words w+2 and w+3 while the window moves
+       one word per cycle. With 12-vector tiles the rate falls to 123.6
+       weights per cycle.
+     - medium
+     - Two words are read ahead behind the window, which can advance two
+       words in one cycle.
+     - ``test=extract`` (a tile whose last record ends at byte 63),
+       ``test=workload`` with 12-vector tiles (``FIGURE weights_per_cycle``)
+     - open
+   * - DR-4
+     - A bitmask record of n nonzeros is 5 + n bytes against 32 bytes of
+       supply per cycle, so a width of 28 or more cannot deliver every vector
+       within the width at one per cycle. Raw vectors take two cycles at any
+       width.
+     - medium
+     - ``EXTRACT_WIDTH`` is held to 16 to 27 and run-length records to 15
+       pairs, so every one-cycle record is at most 32 bytes. The pointer loop
+       carries its hold term.
+     - ``test=extract`` (back-to-back vectors of ``EXTRACT_WIDTH`` nonzeros
+       at one a cycle, and of one more at two cycles), the pointer loop's
+       placed slack in the run record
+     - open
+   * - DR-5
+     - A fill word and a descriptor for the same idle half arrive in one
+       cycle. Both pass their checks, the fill overwrites word 0 before the
+       fetch reads it, and the tile decodes a mix of two fills.
+     - high
+     - Both ports capture into holding registers and decide from registered
+       state. The descriptor is decided first when both touch one half in a
+       cycle.
+     - ``test=interlock`` (both ports offering one half in one cycle, in both
+       epochs)
+     - open
+   * - DR-6
+     - A descriptor with an empty slice mask or a zero length adds a reader
+       that never leaves, so the next fill into that half, and every
+       configuration beat behind it, stalls until reset. A tile that crosses
+       word 511 counts a reader on one half only.
+     - medium
+     - Fields are checked on acceptance. A bad descriptor gets an error
+       completion, counts no reader and sends no command.
+     - ``test=errors`` (each malformed descriptor, then a fill and a good
+       descriptor that must complete)
+     - open
+   * - DR-7
+     - The aligner ends a tile by vector count and the fetch by word count,
+       so a length one word too long shifts every later tile on that slice.
+       Counts of 63 make 68- and 127-byte records, and an error found in
+       decode pops the next tile's first word.
+     - medium
+     - The aligner counts the tile's words and never takes one beyond them.
+       Type and count are range-checked at the pointer stage, and popcount
+       and overrun mismatches are format errors.
+     - ``test=errors`` (each malformed record and a wrong tile length, each
+       followed by a good tile that must decode exactly)
+     - open
+   * - DR-8
+     - The first word into an empty FIFO takes the bypass, is never popped
+       and returns no credit. After 64 tiles that each start on an idle
+       slice, the slice hangs.
+     - medium
+     - A credit is returned for every word that leaves the FIFO stage,
+       popped or bypassed.
+     - ``test=credits`` (more than 64 short tiles, each on an idle slice,
+       with the credit count checked at the end), credit model
+     - open
+   * - DR-9
+     - If a ready depended on the offered beat, the fill path would have
+       1,000 - 450 - 450 - 30 = 70 ps at SS for two port buffers, the header
+       decode and the half compare.
+     - high
+     - Readies come from registered state only, behind the holding
+       registers of DR-5.
+     - placed and signed-off timing of the ``fill_*`` and ``desc_*`` paths in
+       ``func`` at SS
+     - open
+   * - DR-10
+     - MY reverses each leaf port's bit order in ``u_slice_2`` and
+       ``u_slice_3``. Undoing it at the top needs 289 crossing wires per
+       47.5 um port, and the 5 um band has about 104 M4 and 78 M6 tracks.
+     - medium
+     - The tie-off input ``mirror`` makes the slice drive logical leaf k on
+       port 3-k with lane and bit order reversed, in the leaf output
+       multiplexer.
+     - ``test=lanes`` (every die leaf port's lane order in both
+       orientations), the top's routed leaf band with no crossing, seen in
+       the layout picture
+     - open
+   * - DR-11
+     - With the slice clock pins balanced to the top's register latency,
+       slice registers are clocked one slice insertion delay (100 to 200 ps)
+       late. Near slices then need that much hold delay on 257 fetch bits at
+       FF, and every slice output loses it in setup.
+     - medium
+     - The top's tree reaches each slice's clock pin early by the slice's
+       insertion delay from its timing view, and the slice budgets are
+       derived on that basis.
+     - flat timing across both levels with the per-instance port report
+     - open
+   * - DR-12
+     - With the banks in two mirrored pairs, about 1,280 bus wires cross each
+       inner bank, where M6 is the only horizontal signal layer (1,312 tracks
+       before straps), and they must leave pin channels that already hold
+       1,046 bank pins.
+     - medium
+     - The review's fix, rotating the banks R90, is withdrawn (R2-1). The
+       pairs stand over a crossbar band of about 20 um, which adds about 730
+       M4 and M6 tracks, so the crossing uses about 63% of 2,040 tracks. Each
+       pin channel is 20 um wide for its 790 descending wires.
+     - the top's trial floorplan through global and detailed route of the
+       store region, with its congestion map and picture
+     - open
+   * - R2-1
+     - The R90 banks of the DR-12 fix. ASAP7 fins and gates run in one fixed
+       direction on fixed grids, so a bank turned by 90 degrees could not be
+       built from real bitcells, even though its abstract views pass DRC and
+       LVS.
+     - high
+     - The banks are placed R0 and MY in two mirrored pairs, and only R0,
+       R180, MX and MY are used. The north band becomes about 105 um high
+       and the die about 790 x 170 um (4.6:1). The slice's aspect is chosen
+       at RTL freeze to bring the strip to about 5:1.
+     - the floorplan check script, which rejects any other orientation
+     - open
+   * - R2-2
+     - The half is published when its publishing word is captured. The word
+       then waits up to four cycles behind reads for its bank, and a
+       descriptor accepted at once reads that address before the write and
+       gets the old epoch's word.
+     - high
+     - The half is published in the cycle after its publishing word is
+       written into its bank.
+     - ``test=interlock`` (a publishing word held behind reads to its bank,
+       with a waiting descriptor whose tile holds that word)
+     - open
+   * - R2-3
+     - A descriptor with the release flag is rejected. If it released, a
+       stale descriptor with the wrong epoch would release the current epoch
+       and let a fill overwrite words that later descriptors expect. If it did
+       not, the plan gave no other way to free the half, and the next fill
+       into it waited until reset.
+     - medium
+     - A rejected descriptor never releases its half. A ``release_only``
+       descriptor releases an epoch without a tile.
+     - ``test=interlock`` (a rejected release, then a release-only
+       descriptor and a fill that must proceed)
+     - open
+   * - R2-4
+     - The top's IR share of 2.0% must carry the slices' current, but the
+       sign-off command takes a hardened block's power from the block's own
+       sign-off run. If the top's run does not draw that power at the slices'
+       supply pins, the top's grid is judged without most of its load and
+       passes on a low figure.
+     - high
+     - None in the design. The top's IR figure counts only once its run is
+       seen to draw the slices' power at their supply pins, and it stays
+       open until then.
+     - the top's IR-drop run, with the current at the slices' supply pins
+       read from its report
+     - open
+   * - R2-5
+     - A run-length record whose zero runs carry weights past lane 31, for
+       example 15 pairs with a zero run of 2 (45 lanes), or one pair with a
+       zero run of 255. Taken at 5 bits the lane index wraps into low lanes,
+       and the plan's format errors did not catch it.
+     - medium
+     - A run-length record whose sum of (zero run + 1) exceeds 32, computed
+       at full width, is a format error.
+     - ``test=errors`` (sums of 32 and 33, and a zero run of 255)
+     - open
+   * - R2-6
+     - A descriptor waits for its half to be published while the fill port
+       carries a table write for its layer ahead of the publishing word.
+       Ordered by capture, the descriptor came first and would use the old
+       masks, although the host placed the new masks ahead of the tile's
+       data.
+     - medium
+     - Table writes and descriptors are ordered by entry to the command path.
+       A waiting descriptor uses every table write that precedes its half's
+       publishing word, and whether it sees a later one is free.
+     - ``test=interlock`` (table writes before and after the publishing
+       word, with a waiting descriptor)
+     - open
+
+The review also checked these and found them sound: the throughput at 30%
+density, 64 credits against a loop of about 12 cycles, the store address
+split, the scan chain order and the clock-gate test enable, the reset skew
+between the levels, the slice size at 52% utilization, 1,156 south pins at
+about 0.16 um pitch, the 470 ps leaf path, the derated bank read of 240 ps,
+bus stages of about 100 um, and the division of the IR drop. Their
+derivations are in the Como-WBD specification.
