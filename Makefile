@@ -1,0 +1,161 @@
+# Como-WBD build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+
+BUILD := build
+STAMP := scripts/stamp
+
+# Sources
+PACKAGES := $(sort $(wildcard rtl/common/*_pkg.sv))
+COMMON_RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/common/*.v rtl/common/*.sv)))
+SLICE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.v rtl/slice/*.sv))
+TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.v rtl/top/*.sv))
+FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
+
+# Slice partition
+SLICE := wbd_slice
+SLICE_MACROS := fakeregfile_64x64 fakeram7_64x256
+SLICE_SDC := constraints/wbd_slice/func.sdc
+SLICE_PARAMETERS := $(if $(EXTRACT_WIDTH),EXTRACT_WIDTH=$(EXTRACT_WIDTH))
+SLICE_SYNTH := $(BUILD)/synth/$(SLICE)
+SLICE_NETLIST := $(SLICE_SYNTH)/$(SLICE).v
+SLICE_RESULTS := $(BUILD)/$(SLICE)/results
+
+# Top level
+TOP := wbd
+TOP_MACROS := fakeram7_256x256
+TOP_SDC := constraints/wbd/func.sdc
+TOP_SYNTH := $(BUILD)/synth/$(TOP)
+TOP_NETLIST := $(TOP_SYNTH)/$(TOP).v
+TOP_RESULTS := $(BUILD)/$(TOP)/results
+
+.PHONY: help synth synth-slice synth-top count-slice floorplan-slice place-slice floorplan-top place-top \
+  picture-slice check-targets-slice test-targets test-flow-checks equiv-slice early-slice early-top \
+  validate model ci ci-bench ci-slice clean-slice FORCE
+
+help:
+	@echo "synth-slice          synthesize the slice (EXTRACT_WIDTH=N overrides the RTL's width)"
+	@echo "synth-top            synthesize the top level with the slice as a black box"
+	@echo "count-slice          count the slice's cells by unit"
+	@echo "floorplan-slice      floorplan, scan swap and power grid of the slice"
+	@echo "place-slice          place the slice and stitch its scan chains"
+	@echo "floorplan-top        floorplan of the top level"
+	@echo "place-top            placement of the top level"
+	@echo "picture-slice        draw the placed slice"
+	@echo "check-targets-slice  hold the slice to the floorplan and scan targets"
+	@echo "test-targets         show that the target check fails on each bad case"
+	@echo "test-flow-checks     show that the flow's checks fail on each bad case"
+	@echo "equiv-slice        prove the placed slice netlist equal to the RTL"
+	@echo "early-slice          early sign-off of the placed slice"
+	@echo "early-top            early sign-off of the synthesized top level"
+	@echo "validate             read every sign-off configuration"
+	@echo "model                run the protocol models"
+	@echo "ci                   every check of continuous integration"
+
+# Synthesis
+synth: synth-slice synth-top
+synth-slice: $(SLICE_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+$(SLICE_SYNTH)/inputs.sha: FORCE
+	@$(STAMP) $@ "$(SLICE_PARAMETERS) $(THREADS)" $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk
+
+$(SLICE_NETLIST): $(SLICE_SYNTH)/inputs.sha
+	$(call synthesize,$(SLICE),$(SLICE_SYNTH),$(SLICE_RTL),$(SLICE_SDC),$(SLICE_MACROS),$(SLICE_PARAMETERS))
+
+$(TOP_SYNTH)/inputs.sha: FORCE
+	@$(STAMP) $@ "$(THREADS)" $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk
+
+$(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha
+	$(call synthesize,$(TOP),$(TOP_SYNTH),$(TOP_RTL),$(TOP_SDC),$(TOP_MACROS),,$(SLICE))
+
+count-slice: $(SLICE_NETLIST)
+	tclsh scripts/count_cells.tcl $(SLICE_NETLIST) 2 | tee $(SLICE_SYNTH)/reports/units.txt
+
+# Layout stages of one level, each redone when the content of its inputs changes
+# $(call layout_stages,block,netlist,sdc)
+define layout_stages
+$(BUILD)/$(1)/floorplan.sha: $(2) FORCE
+	@$$(STAMP) $$@ "$$(THREADS)" $(2) $(3) $$(FLOW_LIBRARY) $$(addprefix flow/$(1)/,setup.tcl floorplan.tcl pdn.tcl)
+
+$(BUILD)/$(1)/results/2_floorplan.odb: $(BUILD)/$(1)/floorplan.sha
+	$$(call layout,$(1),floorplan,$(2),$(3))
+
+$(BUILD)/$(1)/place.sha: $(BUILD)/$(1)/results/2_floorplan.odb FORCE
+	@$$(STAMP) $$@ "$$(THREADS)" $$< $(3) $$(FLOW_LIBRARY) $$(addprefix flow/$(1)/,setup.tcl place.tcl)
+
+$(BUILD)/$(1)/results/3_place.odb: $(BUILD)/$(1)/place.sha
+	$$(call layout,$(1),place,$(2),$(3))
+endef
+
+$(eval $(call layout_stages,$(SLICE),$(SLICE_NETLIST),$(SLICE_SDC)))
+$(eval $(call layout_stages,$(TOP),$(TOP_NETLIST),$(TOP_SDC)))
+
+floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
+place-slice: $(SLICE_RESULTS)/3_place.odb
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+place-top: $(TOP_RESULTS)/3_place.odb
+
+picture-slice: $(SLICE_RESULTS)/3_place.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(SLICE_RESULTS)/3_place.def PNG=$(BUILD)/$(SLICE)/place.png \
+	  openroad -no_splash -exit scripts/picture.tcl
+
+clean-slice:
+	rm -rf $(BUILD)/$(SLICE) $(SLICE_SYNTH)
+
+# Floorplan and scan targets
+check-targets-slice: $(SLICE_RESULTS)/3_place.odb
+	$(call layout_check,$(SLICE),scripts/check_targets.tcl,2_floorplan,)
+	$(call layout_check,$(SLICE),scripts/check_targets.tcl,3_place,)
+
+test-targets: $(SLICE_RESULTS)/3_place.odb
+	@for case in tests/cases/targets_*.tcl; do \
+	  log=$(BUILD)/$(SLICE)/logs/$$(basename $$case .tcl).log; \
+	  echo "Bad case $$case"; \
+	  if $(call layout_check,$(SLICE),scripts/check_targets.tcl,3_place,$$case) > $$log 2>&1; then \
+	    echo "FAIL: the target check passed $$case"; exit 1; \
+	  fi; \
+	  grep "^TARGET MISSED" $$log || { echo "FAIL: $$case stopped without a missed target"; exit 1; }; \
+	done
+	@echo "The target check caught every bad case"
+
+test-flow-checks: $(SLICE_RESULTS)/3_place.odb
+	@for case in tests/cases/flow_*.tcl; do \
+	  SDC_FILE=$(abspath $(SLICE_SDC)) REPORTS_DIR=$(abspath $(BUILD)/$(SLICE)/reports) \
+	    $(call layout_check,$(SLICE),scripts/test_flow_checks.tcl,3_place,$$case) 2>&1 | grep -E "^(Running|CAUGHT|Error)" \
+	    || exit 1; \
+	done
+	@echo "The flow checks caught every bad case"
+
+# Equivalence of the placed slice with the RTL
+equiv-slice: $(SLICE_RESULTS)/3_place.odb
+	$(call prove,$(SLICE),$(BUILD)/equiv/$(SLICE),$(SLICE_RTL),$(abspath $(SLICE_RESULTS)/3_place.v),$(abspath $(SLICE_SYNTH)/stages),scan_out,scan_en 0,$(SLICE_MACROS),$(SLICE_PARAMETERS))
+
+# Sign-off
+early-slice: $(SLICE_RESULTS)/3_place.odb
+	signoff run signoff/$(SLICE).toml --early $(SLICE_RESULTS)/3_place.def
+
+early-top: $(TOP_NETLIST)
+	signoff run signoff/$(TOP).toml --early $(TOP_NETLIST)
+
+validate:
+	signoff validate signoff/$(TOP).toml
+	signoff validate signoff/$(SLICE).toml
+
+model:
+	$(MAKE) -C model model
+
+# Continuous integration
+ci: ci-bench ci-slice equiv-slice early-slice early-top check-targets-slice test-targets test-flow-checks
+
+ci-bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(SLICE).toml --only lock,design,bench
+
+ci-slice: place-slice
+
+FORCE:

@@ -1,0 +1,64 @@
+{
+  "top": "wbd",
+  "files": [
+    "rtl/common/wbd_pkg.sv",
+    "rtl/common/wbd_clock_gate.v",
+    "rtl/slice/wbd_aligner.v",
+    "rtl/slice/wbd_decode.v",
+    "rtl/slice/wbd_deliver.v",
+    "rtl/slice/wbd_expand.v",
+    "rtl/slice/wbd_fifo.v",
+    "rtl/slice/wbd_mask_table.v",
+    "rtl/slice/wbd_slice.v",
+    "rtl/slice/wbd_slice_back.v",
+    "rtl/slice/wbd_slice_cmd.v",
+    "rtl/top/wbd.v",
+    "rtl/top/wbd_cmd_queue.v",
+    "rtl/top/wbd_config.v",
+    "rtl/top/wbd_crossbar.v",
+    "rtl/top/wbd_desc_port.v",
+    "rtl/top/wbd_fetch.v",
+    "rtl/top/wbd_fill_port.v",
+    "rtl/top/wbd_interlock.v",
+    "rtl/top/wbd_reset.v",
+    "rtl/top/wbd_status.v",
+    "rtl/top/wbd_store.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": "model/wbd_model.py",
+  "macros": [
+    "fakeram7_256x256",
+    "fakeregfile_64x64",
+    "fakeram7_64x256",
+    "wbd_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/wbd/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_weights_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

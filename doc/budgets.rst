@@ -1,0 +1,189 @@
+Slice port budgets
+==================
+
+The slice partition ``wbd_slice`` is hardened once and placed four times, two
+copies at R0 and two mirrored. One constraint set must close in all four
+placements, so every slice port carries one budget: the external delay that the
+top may spend on its side of the boundary. This page derives the first budget
+set from the plan. It will be revised once from the first flat timing run with
+extracted parasitics across both levels, and both versions stay here with the
+reason.
+
+How a budget counts
+-------------------
+
+A budget counts from the mean clock arrival at the registers, as sign-off
+measures it, and not from the clock pin. The top's clock tree reaches each
+slice's clock pin early by the slice's own insertion delay, so the slice's
+registers and the top's registers share one mean arrival (design review,
+DR-11). A path from a top register to a slice register therefore splits into a
+top part and a slice part that both count from the same edge, and the budget is
+the point between them.
+
+In functional mode you have 970 ps between two edges, the 1.0 ns period less
+30 ps of setup uncertainty. In shift mode you have 4970 ps.
+
+Figures
+-------
+
+The top's part is estimated from the kit's slow libraries (SS, 0.63 V, 100 C)
+with the 5% late derate. The slice's part is measured on the first placement of
+the slice at SS, with ideal clocks and estimated wires, and includes the
+register's setup time where the path ends in the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - figure
+     - basis
+   * - register clock to output
+     - 90 ps
+     - scan flop and its polarity inverter, light load
+   * - repeated wire on M6
+     - 60 ps per 100 um
+     - BUFx6f every 150 to 200 um gives 63 ps (RVT) and 49 ps (LVT)
+   * - top register setup
+     - 40 ps
+     - scan flop at SS
+   * - top leaf buffer into the die pin
+     - 40 ps
+     - BUFx4 into 5 fF
+   * - port register away from the mean arrival
+     - 30 ps
+     - sign-off's limit on registers at ports, taken once on each side
+
+The plan places the fetch station and the command queue registers up to about
+400 um from the slice's north pins, so the top's fetch and command part is
+90 + 4 x 60 + 30 = 360 ps. Leaf outputs leave the slice on its south edge and
+reach their die pins through one buffer in the top's leaf band, where the
+specification's leaf budget of 500 ps takes over.
+
+Functional budgets
+------------------
+
+Each side keeps half of the spare time, which is 970 ps less both parts. The
+budget is the top's part plus its half, rounded to 10 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - top part
+     - slice part
+     - spare
+     - budget
+   * - ``fetch_*``, ``cmd_*``, ``rst_n``, ``scan_en``, ``scan_in`` (inputs)
+     - 360 ps
+     - 150 + 30 ps
+     - 430 ps
+     - 580 ps
+   * - ``mirror`` (input)
+     - 0 ps
+     - 378 + 30 ps
+     - 562 ps
+     - 280 ps
+   * - ``credit_return``, ``cmd_credit_return``, ``done_*``, ``scan_out`` (outputs)
+     - 240 + 40 + 30 ps
+     - 193 + 30 ps
+     - 437 ps
+     - 530 ps
+   * - ``leaf*`` (outputs)
+     - 40 + 500 ps
+     - 196 + 30 ps
+     - 204 ps
+     - 640 ps
+
+The slice parts are the worst of each group: ``scan_in`` to the first scan flop
+of its chain (fetch and command inputs take 121 ps and 128 ps), and a leaf
+strobe register to its pin. ``mirror`` is driven by a tie cell and never
+changes while the clock runs, so the top's part is 0. Its slice part is long
+because it selects the leaf order at every delivery register without a register
+of its own.
+
+The leaf budget leaves the die's leaf path at 196 + 40 = 236 ps from the mean
+arrival to the die pin, inside the 470 ps that the die's own 500 ps budget
+allows.
+
+Shift budgets
+-------------
+
+In shift mode the same parts share 4970 ps, and the die's ports have 2.0 ns,
+which replaces the 500 ps in the leaf row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - top part
+     - slice part
+     - spare
+     - budget
+   * - inputs but ``mirror``
+     - 360 ps
+     - 180 ps
+     - 4430 ps
+     - 2580 ps
+   * - ``mirror``
+     - 0 ps
+     - 408 ps
+     - 4562 ps
+     - 2280 ps
+   * - outputs but ``leaf*``
+     - 310 ps
+     - 223 ps
+     - 4437 ps
+     - 2530 ps
+   * - ``leaf*``
+     - 2040 ps
+     - 226 ps
+     - 2704 ps
+     - 3390 ps
+
+Hold
+----
+
+Every minimum delay is 0 ps, as at the die's ports. The slice therefore repairs
+hold against an input that changes right at the mean arrival, which also covers
+the fastest top register at FF.
+
+Drivers and loads
+-----------------
+
+Every slice input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded
+with 5 fF, as at the die's ports. The top buffers each bus near the slice's
+pins, so the slice sees one buffer input and a short wire.
+
+Checking a placement
+--------------------
+
+The placement made with this set keeps positive slack at every port group in
+functional mode at SS with ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arrival
+     - slack
+   * - fetch inputs
+     - 658 ps
+     - 271 ps
+   * - command inputs
+     - 664 ps
+     - 265 ps
+   * - ``scan_in``
+     - 681 ps
+     - 225 ps
+   * - ``mirror``
+     - 754 ps
+     - 150 ps
+   * - credit and done outputs
+     - 194 ps
+     - 246 ps
+   * - leaf outputs
+     - 234 ps
+     - 96 ps
+
+These figures rest on estimated wires and on the typical-only SRAM views, so
+they are estimates until the slice is routed and extracted.

@@ -1,0 +1,91 @@
+# Top level power grid
+
+# Join every supply pin to its net
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Keep M5 straps off the leaf pin columns of the band under each slice
+# The leaf wires then run straight down on M5 from slice pin to buffer to
+# die pin. The band's rails are fed from the straps at the slice ends and in
+# the channels, which is ample for a band of port buffers.
+set block [ord::get_db_block]
+set m5 [[$block getTech] findLayer M5]
+set leaf_blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "wbd_slice"} {
+    continue
+  }
+  set south [[$inst getBBox] yMin]
+  set west ""
+  set east ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[$box yMin] != $south} {
+      continue
+    }
+    if {$west eq "" || [$box xMin] < $west} {
+      set west [$box xMin]
+    }
+    if {$east eq "" || [$box xMax] > $east} {
+      set east [$box xMax]
+    }
+  }
+  set margin [expr {int(0.3 * [$block getDbUnitsPerMicron])}]
+  lappend leaf_blocks [odb::dbObstruction_create $block $m5 \
+    [expr {$west - $margin}] 0 [expr {$east + $margin}] $south]
+}
+
+# Build the core grid
+# M5 and M6 stop at the slices, whose own straps end on M6; M7 runs over
+# everything and picks up the slice straps. The M8 and M9 mesh is lined up
+# with the bump grid, VDD strap centres at 5 um + 10 um steps and VSS at
+# 0 um + 10 um steps, so that every bump stands on a strap of its own net.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# Feed the leaf band from a strap pair in every channel and at each die edge
+set dbu [$block getDbUnitsPerMicron]
+set edges [list 0]
+foreach box [lsort -integer -index 0 [lmap inst [instances_of wbd_slice] {
+  list [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+}]] {
+  lappend edges {*}$box
+}
+lappend edges [[$block getDieArea] xMax]
+foreach {west east} $edges {
+  set offset [expr {($west + $east) / 2.0 / $dbu - 0.156}]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $offset -number_of_straps 1
+}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 4.2
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 4.2
+
+# Join the layers
+# Cuts above M6 are spaced by hand, because the default arrays break the
+# via spacing rules of the kit (V6 at 45 nm, and the M8 to M9 stacks).
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Join the slice straps on M6 from M7
+define_pdn_grid -name slice -macro -cells wbd_slice -voltage_domains CORE
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+
+# Join the store banks on M4 from M5
+define_pdn_grid -name store -macro -cells fakeram7_256x256 -voltage_domains CORE
+add_pdn_connect -grid store -layers {M4 M5}
+
+pdngen
+foreach obstruction $leaf_blocks {
+  odb::dbObstruction_destroy $obstruction
+}

@@ -1,0 +1,32 @@
+# Slice partition settings
+
+foreach file [glob [file dirname [info script]]/../lib/*.tcl] {
+  source $file
+}
+
+# Views
+set flow(thresholds) {RVT LVT}
+set flow(corners) {SS}
+set flow(macros) {fakeregfile_64x64 fakeram7_64x256}
+set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
+
+# Floorplan
+set flow(utilization) 0.52
+set flow(core_height) 60.0
+set flow(core_margin) 1.08
+set flow(macro_halo) 2.0
+set flow(tap_distance) 25
+set flow(pin_layer) M5
+set flow(pin_length) 0.4
+
+# Routing
+set flow(signal_layers) M2-M6
+set flow(clock_layers) M4-M6
+
+# Placement
+set flow(density) 0.62
+set flow(scan_chains) 8
+set flow(scan_band) 5.4
+
+# Clock tree
+set flow(clock_buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}

@@ -1,0 +1,93 @@
+# Como-WBD slice partition
+include = "signoff/wbd_slice.limits.toml"
+design = "designs/wbd_slice.json"
+
+[files]
+synth = "build/synth/wbd_slice/wbd_slice.v"
+def = "build/wbd_slice/results/6_final.def"
+gds = "build/wbd_slice/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wbd_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wbd_slice/shift.sdc"]
+
+# Port budgets, first set (doc/budgets.rst)
+[[timing.port]]
+name = ["fetch_*", "cmd_*", "rst_n", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.58]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["mirror"]
+modes = ["func"]
+input_ns = [0.0, 0.28]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["credit_return", "cmd_credit_return", "done_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.53]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["leaf*"]
+modes = ["func"]
+output_ns = [0.0, 0.64]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["fetch_*", "cmd_*", "rst_n", "scan_en", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 2.58]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["mirror"]
+modes = ["shift"]
+input_ns = [0.0, 2.28]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["credit_return", "cmd_credit_return", "done_*", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 2.53]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["leaf*"]
+modes = ["shift"]
+output_ns = [0.0, 3.39]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Clock port
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched after placement"

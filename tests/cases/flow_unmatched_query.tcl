@@ -1,0 +1,3 @@
+# Bad case: a constraint whose port name matches nothing
+set expected "matches nothing"
+read_constraints [file rootname [info script]].sdc
