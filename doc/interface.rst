@@ -574,9 +574,10 @@ the mask tables as they were.
 
 ``fill_ready`` and ``desc_ready`` are 0 from the second cycle in which
 ``rst_n`` is 0 until the third cycle after it returns to 1, and 1 in that
-third cycle. A beat captured in the first cycle of reset is lost. No leaf
-port strobes and no status record is offered from the second cycle of reset
-until after new work is accepted.
+third cycle. A beat captured in the first cycle of reset is lost. No status
+record is offered from the third cycle of reset, and no leaf port strobes from
+the fourth, because the slices see the reset one register later than the top
+and their outputs are registered. Both stay quiet until new work is accepted.
 
 Scan
 ----

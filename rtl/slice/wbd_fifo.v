@@ -1,0 +1,123 @@
+// Compressed-word FIFO
+module wbd_fifo (
+  input          clk,
+  input          rst_n,
+
+  input          fetch_valid,
+  input  [255:0] fetch_data,
+
+  input          word_take,
+  output         word_issue,
+  output         word_read,
+  output         word_valid,
+  output [255:0] word_data,
+
+  output reg     credit_return
+);
+
+  // Capture the fetched word at the boundary
+  reg         in_valid;
+  reg [255:0] in_data;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      in_valid <= 1'b0;
+    else
+      in_valid <= fetch_valid;
+  end
+
+  always @(posedge clk) begin
+    in_data <= fetch_data;
+  end
+
+  // Pass a word by the macros when nothing is stored or in flight
+  reg  [5:0]   write_address;
+  reg  [5:0]   read_address;
+  reg  [6:0]   stored;
+  reg          read_valid;
+  wire [255:0] read_data;
+
+  wire [6:0] stored_more = stored + 7'd1;
+  wire [6:0] stored_less = stored - 7'd1;
+
+  wire empty  = (stored == 7'd0);
+  wire bypass = in_valid && empty && !read_valid && word_take;
+  wire pop    = !empty && word_take;
+  wire push   = in_valid && !bypass;
+
+  assign word_issue = bypass || pop;
+  assign word_read  = read_valid;
+  assign word_valid = read_valid || bypass;
+  assign word_data  = read_valid ? read_data : in_data;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_address <= 6'd0;
+      read_address  <= 6'd0;
+      stored        <= 7'd0;
+      read_valid    <= 1'b0;
+      credit_return <= 1'b0;
+    end else begin
+      if (push)
+        write_address <= write_address + 6'd1;
+      if (pop)
+        read_address <= read_address + 6'd1;
+      if (push && !pop)
+        stored <= stored_more;
+      else if (pop && !push)
+        stored <= stored_less;
+      read_valid    <= pop;
+      credit_return <= word_issue;
+    end
+  end
+
+  // Store 64 words of 256 bits in four macros side by side
+  fakeregfile_64x64 u_ram_0 (
+    .wclk     (clk),
+    .wen_in   (push),
+    .waddr_in (write_address),
+    .wdata_in (in_data[63:0]),
+    .wmask_in ({64{1'b1}}),
+    .rclk     (clk),
+    .ren_in   (pop),
+    .raddr_in (read_address),
+    .rdata_out(read_data[63:0])
+  );
+
+  fakeregfile_64x64 u_ram_1 (
+    .wclk     (clk),
+    .wen_in   (push),
+    .waddr_in (write_address),
+    .wdata_in (in_data[127:64]),
+    .wmask_in ({64{1'b1}}),
+    .rclk     (clk),
+    .ren_in   (pop),
+    .raddr_in (read_address),
+    .rdata_out(read_data[127:64])
+  );
+
+  fakeregfile_64x64 u_ram_2 (
+    .wclk     (clk),
+    .wen_in   (push),
+    .waddr_in (write_address),
+    .wdata_in (in_data[191:128]),
+    .wmask_in ({64{1'b1}}),
+    .rclk     (clk),
+    .ren_in   (pop),
+    .raddr_in (read_address),
+    .rdata_out(read_data[191:128])
+  );
+
+  fakeregfile_64x64 u_ram_3 (
+    .wclk     (clk),
+    .wen_in   (push),
+    .waddr_in (write_address),
+    .wdata_in (in_data[255:192]),
+    .wmask_in ({64{1'b1}}),
+    .rclk     (clk),
+    .ren_in   (pop),
+    .raddr_in (read_address),
+    .rdata_out(read_data[255:192])
+  );
+
+endmodule
