@@ -215,7 +215,7 @@ status queue instead, and change nothing.
    * - 0x03
      - ``HALF_STATE``
      - read
-     - 0
+     - 0x0004_0004
      - for half h (h = 0, 1) at bit ``16*h``: 0: epoch, 1: published, 2: released, 13:8: readers
    * - 0x04
      - ``DONE_COUNT``
@@ -585,8 +585,9 @@ Scan
 In shift mode (``scan_en`` = 1, clock at 200 MHz) the flip-flops form eight
 chains from ``scan_in[i]`` to ``scan_out[i]``. Each chain runs through the
 top's own flip-flops and then through ``u_slice_0`` to ``u_slice_3`` in
-order. In functional mode ``scan_en`` is 0. The RTL ties ``scan_out`` to 0; the
-chains are stitched in the layout.
+order. In functional mode ``scan_en`` is 0. The chains are stitched in the
+layout, so in the RTL each slice ties its ``scan_out`` to 0 and the top passes
+``scan_in`` to ``u_slice_0`` and takes ``scan_out`` from ``u_slice_3``.
 
 Slice partition ports
 ---------------------

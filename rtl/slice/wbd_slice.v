@@ -1,6 +1,6 @@
 // Slice partition
 module wbd_slice #(
-  parameter EXTRACT_WIDTH = 24
+  parameter EXTRACT_WIDTH = wbd_pkg::EXTRACT_WIDTH
 ) (
   input          clk,
   input          rst_n,
