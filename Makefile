@@ -33,7 +33,8 @@ TOP_SYNTH := $(BUILD)/synth/$(TOP)
 TOP_NETLIST := $(TOP_SYNTH)/$(TOP).v
 TOP_RESULTS := $(BUILD)/$(TOP)/results
 
-.PHONY: help synth synth-slice synth-top count-slice floorplan-slice place-slice floorplan-top place-top \
+.PHONY: help synth synth-slice synth-top count-slice floorplan-slice place-slice \
+  clock-slice global-route-slice route-slice \
   picture-slice check-targets-slice test-targets test-flow-checks equiv-slice early-slice early-top \
   validate model ci ci-bench ci-slice clean-slice FORCE
 
@@ -43,6 +44,9 @@ help:
 	@echo "count-slice          count the slice's cells by unit"
 	@echo "floorplan-slice      floorplan, scan swap and power grid of the slice"
 	@echo "place-slice          place the slice and stitch its scan chains"
+	@echo "clock-slice          build the slice's clock tree and repair setup and hold"
+	@echo "global-route-slice   route the slice globally and repair on its routes"
+	@echo "route-slice          route the slice in detail"
 	@echo "floorplan-top        floorplan of the top level"
 	@echo "place-top            placement of the top level"
 	@echo "picture-slice        draw the placed slice"
@@ -93,12 +97,10 @@ $(BUILD)/$(1)/results/3_place.odb: $(BUILD)/$(1)/place.sha
 endef
 
 $(eval $(call layout_stages,$(SLICE),$(SLICE_NETLIST),$(SLICE_SDC)))
-$(eval $(call layout_stages,$(TOP),$(TOP_NETLIST),$(TOP_SDC)))
 
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
 place-slice: $(SLICE_RESULTS)/3_place.odb
-floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
-place-top: $(TOP_RESULTS)/3_place.odb
+include flow/wbd/wbd.mk
 
 picture-slice: $(SLICE_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(SLICE_RESULTS)/3_place.def PNG=$(BUILD)/$(SLICE)/place.png \
@@ -106,6 +108,33 @@ picture-slice: $(SLICE_RESULTS)/3_place.odb
 
 clean-slice:
 	rm -rf $(BUILD)/$(SLICE) $(SLICE_SYNTH)
+
+# Slice clock tree, routing and final database, each stage redone when its inputs change
+SLICE_SETUP := $(FLOW_LIBRARY) flow/$(SLICE)/setup.tcl $(SLICE_SDC)
+
+$(BUILD)/$(SLICE)/clock.sha: $(SLICE_RESULTS)/3_place.odb FORCE
+	@$(STAMP) $@ "$(THREADS)" $< $(SLICE_SETUP) flow/$(SLICE)/clock.tcl
+
+$(SLICE_RESULTS)/4_cts.odb: $(BUILD)/$(SLICE)/clock.sha
+	$(call layout,$(SLICE),clock,$(SLICE_NETLIST),$(SLICE_SDC))
+
+$(BUILD)/$(SLICE)/global_route.sha: $(SLICE_RESULTS)/4_cts.odb FORCE
+	@$(STAMP) $@ "$(THREADS)" $< $(SLICE_SETUP) flow/$(SLICE)/route.tcl
+
+$(SLICE_RESULTS)/5_1_global_route.odb: export ROUTE_STEP = global
+$(SLICE_RESULTS)/5_1_global_route.odb: $(BUILD)/$(SLICE)/global_route.sha
+	$(call layout,$(SLICE),route,$(SLICE_NETLIST),$(SLICE_SDC))
+
+$(BUILD)/$(SLICE)/route.sha: $(SLICE_RESULTS)/5_1_global_route.odb FORCE
+	@$(STAMP) $@ "$(THREADS)" $< $(SLICE_SETUP) flow/$(SLICE)/route.tcl
+
+$(SLICE_RESULTS)/5_2_route.odb: export ROUTE_STEP = detailed
+$(SLICE_RESULTS)/5_2_route.odb: $(BUILD)/$(SLICE)/route.sha
+	$(call layout,$(SLICE),route,$(SLICE_NETLIST),$(SLICE_SDC))
+
+clock-slice: $(SLICE_RESULTS)/4_cts.odb
+global-route-slice: $(SLICE_RESULTS)/5_1_global_route.odb
+route-slice: $(SLICE_RESULTS)/5_2_route.odb
 
 # Floorplan and scan targets
 check-targets-slice: $(SLICE_RESULTS)/3_place.odb

@@ -1,4 +1,4 @@
-# Congestion map of the placed top
+# Congestion map of the global route
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -9,12 +9,20 @@ read_lef $platform/lef/fakeram7_256x256.lef
 read_lef $::env(SLICE_LEF)
 read_def $::env(DEF)
 
-# Route globally with the flow's layers and margins, then draw the map
-# The map is only filled in a session with the viewer, so this runs with -gui offscreen.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -allow_congestion
+# Mark every crowded gcell that the global route reported
+# Markers are drawn only in a session with the viewer, so this runs with -gui offscreen.
+set block [ord::get_db_block]
+set crowded [odb::dbMarkerCategory_fromTR [$block getChip] Congestion $::env(REPORT)]
+puts "Crowded gcells: [$crowded getMarkerCount]"
+gui::select_marker_category $crowded
 gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-gui::save_image -width 2400 $::env(PNG)
-gui::dump_heatmap "Routing Congestion" [file rootname $::env(PNG)].csv
+
+# Draw the whole die and the store close up
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {double([$die xMax]) / $dbu}]
+set height [expr {double([$die yMax]) / $dbu}]
+save_image -width 2400 -area [list 0 0 $width $height] $::env(PNG)
+set centre [expr {$width / 2.0}]
+save_image -width 2400 -area [list [expr {$centre - 120}] [expr {$height - 115}] [expr {$centre + 120}] $height] \
+  [file rootname $::env(PNG)]_store.png

@@ -35,24 +35,6 @@ set slice_y [expr {$flow(leaf_rows) * $row_height}]
 set bank_y [expr {ceil(($slice_y + $slice_height + $flow(crossbar_band)) / 2.16) * 2.16}]
 set die_height [expr {ceil(($bank_y + $bank_height + 1.0) / $row_height) * $row_height}]
 
-# Step a slice along the sites until its first leaf pin lies on an M5 track
-# A mirrored copy lands on a track only at some offsets, and straight leaf wires need it there.
-proc on_track {inst x orient} {
-  set master [$inst getMaster]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set width [expr {double([$master getWidth]) / $dbu}]
-  set box [[lindex [[lindex [[$master findMTerm {leaf0_data[0]}] getMPins] 0] getGeometry] 0] getBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  for {set step 0} {$step < 16} {incr step} {
-    set try [expr {$x + $step * 0.054}]
-    set centre [expr {$orient eq "MY" ? $try + $width - $pin_x : $try + $pin_x}]
-    if {abs($centre - [snap_to_track M5 $centre]) < 1e-4} {
-      return $try
-    }
-  }
-  error "no on-track position for [$inst getName] near $x"
-}
-
 # Size the die for four slices, three channels and the on-track steps
 set steps 16
 set die_width [expr {ceil((2 * $flow(edge_margin) + 4 * $slice_width + 3 * $flow(channel) + $steps * $site_width) \
@@ -91,8 +73,16 @@ foreach inst $slices orient $orients {
   incr index
 }
 
+# Place the slices and check that their leaf pins stayed on the tracks
+# place_macro_at floors each position to the site grid, so half a database unit is added to keep
+# a position that is already on a site from dropping to the site below.
 foreach inst $slices orient $orients {
-  place_macro_at $inst [dict get $slice_x [$inst getName]] $slice_y $orient
+  place_macro_at $inst [expr {[dict get $slice_x [$inst getName]] + 0.0005}] $slice_y $orient
+  set box [[$inst findITerm {leaf0_data[0]}] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  if {abs($pin_x - [snap_to_track M5 $pin_x]) > 1e-4} {
+    error [format "the leaf pins of %s lie off the M5 tracks (first at %.3f um)" [$inst getName] $pin_x]
+  }
 }
 
 # Place the store as two back-to-back pairs either side of the fill gap
@@ -102,10 +92,15 @@ foreach inst $slices orient $orients {
 set centre [expr {$die_width / 2.0}]
 set west_pair [expr {$centre - $flow(fill_gap) / 2.0 - 2 * $bank_width}]
 set east_pair [expr {$centre + $flow(fill_gap) / 2.0}]
-set bank_places [list $west_pair R0 [expr {$west_pair + $bank_width}] MY \
-  $east_pair R0 [expr {$east_pair + $bank_width}] MY]
-foreach inst $banks {bank_x orient} $bank_places {
-  place_macro_at $inst $bank_x $bank_y $orient
+
+# Keep the back-to-back banks apart by the wide-metal spacing of their obstructions
+# The MY bank goes on the first site at least 0.072 um east of its partner, since the banks'
+# widths are no whole number of sites.
+foreach {west_bank east_bank} $banks pair_x [list $west_pair $east_pair] {
+  place_macro_at $west_bank $pair_x $bank_y R0
+  set partner_east [expr {double([[$west_bank getBBox] xMax]) / $dbu}]
+  set x [expr {ceil(($partner_east + 0.072) / $site_width) * $site_width + 0.0005}]
+  place_macro_at $east_bank $x $bank_y MY
 }
 set store_west [expr {double([[[lindex $banks 0] getBBox] xMin]) / $dbu}]
 set store_east [expr {double([[[lindex $banks 3] getBBox] xMax]) / $dbu}]

@@ -89,3 +89,48 @@ pdngen
 foreach obstruction $leaf_blocks {
   odb::dbObstruction_destroy $obstruction
 }
+
+# List the bump feeds for the drop analysis
+# Each bump is a 16 um pad over an M9 strap of its own net, so it feeds the strap at three
+# points along its width rather than at one, which would overstate the drop.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set m9 [[$block getTech] findLayer M9]
+set lines {}
+dict for {net origin} $flow(bump_origin) {
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $m9} {
+        lappend straps [list [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]]
+      }
+    }
+  }
+  set points {}
+  lassign $origin x0 y0
+  for {set x $x0} {$x * $dbu < [$die xMax]} {set x [expr {$x + $flow(bump_pitch)}]} {
+    for {set y $y0} {$y * $dbu < [$die yMax]} {set y [expr {$y + $flow(bump_pitch)}]} {
+      foreach step $flow(bump_points) {
+        set px [expr {round($x * $dbu)}]
+        set py [expr {round(($y + $step) * $dbu)}]
+        set found 0
+        foreach strap $straps {
+          lassign $strap xa xb ya yb
+          if {$px >= $xa && $px <= $xb && $py >= $ya && $py <= $yb} {
+            set found 1
+            break
+          }
+        }
+        if {!$found} {
+          error "the $net bump at ($x, $y) has no $net strap on M9 under it"
+        }
+        lappend points [format {["M9", %.1f, %.1f]} $x [expr {$y + $step}]]
+      }
+    }
+  }
+  lappend lines "sources.$net = \[[join $points {, }]\]"
+  puts "$net: [expr {[llength $points] / [llength $flow(bump_points)]}] bumps"
+}
+set channel [open $::env(RESULTS_DIR)/power_sources.toml w]
+puts $channel [join $lines \n]
+close $channel

@@ -36,6 +36,11 @@ set flow(pin_layer) M5
 set flow(pin_length) 0.4
 set flow(pin_pitch) 0.096
 
+# Bumps of the cluster over the strip, each rail on its own 50 um grid
+set flow(bump_pitch) 50.0
+set flow(bump_origin) {VDD {25.0 35.0} VSS {50.0 10.0}}
+set flow(bump_points) {-6.0 0.0 6.0}
+
 # Routing
 set flow(signal_layers) M2-M7
 set flow(clock_layers) M4-M7

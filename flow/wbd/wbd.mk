@@ -42,19 +42,20 @@ $(TOP_RESULTS)/2_floorplan.odb: $(BUILD)/$(TOP)/floorplan.sha
 	$(call layout,$(TOP),floorplan,$(TOP_NETLIST),$(TOP_SDC))
 
 $(BUILD)/$(TOP)/place.sha: $(TOP_RESULTS)/2_floorplan.odb FORCE
-	@$(STAMP) $@ "$(THREADS)" $(TOP_RESULTS)/2_floorplan.odb $(TOP_SETUP) flow/$(TOP)/place.tcl
+	@$(STAMP) $@ "$(THREADS)" $(TOP_RESULTS)/2_floorplan.odb $(TOP_SLICE_LIB) $(TOP_SETUP) flow/$(TOP)/place.tcl
 
 $(TOP_RESULTS)/3_place.odb: $(BUILD)/$(TOP)/place.sha
 	$(call layout,$(TOP),place,$(TOP_NETLIST),$(TOP_SDC))
 
 $(BUILD)/$(TOP)/clock.sha: $(TOP_RESULTS)/3_place.odb FORCE
-	@$(STAMP) $@ "$(THREADS)" $(TOP_RESULTS)/3_place.odb $(TOP_SETUP) flow/$(TOP)/clock.tcl
+	@$(STAMP) $@ "$(THREADS)" $(TOP_RESULTS)/3_place.odb $(TOP_SLICE_LIB) $(TOP_SETUP) flow/$(TOP)/clock.tcl
 
 $(TOP_RESULTS)/4_cts.odb: $(BUILD)/$(TOP)/clock.sha
 	$(call layout,$(TOP),clock,$(TOP_NETLIST),$(TOP_SDC))
 
 $(BUILD)/$(TOP)/route.sha: $(TOP_RESULTS)/$(TOP_ROUTE_START).odb FORCE
-	@$(STAMP) $@ "$(THREADS) $(TOP_ROUTE_START)" $(TOP_RESULTS)/$(TOP_ROUTE_START).odb $(TOP_SETUP) flow/$(TOP)/route.tcl
+	@$(STAMP) $@ "$(THREADS) $(TOP_ROUTE_START)" $(TOP_RESULTS)/$(TOP_ROUTE_START).odb $(TOP_SLICE_LIB) $(TOP_SETUP) \
+	  flow/$(TOP)/route.tcl
 
 $(TOP_RESULTS)/5_1_global_route.odb: export ROUTE_START = $(TOP_ROUTE_START)
 $(TOP_RESULTS)/5_1_global_route.odb: $(BUILD)/$(TOP)/route.sha
@@ -66,10 +67,10 @@ picture-top: $(TOP_RESULTS)/3_place.odb
 	  DEF=$(TOP_RESULTS)/3_place.def PNG=$(BUILD)/$(TOP)/place.png \
 	  openroad -no_splash -exit flow/$(TOP)/picture.tcl
 
-congestion-top: $(TOP_RESULTS)/3_place.odb
+congestion-top: $(TOP_RESULTS)/5_1_global_route.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
-	  DEF=$(TOP_RESULTS)/3_place.def PNG=$(BUILD)/$(TOP)/congestion.png \
-	  openroad -no_splash -gui -exit flow/$(TOP)/congestion.tcl
+	  DEF=$(TOP_RESULTS)/5_1_global_route.def REPORT=$(BUILD)/$(TOP)/reports/congestion.rpt \
+	  PNG=$(BUILD)/$(TOP)/congestion.png openroad -no_splash -gui -exit flow/$(TOP)/congestion.tcl
 
 # Floorplan and scan targets, and early sign-off of the placed top
 check-targets-top: $(TOP_RESULTS)/3_place.odb

@@ -1,0 +1,242 @@
+Floorplan
+=========
+
+The block is a strip between the cluster L2 to the north and the PE array to
+the south. Four copies of the slice stand in one row along the south edge,
+with a band of leaf port buffers under them, and the store with its crossbar
+fills the north band. Every size below follows from the slice outline, which
+comes from the slice's own floorplan at 52% utilization, so the die moves
+with the slice. The figures are those of the current build, with a slice of
+203.15 x 62.10 um.
+
+.. list-table:: Bands of the die, south to north
+   :header-rows: 1
+
+   * - band
+     - height (um)
+     - holds
+   * - leaf band
+     - 5.40
+     - one buffer for each of the 4,624 leaf ports
+   * - slice row
+     - 62.10
+     - ``u_slice_0`` to ``u_slice_3``
+   * - crossbar band
+     - 21.06
+     - fill and descriptor ports, arbiter, parser, crossbar and stations
+   * - store
+     - 84.00
+     - four ``fakeram7_256x256`` banks, with logic beside them
+   * - top margin
+     - 1.05
+     - north pins
+
+The die is 830.79 x 173.61 um, an aspect of 4.79:1, and cells and macros
+cover 45% of its core. Utilization at the top follows from the strip, so it
+is measured and not planned.
+
+Slice
+-----
+
+The slice's core is 59.94 um high (222 rows) and as wide as 52% utilization
+asks. Its cells take 3,771 um2 after scan insertion and its macros
+2,492 um2, so the core is (3,771 + 2,492) / 0.52 / 59.94 = 200.9 um wide,
+200.99 um in whole sites. A margin of 1.08 um on each side gives the outline
+of 203.15 x 62.10 um.
+
+The lane-mask table stands in the north-east corner at R0. The four FIFO
+macros stand along the north edge west of it, in two pairs whose pin edges
+face a 14 um channel each, with another 14 um channel in front of the
+table's pins. Only R0 and MY are used, because ASAP7 builds fins and gates in
+one direction.
+
+Every slice signal pin is on M5, and its supply pins are its M6 straps.
+
+* South edge: 1,156 leaf pins spread over the whole width, a pitch of
+  203.15 / 1,156 = 0.176 um, or 3.7 M5 tracks. Each port takes a quarter of
+  the edge, and its pins are ordered symmetrically about its strobe (lanes 0
+  to 15 as data then valid, the strobe, lanes 16 to 31 as valid then data).
+  A mirrored copy, whose leaf port k is wired to die port 3 - k with its bits
+  reversed, therefore shows the same order at the die.
+* North edge: the 257 fetch pins stand above the FIFO (x = 110 to 170 um in
+  R0), and the 73 command, return, clock, reset and scan pins above the table
+  at the east end.
+
+Slice row and channels
+----------------------
+
+The slices stand 2.16 um from the west edge, one slice width plus a 4.32 um
+channel apart. ``u_slice_0`` and ``u_slice_1`` are placed R0 and
+``u_slice_2`` and ``u_slice_3`` MY, so that the north pins of all four face
+the store in the middle. Each slice is then moved east by whole sites, at
+most 15 of them (0.81 um), until its first leaf pin lies on an M5 track of
+the top. A mirrored copy meets the track grid only at some offsets, and a
+leaf wire is straight only on a track. The channels come out 4.21 to
+4.64 um wide, inside the limit of 12 um. No signal needs them, because
+every slice pin is on the north or south edge, and their rows are removed,
+since a row under 14 um beside a macro gets no tap cell.
+
+The die is therefore 2 x 2.16 + 4 x 203.15 + 3 x 4.32 + 16 x 0.054 =
+830.74 um wide, 830.79 um in whole sites.
+
+Leaf band
+---------
+
+The leaf band is 20 rows (5.40 um) under the slices. Rows within 0.54 um of
+a slice are cut, which leaves 18 rows (4.86 um). Each die leaf pin is placed
+on M5 directly below the slice pin that drives it, found by tracing the
+port's net, so each leaf wire runs straight down from the slice pin to its
+buffer and on to the die pin. Under one slice the 1,156 buffers
+(``BUFx3``, 0.324 x 0.27 um) take 101 um2 of the 988 um2 of rows, about 10%,
+and each stands within 0.3 um of its pin column.
+
+The band is kept free of M5 straps over each slice's span of leaf pins, so
+that no strap stands in a leaf column. Its rails are fed from a strap pair
+in every channel and at both die edges, up to 208 um apart, which is enough
+for a band that holds only port buffers.
+
+North band
+----------
+
+Store
+~~~~~
+
+The store stands in the middle of the north band as two pairs of banks, each
+an R0 bank west of an MY bank, back to back. The banks have all their pins on
+one edge, so the inner banks of the pairs face the 36 um gap between them and
+the outer banks face the open band to the west and east. The gap holds the
+fill register and the crossbar, and the fill pins enter it from the north
+edge. Read data leaves each bank at the foot of its pin edge (the lowest 37
+um), next to the crossbar band, and write data enters in the middle of the
+edge. The two banks of a pair stand 0.12 um apart, at least the 0.072 um that
+wide metal on M4 needs between their obstructions. The banks stand on the
+manufacturing grid at R0 and MY, because ASAP7 can't build a turned macro, and
+the floorplan check rejects any other orientation.
+
+The gap must hold the north pins of the fill port: 256 data, 16 header,
+valid and ready, with clock, reset and scan enable at the centre, 277 pins
+on every second M5 track (0.096 um), or 26.6 um. The gap is 36 um, and the
+store row is 2 x 66.5 + 36 = 169 um wide.
+
+Under each pair of banks about 780 wires cross: the outer bank's 256 read
+bits going to the crossbar in the gap, the 256-bit fetch bus of the outer
+slice going the other way, the 256 write bits of the outer bank, which cross
+over the banks on M6, and the bank's 11 controls. Over a bank M6 gives
+84 / 0.064 = 1,312 tracks, and M4 and M6 in the crossbar band give
+21.06 x (20.8 + 15.6) = 767 more. The crossing uses 38% of them before power
+straps. A pair whose banks face each other over one pin channel would
+need its 512 read bits and the fill bus to cross a bank instead, about 1,280
+wires.
+
+Crossbar band
+~~~~~~~~~~~~~
+
+The banks' lower edge sits at least 20 um above the slices and on a
+multiple of 2.16 um, where the rows (0.27 um) and the M4 tracks (0.048 um)
+coincide, so every bank pin lies on an M4 track. With the slices ending at
+5.40 + 62.10 = 67.50 um, that edge is at 88.56 um and the band is 21.06 um
+high. The fetch buses of ``u_slice_1`` and ``u_slice_2`` drop straight down
+from the gap. Those of ``u_slice_0`` and ``u_slice_3`` run west and east
+through the band. The placer puts their crossbar and station registers about
+120 um out from the gap, which leaves about 150 um from the station register
+to the slice's fetch pins.
+
+The die's top is the first row edge at least 1 um above the banks,
+88.56 + 84.00 + 1.05 = 173.61 um, so the north band is 106.11 um high.
+
+North pins
+~~~~~~~~~~
+
+All pins but the leaf pins are on M5 along the north edge, two tracks apart:
+the fill port in the gap, the descriptor port and the scan inputs west of the
+store, and the status port east of it. The scan outputs stand above the scan
+outputs of ``u_slice_3``, where every chain ends.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - slice
+     - top
+   * - M1, M2
+     - cell pins and supply rails
+     - cell pins and supply rails
+   * - M3, M4
+     - signals
+     - signals; bank pins on M4
+   * - M5
+     - signals and supply straps; signal pins
+     - signals and supply straps; die pins
+   * - M6
+     - signals and supply straps; supply pins
+     - signals and supply straps, not over the slices
+   * - M7
+     - not used
+     - signals and supply straps, also over the slices
+   * - M8, M9
+     - not used
+     - supply mesh; supply pins on M9
+
+No top signal layer under M7 crosses a slice, because the slice's abstract
+blocks M1 to M6 over its whole outline.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch of a VDD and VSS pair (um)
+     - where
+   * - M1, M2
+     - 0.018
+     - each row
+     - the top's rows
+   * - M5
+     - 0.12
+     - 5.4, and one pair in each channel and at each die edge
+     - the top's rows and over the banks, not over leaf pin spans
+   * - M6
+     - 0.288
+     - 5.4
+     - the top's rows and over the banks
+   * - M7
+     - 0.544
+     - 10.8
+     - the whole die
+   * - M8, M9
+     - 1.6
+     - 10.0
+     - the whole die
+
+The banks' horizontal M4 supply pins are joined from the M5 straps that
+cross them, and the slices' M6 supply straps from M7. Vias from M6 to M7 use
+a cut pitch of 0.078 um and from M8 to M9 of 0.114 um, because the kit's
+default via arrays break its spacing rules there.
+
+The mesh is fed from the cluster's bumps over the strip. Each rail's bumps
+stand on a 50 um grid, VDD at x = 25 + 50 i, y = 35 + 50 j and VSS at
+x = 50 + 50 i, y = 10 + 50 j, which puts 51 VDD and 64 VSS bumps over the
+die. The M8 and M9 straps are placed so that every bump stands on a strap of
+its own net (VDD centres at 5 + 10 k um, VSS at 10 k um), and the floorplan
+stops with an error if one does not. A bump is a 16 um pad, so it feeds its
+strap at three points 6 um apart. The floorplan writes these points to
+``results/power_sources.toml`` in the top's build folder, in the form that
+the sign-off configuration takes for its power sources. The static drop on
+this grid has not been analysed yet.
+
+Checking the floorplan
+----------------------
+
+``make floorplan-top`` and ``make place-top`` build the top on the slice's
+views (``make views-slice``), and ``make route-top`` routes it globally to
+show the congestion of the store region. ``make check-targets-top`` holds the
+floorplan and the placement to the targets of utilization, macro
+orientation, keep-outs, pin sides and order, layers and scan.
+``make picture-top`` draws the placed top and a close-up of the store, and
+``make congestion-top`` draws the congestion map of a global route.
