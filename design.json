@@ -37,7 +37,32 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "wbd_tb",
+    "files": [
+      "tb/wbd_tb_pkg.sv",
+      "tb/wbd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=extract",
+      "+test=reset",
+      "+test=interlock",
+      "+test=errors",
+      "+test=credits",
+      "+test=status",
+      "+test=tables",
+      "+test=lanes",
+      "+test=random +seed=7",
+      "+test=golden"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/wbd_model.py",
   "macros": [

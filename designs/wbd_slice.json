@@ -26,7 +26,44 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "wbd_tb",
+    "files": [
+      "rtl/top/wbd.v",
+      "rtl/top/wbd_cmd_queue.v",
+      "rtl/top/wbd_config.v",
+      "rtl/top/wbd_crossbar.v",
+      "rtl/top/wbd_desc_port.v",
+      "rtl/top/wbd_fetch.v",
+      "rtl/top/wbd_fill_port.v",
+      "rtl/top/wbd_interlock.v",
+      "rtl/top/wbd_reset.v",
+      "rtl/top/wbd_status.v",
+      "rtl/top/wbd_store.v",
+      "tb/wbd_tb_pkg.sv",
+      "tb/wbd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=extract",
+      "+test=reset",
+      "+test=interlock",
+      "+test=errors",
+      "+test=credits",
+      "+test=status",
+      "+test=tables",
+      "+test=lanes",
+      "+test=random +seed=7",
+      "+test=golden"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/wbd_model.py",
   "macros": [
