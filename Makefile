@@ -34,7 +34,7 @@ TOP_NETLIST := $(TOP_SYNTH)/$(TOP).v
 TOP_RESULTS := $(BUILD)/$(TOP)/results
 
 .PHONY: help synth synth-slice synth-top count-slice floorplan-slice place-slice \
-  clock-slice global-route-slice route-slice \
+  clock-slice global-route-slice route-slice final-slice gds-slice handoff-slice signoff-slice \
   picture-slice check-targets-slice test-targets test-flow-checks equiv-slice early-slice early-top \
   validate model ci ci-bench ci-slice clean-slice FORCE
 
@@ -47,6 +47,10 @@ help:
 	@echo "clock-slice          build the slice's clock tree and repair setup and hold"
 	@echo "global-route-slice   route the slice globally and repair on its routes"
 	@echo "route-slice          route the slice in detail"
+	@echo "final-slice          fill the slice and write its final database, DEF, netlist and SPEF"
+	@echo "gds-slice            merge the slice's GDS"
+	@echo "handoff-slice        the slice's GDS, netlist, SPEF, abstract and timing views at SS, TT and FF"
+	@echo "signoff-slice        whole sign-off of the routed slice"
 	@echo "floorplan-top        floorplan of the top level"
 	@echo "place-top            placement of the top level"
 	@echo "picture-slice        draw the placed slice"
@@ -124,6 +128,7 @@ $(BUILD)/$(SLICE)/global_route.sha: $(SLICE_RESULTS)/4_cts.odb FORCE
 $(SLICE_RESULTS)/5_1_global_route.odb: export ROUTE_STEP = global
 $(SLICE_RESULTS)/5_1_global_route.odb: $(BUILD)/$(SLICE)/global_route.sha
 	$(call layout,$(SLICE),route,$(SLICE_NETLIST),$(SLICE_SDC))
+	cp $(BUILD)/$(SLICE)/logs/route.log $(BUILD)/$(SLICE)/logs/global_route.log
 
 $(BUILD)/$(SLICE)/route.sha: $(SLICE_RESULTS)/5_1_global_route.odb FORCE
 	@$(STAMP) $@ "$(THREADS)" $< $(SLICE_SETUP) flow/$(SLICE)/route.tcl
@@ -132,9 +137,51 @@ $(SLICE_RESULTS)/5_2_route.odb: export ROUTE_STEP = detailed
 $(SLICE_RESULTS)/5_2_route.odb: $(BUILD)/$(SLICE)/route.sha
 	$(call layout,$(SLICE),route,$(SLICE_NETLIST),$(SLICE_SDC))
 
+$(BUILD)/$(SLICE)/finish.sha: $(SLICE_RESULTS)/5_2_route.odb FORCE
+	@$(STAMP) $@ "$(THREADS)" $< $(SLICE_SETUP) flow/$(SLICE)/finish.tcl
+
+$(SLICE_RESULTS)/6_final.odb: $(BUILD)/$(SLICE)/finish.sha
+	$(call layout,$(SLICE),finish,$(SLICE_NETLIST),$(SLICE_SDC))
+
+$(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef: $(SLICE_RESULTS)/6_final.odb ;
+
+# Slice GDS: the cells' layouts merged into the routed DEF, the SRAMs left as abstracts
+PYTHON_EXE ?= python3
+SLICE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+SLICE_CELL_GDS := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(SLICE_LEFS) \
+	  --gds $(SLICE_CELL_GDS) --abstract 'fake*' --top $(SLICE) --out $@ 2>&1 | tee $(BUILD)/$(SLICE)/logs/gds.log
+
+# Slice views for the top: the abstract, and one timing view a corner, each written in a session of its own
+SLICE_VIEWS := $(BUILD)/$(SLICE)/views
+SLICE_CORNERS := SS TT FF
+
+$(SLICE_VIEWS)/$(SLICE)_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE_SETUP) flow/$(SLICE)/views.tcl
+	mkdir -p $(SLICE_VIEWS) $(BUILD)/$(SLICE)/logs
+	VIEW_CORNER=$* VIEWS_DIR=$(abspath $(SLICE_VIEWS)) SDC_FILE=$(abspath $(SLICE_SDC)) \
+	  $(call layout_check,$(SLICE),flow/$(SLICE)/views.tcl,6_final,) 2>&1 | tee $(BUILD)/$(SLICE)/logs/views_$*.log
+
+$(SLICE_VIEWS)/$(SLICE).lef: $(SLICE_VIEWS)/$(SLICE)_SS.lib ;
+
+SLICE_HANDOFF := $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef \
+  $(SLICE_VIEWS)/$(SLICE).lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/$(SLICE)_$(corner).lib)
+
 clock-slice: $(SLICE_RESULTS)/4_cts.odb
 global-route-slice: $(SLICE_RESULTS)/5_1_global_route.odb
 route-slice: $(SLICE_RESULTS)/5_2_route.odb
+final-slice: $(SLICE_RESULTS)/6_final.odb
+gds-slice: $(SLICE_RESULTS)/6_final.gds
+
+handoff-slice: $(SLICE_HANDOFF)
+	@echo "Slice hand-off: $(SLICE_HANDOFF) $(SLICE_SDC)"
+	@cat $(SLICE_VIEWS)/$(SLICE)_*_insertion.tcl
+
+# Whole sign-off of the routed slice
+signoff-slice: $(SLICE_HANDOFF)
+	signoff run signoff/$(SLICE).toml --out $(BUILD)/signoff/$(SLICE)_full
 
 # Floorplan and scan targets
 check-targets-slice: $(SLICE_RESULTS)/3_place.odb
@@ -182,8 +229,8 @@ model:
 ci: ci-bench ci-slice equiv-slice early-slice early-top check-targets-slice test-targets test-flow-checks
 
 ci-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
-	signoff run signoff/$(SLICE).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_$(TOP)_bench
+	signoff run signoff/$(SLICE).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_$(SLICE)_bench
 
 ci-slice: place-slice
 

@@ -23,8 +23,9 @@ Two words describe a descriptor's progress:
 * A descriptor is *captured* when it is transferred at the descriptor port
   into the holding register.
 * A descriptor is *accepted* when the holding register's decision lets it
-  enter the command path, or *rejected* when it is answered at once with an
-  error completion. Ordering rules are stated in terms of acceptance.
+  enter the command path, or *rejected* when its holding register decides it
+  with an error code. A rejected descriptor never enters the command path.
+  Ordering rules are stated in terms of acceptance.
 
 Top-level ports
 ---------------
@@ -351,8 +352,9 @@ An accepted tile descriptor adds one reader to its half for each selected
 slice. A reader is removed when that slice's last word of the tile has been
 read from the store. An accepted descriptor with ``release`` or
 ``release_only`` set moves the half to released after the descriptor's own
-readers are added. A fill word for a half waits while the half is published
-or has readers.
+readers are added. A fill word for a half waits while the half is published, has readers, or
+has a publishing word that has left the fill holding register but has not yet
+published the half.
 
 The holding registers make the outcome depend only on the order of beats on
 each port, never on when beats reach the two ports. When a descriptor and a
@@ -362,11 +364,13 @@ word is only written into an open half, a tile never reads a mix of two
 epochs.
 
 A waiting descriptor holds every later descriptor behind it, and a waiting
-fill word holds every later fill beat. The host must therefore never make a
-beat on one port wait for a beat that it sends later on the other. For
-example, after sending a descriptor that waits for half 0 to be published,
-send the fill words for half 0 before any fill word for half 1 that needs a
-release still queued behind that descriptor.
+fill word holds every later fill beat. To avoid a deadlock, the host must send
+the descriptor that releases an epoch before the first fill word that refills
+its half, and must keep taking status records. A descriptor may be sent before
+the fill words that it waits for.
+
+An accepted descriptor also waits for room in the command queue of each
+selected slice. This wait never changes its outcome.
 
 Status port
 -----------
@@ -450,7 +454,10 @@ are 0.
      - mask-table write with an empty slice mask
 
 Completions leave in the order in which descriptors were captured, rejected
-ones included. Readback and configuration error records leave in fill order.
+ones included: a completion is placed only after every completion of an
+earlier captured descriptor. A readback or configuration error record is
+placed only while the queue has room after counting every reserved
+completion, including that of a descriptor captured in the same cycle. Readback and configuration error records leave in fill order.
 The order between a completion and a fill-side record is free. A completion
 of code 0 or 3 is placed in the queue when every selected slice has delivered
 the tile's last vector or ended the tile on a format error.
