@@ -86,6 +86,16 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.v"]
 
+# The top's store bank, which the bench instantiates around the slice
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.v"]
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[41]", "cmd_data[42]", "cmd_data[43]", "cmd_data[44]", "cmd_data[45]", "cmd_data[47]"]
+reason = "bits 45 to 41 of a command beat are always 0, and so is bit 47, as the only kinds are 0 and 1 (interface specification, command beat)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

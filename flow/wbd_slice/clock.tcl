@@ -1,23 +1,48 @@
 # Slice clock tree
 
 source [file dirname [info script]]/setup.tcl
+
+# Load the slow and the fast corner, for setup repair at one and hold repair at the other
+set flow(corners) {SS FF}
 load_stage 3_place
 release_scan_enable scan_en 5
 
-# Build the tree
-clock_tree_synthesis -buf_list $flow(clock_buffers) -root_buf [lindex $flow(clock_buffers) end]
+# Estimate clock wires as M5, where the tree runs
+# The platform's clock value of 51 ohm/um would overstate the insertion delay, as M5 has 19.
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off the clock net while the tree is built
+# The tree builder would put the macros on a tree of their own, clocked well before the registers.
+set macro_clocks [detach_macro_clocks]
+
+# Build the tree with bounded skew
+# Unbounded, the tree builder spends skew on data paths, and the port registers must stay near the mean arrival.
+set flow(clock_skew) 30
+clock_tree_synthesis -buf_list $flow(clock_buffers) -root_buf [lindex $flow(clock_buffers) end] \
+  -max_skew $flow(clock_skew)
 set_propagated_clock [all_clocks]
+
+# Hang the SRAM clock pins on the register tree, each macro through a buffer of its own
+set macro_buffers [attach_macro_clocks $macro_clocks clk [expr {$flow(macro_halo) + 1.0}]]
+global_connect
+detailed_placement
+
+# Bring the SRAM clocks near the registers' mean arrival
+# A late SRAM clock needs hold buffers on every SRAM input and shortens the paths from its read data.
+set ::clock_tree_built 1
+balance_macro_clocks $macro_buffers clk SS
 
 # Read the constraints again on the built tree
 # Port budgets count from the registers' mean arrival, which exists only once the tree is built.
-set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 release_scan_enable scan_en 5
 
-# Repair setup, then hold
+# Repair setup at the slow corner, then hold at both
+set flow(setup_margin) 10
+set flow(hold_margin) 8
 estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold
+repair_timing -setup -setup_margin $flow(setup_margin)
+repair_timing -hold -hold_margin $flow(hold_margin)
 detailed_placement
 check_placement -verbose
 
@@ -25,4 +50,21 @@ check_placement -verbose
 check_macros
 check_supplies
 check_constrained
+
+# Report functional timing with the scan enable held at 0, as sign-off times it
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+stage_report clock {
+  report_design_area
+  report_clock_skew
+  foreach corner $flow(corners) {
+    puts [format "Mean clock arrival at %s: %.1f ps" $corner [mean_clock_arrival clk $corner]]
+  }
+  report_clock_latency -clock clk
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1
+}
 save_stage 4_cts

@@ -44,6 +44,7 @@ set table_width [expr {double([[$table getMaster] getWidth]) / $dbu}]
 set table_height [expr {double([[$table getMaster] getHeight]) / $dbu}]
 set table_x [expr {$width - $table_width}]
 place_macro_at $table $table_x [expr {$height - $table_height}] R0
+snap_macro_to_tracks $table
 
 # Place the FIFO macros in two facing pairs along the north edge, west of the table
 # Each pair shares one channel for its pins, so write data drops in from the fetch pins above and
@@ -54,14 +55,19 @@ set fifo_width [expr {double([[[lindex $fifo 0] getMaster] getWidth]) / $dbu}]
 set fifo_height [expr {double([[[lindex $fifo 0] getMaster] getHeight]) / $dbu}]
 set table_channel 14.0
 set pair_channel 14.0
-set x [expr {$table_x - $table_channel - 4 * $fifo_width - 2 * $pair_channel}]
+# Leave two sites between the pairs, whose back edges carry obstructions on M1 to M3 that must stand
+# 18 nm apart after each macro is snapped to the sites.
+set pair_gap 0.108
+set x [expr {$table_x - $table_channel - 4 * $fifo_width - 2 * $pair_channel - $pair_gap}]
 set fifo_west $x
 set y [expr {$height - $fifo_height}]
 foreach {west east} $fifo {
   place_macro_at $west $x $y MY
+  snap_macro_to_tracks $west
   set x [expr {$x + $fifo_width + $pair_channel}]
   place_macro_at $east $x $y R0
-  set x [expr {$x + $fifo_width}]
+  snap_macro_to_tracks $east
+  set x [expr {$x + $fifo_width + $pair_gap}]
 }
 
 # Cut the rows around the macros and place the taps
