@@ -20,5 +20,6 @@ the integration notes tell you how to place, connect and time the block.
    floorplan
    budgets
    protocol_model
+   verification
    integration
    design_review
