@@ -52,7 +52,7 @@
       "+test=workload",
       "+test=latency",
       "+test=extract",
-      "+test=reset",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+5 +verilator+noassert",
       "+test=interlock",
       "+test=errors",
       "+test=credits",

@@ -14,7 +14,8 @@ Conventions
 
 Every port is sampled and driven on the rising edge of ``clk``. A transfer on
 a valid/ready interface happens in a cycle in which both valid and ready are
-high at the clock edge. Bit 0 is the least significant bit. Byte ``i`` of a
+high at the clock edge. Once a sender raises valid, it holds valid and the offered
+data unchanged until the transfer happens. Bit 0 is the least significant bit. Byte ``i`` of a
 256-bit word is bits ``8*i+7`` to ``8*i``. Lane ``j`` of a vector is byte
 ``j``, and lane ``j`` of a lane mask is bit ``j``.
 

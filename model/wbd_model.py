@@ -194,7 +194,7 @@ class TileResult:
         return self.error is not None
 
 
-def decode_tile(words, vectors, extract_width=24):
+def decode_tile(words, vectors, extract_width=27):
     """Decode a tile of 32-byte words into at most `vectors` vectors.
 
     A format error keeps the vectors of the records before it and ends the tile.
@@ -371,7 +371,7 @@ class Wbd:
     weight word. A tile reads its words when it is accepted.
     """
 
-    def __init__(self, extract_width=24):
+    def __init__(self, extract_width=27):
         self.extract_width = extract_width
         self.store = [None] * STORE_WORDS
         self.tables = [[None] * MASK_LAYERS for _ in range(SLICES)]
@@ -632,6 +632,7 @@ def golden_scenario():
         ([vector_with_count(generator, count) for count in (25, 26, 27, 28, 24, 3, 4, 0)], None, 0),
         ([random_vector(generator, 0.5) for _ in range(10)], None, 1),
         ([random_vector(generator, 0.3) for _ in range(14)], None, 0),
+        ([vector_with_count(generator, count) for count in (4, 7, 10, 13, 15, 15, 9)], [RUN_LENGTH] * 7, 0),
     ]
     for vectors, kinds, extra in plans:
         words = build_tile(vectors, kinds, extra)
@@ -691,6 +692,7 @@ def golden_scenario():
     descriptors.append(tile_descriptor(tiles_half0[2], layer=2, epoch=1, slices=0x6, data_format=1))
     descriptors.append(tile_descriptor(tiles_half0[3], layer=3, epoch=1, slices=0x8))
     descriptors.append(tile_descriptor(tiles_half0[4], layer=4, epoch=1, slices=0xF, vectors=7))
+    descriptors.append(tile_descriptor(tiles_half0[6], layer=2, epoch=1, slices=0xF))
     descriptors.append(tile_descriptor(bad_tile, layer=0, epoch=1, slices=0x3))
     descriptors.append(tile_descriptor(tiles_half0[5], layer=6, epoch=1, slices=0xF, length=tiles_half0[5][1] - 1))
     descriptors.append(tile_descriptor(tiles_half0[0], layer=1, epoch=1, slices=0x0))
@@ -715,7 +717,7 @@ def hex_lines(values, digits):
     return ["{:0{}x}".format(value, digits) for value in values]
 
 
-def golden_files(extract_width=24):
+def golden_files(extract_width=27):
     fill, descriptors = golden_scenario()
     model = Wbd(extract_width)
     model.run(fill, descriptors)

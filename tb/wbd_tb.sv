@@ -707,15 +707,18 @@ module wbd_tb;
     end
   endfunction
 
+  function automatic void clear_status_expectations();
+    expected_completion.delete();
+    expected_completion_id.delete();
+    expected_fill_record.delete();
+    expected_fill_check.delete();
+  endfunction
+
   // Model: what a reset clears; words and table entries written since the last idle point are lost
   function automatic void model_reset();
     model_fill.delete();
     model_desc.delete();
     model_desc_id.delete();
-    expected_completion.delete();
-    expected_completion_id.delete();
-    expected_fill_record.delete();
-    expected_fill_check.delete();
     half_epoch[0] = 1'b0;
     half_epoch[1] = 1'b0;
     half_published[0] = 1'b0;
@@ -890,6 +893,7 @@ module wbd_tb;
         end
         model_reset();
         if (initial_reset) begin
+          clear_status_expectations();
           for (int slice = 0; slice < SLICES; slice++)
             expected_vectors[slice].delete();
         end
@@ -897,8 +901,15 @@ module wbd_tb;
         if (fill_ready || desc_ready)
           fail($sformatf("ready during reset (fill %0d, descriptor %0d) in its cycle %0d", fill_ready, desc_ready,
                          low_edges));
-        if (stat_valid)
+
+        // A record may still be offered in the second cycle of reset, and must then be the one expected
+        if (low_edges == 2) begin
+          if (!initial_reset)
+            check_status();
+          clear_status_expectations();
+        end else if (stat_valid) begin
           fail($sformatf("status record %h offered in cycle %0d of reset", stat_data, low_edges));
+        end
         // The slices' own reset register lets vectors in flight leave in the second and third cycles
         if (!initial_reset && low_edges <= 3) begin
           for (int slice = 0; slice < SLICES; slice++)
@@ -1230,7 +1241,7 @@ module wbd_tb;
     $display("FIGURE latency_cycles %0d", worst);
   endtask
 
-  // Issue tiles back to back on a slice set and check the vector rate
+  // Send tiles back to back to a slice set and check the vector rate
   task automatic measure_rate(tile_t tiles [$], int slices, string name, bit two_cycle);
     int record_cycles;
     int vectors;
@@ -1511,7 +1522,10 @@ module wbd_tb;
     tile_t refill;
     tile_t long_tiles [3];
     tile_t fresh;
+    tile_t starved [4];
     int address;
+    int first;
+    longint records;
     logic [255:0] entry;
 
     bring_up();
@@ -1604,6 +1618,38 @@ module wbd_tb;
     send_desc(tile_desc(tile, 4'hF, 2, 1'b1));
     wait_idle();
     $display("[%0d] interlock: refused release kept the half", cycle);
+
+    // Fill words for the open half while four slices read their own tiles from every bank each cycle
+    send_desc(release_only_desc(1, long_tiles[2].epoch));
+    for (int index = 0; index < 4; index++) begin
+      start_tile();
+      repeat (110) encode_vector(vector_with_count(extract_width), SHORTEST);
+      starved[index] = prepare_tile(HALF_WORDS + 113 * index, 0);
+      push_tile(starved[index], index == 3);
+    end
+    wait_idle();
+    first = next_desc_id();
+    records = desc_captures;
+    for (int index = 0; index < 4; index++)
+      send_desc(tile_desc(starved[index], 1 << index, 0, index == 3));
+    wait_captured(fill_captures, records + 4);
+    wait_cycles(8);
+
+    // Each word waits at most four cycles for its bank, so the readback behind six of them returns within about
+    // 50 cycles, while a slice delivers at most one of its 110 vectors a cycle
+    records = fill_records_seen;
+    for (int index = 0; index < 6; index++)
+      send_fill(weight_header(200 + index, 1'b0), {8{random32()}}, CHECK_EXACT);
+    send_readback(REG_ID, CHECK_EXACT);
+    while (fill_records_seen == records)
+      @(negedge clk);
+    for (int index = 0; index < 4; index++)
+      if (vectors_left[(first + index) * 4 + index] < 40)
+        fail($sformatf("interlock: fill words waited behind reads until slice %0d had %0d vectors left", index,
+                       vectors_left[(first + index) * 4 + index]));
+    $display("[%0d] interlock: fill words went in while every bank was read, %0d vectors of slice 0 left", cycle,
+             vectors_left[first * 4]);
+    wait_idle();
 
     // A waiting descriptor sees a table write that precedes the publishing word
     build_random_tile(15, 40);
@@ -1988,6 +2034,8 @@ module wbd_tb;
   task automatic run_lanes();
     tile_t lane_tile;
     tile_t full_tile;
+    tile_t run_tile;
+    tile_t placed_tile;
     logic [255:0] entry;
     logic [255:0] lanes;
 
@@ -2011,13 +2059,41 @@ module wbd_tb;
     start_tile();
     for (int vector = 0; vector < 16; vector++)
       encode_vector(random_vector(100) | {32{8'h01}}, RAW);
-    full_tile = place_tile(16, 1'b1);
+    full_tile = place_tile(16, 1'b0);
+
+    // Run-length records of 4 to 15 pairs, zero runs of every length, the last lane set
+    start_tile();
+    for (int pairs = 4; pairs <= 15; pairs++) begin
+      for (int shift = 0; shift < 3; shift++) begin
+        lanes = vector_with_count(pairs);
+        lanes[8*31 +: 8] = 8'(8'h80 | pairs);
+        lanes[8*(pairs + shift) +: 8] = 8'd0;
+        lanes[8*shift +: 8] = 8'(8'h40 | shift);
+        encode_vector(lanes, lane_count(lanes) <= 15 ? RUN_LENGTH : BITMASK);
+      end
+    end
+    run_tile = place_tile(40, 1'b0);
+
+    // Run-length records whose last pair lands on each lane, with every count of pairs that fits
+    start_tile();
+    for (int last = 0; last < 32; last++) begin
+      for (int pairs = 1; pairs <= 15 && pairs <= last + 1; pairs++) begin
+        lanes = '0;
+        lanes[8*last +: 8] = 8'(8'h01 | (last << 1));
+        while (lane_count(lanes) < pairs)
+          lanes[8*random_below(last) +: 8] = 8'(random_range(1, 255));
+        encode_vector(lanes, RUN_LENGTH);
+      end
+    end
+    placed_tile = place_tile(100, 1'b1);
     wait_idle();
     for (int lane = 0; lane < 32; lane++)
       send_desc(tile_desc(lane_tile, 4'hF, 32 + lane, 1'b0));
     send_desc(tile_desc(full_tile, 4'hF, 0, 1'b0));
     for (int slice = 0; slice < SLICES; slice++)
       send_desc(tile_desc(full_tile, 1 << slice, 0, 1'b0));
+    send_desc(tile_desc(run_tile, 4'hF, 0, 1'b0));
+    send_desc(tile_desc(placed_tile, 4'hF, 0, 1'b0));
     wait_idle();
     $display("[%0d] lanes: each lane singled out at every leaf port, body and tail masks", cycle);
   endtask
@@ -2061,6 +2137,7 @@ module wbd_tb;
     int length;
     int slices;
     int bad;
+    logic [255:0] lanes;
     address = half * HALF_WORDS + random_below(32);
     limit = half * HALF_WORDS + HALF_WORDS;
     count = random_range(1, 6);
@@ -2072,8 +2149,11 @@ module wbd_tb;
       for (int vector = 0; vector < vectors; vector++) begin
         if (vector == bad)
           bad_record(random_below(12));
+        lanes = random_vector(density);
         kind = chance(10) ? RAW : SHORTEST;
-        encode_vector(random_vector(density), kind);
+        if (lane_count(lanes) <= 15 && chance(20))
+          kind = RUN_LENGTH;
+        encode_vector(lanes, kind);
       end
       tile = prepare_tile(address, chance(10) ? random_range(1, 2) : 0);
       if (address + int'(tile.length) + 1 > limit)
@@ -2132,7 +2212,7 @@ module wbd_tb;
     write_tables(0, 16);
     wait_idle();
     reset_done = 1'b0;
-    rounds = 18;
+    rounds = 40;
     for (int round = 0; round < rounds; round++) begin
       while (desc_queue.size() > 12 || fill_queue.size() > 200)
         @(negedge clk);
@@ -2281,6 +2361,8 @@ module wbd_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
@@ -2315,8 +2397,10 @@ module wbd_tb;
       test_index = 11;
     if (test_name == "golden")
       test_index = 12;
-    if (test_index == 0)
+    if (test_index == 0) begin
       fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
     started = 1'b1;
   end
 
