@@ -1,6 +1,6 @@
 # Tool commands
 
-THREADS ?= 8
+THREADS ?= 6
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # Slow-corner libraries of the thresholds in use, for synthesis and equivalence
@@ -16,10 +16,13 @@ define synthesize
 	gatesyn --run-record $(abspath $(2))/run.json tools/synth.tcl 2>&1 | tee $(2)/synth.log
 endef
 
+# Procs around the layout tool's own commands, read by every layout run
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # Layout: $(call layout,block,stage,netlist,sdc)
 define layout
 	mkdir -p $(BUILD)/$(1)/results $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
-	DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(abspath $(3)) SDC_FILE=$(abspath $(4)) \
+	DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(abspath $(3)) SDC_FILE=$(abspath $(4)) LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS)) \
 	RESULTS_DIR=$(abspath $(BUILD)/$(1)/results) REPORTS_DIR=$(abspath $(BUILD)/$(1)/reports) \
 	laypnr -threads $(THREADS) -no_splash -exit flow/$(1)/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
 endef
@@ -27,12 +30,16 @@ endef
 # Layout of a check script on a saved stage: $(call layout_check,block,script,stage,arguments)
 define layout_check
 	DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(BUILD)/$(1)/results) \
-	CHECK_STAGE=$(3) CHECK_ARGUMENTS="$(4)" \
+	CHECK_STAGE=$(3) CHECK_ARGUMENTS="$(4)" LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS)) \
 	laypnr -threads $(THREADS) -no_splash -exit $(2)
 endef
 
 # Simulator
 SIMULATE = poppy sim
+
+# Simulation in four states from an unknown start: $(call simulate,file list,top,threads)
+# The cell models run without their specify blocks, so a netlist simulates with zero delay.
+simulate = $(SIMULATE) --threads $(3) --build-threads $(3) -nospecify -f $(1) --top $(2)
 
 # Equivalence of a netlist with the RTL
 # $(call prove,top,folder,rtl files,netlist,stages,removed ports,constants,macros,parameters)

@@ -1,0 +1,15 @@
+# Layout hooks
+
+# Make the core rows from a count of rows and sites, with the die a fixed margin outside them
+# OpenROAD's initialize_floorplan has no -rows or -sites, so a move to it passes -die_area and
+# -core_area worked out from the same counts.
+proc make_core_rows {rows sites margin site} {
+  initialize_floorplan -rows $rows -sites $sites -core_space $margin -site $site
+}
+
+# Build the clock tree with a bound on its skew
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it. OpenROAD's builder
+# has no such option and balances the tree on its own, so a move to it drops the bound.
+proc build_clock_tree {max_skew args} {
+  clock_tree_synthesis {*}$args -max_skew $max_skew
+}
