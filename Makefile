@@ -14,7 +14,7 @@ PACKAGES := $(sort $(wildcard rtl/common/*_pkg.sv))
 COMMON_RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/common/*.v rtl/common/*.sv)))
 SLICE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.v rtl/slice/*.sv))
 TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.v rtl/top/*.sv))
-FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
+FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl)) $(LAYOUT_HOOKS)
 
 # Slice partition
 SLICE := wbd_slice
@@ -60,6 +60,9 @@ help:
 	@echo "equiv-slice        prove the placed slice netlist equal to the RTL"
 	@echo "early-slice          early sign-off of the placed slice"
 	@echo "early-top            early sign-off of the synthesized top level"
+	@echo "scan-sim-slice       shift a pattern through every scan chain of the routed slice"
+	@echo "scan-sim-top         shift a pattern through every die scan chain of the top"
+	@echo "x-sim                four-state check of control outputs after reset"
 	@echo "validate             read every sign-off configuration"
 	@echo "model                run the protocol models"
 	@echo "ci                   every check of continuous integration"
@@ -105,6 +108,7 @@ $(eval $(call layout_stages,$(SLICE),$(SLICE_NETLIST),$(SLICE_SDC)))
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
 place-slice: $(SLICE_RESULTS)/3_place.odb
 include flow/wbd/wbd.mk
+include scripts/sim.mk
 
 picture-slice: $(SLICE_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(SLICE_RESULTS)/3_place.def PNG=$(BUILD)/$(SLICE)/place.png \

@@ -18,8 +18,7 @@ set macro_clocks [detach_macro_clocks]
 # Build the tree with bounded skew
 # Unbounded, the tree builder spends skew on data paths, and the port registers must stay near the mean arrival.
 set flow(clock_skew) 30
-clock_tree_synthesis -buf_list $flow(clock_buffers) -root_buf [lindex $flow(clock_buffers) end] \
-  -max_skew $flow(clock_skew)
+build_clock_tree $flow(clock_skew) -buf_list $flow(clock_buffers) -root_buf [lindex $flow(clock_buffers) end]
 set_propagated_clock [all_clocks]
 
 # Hang the SRAM clock pins on the register tree, each macro through a buffer of its own
@@ -60,7 +59,7 @@ stage_report clock {
   foreach corner $flow(corners) {
     puts [format "Mean clock arrival at %s: %.1f ps" $corner [mean_clock_arrival clk $corner]]
   }
-  report_clock_latency -clock clk
+  report_clock_latency -clocks clk
   report_worst_slack -max
   report_worst_slack -min
   report_tns

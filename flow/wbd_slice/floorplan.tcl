@@ -30,7 +30,7 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set rows [expr {int(round($flow(core_height) / $row_height))}]
 set core_width [expr {($cell_area + $macro_area) / $flow(utilization) / ($rows * $row_height)}]
 set sites [expr {int(ceil($core_width / $site_width))}]
-initialize_floorplan -rows $rows -sites $sites -core_space $flow(core_margin) -site asap7sc7p5t
+make_core_rows $rows $sites $flow(core_margin) asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_layout_rules
 set width [expr {$sites * $site_width}]

@@ -17,8 +17,17 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join the macros' M4 supply pins to the M5 straps that cross them
+# Join the lane-mask table's M4 supply pins to the M5 straps that cross it
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo 2.0 -default
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# Feed each FIFO macro from M5 straps of its own, 1.08 um apart
+# The core straps cross a FIFO macro, 8.36 um wide, once per net, and its current then ran up to 7 um
+# along M4 pins 96 nm wide, a drop of 1.8% against the slice's 1.0%. Eight straps a net, joined to
+# every M4 pin and to the M6 straps above, keep that run under 0.6 um.
+define_pdn_grid -name fifo -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo 2.0
+add_pdn_stripe -grid fifo -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid fifo -layers {M4 M5}
+add_pdn_connect -grid fifo -layers {M5 M6}
 
 pdngen
