@@ -366,18 +366,18 @@ captures the descriptor.
      - leaf output register
      - slice
 
-The testbench reports ``FIGURE latency_cycles`` as the number of clock edges
-from the edge that captures the descriptor to the edge that loads the first
-vector into the leaf output registers. A testbench that samples the ports
-sees ``leafN_strobe`` at 1 one edge later, and subtracts that edge. The count
-includes the acceptance cycle, so it is one more than the count from
-acceptance that the requirement names, and it is measured only for a
-descriptor that is accepted without waiting.
+The table is the plan's budget. The slice as built is three edges faster:
+on an idle FIFO the bypass hands the word to the aligner's window one edge
+after the input register, and the pointer step and the record shift share
+one edge, so the first record leaves the front at edge 8 and the first vector
+is loaded into the leaf output registers at edge 14. Latency is counted as the
+interface specification states (the capture edge is edge 0).
 
-The plan uses 17 of the 20 cycles and keeps 3 in reserve. A two-cycle first
-record uses at most 2 of them, one for the second expansion pass and one for
-the tile's second word, which a 33-byte record needs and which arrives a
-cycle after the first. The worst case is therefore 19.
+A two-cycle first record costs two more edges, one for the tile's second word,
+which a 33-byte record needs, and one for the second expansion pass. The
+testbench's latency run measures 14 edges for one-cycle first records and 16
+for raw and over-width bitmask records, for each slice alone and for all four,
+against the requirement of 20.
 
 Timing inside a stage
 ~~~~~~~~~~~~~~~~~~~~~
@@ -414,15 +414,21 @@ Store placement
 ~~~~~~~~~~~~~~~
 
 The north band holds the store in the middle. The four banks are placed R0
-and MY in two mirrored pairs. In each pair the MY bank stands west of the R0
-bank, so both pin edges face a pin channel between them. ASAP7 fins and gates
-run in one fixed direction on fixed grids, so a macro turned by 90 degrees
-could not be built from real bitcells, even though its abstract views pass
-DRC and LVS. Only R0, R180, MX and MY are used, and the floorplan check
+and MY in two pairs that stand back to back, R0 west and MY east, on either
+side of a 36 um fill gap, so that the two inner banks face the gap with their
+pin edges and the outer banks face the crossbar band's ends. ASAP7 fins and
+gates run in one fixed direction on fixed grids, so a macro turned by 90
+degrees could not be built from real bitcells, even though its abstract views
+pass DRC and LVS. Only R0, R180, MX and MY are used, and the floorplan check
 rejects any other orientation. The fill input pins stand at the north edge
-centre, in the gap between the two pairs. A crossbar band under the banks
-holds the crossbar, arbiter, parser and fill registers, and the fetch buses
-run east and west in it to each slice's north edge.
+centre, in the gap. A crossbar band of 21 um under the banks holds the
+crossbar, arbiter, parser and fill registers, and the fetch buses run east and
+west in it to each slice's north edge.
+
+The arrangement with each pair's pins facing a channel between its two banks
+was tried on the same netlist and flow and overflowed about three times as
+many global-route tracks (3,835 against 1,171), so the back-to-back pairs were
+kept. The floorplan document gives the figures.
 
 Slice size
 ~~~~~~~~~~
