@@ -30,7 +30,7 @@ are the Murphi models that ``make model`` runs.
        which holds a credit.
      - ``test=latency`` (``FIGURE latency_cycles``, each slice alone and all
        four, every first-record type)
-     - open
+     - closed: latency run, worst 16
    * - DR-2
      - Half 0 holds layer L and is read while the refill for L+2 waits. Once
        the last word of L is fetched the half has no readers but is still
@@ -43,7 +43,7 @@ are the Murphi models that ``make model`` runs.
        completion.
      - interlock model, ``test=interlock`` (refill and reuse in both orders,
        with skewed port timing)
-     - open
+     - closed: models and interlock run pass
    * - DR-3
      - At 30% density the last record of a tile ends past byte 32 in 42% of
        tiles, so the next tile needs words w+2 and w+3 while the window moves
@@ -54,7 +54,7 @@ are the Murphi models that ``make model`` runs.
        words in one cycle.
      - ``test=extract`` (a tile whose last record ends at byte 63),
        ``test=workload`` with 12-vector tiles (``FIGURE weights_per_cycle``)
-     - open
+     - closed: extract run, workload 128.0
    * - DR-4
      - A bitmask record of n nonzeros is 5 + n bytes against 32 bytes of
        supply per cycle, so a width of 28 or more cannot deliver every vector
@@ -67,7 +67,7 @@ are the Murphi models that ``make model`` runs.
      - ``test=extract`` (back-to-back vectors of ``EXTRACT_WIDTH`` nonzeros
        at one a cycle, and of one more at two cycles), the pointer loop's
        placed slack in the run record
-     - open
+     - closed: extract run passes
    * - DR-5
      - A fill word and a descriptor for the same idle half arrive in one
        cycle. Both pass their checks, the fill overwrites word 0 before the
@@ -78,7 +78,7 @@ are the Murphi models that ``make model`` runs.
        cycle.
      - ``test=interlock`` (both ports offering one half in one cycle, in both
        epochs)
-     - open
+     - closed: interlock run passes
    * - DR-6
      - A descriptor with an empty slice mask or a zero length adds a reader
        that never leaves, so the next fill into that half, and every
@@ -89,7 +89,7 @@ are the Murphi models that ``make model`` runs.
        completion, counts no reader and sends no command.
      - ``test=errors`` (each malformed descriptor, then a fill and a good
        descriptor that must complete)
-     - open
+     - closed: errors run passes
    * - DR-7
      - The aligner ends a tile by vector count and the fetch by word count,
        so a length one word too long shifts every later tile on that slice.
@@ -101,7 +101,7 @@ are the Murphi models that ``make model`` runs.
        and overrun mismatches are format errors.
      - ``test=errors`` (each malformed record and a wrong tile length, each
        followed by a good tile that must decode exactly)
-     - open
+     - closed: errors run passes
    * - DR-8
      - The first word into an empty FIFO takes the bypass, is never popped
        and returns no credit. After 64 tiles that each start on an idle
@@ -111,7 +111,7 @@ are the Murphi models that ``make model`` runs.
        popped or bypassed.
      - ``test=credits`` (more than 64 short tiles, each on an idle slice,
        with the credit count checked at the end), credit model
-     - open
+     - closed: credits run passes
    * - DR-9
      - If a ready depended on the offered beat, the fill path would have
        1,000 - 450 - 450 - 30 = 70 ps at SS for two port buffers, the header
@@ -169,7 +169,7 @@ are the Murphi models that ``make model`` runs.
        and the die about 790 x 170 um (4.6:1). The slice's aspect is chosen
        at RTL freeze to bring the strip to about 5:1.
      - the floorplan check script, which rejects any other orientation
-     - open
+     - closed: target check fails on a turned macro
    * - R2-2
      - The half is published when its publishing word is captured. The word
        then waits up to four cycles behind reads for its bank, and a
@@ -180,7 +180,7 @@ are the Murphi models that ``make model`` runs.
        written into its bank.
      - ``test=interlock`` (a publishing word held behind reads to its bank,
        with a waiting descriptor whose tile holds that word)
-     - open
+     - closed: models and interlock run pass
    * - R2-3
      - A descriptor with the release flag is rejected. If it released, a
        stale descriptor with the wrong epoch would release the current epoch
@@ -192,7 +192,7 @@ are the Murphi models that ``make model`` runs.
        descriptor releases an epoch without a tile.
      - ``test=interlock`` (a rejected release, then a release-only
        descriptor and a fill that must proceed)
-     - open
+     - closed: interlock and errors runs pass
    * - R2-4
      - The top's IR share of 2.0% must carry the slices' current, but the
        sign-off command takes a hardened block's power from the block's own
@@ -215,7 +215,7 @@ are the Murphi models that ``make model`` runs.
      - A run-length record whose sum of (zero run + 1) exceeds 32, computed
        at full width, is a format error.
      - ``test=errors`` (sums of 32 and 33, and a zero run of 255)
-     - open
+     - closed: errors run passes
    * - R2-6
      - A descriptor waits for its half to be published while the fill port
        carries a table write for its layer ahead of the publishing word.
@@ -228,7 +228,7 @@ are the Murphi models that ``make model`` runs.
        publishing word, and whether it sees a later one is free.
      - ``test=interlock`` (table writes before and after the publishing
        word, with a waiting descriptor)
-     - open
+     - closed: interlock run passes
 
 The review also checked these and found them sound: the throughput at 30%
 density, 64 credits against a loop of about 12 cycles, the store address

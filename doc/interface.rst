@@ -175,6 +175,14 @@ the store have priority over fill writes, but a fill word that has waited
 four cycles for its bank while its half was open takes the bank in the next
 cycle.
 
+Each bank reads one word a cycle. The read goes to every slice whose next word
+it is and which holds a word credit, so slices that decode one tile together
+share every read. When slices ask one bank for different words, the bank
+serves them round robin: each bank keeps a pointer, which is slice 0 after
+reset. It serves the first asking slice at or after the pointer in slice order
+(0, 1, 2, 3, then 0 again), and the pointer then moves to the slice after the
+one served. A slice fetches its tile's words in order, one a cycle at most.
+
 The publish flag marks the last word of a fill. The half is published in the
 cycle after that word is written into its bank, and every earlier word of
 the fill port has been written by then because weight words are written in
