@@ -63,6 +63,7 @@ help:
 	@echo "scan-sim-slice       shift a pattern through every scan chain of the routed slice"
 	@echo "scan-sim-top         shift a pattern through every die scan chain of the top"
 	@echo "x-sim                four-state check of control outputs after reset"
+	@echo "flat-timing          time the top and its four slices flat, with the per-instance port report"
 	@echo "validate             read every sign-off configuration"
 	@echo "model                run the protocol models"
 	@echo "ci                   every check of continuous integration"
@@ -109,6 +110,7 @@ floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
 place-slice: $(SLICE_RESULTS)/3_place.odb
 include flow/wbd/wbd.mk
 include scripts/sim.mk
+include scripts/flat.mk
 
 picture-slice: $(SLICE_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(SLICE_RESULTS)/3_place.def PNG=$(BUILD)/$(SLICE)/place.png \

@@ -1,0 +1,247 @@
+# Flat timing across the top and its slices
+
+source [file dirname [info script]]/../flow/lib/platform.tcl
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set out $::env(FLAT_DIR)
+set top_results $::env(TOP_RESULTS)
+set slice_results $::env(SLICE_RESULTS)
+set slices {u_slice_0 u_slice_1 u_slice_2 u_slice_3}
+file mkdir $out
+puts "Flat timing of $mode at $corner"
+
+# Take a corner's own parasitics where the flow wrote them
+set top_spef $top_results/6_final.spef
+set slice_spef $slice_results/6_final.spef
+if {[file exists $top_results/6_final_$corner.spef]} { set top_spef $top_results/6_final_$corner.spef }
+if {[file exists $slice_results/6_final_$corner.spef]} { set slice_spef $slice_results/6_final_$corner.spef }
+
+# Check every input before reading any
+set inputs [list $top_results/6_final.v $top_spef $slice_results/6_final.v $slice_spef \
+  constraints/wbd/$mode.sdc constraints/wbd_slice/func.sdc]
+foreach file $inputs {
+  if {![file readable $file]} {
+    error "missing input $file"
+  }
+}
+
+# Read technology, cells and every macro at one corner
+set flow(thresholds) {RVT LVT}
+set flow(macros) {fakeram7_256x256 fakeregfile_64x64 fakeram7_64x256}
+set flow(corners) [list $corner]
+read_platform
+
+# Link the top with the routed slice netlist in place of its view
+read_verilog $slice_results/6_final.v
+read_verilog $top_results/6_final.v
+link_design -hier wbd
+
+# Read the top's parasitics, then each slice's under its instance
+read_spef $top_spef
+foreach slice $slices {
+  read_spef -path $slice $slice_spef
+}
+
+# Fail on any net with loads that a parasitic file leaves out
+# A driver without a net or loads, such as an unused carry output of a full adder, has no wires to extract.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set missing [dict create top 0 {*}[concat {*}[lmap slice $slices { list $slice 0 }]]]
+set unloaded 0
+foreach line [split $annotation \n] {
+  if {[string match Found* $line] || [string trim $line] eq ""} continue
+  set name [string trim $line]
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {![llength $net] || [llength [get_pins -quiet -of_objects $net]] <= 1} {
+    incr unloaded
+    continue
+  }
+  set owner top
+  foreach slice $slices {
+    if {[string match $slice/* $name]} { set owner $slice }
+  }
+  dict incr missing $owner
+  puts "Unannotated: $name"
+}
+puts "Drivers without loads: $unloaded"
+dict for {owner count} $missing {
+  puts "Unannotated nets in $owner: $count"
+}
+if {[tcl::mathop::+ {*}[dict values $missing]]} {
+  error "parasitics do not annotate every net"
+}
+
+# Constrain on the built clock tree
+set ::clock_tree_built 1
+read_sdc constraints/wbd/$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Derate the slices' SRAMs by 10%, as the top's SDC names only its own banks
+set slice_sram_cells [get_lib_cells {*/fakeregfile_64x64 */fakeram7_64x256}]
+set_timing_derate -early 0.90 -cell_delay $slice_sram_cells
+set_timing_derate -late 1.10 -cell_delay $slice_sram_cells
+
+# Fail on any endpoint without a constraint
+with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
+puts [string trim $unconstrained]
+if {[string trim $unconstrained] ne ""} {
+  error "unconstrained paths in $mode at $corner"
+}
+
+# Report slack, total negative slack and the worst paths
+set mean [mean_clock_arrival clk]
+set report [open $out/${mode}_$corner.rpt w]
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+set setup_tns [total_negative_slack -max]
+set hold_tns [total_negative_slack -min]
+set line [format "%-6s %-3s setup %8.1f ps  TNS %10.1f ps  hold %8.1f ps  TNS %10.1f ps" \
+  $mode $corner $setup_slack $setup_tns $hold_slack $hold_tns]
+puts $line
+puts $report "$line\nMean register clock arrival: [format %.1f $mean] ps"
+foreach {check side} {setup max hold min} {
+  puts $report "\nWorst $check paths"
+  foreach path [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
+    set text [format "  %8.1f  %s -> %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    puts $text
+    puts $report $text
+  }
+}
+close $report
+
+# Compare every slice pin with the slice's own budget in functional mode
+if {$mode ne "func"} {
+  exit
+}
+
+# Read the budgets by running the slice's SDC against stand-in commands
+set budget_reader [interp create]
+$budget_reader eval {
+  set budgets {}
+  set period 0
+  set uncertainty 0
+  proc unknown {args} { return "" }
+  proc get_ports {patterns} { return $patterns }
+  proc create_clock {args} { set ::period [lindex $args [expr {[lsearch $args -period] + 1}]] }
+  proc set_clock_uncertainty {args} {
+    if {"-setup" in $args} { set ::uncertainty [lindex $args [expr {[lsearch $args -setup] + 1}]] }
+  }
+  proc record_delay {direction args} {
+    set at [lsearch $args -max]
+    if {$at < 0} return
+    foreach pattern [lindex $args end] { lappend ::budgets [list $direction $pattern [lindex $args $at+1]] }
+  }
+  proc set_input_delay {args} { record_delay input {*}$args }
+  proc set_output_delay {args} { record_delay output {*}$args }
+}
+$budget_reader eval [list source constraints/wbd_slice/func.sdc]
+set budgets [$budget_reader eval { set budgets }]
+set slice_period [$budget_reader eval { set period }]
+set slice_uncertainty [$budget_reader eval { set uncertainty }]
+interp delete $budget_reader
+
+# Find the budget of one slice port
+proc port_budget {name direction} {
+  foreach entry $::budgets {
+    lassign $entry side pattern value
+    if {$side eq $direction && [string match [string map {[ \\[ ] \\]} $pattern] $name]} {
+      return $value
+    }
+  }
+  return ""
+}
+
+# Read the rising clock's early and late arrival at a pin for each edge of the data
+proc pin_arrivals {pin} {
+  with_output_to_variable text {report_arrival [get_pins $pin]}
+  set found {}
+  foreach line [split $text \n] {
+    if {[regexp {^\(clk \^\) r ([-0-9.]+):([-0-9.]+) f ([-0-9.]+):([-0-9.]+)} [string trim $line] -> rise_early rise_late fall_early fall_late]} {
+      set found [list $rise_early $rise_late $fall_early $fall_late]
+    }
+  }
+  return $found
+}
+
+# List the slice's port bits from its netlist
+set ports {}
+set channel [open $slice_results/6_final.v]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);} $line -> direction high low name]} {
+    if {$high eq ""} {
+      dict set ports $name $direction
+    } else {
+      for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} { dict set ports "$name\[$bit\]" $direction }
+    }
+  }
+  if {[string match *endmodule* $line]} break
+}
+close $channel
+puts "Slice port bits: [dict size $ports]"
+
+# Time every pin against its budget and keep the worst bit of each bus
+set rows {}
+set untimed {}
+foreach slice $slices {
+  set worst {}
+  foreach port [dict keys $ports] {
+    set pin $slice/$port
+    set direction [dict get $ports $port]
+    set bus [regsub {\[[0-9]+\]$} $port {[*]}]
+    set budget [port_budget $port $direction]
+    if {[catch {pin_arrivals $pin} times]} {
+      set times {}
+    }
+    if {$budget eq "" || ![llength $times]} {
+      lappend untimed $slice/$port
+      continue
+    }
+    lassign $times rise_early rise_late fall_early fall_late
+    if {$direction eq "input"} {
+      set time [expr {max($rise_late, $fall_late) - $mean}]
+      set margin [expr {$budget - $time}]
+      set hold [expr {min($rise_early, $fall_early) - $mean}]
+    } else {
+      set rise_required [expr {$rise_late + [get_property [get_pins $pin] max_rise_slack]}]
+      set fall_required [expr {$fall_late + [get_property [get_pins $pin] max_fall_slack]}]
+      set time [expr {min($rise_required, $fall_required) - $mean}]
+      set margin [expr {$time - ($slice_period - $slice_uncertainty - $budget)}]
+      set hold ""
+    }
+    if {[dict exists $worst $bus]} {
+      set kept [dict get $worst $bus]
+      if {$hold ne ""} { set hold [expr {min($hold, [lindex $kept 5])}] }
+      if {$margin >= [lindex $kept 3]} {
+        dict set worst $bus [lreplace $kept 5 5 $hold]
+        continue
+      }
+    }
+    dict set worst $bus [list $direction $port $time $margin $budget $hold]
+  }
+  dict for {bus entry} $worst {
+    lappend rows [list $slice $bus {*}$entry]
+  }
+}
+
+# Write the port report, worst margin first within each instance
+set channel [open $out/ports_$corner.txt w]
+puts $channel "Slice pins against constraints/wbd_slice/func.sdc at $corner, from the mean register clock arrival ([format %.1f $mean] ps)"
+puts $channel "Inputs give the latest arrival, outputs the earliest required time, both in ps. Hold is the earliest input arrival against 0 ps."
+puts $channel [format "%-10s %-28s %-6s %-28s %9s %7s %8s %8s" instance port dir "worst bit" time budget margin hold]
+foreach slice $slices {
+  set own [lsort -real -index 5 [lsearch -all -inline -index 0 $rows $slice]]
+  foreach row $own {
+    lassign $row instance bus direction port time margin budget hold
+    set hold_text [expr {$hold eq "" ? "-" : [format %.1f $hold]}]
+    puts $channel [format "%-10s %-28s %-6s %-28s %9.1f %7s %8.1f %8s" $instance $bus [string range $direction 0 2] $port $time $budget $margin $hold_text]
+  }
+  lassign [lindex $own 0] instance bus direction port time margin budget
+  puts [format "Worst port of %s at %s: %s (%s) %.1f ps against %s ps, margin %.1f ps" $slice $corner $bus $port $time $budget $margin]
+}
+puts $channel "\nUntimed pins (the clock, constants, and bits without loads in the slice):\n[join $untimed \n]"
+close $channel
+puts "Untimed slice pins: [llength $untimed]"
