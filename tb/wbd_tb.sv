@@ -1241,6 +1241,93 @@ module wbd_tb;
     $display("FIGURE latency_cycles %0d", worst);
   endtask
 
+  // Bank order: the slice that the bank's round-robin pointer serves first
+  function automatic int round_robin_winner(int pointer, int asking);
+    for (int step = 0; step < SLICES; step++)
+      if (asking[(pointer + step) % SLICES])
+        return (pointer + step) % SLICES;
+    return -1;
+  endfunction
+
+  // Read a one-word tile on the bank with one slice alone, which moves the bank's pointer past that slice
+  task automatic point_bank(tile_t tile, int slice);
+    send_desc(tile_desc(tile, 1 << slice, 0, 1'b0));
+    wait_idle();
+  endtask
+
+  // Slice 3 starts a tile two banks before the bank, and slice 0 a one-word tile on the bank two edges later.
+  // Slice 3's third word and slice 0's first word then ask the bank in the same cycle.
+  task automatic contend(tile_t early, tile_t late, int bank, int pointer);
+    int early_id;
+    int late_id;
+    int winner;
+    int lag;
+    early_id = next_desc_id();
+    late_id = early_id + 1;
+    send_desc(tile_desc(early, 4'h8, 0, 1'b0));
+    send_desc(tile_desc(late, 4'h1, 0, 1'b0));
+    wait_idle();
+    if (desc_capture_cycle[late_id] - desc_capture_cycle[early_id] != 2) begin
+      fail($sformatf("bench: bank order descriptors taken %0d edges apart, the case needs 2",
+                     desc_capture_cycle[late_id] - desc_capture_cycle[early_id]));
+      return;
+    end
+
+    // Both first records take one cycle and every slice has the same latency, so the slice served second shows
+    // its first strobe one edge later than that latency
+    winner = round_robin_winner(pointer, 4'h9);
+    lag = int'(first_strobe[late_id * 4] - desc_capture_cycle[late_id]
+               - (first_strobe[early_id * 4 + 3] - desc_capture_cycle[early_id]));
+    if (lag != (winner == 0 ? 0 : 1))
+      fail($sformatf("bank order: bank %0d, pointer at slice %0d, must serve slice %0d first; slice 0 lags by %0d",
+                     bank, pointer, winner, lag));
+    $display("[%0d] bank order: bank %0d, pointer at slice %0d, slice %0d served first (strobes at edges %0d, %0d)",
+             cycle, bank, pointer, lag == 0 ? 0 : 3, first_strobe[early_id * 4 + 3], first_strobe[late_id * 4]);
+  endtask
+
+  // After a reset the pointer is at slice 0; later it stands after the last slice served, also across idle cycles
+  task automatic run_bank_order();
+    tile_t early [4];
+    tile_t late [4];
+    tile_t single [4];
+    int base;
+
+    for (int bank = 0; bank < 4; bank++) begin
+      base = HALF_WORDS + 32 * bank;
+      start_tile();
+      encode_vector(vector_with_count(3), SHORTEST);
+      early[bank] = prepare_tile(base + (bank + 2) % 4, 3);
+      push_tile(early[bank], 1'b0);
+      start_tile();
+      encode_vector(vector_with_count(4), SHORTEST);
+      late[bank] = place_tile(base + 8 + bank, 1'b0);
+      start_tile();
+      encode_vector(vector_with_count(2), SHORTEST);
+      single[bank] = place_tile(base + 16 + bank, bank == 3);
+    end
+    wait_idle();
+
+    for (int bank = 0; bank < 4; bank++) begin
+      // Leave the pointer away from slice 0 across the reset
+      point_bank(single[bank], 1);
+      reset_dut();
+      publish_half(HALF_WORDS + 500);
+      wait_idle();
+      for (int index = 0; index < 4; index++) begin
+        early[index].epoch = host_epoch[1];
+        late[index].epoch = host_epoch[1];
+        single[index].epoch = host_epoch[1];
+      end
+
+      // First contention after the reset, then with the pointer after slice 2 and after slice 3, which wraps to 0
+      contend(early[bank], late[bank], bank, 0);
+      point_bank(single[bank], 2);
+      contend(early[bank], late[bank], bank, 3);
+      point_bank(single[bank], 3);
+      contend(early[bank], late[bank], bank, 0);
+    end
+  endtask
+
   // Send tiles back to back to a slice set and check the vector rate
   task automatic measure_rate(tile_t tiles [$], int slices, string name, bit two_cycle);
     int record_cycles;
@@ -1773,6 +1860,28 @@ module wbd_tb;
     build_cycles++;
   endfunction
 
+  // Append a run-length record of pair + 1 pairs whose last pair is the first to pass lane 31. Every zero run
+  // stays below 32, so only the positions show the overflow.
+  function automatic void overflow_record(int pair);
+    int lanes_before;
+    int runs [15];
+    lanes_before = random_range(pair, 32);
+    for (int index = 0; index < pair; index++)
+      runs[index] = 0;
+    repeat (lanes_before - pair) runs[random_below(pair)]++;
+    runs[pair] = random_range(32 - lanes_before, 31);
+    build_bytes.push_back(8'(8'h40 | (pair + 1)));
+    for (int index = 0; index <= pair; index++) begin
+      build_bytes.push_back(8'(runs[index]));
+      build_bytes.push_back(8'(random_range(1, 255)));
+    end
+    build_records++;
+    build_cycles++;
+  endfunction
+
+  // Record cases of the errors run
+  localparam int RECORD_CASES = 32;
+
   task automatic run_errors();
     tile_t good;
     tile_t bad [$];
@@ -1799,7 +1908,7 @@ module wbd_tb;
 
     // Malformed records, each in its own tile and followed by a good tile
     address = HALF_WORDS;
-    for (int kind = 0; kind < 15; kind++) begin
+    for (int kind = 0; kind < RECORD_CASES; kind++) begin
       start_tile();
       leading = kind % 3 == 0 ? 0 : random_range(1, 4);
       repeat (leading) encode_vector(random_vector(30), SHORTEST);
@@ -1813,19 +1922,33 @@ module wbd_tb;
         build_bytes.push_back(8'h07);
         build_records++;
         build_cycles++;
+      end else if (kind == 15) begin
+        // The last record ends exactly at the tile's end, and the descriptor asks for one vector more
+        pad_records(31);
+        encode_vector(vector_with_count(32), RAW);
+      end else if (kind == 16) begin
+        pad_records((64 - 6 - extract_width) % 32);
+        encode_vector(vector_with_count(extract_width + 1), BITMASK);
+      end else if (kind == 17) begin
+        pad_records((64 - 5 - extract_width) % 32);
+        encode_vector(vector_with_count(extract_width), BITMASK);
+      end else if (kind >= 18) begin
+        overflow_record(kind - 17);
       end else begin
         repeat (6) encode_vector(random_vector(40), SHORTEST);
       end
       tile = prepare_tile(address, 0);
+      if (kind >= 15 && kind <= 17 && tile.length * 32 != build_bytes.size())
+        fail($sformatf("bench: record case %0d does not end at the tile's end", kind));
       push_tile(tile, 1'b0);
       bad.push_back(tile);
       address += int'(tile.length);
       build_random_tile(random_range(2, 6), 30);
-      tile = place_tile(address, kind == 14);
+      tile = place_tile(address, kind == RECORD_CASES - 1);
       after.push_back(tile);
       address += int'(tile.length);
     end
-    for (int kind = 0; kind < 15; kind++) begin
+    for (int kind = 0; kind < RECORD_CASES; kind++) begin
       slices = kind % 4 == 0 ? 4'hF : 1 << (kind % 4);
       if (kind % 5 == 4)
         slices = 4'h6;
@@ -1834,12 +1957,14 @@ module wbd_tb;
         send_desc(changed_desc(tile, slices, 1, 1'b0, tile.start, tile.length - 1, tile.vectors, 0, tile.epoch));
       else if (kind == 14)
         send_desc(changed_desc(tile, slices, 1, 1'b0, tile.start, tile.length + 1, tile.vectors, 1, tile.epoch));
+      else if (kind >= 15 && kind <= 17)
+        send_desc(changed_desc(tile, slices, 1, 1'b0, tile.start, tile.length, tile.vectors + 1, 0, tile.epoch));
       else
         send_desc(tile_desc(tile, slices, 1, 1'b0));
       send_desc(tile_desc(after[kind], slices, 2, 1'b0));
     end
     wait_idle();
-    $display("[%0d] errors: 15 malformed or mis-sized tiles answered, each next tile decoded", cycle);
+    $display("[%0d] errors: %0d malformed or mis-sized tiles answered, each next tile decoded", cycle, RECORD_CASES);
     read_all_registers();
   endtask
 
@@ -2036,8 +2161,13 @@ module wbd_tb;
     tile_t full_tile;
     tile_t run_tile;
     tile_t placed_tile;
+    tile_t further_tiles [$];
     logic [255:0] entry;
     logic [255:0] lanes;
+    int last_lanes [5] = '{8, 20, 24, 30, 31};
+    int address;
+    int last_lane;
+    int target;
 
     bring_up();
     for (int lane = 0; lane < 32; lane++) begin
@@ -2086,7 +2216,39 @@ module wbd_tb;
       end
     end
     placed_tile = place_tile(100, 1'b1);
+
+    // One-record tiles whose bytes after the record would place every further pair on one lane, the lane of the
+    // record's last pair or an empty one. The tile ends at the record, so those bytes must change nothing.
+    address = HALF_WORDS;
+    for (int pairs = 1; pairs < 15; pairs++) begin
+      for (int choice = -1; choice < 5; choice++) begin
+        last_lane = choice < 0 ? pairs - 1 : last_lanes[choice];
+        if (last_lane < pairs - 1 || (choice >= 0 && last_lane == pairs - 1))
+          continue;
+        for (int empty = 0; empty < 2; empty++) begin
+          start_tile();
+          lanes = '0;
+          lanes[8*last_lane +: 8] = 8'(random_range(1, 127));
+          while (lane_count(lanes) < pairs)
+            lanes[8*random_below(last_lane) +: 8] = 8'(random_range(1, 127));
+          encode_vector(lanes, RUN_LENGTH);
+          target = last_lane;
+          while (empty && lanes[8*target +: 8] != 8'd0)
+            target = random_below(32);
+          build_bytes.push_back(8'((target - last_lane + 31) % 32));
+          build_bytes.push_back(8'(128 + pairs));
+          for (int further = pairs + 1; further < 15; further++) begin
+            build_bytes.push_back(8'd31);
+            build_bytes.push_back(8'(128 + further));
+          end
+          further_tiles.push_back(place_tile(address, 1'b0));
+          address += int'(further_tiles[further_tiles.size() - 1].length);
+        end
+      end
+    end
+    publish_half(address);
     wait_idle();
+
     for (int lane = 0; lane < 32; lane++)
       send_desc(tile_desc(lane_tile, 4'hF, 32 + lane, 1'b0));
     send_desc(tile_desc(full_tile, 4'hF, 0, 1'b0));
@@ -2094,8 +2256,11 @@ module wbd_tb;
       send_desc(tile_desc(full_tile, 1 << slice, 0, 1'b0));
     send_desc(tile_desc(run_tile, 4'hF, 0, 1'b0));
     send_desc(tile_desc(placed_tile, 4'hF, 0, 1'b0));
+    foreach (further_tiles[index])
+      send_desc(tile_desc(further_tiles[index], 4'hF, 0, 1'b0));
     wait_idle();
     $display("[%0d] lanes: each lane singled out at every leaf port, body and tail masks", cycle);
+    $display("[%0d] lanes: %0d run-length records with further pairs past their count", cycle, further_tiles.size());
   endtask
 
   // Random mix
@@ -2420,6 +2585,7 @@ module wbd_tb;
     wait (started);
     if (test_index == 2) begin
       run_latency();
+      run_bank_order();
       wait_idle();
       wait_cycles(16);
       finish_run();
