@@ -7,7 +7,7 @@ with a band of leaf port buffers under them, and the store with its crossbar
 fills the north band. Every size below follows from the slice outline, which
 comes from the slice's own floorplan at 52% utilization, so the die moves
 with the slice. The figures are those of the current build, with a slice of
-203.15 x 62.10 um.
+203.96 x 62.10 um.
 
 .. list-table:: Bands of the die, south to north
    :header-rows: 1
@@ -31,18 +31,19 @@ with the slice. The figures are those of the current build, with a slice of
      - 1.05
      - north pins
 
-The die is 830.79 x 173.61 um, an aspect of 4.79:1, and cells and macros
-cover 45% of its core. Utilization at the top follows from the strip, so it
-is measured and not planned.
+The die is 834.03 x 173.61 um, an aspect of 4.80:1, and cells and macros
+cover 45% of its core on the floorplan and 46% once it is routed.
+Utilization at the top follows from the strip, so it is measured and not
+planned.
 
 Slice
 -----
 
 The slice's core is 59.94 um high (222 rows) and as wide as 52% utilization
-asks. Its cells take 3,771 um2 after scan insertion and its macros
-2,492 um2, so the core is (3,771 + 2,492) / 0.52 / 59.94 = 200.9 um wide,
-200.99 um in whole sites. A margin of 1.08 um on each side gives the outline
-of 203.15 x 62.10 um.
+asks. Its cells take 3,796 um2 after scan insertion and its macros
+2,492 um2, so the core is (3,796 + 2,492) / 0.52 / 59.94 = 201.7 um wide,
+201.80 um in whole sites. A margin of 1.08 um on each side gives the outline
+of 203.96 x 62.10 um.
 
 The lane-mask table stands in the north-east corner at R0. The four FIFO
 macros stand along the north edge west of it, in two pairs whose pin edges
@@ -53,7 +54,7 @@ one direction.
 Every slice signal pin is on M5, and its supply pins are its M6 straps.
 
 * South edge: 1,156 leaf pins spread over the whole width, a pitch of
-  203.15 / 1,156 = 0.176 um, or 3.7 M5 tracks. Each port takes a quarter of
+  203.96 / 1,156 = 0.176 um, or 3.7 M5 tracks. Each port takes a quarter of
   the edge, and its pins are ordered symmetrically about its strobe (lanes 0
   to 15 as data then valid, the strobe, lanes 16 to 31 as valid then data).
   A mirrored copy, whose leaf port k is wired to die port 3 - k with its bits
@@ -71,13 +72,13 @@ channel apart. ``u_slice_0`` and ``u_slice_1`` are placed R0 and
 the store in the middle. Each slice is then moved east by whole sites, at
 most 15 of them (0.81 um), until its first leaf pin lies on an M5 track of
 the top. A mirrored copy meets the track grid only at some offsets, and a
-leaf wire is straight only on a track. The channels come out 4.21 to
-4.64 um wide, inside the limit of 12 um. No signal needs them, because
+leaf wire is straight only on a track. The channels come out 4.00 to
+4.70 um wide, inside the limit of 12 um. No signal needs them, because
 every slice pin is on the north or south edge, and their rows are removed,
 since a row under 14 um beside a macro gets no tap cell.
 
-The die is therefore 2 x 2.16 + 4 x 203.15 + 3 x 4.32 + 16 x 0.054 =
-830.74 um wide, 830.79 um in whole sites.
+The die is therefore 2 x 2.16 + 4 x 203.96 + 3 x 4.32 + 16 x 0.054 =
+833.98 um wide, 834.03 um in whole sites.
 
 Leaf band
 ---------
@@ -91,9 +92,13 @@ buffer and on to the die pin. Under one slice the 1,156 buffers
 and each stands within 0.3 um of its pin column.
 
 The band is kept free of M5 straps over each slice's span of leaf pins, so
-that no strap stands in a leaf column. Its rails are fed from a strap pair
-in every channel and at both die edges, up to 208 um apart, which is enough
-for a band that holds only port buffers.
+that no strap stands in a leaf column. Its rails are fed only from a strap
+pair in every channel and at both die edges, up to 208 um apart, and that is
+not enough. The leaf buffers switch with every vector, and the static drop
+on the M2 rails reaches 30% on VDD and 19% on VSS in the middle of the band
+under each slice, against the top's share of 2%. The band needs supply
+between the leaf columns, for example thin M5 feeds on the free tracks
+between leaf wires, from the M6 straps down to the rails.
 
 North band
 ----------
@@ -226,17 +231,156 @@ die. The M8 and M9 straps are placed so that every bump stands on a strap of
 its own net (VDD centres at 5 + 10 k um, VSS at 10 k um), and the floorplan
 stops with an error if one does not. A bump is a 16 um pad, so it feeds its
 strap at three points 6 um apart. The floorplan writes these points to
-``results/power_sources.toml`` in the top's build folder, in the form that
-the sign-off configuration takes for its power sources. The static drop on
-this grid has not been analysed yet.
+``results/power_sources.toml`` in the top's build folder. The sign-off
+configuration lists the same points as its power sources, one line a bump,
+and ``make check-power-sources`` fails if the two differ, for example after
+the die has changed size. Sign-off's static drop analysis finds its worst
+drop in the leaf band, far over the limit (see `Leaf band`_). The drop figures rest
+on the banks' typical-only views and on each slice's own power figure, so
+they are estimates.
 
-Checking the floorplan
-----------------------
+Clock tree
+----------
 
-``make floorplan-top`` and ``make place-top`` build the top on the slice's
-views (``make views-slice``), and ``make route-top`` routes it globally to
-show the congestion of the store region. ``make check-targets-top`` holds the
-floorplan and the placement to the targets of utilization, macro
-orientation, keep-outs, pin sides and order, layers and scan.
-``make picture-top`` draws the placed top and a close-up of the store, and
-``make congestion-top`` draws the congestion map of a global route.
+The clock enters at ``clk`` in the middle of the north edge and drives one
+tree. Its sinks are the top's 4,753 scan flip-flops, the clock gates in front
+of them and the clock pins of the four slices. The tree is built from
+``BUFx4``, ``BUFx8`` and ``BUFx12f`` cells with a ``BUFx12f`` root, its skew
+is bounded to 30 ps, and the upper half of its levels is routed with a
+non-default rule. Setup is then repaired at SS and hold at FF, with 10 ps and
+8 ps in hand. Scan enable keeps the buffer tree that placement gave it.
+
+Slices
+~~~~~~
+
+The slice's registers lie one insertion delay behind its clock pin, so the
+top's tree must reach each slice pin early by that delay for the slice's
+registers to share the mean clock arrival of the top's registers. The tree
+builder does this itself when the slice's timing view gives the insertion
+delay as the clock pin's clock tree path. The timing model, however, takes
+that path from the slice's latest clock sink, its SRAMs included, which at SS
+lies about 100 ps past the mean of the slice's registers. The clock stage
+therefore hands the builder copies of the slice's views in which both clock
+tree path tables are shifted to start at the mean insertion delay that the
+slice's views record, 294.3 ps at SS and 164.6 ps at FF. The data arcs of the
+copies are unchanged.
+
+After the tree is built, each slice pin can take a few ``BUFx4`` cells in
+front of it, one at a time. A cell is kept only while it brings the slice's
+registers closer to the top's mean at both corners, and the kept cells are
+held against later repair. In the current build no slice keeps one.
+
+The figures below come from the final database with its extracted wires, with
+each slice's registers taken at its pin arrival plus its insertion delay. They
+rest on the slice's timing views and on the typical-only SRAM views, so they
+are estimates.
+
+.. list-table:: Clock arrival at the final stage (ps)
+   :header-rows: 1
+
+   * - corner
+     - top's registers (mean)
+     - ``u_slice_0`` pin, registers
+     - ``u_slice_1`` pin, registers
+     - ``u_slice_2`` pin, registers
+     - ``u_slice_3`` pin, registers
+   * - SS
+     - 488.7
+     - 198.6, +4.2
+     - 189.7, -4.7
+     - 194.1, -0.3
+     - 196.6, +2.2
+   * - FF
+     - 259.6
+     - 113.0, +18.0
+     - 99.7, +4.6
+     - 104.9, +9.9
+     - 111.3, +16.3
+
+The offsets are against the top's mean. ``make clock-top`` and the later
+stages print the same figures in their reports.
+
+Store banks
+~~~~~~~~~~~
+
+The banks' clock pins are taken off the clock net while the tree is built,
+since the builder would give them a macro tree of their own. Afterwards each
+bank gets a buffer of its own just outside its pin edge, fed from above the
+nearest leaf net. The buffer is then fed from higher in the tree while that
+brings the bank nearer the registers' mean arrival at SS, which leaves the
+four banks within 17 ps of it. A bank hung straight on a leaf net came 90 ps
+late, and some 1,100 bank inputs then needed hold buffers for the bank's
+50 ps hold time.
+
+Hold
+~~~~
+
+An input port's minimum delay is 0 ps from the mean arrival, and the 5%
+derates on a tree of some 500 ps at SS leave the input registers 50 to 70 ps
+short of hold before repair. The clock stage adds about 4,800 hold buffers,
+the global route stage 4,900 and the repair on the extracted wires 230 more,
+nearly all on input ports and on the scan paths between neighbouring
+flip-flops. They make up a quarter of the top's 39,800 cells.
+
+Routing
+-------
+
+Signals use M2 to M7 and the clock M4 to M7. The global route keeps 25% of
+every layer free for the detailed router, and is repaired once more for
+setup and hold on its own wires. Slew and load are repaired there only where
+a limit is broken. On routes that broke none, that repair once buffered
+14,000 nets that met their limits narrowly and lost 280 ps of setup in the
+crossbar band.
+
+The router counts overflow against the capacity left after that reserve,
+and states for every over-full gcell edge whether tracks are still free on
+it. The detailed route starts only when no edge is short of tracks and setup
+on the global routes misses by no more than 20 ps. In the current build
+666 gcell edges use part of the reserve, by 718 tracks in all, and none is
+short of tracks. The tightest spot is the mouth of the channel between
+``u_slice_1`` and ``u_slice_2``, where the buses of the two inner slices drop
+from the crossbar band. After the detailed route, the wires are extracted,
+setup and hold are repaired once more with 5 ps in hand, and the changed nets
+are routed again. The route ends with no violation and no antenna fault.
+
+The final stage fills every row gap with the R and L filler cells next to
+cells of their own threshold, and extracts the wires. The GDS merges the
+cells' layouts and the slice's own GDS, which stays a child cell
+``wbd_slice``. The kit has no layout for the store banks, so they stay
+abstract.
+
+Building and checking
+---------------------
+
+The top is built on the slice's own views from its final database: its
+abstract, its timing views at SS, TT and FF and their insertion delays.
+Before the slice is routed, ``make TOP_SLICE_VIEWS=build/wbd/views`` has the
+top write interim views from the slice's latest stage with a clock tree.
+Each stage is a make target, redone when its inputs change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``floorplan-top``, ``place-top``
+     - floorplan, power grid and placement with the scan chains stitched
+   * - ``clock-top``
+     - clock tree, setup and hold repair
+   * - ``global-route-top``, ``route-top``
+     - global route with repair, then the detailed route
+   * - ``final-top``, ``gds-top``
+     - filled database, DEF, netlist, SPEF and the merged GDS
+   * - ``picture-top``, ``congestion-top``
+     - the routed die with a close-up of the store, and the congestion map
+
+``make check-targets-top`` holds the floorplan and the placement to the
+targets of utilization, macro orientation, keep-outs, pin sides and order,
+layers and scan. Each die chain must run through the top's own flip-flops and
+then through ``u_slice_0`` to ``u_slice_3``, entering each slice at
+``scan_in[i]`` and leaving it at ``scan_out[i]``. ``make test-targets-top``
+shows that the check fails on a broken chain, on swapped leaf pins and on
+slices passed out of order. ``make early-top-place`` runs the early
+sign-off on the placed top with the slice's timing views, so that paths into
+and out of the slices are judged. ``make timing-top`` and ``make layout-top``
+run the sign-off timing and layout checks on the routed top.

@@ -204,6 +204,7 @@ set stray [lmap layer $supply_layers {expr {$layer in [dict get $target supply_l
 judge "grid layers" [expr {![llength $stray]}] [lsort $supply_layers] [dict get $target supply_layers]
 
 # Find the scan inputs reached from a net through buffers and inverters
+# A hardened block counts as one load at its scan input pin, and the chain goes on from its scan output.
 proc chain_loads {net} {
   set loads {}
   set ports {}
@@ -220,11 +221,13 @@ proc chain_loads {net} {
         continue
       }
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
+      set master [$inst getMaster]
       set pin [[$iterm getMTerm] getName]
-      if {[string match SDFH* $master] && $pin eq "SI"} {
-        lappend loads $inst
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      if {[string match SDFH* [$master getName]] && $pin eq "SI"} {
+        lappend loads [list $inst $pin]
+      } elseif {[$master isBlock] && [string match scan_in* $pin]} {
+        lappend loads [list $inst $pin]
+      } elseif {[regexp {^(BUF|HB|INV)} [$master getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend queue [$out getNet]
@@ -236,7 +239,16 @@ proc chain_loads {net} {
   return [list $loads $ports]
 }
 
+# Hardened blocks with scan pins, each passed once by every chain in name order
+set blocks [lmap inst [$block getInsts] {
+  set master [$inst getMaster]
+  expr {[$master isBlock] && [$master findMTerm {scan_in[0]}] ne "NULL" ? [list [$inst getName] $inst] : [continue]}
+}]
+set blocks [lmap pair [lsort -dictionary -index 0 $blocks] {lindex $pair 1}]
+set block_names [lmap inst $blocks {$inst getName}]
+
 # Trace every chain from its input port to its output port, once they are stitched after placement
+# Each chain must run through the level's own flops first, then through every block from scan_in[i] to scan_out[i].
 set chained {}
 set chain_report {}
 set broken {}
@@ -248,29 +260,57 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
   }
   set net [$bterm getNet]
   set length 0
+  set passed {}
+  set ended 0
   while 1 {
     lassign [chain_loads $net] loads ports
     if {[llength $loads] == 1} {
-      set flop [lindex $loads 0]
-      if {[dict exists $chained [$flop getName]]} {
-        lappend broken "chain $chain loops at [$flop getName]"
+      lassign [lindex $loads 0] inst pin
+      if {[[$inst getMaster] isBlock]} {
+        if {$pin ne "scan_in\[$chain\]"} {
+          lappend broken "chain $chain enters [$inst getName] at $pin"
+          break
+        }
+        if {[$inst getName] in $passed} {
+          lappend broken "chain $chain loops at [$inst getName]"
+          break
+        }
+        lappend passed [$inst getName]
+        set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+        if {$net eq "NULL"} {
+          lappend broken "chain $chain ends open at [$inst getName]/scan_out\[$chain\]"
+          break
+        }
+        continue
+      }
+      if {[llength $passed]} {
+        lappend broken "chain $chain reaches [$inst getName] after [lindex $passed end], not before the first block"
         break
       }
-      dict set chained [$flop getName] $chain
+      if {[dict exists $chained [$inst getName]]} {
+        lappend broken "chain $chain loops at [$inst getName]"
+        break
+      }
+      dict set chained [$inst getName] $chain
       incr length
-      set net [[$flop findITerm QN] getNet]
+      set net [[$inst findITerm QN] getNet]
       if {$net eq "NULL"} {
-        lappend broken "chain $chain ends open at [$flop getName]"
+        lappend broken "chain $chain ends open at [$inst getName]"
         break
       }
     } elseif {[llength $loads] == 0 && "scan_out\[$chain\]" in $ports} {
+      set ended 1
       break
     } else {
-      lappend broken "chain $chain forks or ends after $length flops"
+      lappend broken "chain $chain forks or ends after $length flops[expr {[llength $passed] ? " and [join $passed {, }]" : ""}]"
       break
     }
   }
+  if {$ended && $passed ne $block_names} {
+    lappend broken "chain $chain passes [join $passed {, }] in that order"
+  }
   lappend chain_report $length
+  puts "Chain $chain: [join [concat [list "$length own flops"] $passed] { -> }]"
 }
 set flops 0
 set plain {}
@@ -289,7 +329,7 @@ foreach inst [$block getInsts] {
 judge "flops swapped for scan" [expr {![llength $plain] && $flops > 0}] "$flops scan flops, [llength $plain] without scan" \
   "every flop a scan flop"
 if {$::env(CHECK_STAGE) ne "2_floorplan"} {
-  judge "scan chains" [expr {![llength $broken]}] [expr {[llength $broken] ? [lindex $broken 0] : "lengths $chain_report"}] \
+  judge "scan chains" [expr {![llength $broken]}] [expr {[llength $broken] ? [lindex $broken 0] : "own lengths $chain_report[expr {[llength $blocks] ? ", then $block_names" : ""}]"}] \
     "[dict get $target chains] chains from scan_in to scan_out"
   judge "flops on a chain" [expr {![llength $unchained]}] "[llength $unchained] of $flops off the chains" \
     "every flop on exactly one chain"

@@ -23,6 +23,8 @@ proc find_site {name} {
 }
 
 # Place a macro with its lower left corner at core-relative microns, snapped down to the rows
+# A position already on a site can come out a hair below it in floating point, so the snap allows a
+# millionth of a site before it drops to the site below.
 proc place_macro_at {inst x y orient} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -30,8 +32,8 @@ proc place_macro_at {inst x y orient} {
   set dbu [$block getDbUnitsPerMicron]
   set step_x [$site getWidth]
   set step_y [$site getHeight]
-  set at_x [expr {[$core xMin] + int(floor($x * $dbu / $step_x)) * $step_x}]
-  set at_y [expr {[$core yMin] + int(floor($y * $dbu / $step_y)) * $step_y}]
+  set at_x [expr {[$core xMin] + int(floor($x * $dbu / $step_x + 1e-6)) * $step_x}]
+  set at_y [expr {[$core yMin] + int(floor($y * $dbu / $step_y + 1e-6)) * $step_y}]
   place_macro -macro_name [$inst getName] -location [list [expr {double($at_x) / $dbu}] [expr {double($at_y) / $dbu}]] \
     -orientation $orient -exact
   $inst setPlacementStatus FIRM

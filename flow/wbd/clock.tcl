@@ -1,27 +1,155 @@
 # Top level clock tree
 
 source [file dirname [info script]]/setup.tcl
-load_stage 3_place
 
-# Build the tree, then time from the mean arrival
-# The port budgets count from the registers' mean clock arrival, so the constraints are read again.
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -root_buf BUFx12f_ASAP7_75t_R
+# Load the slow and the fast corner, for setup repair at one and hold repair at the other
+set flow(corners) {SS FF}
+
+# Give the tree builder slice views whose clock tree paths hold the mean insertion delay
+# The timing model takes the clock pin's clock tree path from the slice's latest sink, its SRAM clock
+# pins included, about 100 ps past the mean of its registers at SS, and the builder balances the slice
+# to that path. Each table is shifted so that it starts at the mean that the slice's views record.
+# The data arcs stay as written, so the views time the design exactly as the slice's own.
+set tree_views $::env(RESULTS_DIR)/tree_views
+file mkdir $tree_views
+file copy -force $flow(slice_views)/wbd_slice.lef $tree_views
+foreach corner $flow(corners) {
+  file copy -force $flow(slice_views)/wbd_slice_${corner}_insertion.tcl $tree_views
+  source $flow(slice_views)/wbd_slice_${corner}_insertion.tcl
+  set channel [open $flow(slice_views)/wbd_slice_$corner.lib]
+  set text [read $channel]
+  close $channel
+  set start [string first {pin("clk")} $text]
+  set end [string first "    pin(" $text [expr {$start + 1}]]
+  set clock_pin [string range $text $start [expr {$end - 1}]]
+  set position 0
+  set tables 0
+  while {[set position [string first _clock_tree_path\; $clock_pin $position]] >= 0} {
+    foreach edge {rise fall} {
+      regexp -start $position -indices {values\("([^"]*)"\)} $clock_pin -> range
+      set numbers [split [string range $clock_pin {*}$range] ,]
+      set offset [expr {[lindex $numbers 0] - $slice_clock_insertion($corner)}]
+      set moved [join [lmap number $numbers {format %.2f [expr {$number - $offset}]}] ,]
+      set clock_pin [string replace $clock_pin {*}$range $moved]
+      set position [expr {[lindex $range 0] + [string length $moved]}]
+      incr tables
+    }
+  }
+  if {$tables != 4} {
+    error "the $corner view of the slice has $tables clock tree path tables on its clock pin, not 4"
+  }
+  set channel [open $tree_views/wbd_slice_$corner.lib w]
+  puts -nonewline $channel [string replace $text $start [expr {$end - 1}] $clock_pin]
+  close $channel
+}
+set flow(slice_views) $tree_views
+load_stage 3_place
+release_scan_enable scan_en 5
+
+# Take the store banks' clock pins off the clock net while the tree is built
+# The tree builder would put the banks on a macro tree of their own, clocked well before the registers.
+set bank_clocks [detach_macro_clocks fakeram7_256x256]
+
+# Build one tree from the clock pin at the north edge centre, with bounded skew
+# The slices stay on the net as sinks. Their timing views carry the slice's own insertion delay as the
+# clock pin's clock tree path, so the builder reaches each slice pin early by about that delay.
+build_clock_tree $flow(clock_skew) -buf_list $flow(clock_buffers) -root_buf [lindex $flow(clock_buffers) end] \
+  -apply_ndr half
+set_propagated_clock [all_clocks]
+
+# Hang the bank clock pins on buffers of their own beside the banks, fed from above the nearest leaf
+# Each buffer is then fed from higher in the tree while that brings its bank nearer the registers'
+# mean arrival at SS. A bank clock on a plain leaf came 90 ps late, and some 1,100 bank inputs
+# then needed hold buffers for the bank's 50 ps hold time.
+set bank_buffers [attach_macro_clocks $bank_clocks clk $flow(bank_clock_gap)]
+global_connect
+set ::clock_tree_built 1
+balance_macro_clocks $bank_buffers clk SS
+
+# Read the constraints again on the built tree
+# Port budgets count from the registers' mean arrival, which exists only once the tree is built.
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+release_scan_enable scan_en 5
 estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold
+
+# Trim each slice's clock pin with whole buffers towards the top's mean arrival
+# The builder balances at one corner on its own estimates, which leaves a slice's registers up to
+# some 30 ps off the top's mean. A buffer is kept while it brings the worst offset over both corners
+# closer to zero, and is held against later repair.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc worst_slice_offset {name} {
+  global flow
+  set worst 0.0
+  foreach corner $flow(corners) {
+    lassign [dict get [lindex [slice_clock_offsets $corner] 1] $name] pin offset
+    set worst [expr {max($worst, abs($offset))}]
+  }
+  return $worst
+}
+foreach inst [instances_of wbd_slice] {
+  set name [$inst getName]
+  set box [[$inst findITerm clk] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[[$inst getBBox] yMax] / double($dbu) + 1.0}]]
+  set worst [worst_slice_offset $name]
+  set kept {}
+  while 1 {
+    set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $flow(slice_clock_buffer) \
+      -load_pins [get_pins $name/clk] -location $location -buffer_name ${name}_clock -net_name ${name}_clock]]]
+    estimate_parasitics -placement
+    set trial [worst_slice_offset $name]
+    puts [format "%s: worst offset %.1f ps with %d clock buffers, %.1f ps with one more" $name $worst [llength $kept] $trial]
+    if {$trial < $worst} {
+      set worst $trial
+      lappend kept [$buffer getName]
+      continue
+    }
+
+    # Take the last buffer out again
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    set pin [$inst findITerm clk]
+    $pin disconnect
+    $pin connect $input
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    break
+  }
+  foreach kept_buffer $kept {
+    set_dont_touch [get_cells $kept_buffer]
+  }
+  puts [format "%s: %d clock buffers ahead of the slice, worst offset %.1f ps" $name [llength $kept] $worst]
+}
+report_slice_clocks
+
+# Repair setup at the slow corner, then hold at both
+set flow(setup_margin) 10
+set flow(hold_margin) 8
+repair_timing -setup -setup_margin $flow(setup_margin)
+repair_timing -hold -hold_margin $flow(hold_margin)
 detailed_placement
 check_placement -verbose
 
 # Check and save
 check_macros
 check_supplies
+check_constrained
+
+# Report functional timing with the scan enable held at 0, as sign-off times it
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 stage_report clock {
+  report_design_area
   report_clock_skew
+  report_clock_latency -clock clk
+  report_clock_latency -clock clk -include_internal_latency
+  report_slice_clocks
   report_worst_slack -max
   report_worst_slack -min
-  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+  report_tns
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1
 }
 save_stage 4_cts

@@ -74,10 +74,8 @@ foreach inst $slices orient $orients {
 }
 
 # Place the slices and check that their leaf pins stayed on the tracks
-# place_macro_at floors each position to the site grid, so half a database unit is added to keep
-# a position that is already on a site from dropping to the site below.
 foreach inst $slices orient $orients {
-  place_macro_at $inst [expr {[dict get $slice_x [$inst getName]] + 0.0005}] $slice_y $orient
+  place_macro_at $inst [dict get $slice_x [$inst getName]] $slice_y $orient
   set box [[$inst findITerm {leaf0_data[0]}] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   if {abs($pin_x - [snap_to_track M5 $pin_x]) > 1e-4} {
@@ -99,7 +97,7 @@ set east_pair [expr {$centre + $flow(fill_gap) / 2.0}]
 foreach {west_bank east_bank} $banks pair_x [list $west_pair $east_pair] {
   place_macro_at $west_bank $pair_x $bank_y R0
   set partner_east [expr {double([[$west_bank getBBox] xMax]) / $dbu}]
-  set x [expr {ceil(($partner_east + 0.072) / $site_width) * $site_width + 0.0005}]
+  set x [expr {ceil(($partner_east + 0.072) / $site_width) * $site_width}]
   place_macro_at $east_bank $x $bank_y MY
 }
 set store_west [expr {double([[[lindex $banks 0] getBBox] xMin]) / $dbu}]

@@ -9,17 +9,19 @@ set flow(thresholds) {RVT LVT}
 set flow(corners) {SS}
 set flow(macros) {fakeram7_256x256}
 set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
-set flow(slice_lef) $::env(SLICE_LEF)
-set flow(slice_lib) $::env(SLICE_LIB)
+set flow(slice_views) $::env(SLICE_VIEWS)
 
-# Read the slice abstract after the kit's views
-# The slice is a hardened block, so its LEF and timing view come from its own flow.
+# Read the slice abstract after the kit's views, and its timing view at each corner
+# The slice is a hardened block, so its LEF and timing views come from its own flow.
 rename read_platform read_kit_platform
 proc read_platform {} {
   global flow
   read_kit_platform
-  read_lef $flow(slice_lef)
-  read_liberty $flow(slice_lib)
+  read_lef $flow(slice_views)/wbd_slice.lef
+  foreach corner $flow(corners) {
+    set option [expr {[llength $flow(corners)] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$option $flow(slice_views)/wbd_slice_$corner.lib
+  }
 }
 
 # Floorplan
@@ -44,11 +46,55 @@ set flow(bump_points) {-6.0 0.0 6.0}
 # Routing
 set flow(signal_layers) M2-M7
 set flow(clock_layers) M4-M7
+set flow(route_adjustment) 0.25
+set flow(route_setup_floor) -20
+set flow(routed_setup_margin) 5
+set flow(routed_hold_margin) 5
 
 # Placement
 set flow(density) 0.70
 set flow(scan_chains) 8
 
+# Clock tree
+set flow(clock_buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set flow(clock_skew) 30
+set flow(slice_clock_buffer) BUFx4_ASAP7_75t_R
+set flow(bank_clock_gap) 2.0
+
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
+}
+
+# Measure the clock arrival at each slice's registers against the mean of the top's own registers
+# A slice's registers are reached at its clock pin's arrival plus the insertion delay from its views.
+# Returns the top's mean and, for each slice, its pin arrival and the offset of its registers.
+proc slice_clock_offsets {corner} {
+  global flow
+  source $flow(slice_views)/wbd_slice_${corner}_insertion.tcl
+  set top [mean_clock_arrival clk $corner]
+  set offsets {}
+  foreach inst [instances_of wbd_slice] {
+    set name [$inst getName]
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_pins $name/clk] }
+    if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+      error "no rising clock arrival at $name/clk at $corner"
+    }
+    set pin [expr {($early + $late) / 2}]
+    dict set offsets $name [list $pin [expr {$pin + $slice_clock_insertion($corner) - $top}]]
+  }
+  return [list $top $offsets]
+}
+
+# Report the slices' clock arrivals at every corner
+proc report_slice_clocks {} {
+  global flow
+  foreach corner $flow(corners) {
+    lassign [slice_clock_offsets $corner] top offsets
+    puts [format "%s: mean clock arrival at the top's registers %.1f ps" $corner $top]
+    dict for {name figures} $offsets {
+      lassign $figures pin offset
+      puts [format "%s: %s clock pin %.1f ps, registers %.1f ps (%+.1f ps from the top's)" \
+        $corner $name $pin [expr {$top + $offset}] $offset]
+    }
+  }
 }
