@@ -121,7 +121,7 @@ are the Murphi models that ``make model`` runs.
        registers of DR-5.
      - placed and signed-off timing of the ``fill_*`` and ``desc_*`` paths in
        ``func`` at SS
-     - open
+     - closed: top timing group passes at SS (+22.0 ps), flat +7.1 ps on fill_data
    * - DR-10
      - MY reverses each leaf port's bit order in ``u_slice_2`` and
        ``u_slice_3``. Undoing it at the top needs 289 crossing wires per
@@ -133,7 +133,7 @@ are the Murphi models that ``make model`` runs.
      - ``test=lanes`` (every die leaf port's lane order in both
        orientations), the top's routed leaf band with no crossing, seen in
        the layout picture
-     - open
+     - closed: lanes run passes; top routed with straight leaf wires
    * - DR-11
      - With the slice clock pins balanced to the top's register latency,
        slice registers are clocked one slice insertion delay (100 to 200 ps)
@@ -144,7 +144,7 @@ are the Murphi models that ``make model`` runs.
        insertion delay from its timing view, and the slice budgets are
        derived on that basis.
      - flat timing across both levels with the per-instance port report
-     - open
+     - open: flat timing met; 15 port groups over budget until the revision
    * - DR-12
      - With the banks in two mirrored pairs, about 1,280 bus wires cross each
        inner bank, where M6 is the only horizontal signal layer (1,312 tracks
@@ -157,7 +157,7 @@ are the Murphi models that ``make model`` runs.
        pin channel is 20 um wide for its 790 descending wires.
      - the top's trial floorplan through global and detailed route of the
        store region, with its congestion map and picture
-     - open
+     - closed: whole top routed with 0 router violations
    * - R2-1
      - The R90 banks of the DR-12 fix. ASAP7 fins and gates run in one fixed
        direction on fixed grids, so a bank turned by 90 degrees could not be
@@ -205,7 +205,7 @@ are the Murphi models that ``make model`` runs.
        open until then.
      - the top's IR-drop run, with the current at the slices' supply pins
        read from its report
-     - open
+     - open: the top draws the slices at their supply pins (301 mW of macros); top drop 30.4% fails
    * - R2-5
      - A run-length record whose zero runs carry weights past lane 31, for
        example 15 pairs with a zero run of 2 (45 lanes), or one pair with a

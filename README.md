@@ -8,7 +8,9 @@ columns below it: 128 weights a cycle at 1.0 GHz. It is built in ASAP7 as a
 top level `wbd` with four placements of one hardened partition `wbd_slice`
 (two of them mirrored), 24 SRAM macros and about 100,000 cells.
 
-![routed slice partition](runs/wbd_slice.png)
+![routed top level: the store in the north band, the four slices in one row along the south edge](runs/wbd.png)
+
+The picture is the routed top, drawn without its supply mesh; `runs/wbd_slice.png` shows the routed slice partition.
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the
 interface specification (`doc/interface.rst`), integration notes, floorplan,
@@ -16,25 +18,34 @@ budgets, the protocol models, verification and the design review table.
 
 ## Status
 
-Figures below come from commit `COMMIT` unless a row names another run; the
-run records in `runs/` say how each was made. The design is **not signed off**:
-`signoff/pending` lists every open item with its figure.
+Figures come from commit `cd7ce9d` and the runs recorded in `runs/`
+(`runs/runs.csv` and one record a run that decided something). The design is
+**not signed off**: the slice partition gives `SIGNOFF PASS`, the top level
+has not had its whole sign-off run, and `signoff/pending` lists every open
+item with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, slice, SS func setup | 1.0 GHz, 5% OCV, 30 ps uncertainty | +83.5 ps (routed, extracted) | slice first sign-off |
-| clock, slice, FF hold | 10 ps uncertainty | +8.0 ps | slice first sign-off |
-| clock, top, SS func setup | 1.0 GHz | +18.9 ps placed, ideal clocks | top placement |
-| sustained rate at 30% density, each tile decoded four times | at least 124 weights a cycle | 128.0 | testbench `test=workload` |
+| slice sign-off | `SIGNOFF PASS` | PASS, 27 checks (`runs/signoff/wbd_slice.txt`) | slice whole sign-off with `--record` |
+| slice setup, SS, func | 1.0 GHz, 5% OCV, 30 ps uncertainty | +56.5 ps, routed and extracted | slice whole sign-off |
+| slice hold, FF | 10 ps uncertainty | +7.7 ps | slice whole sign-off |
+| top setup, SS, func | 1.0 GHz | +22.0 ps, routed and extracted | top timing group (`runs/2026-12-25-top-first-route.rst`) |
+| top hold, FF | 10 ps uncertainty | +6.6 ps | top timing group |
+| flat timing, top and four slices | met in both modes at both corners | met: func +7.1 ps setup at SS, +6.7 ps hold at FF; shift met | `make flat-timing` (`runs/flat/summary.txt`) |
+| slice ports against one budget set | every port of every instance inside it | 15 port groups over at SS, by up to 62.6 ps; all inside at FF: open | `runs/flat/ports_SS.txt` |
+| budget revision | exactly one, after the first flat run | not made yet: open | |
+| sustained rate, 30% density, each tile decoded four times | at least 124 weights a cycle | 128.0 | testbench `test=workload` |
 | latency, descriptor to first strobe | at most 20 cycles | 16 (worst over every first-record type, one slice and four) | testbench `test=latency` |
-| slice cells | about 22,000 | 20,181 (synthesis, `EXTRACT_WIDTH` 27) | first synthesis |
-| top cells of its own | about 14,000 | 13,349 (synthesis, before scan and port buffers) | first synthesis |
-| partition utilization | 52% at the floorplan | 52.0% floorplan, 57.1% routed | slice floorplan, first sign-off |
-| SLVT share | at most 28% at each level | 0% (no SLVT cell is used) | synthesis libraries |
-| static IR drop | 3% per rail (top 2.0%, slice 1.0%) | slice 1.69% VDD, 1.80% VSS: open | slice first sign-off |
-| flat timing across both levels | met in both modes at both corners | not run yet | |
+| slice cells | about 22,000 | 20,176 (`EXTRACT_WIDTH` 27) | slice sign-off, size check |
+| top cells of its own | about 14,000 | 13,349 before scan and port buffers | first synthesis |
+| partition utilization | 52% at the floorplan | 52.0% at the floorplan, 57.1% routed | slice floorplan, slice sign-off |
+| SLVT share | at most 28% at each level | 0%: no SLVT library is given to synthesis or repair (no counting script yet) | flow settings |
+| static IR drop | 3% per rail: top 2.0%, slice 1.0% | slice 0.68% VDD, 0.63% VSS; top 30.4% VDD, 18.6% VSS: open | slice sign-off, top layout group |
+| die | strip about 5:1 | 830.8 x 173.6 um (4.79:1) | top floorplan |
+| RTL freeze | declared after the budget revision | not declared | |
 
-Slack figures that rest on the typical-only SRAM views are estimates.
+Slack and power figures that pass through the SRAM views rest on typical-only
+models and are estimates.
 
 ## What you need
 
@@ -64,9 +75,18 @@ models; `make signoff-slice` runs the slice's whole sign-off.
 
 ## Closed and open
 
-Closed: the specification, interface specification and review table; the
-protocol models; the reference model and the testbench (all twelve runs pass
-on the RTL); the slice through routing and GDS with setup, hold, clocks, DRC
-and LVS passing sign-off; the top placed on the slice's abstract.
+Closed: the specification, the interface specification and the design review
+table (the rows that runs cover are marked there); the protocol models
+(`make model`); the reference model and the testbench, whose twelve runs pass
+on the RTL with 30 of 30 mutants caught at the top and 30 of 30 at the slice;
+the slice partition through GDS and its hand-off views with `SIGNOFF PASS`;
+the top routed to GDS on the slice's views, meeting setup and hold in the
+sign-off command's timing group; flat timing across both levels; the scan
+shift simulation of every chain and the four-state reset check.
 
-Open: see `signoff/pending`.
+Open, each in `signoff/pending`: the slice ports over budget in flat timing
+and the one budget revision that follows; the top's IR drop, whose leaf band
+is fed only from the channels; the top's whole sign-off run; the summed drop
+of both levels; the project's own scripts for the SLVT share, the clock
+across the levels and the routed utilization; RTL freeze and the outline; one
+slice mutant that only a reset shorter than the minimum can reach.
