@@ -30,7 +30,9 @@ as ``dut.u_slice_0`` of the same bench.
        other half is refilled, with ``FIGURE weights_per_cycle``
    * - ``latency``
      - no contention, each slice alone and all four together, each
-       first-record type, with ``FIGURE latency_cycles`` for the worst case
+       first-record type, with ``FIGURE latency_cycles`` for the worst case,
+       then the store's round-robin order after reset, seen in the edge of
+       each contending slice's first strobe
    * - ``extract``
      - vectors of exactly ``EXTRACT_WIDTH`` nonzeros at one a cycle, one more
        at two cycles, and tiles whose last record ends late in the window
@@ -42,7 +44,9 @@ as ``dut.u_slice_0`` of the same bench.
        fill word and a descriptor for one half in the same cycle
    * - ``errors``
      - each malformed descriptor and record, each followed by a good tile
-       that must decode exactly
+       that must decode exactly, including tiles whose last record ends at
+       the tile's last byte and run-length records whose last pair is the
+       first past lane 31
    * - ``credits``
      - more than 64 tiles, each started on an idle slice
    * - ``status``
@@ -53,7 +57,8 @@ as ``dut.u_slice_0`` of the same bench.
        and after a tile has started
    * - ``lanes``
      - every lane singled out at every die leaf port, with body and tail
-       masks, in both slice orientations
+       masks, in both slice orientations, and run-length records of 1 to 14
+       pairs ending on chosen lanes
    * - ``random``
      - random gaps, stalls, table rewrites and resets (seed 7)
    * - ``golden``
