@@ -36,7 +36,7 @@ TOP_RESULTS := $(BUILD)/$(TOP)/results
 .PHONY: help synth synth-slice synth-top count-slice floorplan-slice place-slice \
   clock-slice global-route-slice route-slice final-slice gds-slice handoff-slice signoff-slice \
   picture-slice check-targets-slice test-targets test-flow-checks equiv-slice early-slice early-top \
-  validate model ci ci-bench ci-slice clean-slice FORCE
+  validate model ci ci-bench vt-share test-vt-share ci-slice clean-slice FORCE
 
 help:
 	@echo "synth-slice          synthesize the slice (EXTRACT_WIDTH=N overrides the RTL's width)"
@@ -75,6 +75,7 @@ help:
 	@echo "scan-sim-top         shift a pattern through every die scan chain of the top"
 	@echo "x-sim                four-state check of control outputs after reset"
 	@echo "flat-timing          time the top and its four slices flat, with the per-instance port report"
+	@echo "vt-share             SLVT share of each level against the 28% limit"
 	@echo "validate             read every sign-off configuration"
 	@echo "model                run the protocol models"
 	@echo "ci                   every check of continuous integration"
@@ -243,7 +244,17 @@ model:
 	$(MAKE) -C model model
 
 # Continuous integration
-ci: ci-bench ci-slice equiv-slice early-slice early-top check-targets-slice test-targets test-flow-checks
+ci: ci-bench ci-slice equiv-slice early-slice early-top check-targets-slice test-targets test-flow-checks vt-share test-vt-share
+
+# SLVT share of each level, on the latest netlist that make has built
+vt-share: $(SLICE_RESULTS)/3_place.odb $(TOP_NETLIST)
+	python3 scripts/vt_share.py $(lastword $(wildcard $(SLICE_RESULTS)/3_place.v $(SLICE_RESULTS)/6_final.v)) \
+	  $(lastword $(TOP_NETLIST) $(wildcard $(TOP_RESULTS)/6_final.v))
+
+# Show that the share check fails on a netlist over the limit
+test-vt-share:
+	@if python3 scripts/vt_share.py tests/cases/vt_share_over.v; then echo "the share check passed a netlist over the limit"; exit 1; fi
+	@echo "The share check caught the netlist over the limit"
 
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_$(TOP)_bench

@@ -39,7 +39,7 @@ item with its figure.
 | slice cells | about 22,000 | 20,176 (`EXTRACT_WIDTH` 27) | slice sign-off, size check |
 | top cells of its own | about 14,000 | 13,349 before scan and port buffers | first synthesis |
 | partition utilization | 52% at the floorplan | 52.0% at the floorplan, 57.1% routed | slice floorplan, slice sign-off |
-| SLVT share | at most 28% at each level | 0%: no SLVT library is given to synthesis or repair (no counting script yet) | flow settings |
+| SLVT share | at most 28% at each level | 0% at both levels (27,464 slice and 39,777 top cells, routed) | `make vt-share` |
 | static IR drop | 3% per rail: top 2.0%, slice 1.0% | slice 0.68% VDD, 0.63% VSS; top 30.4% VDD, 18.6% VSS: open | slice sign-off, top layout group |
 | die | strip about 5:1 | 830.8 x 173.6 um (4.79:1) | top floorplan |
 | RTL freeze | declared after the budget revision | not declared | |
@@ -87,6 +87,5 @@ shift simulation of every chain and the four-state reset check.
 Open, each in `signoff/pending`: the slice ports over budget in flat timing
 and the one budget revision that follows; the top's IR drop, whose leaf band
 is fed only from the channels; the top's whole sign-off run; the summed drop
-of both levels; the project's own scripts for the SLVT share, the clock
-across the levels and the routed utilization; RTL freeze and the outline; one
+of both levels; the project's own scripts for the clock across the levels and the routed utilization; RTL freeze and the outline; one
 slice mutant that only a reset shorter than the minimum can reach.
