@@ -5,9 +5,9 @@ The slice partition ``wbd_slice`` is hardened once and placed four times, two
 copies at R0 and two mirrored. One constraint set must close in all four
 placements, so every slice port carries one budget: the external delay that the
 top may spend on its side of the boundary. This page derives the first budget
-set from the plan. It will be revised once from the first flat timing run with
-extracted parasitics across both levels, and both versions stay here with the
-reason.
+set from the plan and then gives the one revision that followed the first flat
+timing run with extracted parasitics across both levels. The slice is built
+with the revised set, and both versions stay here with the reason.
 
 How a budget counts
 -------------------
@@ -59,8 +59,8 @@ The plan places the fetch station and the command queue registers up to about
 reach their die pins through one buffer in the top's leaf band, where the
 specification's leaf budget of 500 ps takes over.
 
-Functional budgets
-------------------
+First functional budgets
+------------------------
 
 Each side keeps half of the spare time, which is 970 ps less both parts. The
 budget is the top's part plus its half, rounded to 10 ps.
@@ -105,8 +105,8 @@ The leaf budget leaves the die's leaf path at 196 + 40 = 236 ps from the mean
 arrival to the die pin, inside the 470 ps that the die's own 500 ps budget
 allows.
 
-Shift budgets
--------------
+First shift budgets
+-------------------
 
 In shift mode the same parts share 4970 ps, and the die's ports have 2.0 ns,
 which replaces the 500 ps in the leaf row.
@@ -139,6 +139,99 @@ which replaces the 500 ps in the leaf row.
      - 226 ps
      - 2704 ps
      - 3390 ps
+
+Revision from the first flat run
+--------------------------------
+
+The first flat run timed the routed top with all four routed slices, each
+slice's SPEF read on its instance, at SS and FF in both modes. It met setup and
+hold everywhere, but 15 port groups lay outside the first budget set at SS. The
+top's part of those paths had come out longer than its estimate, while the
+slice, timed alone on its routed database with the first set, kept 117 to
+153 ps on every one of those groups. The revision therefore moves the boundary
+into the slice by the top's excess plus about 20 ps, and leaves every other
+budget as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - first budget
+     - top's part in the first flat run
+     - slice slack alone, first budget
+     - revised budget
+   * - ``fetch_*``, ``cmd_*``, ``rst_n``, ``scan_en``
+     - 580 ps
+     - 615.1 ps (``rst_n`` of ``u_slice_0``)
+     - 129.9 ps
+     - 640 ps
+   * - ``scan_in``
+     - 580 ps
+     - 642.1 ps (``u_slice_3``)
+     - 132.0 ps
+     - 680 ps
+   * - ``mirror``
+     - 280 ps
+     - 0 ps (tie cell)
+     - 153.4 ps
+     - 280 ps
+   * - ``credit_return``, ``cmd_credit_return``, ``done_*``
+     - 530 ps
+     - 444.7 ps (``cmd_credit_return`` of ``u_slice_0``)
+     - 231.6 ps
+     - 530 ps
+   * - ``scan_out``
+     - 530 ps
+     - 542.8 ps (``u_slice_0``)
+     - 150.9 ps
+     - 560 ps
+   * - ``leaf*``
+     - 640 ps
+     - 702.6 ps (``leaf0_lane_valid`` of ``u_slice_1``)
+     - 116.9 ps
+     - 720 ps
+
+For an input the top's part is the latest arrival at the slice pin. For an
+output it is the period less the setup uncertainty less the earliest required
+time at the pin. The causes were these:
+
+* ``rst_n`` leaves one reset register at the top and reaches the four slices,
+  830 um apart, through one buffer tree.
+* A slice's ``scan_in`` is driven by the ``scan_out`` of the slice before it,
+  so its arrival includes that slice's own output path and about 200 um of
+  channel-to-channel wire with hold buffers.
+* The top's hold repair put buffers on the leaf outputs of ``u_slice_1``
+  (four on the worst one, 140 ps at SS), ahead of the die's leaf buffers.
+
+The shift budgets move by the same amounts (2640, 2680, 2560 and 3470 ps),
+because the top's parts are the same wires. The flat shift run had more than
+2.4 ns of slack and needed no change of its own.
+
+The slice was rebuilt from synthesis with the revised set, and the top was
+rebuilt on its new views. The second flat run puts every port of every
+instance inside the revised set at SS and FF in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup, func SS
+     - hold, func FF
+     - ports outside the budget
+     - worst port margin at SS
+   * - first flat run, first budgets
+     - 7.1 ps
+     - 6.7 ps
+     - 15 groups, worst -62.6 ps
+     - -62.6 ps
+   * - second flat run, revised budgets
+     - 15.3 ps
+     - 3.6 ps
+     - none
+     - 31.0 ps (``scan_out`` of ``u_slice_2``)
+
+The first run's reports are in ``runs/flat/first/`` and the second's in
+``runs/flat/``.
 
 Hold
 ----

@@ -29,21 +29,29 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Fetch, command, reset and scan inputs from the top's registers
-set north_inputs [get_ports {fetch_valid fetch_data[*] cmd_valid cmd_data[*] rst_n scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 2580 $north_inputs
+# Fetch, command and reset inputs from the top's registers
+set north_inputs [get_ports {fetch_valid fetch_data[*] cmd_valid cmd_data[*] rst_n scan_en}]
+set_input_delay {*}$outside -max 2640 $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs
+
+# Scan inputs from the top's chain segment or the slice before
+set_input_delay {*}$outside -max 2680 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 
 # Mirror tie-off from a tie cell at the top
 set_input_delay {*}$outside -max 2280 [get_ports mirror]
 set_input_delay {*}$outside -min 0 [get_ports mirror]
 
-# Credit, completion and scan outputs to the top's registers
-set north_outputs [get_ports {credit_return cmd_credit_return done_valid done_error scan_out[*]}]
+# Credit and completion outputs to the top's registers
+set north_outputs [get_ports {credit_return cmd_credit_return done_valid done_error}]
 set_output_delay {*}$outside -max 2530 $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
 
+# Scan outputs to the slice after or the top's chain end
+set_output_delay {*}$outside -max 2560 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
 # Leaf outputs through the top's leaf buffers to the die's pins
 set leaf_outputs [get_ports {leaf*_data[*] leaf*_lane_valid[*] leaf*_strobe}]
-set_output_delay {*}$outside -max 3390 $leaf_outputs
+set_output_delay {*}$outside -max 3470 $leaf_outputs
 set_output_delay {*}$outside -min 0 $leaf_outputs
