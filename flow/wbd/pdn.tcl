@@ -6,20 +6,24 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Keep M5 straps off the leaf pin columns of the band under each slice
-# The leaf wires then run straight down on M5 from slice pin to buffer to
-# die pin. The band's rails are fed from the straps at the slice ends and in
-# the channels, which is ample for a band of port buffers.
+# Keep M5 straps out of the leaf columns under each slice
+# Each leaf wire runs straight down on M5 from its slice pin to its buffer and
+# die pin. An obstruction over every column keeps the regular straps out of the
+# band, and thin feeds in the gaps between columns join the band's rails to the
+# M6 straps above them.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set m5 [[$block getTech] findLayer M5]
+set column_margin [expr {round(0.03 * $dbu)}]
 set leaf_blocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "wbd_slice"} {
-    continue
-  }
+set feed_gaps {}
+set band_top ""
+foreach inst [instances_of wbd_slice] {
   set south [[$inst getBBox] yMin]
-  set west ""
-  set east ""
+  if {$band_top eq "" || $south < $band_top} {
+    set band_top $south
+  }
+  set columns {}
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
       continue
@@ -28,17 +32,46 @@ foreach inst [$block getInsts] {
     if {[$box yMin] != $south} {
       continue
     }
-    if {$west eq "" || [$box xMin] < $west} {
-      set west [$box xMin]
-    }
-    if {$east eq "" || [$box xMax] > $east} {
-      set east [$box xMax]
+    lappend columns [list [$box xMin] [$box xMax]]
+    lappend leaf_blocks [odb::dbObstruction_create $block $m5 \
+      [expr {[$box xMin] - $column_margin}] 0 [expr {[$box xMax] + $column_margin}] $south]
+  }
+
+  # Pick a feed pair about every 10.8 um, the M7 pitch, in gaps wide enough for a feed
+  set columns [lsort -integer -index 0 $columns]
+  set gaps {}
+  for {set index 1} {$index < [llength $columns]} {incr index} {
+    set west [lindex $columns $index-1 1]
+    set east [lindex $columns $index 0]
+    set center [expr {($west + $east) / 2}]
+    set phase [expr {fmod($center / double($dbu) - 0.3, 5.4)}]
+    if {$east - $west >= round(0.14 * $dbu) && $phase > 0.45 && $phase < 5.25} {
+      lappend gaps $center
     }
   }
-  set margin [expr {int(0.3 * [$block getDbUnitsPerMicron])}]
-  lappend leaf_blocks [odb::dbObstruction_create $block $m5 \
-    [expr {$west - $margin}] 0 [expr {$east + $margin}] $south]
+  set west_end [[$inst getBBox] xMin]
+  set east_end [[$inst getBBox] xMax]
+  for {set target [expr {$west_end + round(5.4 * $dbu)}]} {$target < $east_end} {incr target [expr {round(10.8 * $dbu)}]} {
+    set nearest [lindex [lsort -integer -index 1 [lmap gap $gaps { list $gap [expr {abs($gap - $target)}] }]] 0 0]
+    set position [lsearch -exact $gaps $nearest]
+    if {$position + 3 < [llength $gaps]} {
+      lappend feed_gaps [list VDD $nearest] [list VSS [lindex $gaps $position+3]]
+    }
+  }
 }
+
+# Keep each feed out of the north band
+# A strap runs the height of the core wherever no macro stands, and only its
+# part under the slices is wanted. The feeds keep clear of the regular straps,
+# so these obstructions cut nothing else.
+set feed_width 0.024
+set die_top [[$block getDieArea] yMax]
+foreach feed $feed_gaps {
+  set center [lindex $feed 1]
+  lappend leaf_blocks [odb::dbObstruction_create $block $m5 \
+    [expr {$center - $column_margin}] $band_top [expr {$center + $column_margin}] $die_top]
+}
+puts "Leaf band feeds: [llength $feed_gaps] under [llength [instances_of wbd_slice]] slices"
 
 # Build the core grid
 # M5 and M6 stop at the slices, whose own straps end on M6; M7 runs over
@@ -50,7 +83,6 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 # Feed the leaf band from a strap pair in every channel and at each die edge
-set dbu [$block getDbUnitsPerMicron]
 set edges [list 0]
 foreach box [lsort -integer -index 0 [lmap inst [instances_of wbd_slice] {
   list [[$inst getBBox] xMin] [[$inst getBBox] xMax]
@@ -61,6 +93,11 @@ lappend edges [[$block getDieArea] xMax]
 foreach {west east} $edges {
   set offset [expr {($west + $east) / 2.0 / $dbu - 0.156}]
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $offset -number_of_straps 1
+}
+foreach feed $feed_gaps {
+  lassign $feed net center
+  add_pdn_stripe -grid core -layer M5 -width $feed_width -pitch 10.8 -number_of_straps 1 -nets $net \
+    -offset [expr {$center / double($dbu) - $feed_width / 2.0}]
 }
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
