@@ -76,6 +76,11 @@ help:
 	@echo "x-sim                four-state check of control outputs after reset"
 	@echo "flat-timing          time the top and its four slices flat, with the per-instance port report"
 	@echo "vt-share             SLVT share of each level against the 28% limit"
+	@echo "clock-levels         clock insertion, skew and slew across the top and its slices"
+	@echo "utilization-slice    the slice's utilization at the floorplan and after routing"
+	@echo "ir-total             the slice's and the top's IR drop added per rail"
+	@echo "handoff-top          the top's GDS, netlist, SPEF and constraints"
+	@echo "signoff              every level to GDS, whole sign-off of each, and the project's own checks"
 	@echo "validate             read every sign-off configuration"
 	@echo "model                run the protocol models"
 	@echo "ci                   every check of continuous integration"
@@ -123,6 +128,7 @@ place-slice: $(SLICE_RESULTS)/3_place.odb
 include flow/wbd/wbd.mk
 include scripts/sim.mk
 include scripts/flat.mk
+include scripts/checks.mk
 
 picture-slice: $(SLICE_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(SLICE_RESULTS)/3_place.def PNG=$(BUILD)/$(SLICE)/place.png \
@@ -243,8 +249,34 @@ validate:
 model:
 	$(MAKE) -C model model
 
+# Top hand-off: GDS, routed netlist, SPEF and the constraints of both modes
+TOP_HANDOFF := $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+  constraints/$(TOP)/func.sdc constraints/$(TOP)/shift.sdc
+
+$(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_final.odb ;
+
+.PHONY: handoff-top signoff
+handoff-top: $(TOP_HANDOFF)
+	@echo "Top hand-off: $(TOP_HANDOFF)"
+
+# Sign-off of every level and the project's own checks
+# Each step runs even when one before it fails, and the target fails at the end if any did.
+SIGNOFF_RUNS := $(BUILD)/signoff
+SIGNOFF_CHECKS := flat-timing test-flat-timing clock-levels test-clock-levels utilization-slice test-utilization vt-share \
+  scan-sim-slice scan-sim-top x-sim
+
+signoff: $(SLICE_HANDOFF) $(TOP_HANDOFF)
+	status=0; \
+	signoff run signoff/$(SLICE).toml --out $(SIGNOFF_RUNS)/$(SLICE) -j $(THREADS) || status=1; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_RUNS)/$(TOP) -D slice_views=$(TOP_SLICE_VIEWS) -j $(THREADS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory ir-total IR_SLICE_REPORT=$(SIGNOFF_RUNS)/$(SLICE)/report.json \
+	  IR_TOP_REPORT=$(SIGNOFF_RUNS)/$(TOP)/report.json || status=1; \
+	exit $$status
+
 # Continuous integration
-ci: ci-bench ci-slice equiv-slice early-slice early-top check-targets-slice test-targets test-flow-checks vt-share test-vt-share
+ci: ci-bench ci-slice equiv-slice early-slice early-top check-targets-slice test-targets test-flow-checks vt-share test-vt-share \
+  test-ir-total
 
 # SLVT share of each level, on the latest netlist that make has built
 vt-share: $(SLICE_RESULTS)/3_place.odb $(TOP_NETLIST)
@@ -257,8 +289,8 @@ test-vt-share:
 	@echo "The share check caught the netlist over the limit"
 
 ci-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_$(TOP)_bench
-	signoff run signoff/$(SLICE).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_$(SLICE)_bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_$(TOP)_bench
+	signoff run signoff/$(SLICE).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_$(SLICE)_bench
 
 ci-slice: place-slice
 

@@ -436,6 +436,10 @@ Slice size
 Utilization is standard-cell area plus macro area over core area. It is
 measured on the floorplan after scan insertion and again after routing by the
 project's own script.
+After routing it is held to at most 60%, because the clock tree, the scan
+stitching and timing repair add about 15% to the cell area. The sign-off
+command's closing notes for ASAP7 give 8 to 24%, and 24% would bring the slice
+to 59%.
 
 * Cells: 22,000 at an average of 0.156 um2 give 3,430 um2. The average
   assumes one scan flip-flop (0.36 um2) in five cells and logic cells of

@@ -1,88 +1,7 @@
 # Flat timing across the top and its slices
 
-source [file dirname [info script]]/../flow/lib/platform.tcl
-if {[info exists ::env(LAYOUT_HOOKS)]} {
-  source $::env(LAYOUT_HOOKS)
-}
-
-set corner $::env(FLAT_CORNER)
-set mode $::env(FLAT_MODE)
-set out $::env(FLAT_DIR)
-set top_results $::env(TOP_RESULTS)
-set slice_results $::env(SLICE_RESULTS)
-set slices {u_slice_0 u_slice_1 u_slice_2 u_slice_3}
-file mkdir $out
-puts "Flat timing of $mode at $corner"
-
-# Take a corner's own parasitics where the flow wrote them
-set top_spef $top_results/6_final.spef
-set slice_spef $slice_results/6_final.spef
-if {[file exists $top_results/6_final_$corner.spef]} { set top_spef $top_results/6_final_$corner.spef }
-if {[file exists $slice_results/6_final_$corner.spef]} { set slice_spef $slice_results/6_final_$corner.spef }
-
-# Check every input before reading any
-set inputs [list $top_results/6_final.v $top_spef $slice_results/6_final.v $slice_spef \
-  constraints/wbd/$mode.sdc constraints/wbd_slice/func.sdc]
-foreach file $inputs {
-  if {![file readable $file]} {
-    error "missing input $file"
-  }
-}
-
-# Read technology, cells and every macro at one corner
-set flow(thresholds) {RVT LVT}
-set flow(macros) {fakeram7_256x256 fakeregfile_64x64 fakeram7_64x256}
-set flow(corners) [list $corner]
-read_platform
-
-# Link the top with the routed slice netlist in place of its view
-read_verilog $slice_results/6_final.v
-read_verilog $top_results/6_final.v
-link_design -hier wbd
-
-# Read the top's parasitics, then each slice's under its instance
-read_spef $top_spef
-foreach slice $slices {
-  read_spef -path $slice $slice_spef
-}
-
-# Fail on any net with loads that a parasitic file leaves out
-# A driver without a net or loads, such as an unused carry output of a full adder, has no wires to extract.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set missing [dict create top 0 {*}[concat {*}[lmap slice $slices { list $slice 0 }]]]
-set unloaded 0
-foreach line [split $annotation \n] {
-  if {[string match Found* $line] || [string trim $line] eq ""} continue
-  set name [string trim $line]
-  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-  if {![llength $net] || [llength [get_pins -quiet -of_objects $net]] <= 1} {
-    incr unloaded
-    continue
-  }
-  set owner top
-  foreach slice $slices {
-    if {[string match $slice/* $name]} { set owner $slice }
-  }
-  dict incr missing $owner
-  puts "Unannotated: $name"
-}
-puts "Drivers without loads: $unloaded"
-dict for {owner count} $missing {
-  puts "Unannotated nets in $owner: $count"
-}
-if {[tcl::mathop::+ {*}[dict values $missing]]} {
-  error "parasitics do not annotate every net"
-}
-
-# Constrain on the built clock tree
-set ::clock_tree_built 1
-read_sdc constraints/wbd/$mode.sdc
-set_propagated_clock [all_clocks]
-
-# Derate the slices' SRAMs by 10%, as the top's SDC names only its own banks
-set slice_sram_cells [get_lib_cells {*/fakeregfile_64x64 */fakeram7_64x256}]
-set_timing_derate -early 0.90 -cell_delay $slice_sram_cells
-set_timing_derate -late 1.10 -cell_delay $slice_sram_cells
+puts "Flat timing of $::env(FLAT_MODE) at $::env(FLAT_CORNER)"
+source [file dirname [info script]]/flat_load.tcl
 
 # Fail on any endpoint without a constraint
 with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
@@ -113,10 +32,7 @@ foreach {check side} {setup max hold min} {
 }
 close $report
 
-# Compare every slice pin with the slice's own budget in functional mode
-if {$mode ne "func"} {
-  exit
-}
+# Compare every slice pin with the slice's own budget in this mode
 
 # Read the budgets by running the slice's SDC against stand-in commands
 set budget_reader [interp create]
@@ -138,7 +54,12 @@ $budget_reader eval {
   proc set_input_delay {args} { record_delay input {*}$args }
   proc set_output_delay {args} { record_delay output {*}$args }
 }
-$budget_reader eval [list source constraints/wbd_slice/func.sdc]
+set budget_file constraints/wbd_slice/$mode.sdc
+if {[info exists ::env(FLAT_BUDGETS)]} {
+  set budget_file $::env(FLAT_BUDGETS)
+}
+puts "Slice budgets from $budget_file"
+$budget_reader eval [list source $budget_file]
 set budgets [$budget_reader eval { set budgets }]
 set slice_period [$budget_reader eval { set period }]
 set slice_uncertainty [$budget_reader eval { set uncertainty }]
@@ -228,8 +149,8 @@ foreach slice $slices {
 }
 
 # Write the port report, worst margin first within each instance
-set channel [open $out/ports_$corner.txt w]
-puts $channel "Slice pins against constraints/wbd_slice/func.sdc at $corner, from the mean register clock arrival ([format %.1f $mean] ps)"
+set channel [open $out/ports_${mode}_$corner.txt w]
+puts $channel "Slice pins against $budget_file at $corner, from the mean register clock arrival ([format %.1f $mean] ps)"
 puts $channel "Inputs give the latest arrival, outputs the earliest required time, both in ps. Hold is the earliest input arrival against 0 ps."
 puts $channel [format "%-10s %-28s %-6s %-28s %9s %7s %8s %8s" instance port dir "worst bit" time budget margin hold]
 foreach slice $slices {
@@ -240,8 +161,23 @@ foreach slice $slices {
     puts $channel [format "%-10s %-28s %-6s %-28s %9.1f %7s %8.1f %8s" $instance $bus [string range $direction 0 2] $port $time $budget $margin $hold_text]
   }
   lassign [lindex $own 0] instance bus direction port time margin budget
-  puts [format "Worst port of %s at %s: %s (%s) %.1f ps against %s ps, margin %.1f ps" $slice $corner $bus $port $time $budget $margin]
+  puts [format "Worst port of %s in %s at %s: %s (%s) %.1f ps against %s ps, margin %.1f ps" $slice $mode $corner $bus $port $time $budget $margin]
 }
 puts $channel "\nUntimed pins (the clock, constants, and bits without loads in the slice):\n[join $untimed \n]"
 close $channel
 puts "Untimed slice pins: [llength $untimed]"
+
+# Fail on any port outside its budget or on a setup or hold miss
+set outside {}
+foreach row $rows {
+  set hold [lindex $row 7]
+  if {[lindex $row 5] < 0 || ($hold ne "" && $hold < 0)} {
+    lappend outside $row
+  }
+}
+foreach row $outside {
+  puts "TARGET MISSED: [lindex $row 0] [lindex $row 1] in $mode at $corner, margin [format %.1f [lindex $row 5]] ps, hold [lindex $row 7]"
+}
+if {[llength $outside] || $setup_slack < 0 || $hold_slack < 0} {
+  error "flat timing of $mode at $corner misses: [llength $outside] slice ports outside the budget, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
+}
