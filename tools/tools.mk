@@ -42,11 +42,11 @@ SIMULATE = poppy sim
 simulate = $(SIMULATE) --threads $(3) --build-threads $(3) -nospecify -f $(1) --top $(2)
 
 # Equivalence of a netlist with the RTL
-# $(call prove,top,folder,rtl files,netlist,stages,removed ports,constants,macros,parameters)
+# $(call prove,top,folder,rtl files,netlist,stages,removed ports,constants,macros,parameters,black boxes)
 # The checker refuses paths through links, so it runs in the folder's real path.
 define prove
 	rm -rf $(2) && mkdir -p $(2)/ref
-	gatesyn ref --top $(1) $(addprefix -G,$(9)) \
+	gatesyn ref --top $(1) $(addprefix -G,$(9)) $(addprefix --blackbox ,$(10)) \
 	  $(addprefix --lib ,$(CELL_LIBRARIES) $(foreach macro,$(8),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)) \
 	  $(addprefix --remove-port ,$(6)) -o $(2)/ref/ref.v --findings $(2)/ref/findings.txt $(3)
 	THREADS=$(THREADS) tclsh tools/eqcheck_job.tcl "$$(realpath $(2))" $(1) $(4) $(5) "$(6)" "$(7)" \
