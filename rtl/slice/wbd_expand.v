@@ -196,10 +196,16 @@ module wbd_expand #(
   endgenerate
 
   // The front leaves the cycle behind a two-cycle record empty
+  // The check waits for a first reset, because state from power-up is arbitrary.
+`ifndef SYNTHESIS
+  reg reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (rst_n && second_start)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (reset_seen && rst_n && second_start)
       assert (!decode_valid);
   end
+`endif
 
   // Prefix sum registers
   wire prefix_clk;
