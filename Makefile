@@ -36,7 +36,7 @@ TOP_RESULTS := $(BUILD)/$(TOP)/results
 .PHONY: help synth synth-slice synth-top count-slice floorplan-slice place-slice \
   clock-slice global-route-slice route-slice final-slice gds-slice handoff-slice signoff-slice \
   picture-slice check-targets-slice test-targets test-flow-checks equiv-slice early-slice early-top \
-  validate model ci ci-bench vt-share test-vt-share ci-slice clean-slice FORCE
+  validate model ci ci-bench vt-share test-vt-share ci-slice clean-slice equiv-top test-equiv-top FORCE
 
 help:
 	@echo "synth-slice          synthesize the slice (EXTRACT_WIDTH=N overrides the RTL's width)"
@@ -235,6 +235,27 @@ test-flow-checks: $(SLICE_RESULTS)/3_place.odb
 equiv-slice: $(SLICE_RESULTS)/3_place.odb
 	$(call prove,$(SLICE),$(BUILD)/equiv/$(SLICE),$(SLICE_RTL),$(abspath $(SLICE_RESULTS)/3_place.v),$(abspath $(SLICE_SYNTH)/stages),scan_out,scan_en 0,$(SLICE_MACROS),$(SLICE_PARAMETERS))
 
+# Equivalence of the routed top with the RTL in functional mode
+# The top's own scan segment is stitched in ahead of u_slice_0, so its scan inputs take a register
+# of the top where the RTL has the die's scan inputs. A copy of the netlist with that link undone is
+# proved; the link itself is covered by the scan shift simulation.
+TOP_EQUIV := $(BUILD)/equiv
+TOP_EQUIV_LINK ?= u_slice_0
+
+equiv-top: $(TOP_RESULTS)/6_final.v
+	mkdir -p $(TOP_EQUIV)
+	python3 scripts/scan_link.py $< $(TOP_EQUIV_LINK) scan_in scan_in $(TOP_EQUIV)/$(TOP)_functional.v
+	$(call prove,$(TOP),$(TOP_EQUIV)/$(TOP),$(TOP_RTL),$(abspath $(TOP_EQUIV)/$(TOP)_functional.v),$(abspath $(TOP_SYNTH)/stages),scan_out,scan_en 0,$(TOP_MACROS),,$(SLICE))
+
+# Show that the proof fails when the link is undone at the wrong slice
+test-equiv-top: $(TOP_RESULTS)/6_final.v
+	@if $(MAKE) --no-print-directory equiv-top TOP_EQUIV=$(BUILD)/equiv/bad TOP_EQUIV_LINK=u_slice_1 > $(BUILD)/equiv_bad.log 2>&1; then \
+	  echo "FAIL: the proof passed a netlist that differs at two slices' scan inputs"; exit 1; \
+	fi
+	@grep "Verdict: NOT-EQUIVALENT" $(BUILD)/equiv_bad.log \
+	  || { echo "FAIL: the proof stopped without a difference"; exit 1; }
+	@echo "The proof failed on the netlist that differs at two slices' scan inputs"
+
 # Sign-off
 early-slice: $(SLICE_RESULTS)/3_place.odb
 	signoff run signoff/$(SLICE).toml --early $(SLICE_RESULTS)/3_place.def
@@ -262,7 +283,7 @@ handoff-top: $(TOP_HANDOFF)
 # Sign-off of every level and the project's own checks
 # Each step runs even when one before it fails, and the target fails at the end if any did.
 SIGNOFF_RUNS := $(BUILD)/signoff
-SIGNOFF_CHECKS := flat-timing test-flat-timing clock-levels test-clock-levels utilization-slice test-utilization vt-share \
+SIGNOFF_CHECKS := equiv-top test-equiv-top flat-timing test-flat-timing clock-levels test-clock-levels utilization-slice test-utilization vt-share \
   scan-sim-slice scan-sim-top x-sim
 
 signoff: $(SLICE_HANDOFF) $(TOP_HANDOFF)

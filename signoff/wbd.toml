@@ -38,6 +38,19 @@ lef = "$slice_views/wbd_slice.lef"
 lib = { slow = "$slice_views/wbd_slice_SS.lib", typical = "$slice_views/wbd_slice_TT.lib", fast = "$slice_views/wbd_slice_FF.lib" }
 gds = "build/wbd_slice/results/6_final.gds"
 
+[[allow]]
+what = "constant_output"
+names = ["stat_data[42]", "stat_data[43]", "stat_data[44]", "stat_data[45]", "stat_data[46]", "stat_data[47]",
+  "stat_data[48]", "stat_data[49]", "stat_data[50]", "stat_data[51]", "stat_data[52]", "stat_data[53]",
+  "stat_data[54]", "stat_data[55]", "stat_data[56]", "stat_data[57]", "stat_data[58]", "stat_data[59]",
+  "stat_data[62]", "stat_data[63]"]
+reason = "no status record kind names bits 59 to 42, and the four kinds leave bits 63 and 62 of the kind at 0 (interface specification, status records)"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[42]", "desc_data[51]", "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]", "fill_header[12]"]
+reason = "descriptor bits 55 to 51 are reserved, weights decode alike in both formats so only format bit 43 is checked, and no fill kind reads header bit 12 (interface specification, descriptors and fill headers)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
