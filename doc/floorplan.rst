@@ -29,7 +29,7 @@ with the slice. The figures are those of the current build, with a slice of
      - four ``fakeram7_256x256`` banks, with logic beside them
    * - top margin
      - 1.05
-     - north pins
+     - north pins, with no rows under them
 
 The die is 834.03 x 173.61 um, an aspect of 4.80:1, and cells and macros
 cover 45% of its core on the floorplan and 46% once it is routed.
@@ -91,14 +91,21 @@ buffer and on to the die pin. Under one slice the 1,156 buffers
 (``BUFx3``, 0.324 x 0.27 um) take 101 um2 of the 988 um2 of rows, about 10%,
 and each stands within 0.3 um of its pin column.
 
-The band is kept free of M5 straps over each slice's span of leaf pins, so
-that no strap stands in a leaf column. Its rails are fed only from a strap
-pair in every channel and at both die edges, up to 208 um apart, and that is
-not enough. The leaf buffers switch with every vector, and the static drop
-on the M2 rails reaches 30% on VDD and 19% on VSS in the middle of the band
-under each slice, against the top's share of 2%. The band needs supply
-between the leaf columns, for example thin M5 feeds on the free tracks
-between leaf wires, from the M6 straps down to the rails.
+No regular M5 strap may stand in a leaf column, so while the grid is built
+each leaf column under a slice carries an M5 obstruction, and the regular
+straps stop above the band. The band's rails are fed instead by thin M5 feeds
+(0.024 um, the minimum width) in the gaps between leaf columns, a VDD feed
+and a VSS feed three gaps apart about every 10.8 um, 152 feeds in all. Each
+feed joins the M2 rails it crosses to the M6 strap pair that runs along the
+band. A feed stands at least 0.064 um from the nearest leaf column, and only
+in gaps clear of the regular strap positions, so that the obstructions that
+keep the feeds out of the north band cut nothing else.
+
+The first layout fed the band only from a strap pair in every channel and at
+both die edges, up to 208 um apart. The leaf buffers switch with every
+vector, and sign-off's static drop then reached 30% on VDD and 19% on VSS in
+the middle of the band. With the feeds the band drops about 2 mV on each
+rail.
 
 North band
 ----------
@@ -206,6 +213,10 @@ Power grid
      - 0.12
      - 5.4, and one pair in each channel and at each die edge
      - the top's rows and over the banks, not over leaf pin spans
+   * - M5 feeds
+     - 0.024
+     - about 10.8
+     - the leaf band, between leaf columns
    * - M6
      - 0.288
      - 5.4
@@ -234,10 +245,14 @@ strap at three points 6 um apart. The floorplan writes these points to
 ``results/power_sources.toml`` in the top's build folder. The sign-off
 configuration lists the same points as its power sources, one line a bump,
 and ``make check-power-sources`` fails if the two differ, for example after
-the die has changed size. Sign-off's static drop analysis finds its worst
-drop in the leaf band, far over the limit (see `Leaf band`_). The drop figures rest
-on the banks' typical-only views and on each slice's own power figure, so
-they are estimates.
+the die has changed size.
+
+The M5 straps stop about 0.4 um short of the north pins, so the three rows
+under the pins would be fed only from the ends of each pin span. The first
+layout that fed the leaf band put its worst drop there, 4.99% on VSS and
+3.07% on VDD in the top row above the fill pins, so those rows are cut. The
+drop figures rest on the banks' typical-only views and on each slice's own
+power figure, so they are estimates.
 
 Clock tree
 ----------
@@ -247,8 +262,14 @@ tree. Its sinks are the top's 4,753 scan flip-flops, the clock gates in front
 of them and the clock pins of the four slices. The tree is built from
 ``BUFx4``, ``BUFx8`` and ``BUFx12f`` cells with a ``BUFx12f`` root, its skew
 is bounded to 30 ps, and the upper half of its levels is routed with a
-non-default rule. Setup is then repaired at SS and hold at FF, with 10 ps and
-8 ps in hand. Scan enable keeps the buffer tree that placement gave it.
+non-default rule. The builder leaves some ``BUFx4`` cells on branches that
+drive several loads, and one of them drove 25 fF with a 110 ps slew and put
+177 registers, 16 of them at ports, 60 ps after the mean arrival, past
+sign-off's 50 ps for port registers. Every ``BUFx4`` of the tree that drives
+more than one load is therefore made a ``BUFx12f``. Those that drive one load
+stay, since the builder uses them as delays. Setup is then repaired at SS and
+hold at FF, with 10 ps and 8 ps in hand. Scan enable keeps the buffer tree
+that placement gave it.
 
 Slices
 ~~~~~~

@@ -57,6 +57,26 @@ build_clock_tree $flow(clock_skew) -buf_list $flow(clock_buffers) -root_buf [lin
   -apply_ndr half
 set_propagated_clock [all_clocks]
 
+# Give every branch buffer of the tree the strongest size
+# The builder leaves its smallest buffer on some branches that drive several buffers or registers. One
+# such BUFx4 drove 25 fF with a 110 ps slew and put 177 registers, 16 of them at ports, 60 ps after the
+# mean arrival, past sign-off's 50 ps for port registers. A buffer that drives one load stays as it is,
+# since the builder uses those as delays.
+set block [ord::get_db_block]
+set strongest [[ord::get_db] findMaster [lindex $flow(clock_buffers) end]]
+set resized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || [[$inst getMaster] getName] ne [lindex $flow(clock_buffers) 0]} {
+    continue
+  }
+  set loads [llength [lsearch -all -inline -not [lmap pin [[[$inst findITerm Y] getNet] getITerms] {$pin isInputSignal}] 0]]
+  if {$loads > 1} {
+    $inst swapMaster $strongest
+    incr resized
+  }
+}
+puts "Clock branch buffers resized: $resized"
+
 # Hang the bank clock pins on buffers of their own beside the banks, fed from above the nearest leaf
 # Each buffer is then fed from higher in the tree while that brings its bank nearer the registers'
 # mean arrival at SS. A bank clock on a plain leaf came 90 ps late, and some 1,100 bank inputs

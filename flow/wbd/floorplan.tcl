@@ -105,6 +105,16 @@ set store_east [expr {double([[[lindex $banks 3] getBBox] xMax]) / $dbu}]
 set gap_west [expr {double([[[lindex $banks 1] getBBox] xMax]) / $dbu}]
 set gap_east [expr {double([[[lindex $banks 2] getBBox] xMin]) / $dbu}]
 
+# Cut the rows under the north pins
+# The M5 straps stop short of the pins along the north edge, so the rails of the top three rows were
+# fed only from the ends of each pin span, and cells there dropped 5% on VSS.
+set north_limit [expr {round(($die_height - $flow(pin_length) - 0.4) * $dbu)}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > $north_limit} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # Cut the rows round the macros and place the taps
 # Rows shorter than 14 um beside a macro would get no tap, so they go.
 tapcell -distance $flow(tap_distance) -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
