@@ -64,7 +64,7 @@ help:
 	@echo "check-power-sources  compare the sign-off feed points with the floorplan's bumps"
 	@echo "timing-top           the sign-off command's timing groups on the routed top"
 	@echo "layout-top           the sign-off command's layout groups on the routed top"
-	@echo "picture-slice        draw the placed slice"
+	@echo "picture-slice        draw the routed slice"
 	@echo "check-targets-slice  hold the slice to the floorplan and scan targets"
 	@echo "test-targets         show that the target check fails on each bad case"
 	@echo "test-flow-checks     show that the flow's checks fail on each bad case"
@@ -130,8 +130,10 @@ include scripts/sim.mk
 include scripts/flat.mk
 include scripts/checks.mk
 
-picture-slice: $(SLICE_RESULTS)/3_place.odb
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(SLICE_RESULTS)/3_place.def PNG=$(BUILD)/$(SLICE)/place.png \
+SLICE_PICTURE_STAGE ?= 5_2_route
+picture-slice: $(SLICE_RESULTS)/$(SLICE_PICTURE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(SLICE_RESULTS)/$(SLICE_PICTURE_STAGE).def \
+	  PNG=$(BUILD)/$(SLICE)/$(SLICE_PICTURE_STAGE).png \
 	  openroad -no_splash -exit scripts/picture.tcl
 
 clean-slice:

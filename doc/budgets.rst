@@ -208,8 +208,10 @@ because the top's parts are the same wires. The flat shift run had more than
 2.4 ns of slack and needed no change of its own.
 
 The slice was rebuilt from synthesis with the revised set, and the top was
-rebuilt on its new views. The second flat run puts every port of every
-instance inside the revised set at SS and FF in both modes:
+rebuilt on its new views. Flat timing of the final layouts puts every port of
+every instance inside the revised set at SS and FF in both modes. The first
+flat run after the revision, on an earlier top layout, had the same outcome
+with a worst margin of 31.0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -224,13 +226,13 @@ instance inside the revised set at SS and FF in both modes:
      - 6.7 ps
      - 15 groups, worst -62.6 ps
      - -62.6 ps
-   * - second flat run, revised budgets
-     - 15.3 ps
-     - 3.6 ps
+   * - flat run on the final layouts, revised budgets
+     - 24.5 ps
+     - 6.9 ps
      - none
-     - 31.0 ps (``scan_out`` of ``u_slice_2``)
+     - 5.8 ps (``scan_out`` of ``u_slice_3``)
 
-The first run's reports are in ``runs/flat/first/`` and the second's in
+The first run's reports are in ``runs/flat/first/``, and those of the final layouts in
 ``runs/flat/``.
 
 Hold

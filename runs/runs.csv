@@ -13,3 +13,19 @@ date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-25,wbd_slice,route,2047bef,,,,,0,7012,router markers; antenna 0
 2026-12-25,wbd_slice,final,2047bef,36.0,0,8.2,,0,7012,extracted at SS TT FF
 2026-12-25,wbd_slice,signoff,2047bef,56.5,0,7.7,,0,6964,ir 0.68% VDD 0.63% VSS; whole sign-off fails only record
+2026-12-25,wbd,place,cd7ce9d,18.9,0,,,,,first top run on the routed slice's views; 4753 scan flops
+2026-12-25,wbd,global_route,cd7ce9d,-15.4,,,,,,before the tree; two endpoints
+2026-12-25,wbd,signoff,cd7ce9d,22.0,0,6.6,,,,timing group alone; layout group fails ir 30.4% VDD 18.6% VSS
+2026-12-25,wbd_slice,floorplan,2928ab9,,,,,,6336,revised budgets
+2026-12-25,wbd_slice,place,2928ab9,34.8,0,,,,6591,estimated wires at SS
+2026-12-25,wbd_slice,clock,2928ab9,36.0,0,8.0,,,6869,estimated wires at SS and FF
+2026-12-25,wbd_slice,global_route,2928ab9,15.2,0,8.0,0,,6921,after repair
+2026-12-25,wbd_slice,route,2928ab9,,,,,0,6921,router markers; antenna 0
+2026-12-25,wbd_slice,final,2928ab9,24.5,0,6.9,,0,6921,extracted at SS TT FF
+2026-12-25,wbd,floorplan,e988b2a,,,,,,64753,leaf band fed between the leaf columns; 152 feeds
+2026-12-25,wbd,place,e988b2a,77.4,0,,,,66131,estimated wires at SS
+2026-12-25,wbd,clock,e988b2a,19.9,0,8.1,,,66420,3611 hold buffers
+2026-12-25,wbd,global_route,e988b2a,3.6,0,,0,,66692,no gcell edge short of tracks
+2026-12-25,wbd,route,e988b2a,,,,,0,66692,router markers; antenna 0
+2026-12-25,wbd,final,e988b2a,15.3,0,8.7,,0,66692,extracted at SS and FF
+2026-12-25,flat,final,e988b2a,15.3,0,3.6,,,,top and four slices flat; every slice port inside the revised budgets

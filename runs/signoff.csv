@@ -4,15 +4,15 @@ wbd_slice,bench_latency_cycles,16
 wbd_slice,bench_steady_end_ns,2944
 wbd_slice,bench_steady_start_ns,466
 wbd_slice,bench_weights_per_cycle,128
-wbd_slice,cell_area_um2,4471.47
-wbd_slice,core_area_um2,12095.8
-wbd_slice,die_area_um2,12665.8
+wbd_slice,cell_area_um2,4379.85
+wbd_slice,core_area_um2,12092.5
+wbd_slice,die_area_um2,12662.4
 wbd_slice,excepted_endpoints,0
 wbd_slice,exceptions,2
-wbd_slice,hold_slack_ns,0.007666
+wbd_slice,hold_slack_ns,0.006232
 wbd_slice,period_ns,1
-wbd_slice,power_mw,58.3922
-wbd_slice,setup_slack_ns,0.056469
-wbd_slice,synth_cells,20176
+wbd_slice,power_mw,57.921
+wbd_slice,setup_slack_ns,0.036607
+wbd_slice,synth_cells,20208
 wbd_slice,timed_endpoints,29640
-wbd_slice,wire_length_um,219963
+wbd_slice,wire_length_um,220054
