@@ -143,8 +143,11 @@ are the Murphi models that ``make model`` runs.
      - The top's tree reaches each slice's clock pin early by the slice's
        insertion delay from its timing view, and the slice budgets are
        derived on that basis.
-     - flat timing across both levels with the per-instance port report
-     - open: flat timing met; 15 port groups over budget until the revision
+     - flat timing across both levels with the per-instance port report,
+       and ``make clock-levels``
+     - closed: after the one budget revision every slice port of every
+       instance is inside the budgets at SS and FF in both modes, and each
+       slice's mean arrival is within 5.4 ps of the top's at SS
    * - DR-12
      - With the banks in two mirrored pairs, about 1,280 bus wires cross each
        inner bank, where M6 is the only horizontal signal layer (1,312 tracks
