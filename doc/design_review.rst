@@ -121,7 +121,7 @@ are the Murphi models that ``make model`` runs.
        registers of DR-5.
      - placed and signed-off timing of the ``fill_*`` and ``desc_*`` paths in
        ``func`` at SS
-     - closed: top timing group passes at SS (+22.0 ps), flat +7.1 ps on fill_data
+     - closed: the top's whole sign-off passes setup at SS (+60.9 ps), flat timing +24.5 ps
    * - DR-10
      - MY reverses each leaf port's bit order in ``u_slice_2`` and
        ``u_slice_3``. Undoing it at the top needs 289 crossing wires per
@@ -208,7 +208,7 @@ are the Murphi models that ``make model`` runs.
        open until then.
      - the top's IR-drop run, with the current at the slices' supply pins
        read from its report
-     - open: the top draws the slices at their supply pins (301 mW of macros); top drop 30.4% fails
+     - closed: the top's run draws each slice at its own sign-off power at its supply pins, and its drop passes (1.90% VDD, 1.57% VSS); with the slice's drop the sum is 2.72% and 2.50%
    * - R2-5
      - A run-length record whose zero runs carry weights past lane 31, for
        example 15 pairs with a zero run of 2 (45 lanes), or one pair with a

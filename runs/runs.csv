@@ -29,3 +29,11 @@ date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-25,wbd,route,e988b2a,,,,,0,66692,router markers; antenna 0
 2026-12-25,wbd,final,e988b2a,15.3,0,8.7,,0,66692,extracted at SS and FF
 2026-12-25,flat,final,e988b2a,15.3,0,3.6,,,,top and four slices flat; every slice port inside the revised budgets
+2026-12-25,wbd_slice,signoff,baecd41,36.6,0,6.2,,0,6872,SIGNOFF PASS with record; ir 0.82% VDD 0.93% VSS
+2026-12-25,wbd,signoff,e988b2a,,,,,0,,band feeds; FAIL gatesim equiv rtl structure clocks (port skew 59.5 ps) levels record; ir 3.07% VDD 4.99% VSS at the north edge
+2026-12-25,wbd,floorplan,5f09b90,,,,,,64751,three rows under the north pins cut
+2026-12-25,wbd,clock,5f09b90,37.1,0,8.0,,,66397,19 clock branch buffers made BUFx12f; 3420 hold buffers
+2026-12-25,wbd,global_route,5f09b90,32.0,0,,0,,66742,no gcell edge short of tracks
+2026-12-25,wbd,final,5f09b90,51.2,0,8.5,,0,66742,extracted at SS and FF
+2026-12-25,wbd,signoff,5f09b90,60.9,0,8.3,,0,4690,25 checks pass incl drc lvs; equiv rtl open as tool rows; ir 1.90% VDD 1.57% VSS; area is cells without macros
+2026-12-25,flat,final,5f09b90,24.5,0,6.9,,,,every slice port inside the revised budgets; worst margin 5.8 ps

@@ -18,34 +18,64 @@ budgets, the protocol models, verification and the design review table.
 
 ## Status
 
-Figures come from commit `cd7ce9d` and the runs recorded in `runs/`
-(`runs/runs.csv` and one record a run that decided something). The design is
-**not signed off**: the slice partition gives `SIGNOFF PASS`, the top level
-has not had its whole sign-off run, and `signoff/pending` lists every open
-item with its figure.
+Figures come from the layouts built at commit `5f09b90` and the runs recorded
+in `runs/` (`runs/runs.csv`, `runs/signoff.csv` and one record a run that
+decided something, the latest `runs/2026-12-25-budget-revision.rst`). The
+design is **not signed off**. The slice partition gives `SIGNOFF PASS`. In
+the top level's whole sign-off run every check passes but the two that
+compare the first slice's scan inputs with the RTL, which stand open as
+faults of the command (see below), so its verdict on the current list of
+open items is `SIGNOFF OPEN`. `signoff/pending` lists every open item with
+its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice sign-off | `SIGNOFF PASS` | PASS, 27 checks (`runs/signoff/wbd_slice.txt`) | slice whole sign-off with `--record` |
-| slice setup, SS, func | 1.0 GHz, 5% OCV, 30 ps uncertainty | +56.5 ps, routed and extracted | slice whole sign-off |
-| slice hold, FF | 10 ps uncertainty | +7.7 ps | slice whole sign-off |
-| top setup, SS, func | 1.0 GHz | +22.0 ps, routed and extracted | top timing group (`runs/2026-12-25-top-first-route.rst`) |
-| top hold, FF | 10 ps uncertainty | +6.6 ps | top timing group |
-| flat timing, top and four slices | met in both modes at both corners | met: func +7.1 ps setup at SS, +6.7 ps hold at FF; shift met | `make flat-timing` (`runs/flat/summary.txt`) |
-| slice ports against one budget set | every port of every instance inside it | 15 port groups over at SS, by up to 62.6 ps; all inside at FF: open | `runs/flat/ports_SS.txt` |
-| budget revision | exactly one, after the first flat run | not made yet: open | |
+| slice sign-off | `SIGNOFF PASS` | PASS, 27 checks, figures recorded | slice whole sign-off with `--record` |
+| slice setup, SS, func | 1.0 GHz, 5% OCV, 30 ps uncertainty | +36.6 ps, routed and extracted | slice whole sign-off |
+| slice hold, FF | 10 ps uncertainty | +6.2 ps | slice whole sign-off |
+| top sign-off | `SIGNOFF PASS` | 25 checks pass, DRC and LVS among them; equiv and rtl open as 'tool:' rows, `make equiv-top` standing in | top whole sign-off |
+| top setup, SS, func | 1.0 GHz | +60.9 ps, on the slice's views | top whole sign-off |
+| top hold, FF | 10 ps uncertainty | +8.3 ps | top whole sign-off |
+| flat timing, top and four slices | met in both modes at both corners | met: func +24.5 ps setup at SS, +6.9 ps hold at FF; shift met | `make flat-timing` (`runs/flat/summary.txt`) |
+| slice ports against one budget set | every port of every instance inside it | all inside in both modes at SS and FF, worst margin +5.8 ps | `runs/flat/ports_*.txt` |
+| budget revision | exactly one, after the first flat run | made once, both sets and the reason in `doc/budgets.rst` | first run in `runs/flat/first/` |
 | sustained rate, 30% density, each tile decoded four times | at least 124 weights a cycle | 128.0 | testbench `test=workload` |
 | latency, descriptor to first strobe | at most 20 cycles | 16 (worst over every first-record type, one slice and four) | testbench `test=latency` |
-| slice cells | about 22,000 | 20,176 (`EXTRACT_WIDTH` 27) | slice sign-off, size check |
-| top cells of its own | about 14,000 | 13,349 before scan and port buffers | first synthesis |
-| partition utilization | 52% at the floorplan | 52.0% at the floorplan, 57.1% routed | slice floorplan, slice sign-off |
-| SLVT share | at most 28% at each level | 0% at both levels (27,464 slice and 39,777 top cells, routed) | `make vt-share` |
-| static IR drop | 3% per rail: top 2.0%, slice 1.0% | slice 0.68% VDD, 0.63% VSS; top 30.4% VDD, 18.6% VSS: open | slice sign-off, top layout group |
-| die | strip about 5:1 | 830.8 x 173.6 um (4.79:1) | top floorplan |
-| RTL freeze | declared after the budget revision | not declared | |
+| slice cells | about 22,000 | 20,198 (`EXTRACT_WIDTH` 27) | slice sign-off, size check |
+| top cells of its own | about 14,000 | 15,148, buffers and ties aside | top sign-off, size check |
+| partition utilization | 52% at the floorplan | 52.0% at the floorplan, 56.8% routed (at most 60%) | `make utilization-slice` |
+| SLVT share | at most 28% at each level | 0% at both levels | `make vt-share` |
+| static IR drop, slice | 1.0% per rail, the slice's share | 0.82% VDD, 0.93% VSS | slice whole sign-off |
+| static IR drop, top | 2.0% per rail, the top's share | 1.90% VDD, 1.57% VSS | top whole sign-off |
+| IR drop of both levels | 3% per rail | 2.72% VDD, 2.50% VSS | `make ir-total` |
+| clock across the levels | each slice's mean and port registers within 30 ps of the shared mean | slices within 5.4 ps of the top at SS and 16.9 ps at FF; port registers within 17.4 ps | `make clock-levels` (`runs/clock_levels/`) |
+| coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 99.7% | sign-off coverage check, in CI from RTL freeze |
+| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | sign-off mutants check |
+| die | strip about 5:1 | 834.03 x 173.61 um (4.80:1) | top floorplan |
+| RTL freeze | declared after the budget revision | declared at commit `5f09b90` (see below) | |
 
-Slack and power figures that pass through the SRAM views rest on typical-only
-models and are estimates.
+Figures that pass through the SRAM views rest on typical-only models and are
+estimates.
+
+## RTL freeze
+
+The RTL is frozen from commit `5f09b90` on. Later RTL changes need a reason
+from a report, a review or a failing test. The last change before the freeze
+made the expansion stage's front check wait for a first reset, after the top's
+gate-level runs from an all-ones start tripped it; the slice's netlist did not
+change.
+
+The outline that 52% partition utilization gives, as built:
+
+| item | size |
+|---|---|
+| slice cells and macros after scan insertion | 3,796 um2 and 2,492 um2 |
+| slice core | 201.80 x 59.94 um (222 rows), 52.0% utilization |
+| slice outline | 203.96 x 62.10 um |
+| die | 834.03 x 173.61 um, aspect 4.80:1 |
+| bands, south to north | leaf band 5.40 um, slices 62.10 um, crossbar band 21.06 um, store 84.00 um, top margin 1.05 um |
+| channels between slices | 4.00 to 4.70 um, no rows (limit 12 um) |
+| top utilization | 45% of the core at the floorplan, 46% routed |
 
 ## What you need
 
@@ -63,29 +93,48 @@ models and are estimates.
 make ci
 ```
 
-It runs the testbench and mutants at both levels through the sign-off
-command, the slice flow through placement with its checks, the equivalence
-proof of the placed slice against the RTL, early sign-off of both levels, and
-the floorplan and scan target checks together with the cases that must make
-them fail. `.ci/run` installs what is missing and calls it.
+It runs the testbench, mutants and coverage at both levels through the
+sign-off command, the slice flow through placement with its checks, the
+equivalence proof of the placed slice against the RTL, early sign-off of both
+levels, and the floorplan, scan, SLVT and IR-sum checks together with the
+cases that must make them fail. `.ci/run` installs what is missing and calls
+it.
 
-Other targets: `make help` lists them. `make handoff-slice` builds the slice's
-GDS, netlist, SPEF, LEF and Liberty views; `make model` runs the protocol
-models; `make signoff-slice` runs the slice's whole sign-off.
+`make signoff` builds both levels from a clean checkout to GDS, runs the
+sign-off command on each level, and then the project's own checks: the top's
+equivalence proof, flat timing with the per-instance port report, the clock
+across the levels, utilization, the SLVT share, the scan shift simulations,
+the four-state reset check and the summed IR drop, each with the bad case
+that must make it fail. It fails if any of them fails. `make handoff-slice`
+and `make handoff-top` build the hand-off files (GDS, netlist, SPEF and the
+constraints of both modes, and for the slice its LEF and Liberty views at SS,
+TT and FF). `make help` lists the other targets, and `make model` runs the
+protocol models.
 
 ## Closed and open
 
 Closed: the specification, the interface specification and the design review
-table (the rows that runs cover are marked there); the protocol models
-(`make model`); the reference model and the testbench, whose twelve runs pass
-on the RTL with 30 of 30 mutants caught at the top and 30 of 30 at the slice;
-the slice partition through GDS and its hand-off views with `SIGNOFF PASS`;
-the top routed to GDS on the slice's views, meeting setup and hold in the
-sign-off command's timing group; flat timing across both levels; the scan
-shift simulation of every chain and the four-state reset check.
+table; the protocol models; the reference model and the testbench, whose
+twelve runs pass on the RTL and both levels' netlists; the slice partition
+through GDS and its hand-off views with `SIGNOFF PASS`; the top routed to GDS
+on the slice's views, with DRC, LVS, timing and the power grid passing in its
+whole sign-off run; flat timing across both levels with every slice port
+inside the one budget set; the one budget revision; the clock across the
+levels; utilization; the SLVT share; the scan shift simulation of every chain
+and the four-state reset check; RTL freeze.
 
-Open, each in `signoff/pending`: the slice ports over budget in flat timing
-and the one budget revision that follows; the top's IR drop, whose leaf band
-is fed only from the channels; the top's whole sign-off run; the summed drop
-of both levels; the project's own scripts for the clock across the levels and the routed utilization; RTL freeze and the outline; one
-slice mutant that only a reset shorter than the minimum can reach.
+Open, each in `signoff/pending`:
+
+- The top's `equiv` and `rtl` checks compare the 8 scan inputs of `u_slice_0`
+  with the RTL in functional mode. The stitched top segment ahead of the
+  first slice rewires them, and the command's list of inserted ports takes
+  die ports only, so the command cannot serve this case. `make equiv-top`
+  stands in: a copy of the routed top with that link undone is proved equal
+  to the RTL with `scan_en` at 0, registers free, and `make scan-sim-top`
+  shifts through the link.
+- One slice control mutant survives (a lost reset of the expansion stage's
+  `prefix_valid`). It differs only under a reset of one cycle, below the
+  specified minimum of four, so no legal test catches it. The bars are met.
+
+Weaknesses seen and left: the flat margin of `scan_out` of `u_slice_3` in
+functional mode is 5.8 ps, and the top carries about 3,400 hold buffers.
