@@ -208,7 +208,7 @@ are the Murphi models that ``make model`` runs.
        open until then.
      - the top's IR-drop run, with the current at the slices' supply pins
        read from its report
-     - closed: the top's run draws each slice at its own sign-off power at its supply pins, and its drop passes (1.90% VDD, 1.57% VSS); with the slice's drop the sum is 2.72% and 2.50%
+     - open: with each slice drawn at its own run's 57.9 mW the top drops 8.23% on VDD and 7.37% on VSS. One run read 1.90% because it found no slice run and drew no slice power (80 mW in all against 312 mW), which is exactly this case
    * - R2-5
      - A run-length record whose zero runs carry weights past lane 31, for
        example 15 pairs with a zero run of 2 (45 lanes), or one pair with a

@@ -254,6 +254,14 @@ layout that fed the leaf band put its worst drop there, 4.99% on VSS and
 drop figures rest on the banks' typical-only views and on each slice's own
 power figure, so they are estimates.
 
+The grid is not yet enough for the slices. Each slice draws 57.9 mW at its
+supply pins, 4.6 W/mm2, and the top then drops 8.23% on VDD and 7.37% on VSS,
+worst at the slices' pins, against its 2.0% share. The drop builds up in the
+M8 and M9 mesh, whose 1.6 um straps have 0.401 ohm a square in sign-off's
+rules. The kit allows at most 2.0 um on M8, so the next grid gives each net
+two 1.5 um straps in every 10 um pitch on M8 and M9 and feeds each bump on
+both.
+
 Clock tree
 ----------
 

@@ -124,15 +124,15 @@ Results
    * - top with the north rows cut and the tree buffers, whole sign-off
      - +60.9
      - +8.3
-     - 1.90% / 1.57%
-     - 25 checks pass with DRC and LVS; equiv and rtl open (tool rows)
+     - 8.23% / 7.37%
+     - FAIL on ir and record; 26 checks pass with DRC and LVS; equiv and rtl open (tool rows)
    * - flat timing, final layouts
      - +24.5
      - +6.9
      -
      - every slice port inside the revised budgets
 
-Lines from the last top run (``--record``)::
+Lines from the top run with ``--record`` on the final layout::
 
     PASS  slack        36 of 36 items passed
     PASS  clocks       port_skew/func/SS 0.026517 ns (at most 0.05), 0 of 668 port registers over
@@ -142,11 +142,25 @@ Lines from the last top run (``--record``)::
                        nothing fails under the pending row wbd:ir:*: remove the row
     FAIL  levels       wbd_slice: no run of its own has judged this GDS
 
-The drop passes, and the IR check failed only on the pending row, which was
-read when the run started and has been removed since. The slice's GDS had
-been rewritten with the same layout while the run was going, and ``--only
-levels`` afterwards passes. The drops of both levels add to 2.72% on VDD and
-2.50% on VSS (``make ir-total``), inside 3%.
+That drop was low for the wrong reason. The run had found no slice run that
+had judged the slice's GDS (the slice's GDS had been rewritten with the same
+layout while it ran), so it drew no slice power: 80.4 mW in all. ``make
+signoff`` at ``4038d18`` ran the slice first, and the top's run then drew each
+slice at its own 57.9 mW, 312.1 mW in all::
+
+    FAIL  ir       drop/VDD 8.2287 % (at most 2), 57.6 mV at u_slice_0 (104.112, 34.377)
+                   drop/VSS 7.3747 % (at most 2), 51.6 mV at u_slice_2 (520.776, 36.693)
+    FAIL  record   power_mw: 312.11, recorded as 80.431
+    SIGNOFF FAIL wbd (not signed off): 26 passed; failed: ir, record; open: equiv, rtl
+
+This is the case of review row R2-4. The slices draw 4.6 W/mm2, and the drop
+builds up in the M8 and M9 mesh, whose 1.6 um straps have 0.401 ohm a square
+in sign-off's rules: cells in the leaf band under ``u_slice_0`` already read
+up to 27 mV. The kit allows at most 2.0 um on M8, so the next grid gives each
+net two 1.5 um straps in every 10 um pitch on M8 and M9 and feeds each bump
+on both. The drops of both levels add to 9.05% on VDD and 8.31% on VSS
+(``make ir-total``). The power figure was recorded again with ``--only power
+--record``. Every own check of ``make signoff`` passed but ``ir-total``.
 
 What was not run here: a whole top run with the final list of open items,
 which ``make signoff`` makes next.

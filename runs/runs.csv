@@ -35,5 +35,6 @@ date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-25,wbd,clock,5f09b90,37.1,0,8.0,,,66397,19 clock branch buffers made BUFx12f; 3420 hold buffers
 2026-12-25,wbd,global_route,5f09b90,32.0,0,,0,,66742,no gcell edge short of tracks
 2026-12-25,wbd,final,5f09b90,51.2,0,8.5,,0,66742,extracted at SS and FF
-2026-12-25,wbd,signoff,5f09b90,60.9,0,8.3,,0,4690,25 checks pass incl drc lvs; equiv rtl open as tool rows; ir 1.90% VDD 1.57% VSS; area is cells without macros
+2026-12-25,wbd,signoff,5f09b90,60.9,0,8.3,,0,4690,25 checks pass incl drc lvs; equiv rtl open as tool rows; ir 1.90% VDD 1.57% VSS drawn without slice power (levels found no slice run); area is cells without macros
 2026-12-25,flat,final,5f09b90,24.5,0,6.9,,,,every slice port inside the revised budgets; worst margin 5.8 ps
+2026-12-25,wbd,signoff,4038d18,60.9,0,8.3,,0,4690,make signoff; FAIL ir 8.23% VDD 7.37% VSS with 312 mW (slices drawn) and record (power); equiv rtl open as tool rows

@@ -18,22 +18,24 @@ budgets, the protocol models, verification and the design review table.
 
 ## Status
 
-Figures come from the layouts built at commit `5f09b90` and the runs recorded
-in `runs/` (`runs/runs.csv`, `runs/signoff.csv` and one record a run that
-decided something, the latest `runs/2026-12-25-budget-revision.rst`). The
-design is **not signed off**. The slice partition gives `SIGNOFF PASS`. In
-the top level's whole sign-off run every check passes but the two that
-compare the first slice's scan inputs with the RTL, which stand open as
-faults of the command (see below), so its verdict on the current list of
-open items is `SIGNOFF OPEN`. `signoff/pending` lists every open item with
-its figure.
+Figures come from the layouts built at commit `5f09b90` and from `make
+signoff` at commit `4038d18`, which rebuilt nothing and ran the sign-off
+command on both levels and then every own check. The runs are recorded in
+`runs/` (`runs/runs.csv`, `runs/signoff.csv` and one record a run that decided
+something, the latest `runs/2026-12-25-budget-revision.rst`). The design is
+**not signed off**. The slice partition gives `SIGNOFF PASS`. The top level
+gives `SIGNOFF FAIL`: its static IR drop is 8.23% on VDD and 7.37% on VSS
+against its 2.0% share once each slice draws its own power, and its run record
+had been written by an earlier run that drew no slice power. The two checks
+that compare the first slice's scan inputs with the RTL stand open as faults
+of the command. `signoff/pending` lists every open item with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | slice sign-off | `SIGNOFF PASS` | PASS, 27 checks, figures recorded | slice whole sign-off with `--record` |
 | slice setup, SS, func | 1.0 GHz, 5% OCV, 30 ps uncertainty | +36.6 ps, routed and extracted | slice whole sign-off |
 | slice hold, FF | 10 ps uncertainty | +6.2 ps | slice whole sign-off |
-| top sign-off | `SIGNOFF PASS` | 25 checks pass, DRC and LVS among them; equiv and rtl open as 'tool:' rows, `make equiv-top` standing in | top whole sign-off |
+| top sign-off | `SIGNOFF PASS` | FAIL: 26 checks pass, DRC and LVS among them; ir fails; equiv and rtl open as 'tool:' rows, `make equiv-top` standing in | top whole sign-off in `make signoff` |
 | top setup, SS, func | 1.0 GHz | +60.9 ps, on the slice's views | top whole sign-off |
 | top hold, FF | 10 ps uncertainty | +8.3 ps | top whole sign-off |
 | flat timing, top and four slices | met in both modes at both corners | met: func +24.5 ps setup at SS, +6.9 ps hold at FF; shift met | `make flat-timing` (`runs/flat/summary.txt`) |
@@ -46,8 +48,8 @@ its figure.
 | partition utilization | 52% at the floorplan | 52.0% at the floorplan, 56.8% routed (at most 60%) | `make utilization-slice` |
 | SLVT share | at most 28% at each level | 0% at both levels | `make vt-share` |
 | static IR drop, slice | 1.0% per rail, the slice's share | 0.82% VDD, 0.93% VSS | slice whole sign-off |
-| static IR drop, top | 2.0% per rail, the top's share | 1.90% VDD, 1.57% VSS | top whole sign-off |
-| IR drop of both levels | 3% per rail | 2.72% VDD, 2.50% VSS | `make ir-total` |
+| static IR drop, top | 2.0% per rail, the top's share | 8.23% VDD, 7.37% VSS, at the slices' supply pins: open | top whole sign-off in `make signoff` |
+| IR drop of both levels | 3% per rail | 9.05% VDD, 8.31% VSS: open | `make ir-total` |
 | clock across the levels | each slice's mean and port registers within 30 ps of the shared mean | slices within 5.4 ps of the top at SS and 16.9 ps at FF; port registers within 17.4 ps | `make clock-levels` (`runs/clock_levels/`) |
 | coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 99.7% | sign-off coverage check, in CI from RTL freeze |
 | mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | sign-off mutants check |
@@ -118,13 +120,20 @@ table; the protocol models; the reference model and the testbench, whose
 twelve runs pass on the RTL and both levels' netlists; the slice partition
 through GDS and its hand-off views with `SIGNOFF PASS`; the top routed to GDS
 on the slice's views, with DRC, LVS, timing and the power grid passing in its
-whole sign-off run; flat timing across both levels with every slice port
+whole sign-off run but for its IR drop; flat timing across both levels with every slice port
 inside the one budget set; the one budget revision; the clock across the
 levels; utilization; the SLVT share; the scan shift simulation of every chain
 and the four-state reset check; RTL freeze.
 
 Open, each in `signoff/pending`:
 
+- The top's static IR drop: 8.23% on VDD and 7.37% on VSS against 2.0%, and
+  9.05% and 8.31% with the slice's own drop against 3%. Each slice draws
+  57.9 mW at its supply pins (4.6 W/mm2), and the M8 and M9 straps, 1.6 um
+  wide at 0.401 ohm a square, spread each bump's current too thinly. The kit
+  allows at most 2.0 um on M8. The next grid gives each net two 1.5 um straps
+  on M8 and M9 in every 10 um pitch, feeds each bump on both, and checks what
+  bump density the strip then needs.
 - The top's `equiv` and `rtl` checks compare the 8 scan inputs of `u_slice_0`
   with the RTL in functional mode. The stitched top segment ahead of the
   first slice rewires them, and the command's list of inserted ports takes
