@@ -226,8 +226,8 @@ Power grid
      - 10.8
      - the whole die
    * - M8, M9
-     - 1.6
-     - 10.0
+     - 1.5
+     - 5.0
      - the whole die
 
 The banks' horizontal M4 supply pins are joined from the M5 straps that
@@ -238,10 +238,11 @@ default via arrays break its spacing rules there.
 The mesh is fed from the cluster's bumps over the strip. Each rail's bumps
 stand on a 50 um grid, VDD at x = 25 + 50 i, y = 35 + 50 j and VSS at
 x = 50 + 50 i, y = 10 + 50 j, which puts 51 VDD and 64 VSS bumps over the
-die. The M8 and M9 straps are placed so that every bump stands on a strap of
-its own net (VDD centres at 5 + 10 k um, VSS at 10 k um), and the floorplan
-stops with an error if one does not. A bump is a 16 um pad, so it feeds its
-strap at three points 6 um apart. The floorplan writes these points to
+die. The M8 and M9 straps are placed so that every bump's pad spans straps
+of its own net (VDD centres at 2.5 + 5 k um, VSS at 5 k um), and the
+floorplan stops with an error if one does not. A bump is a 16 um pad joined
+to the straps of its own net under it, two for VDD and three for VSS, and
+feeds each at three points 6 um apart. The floorplan writes these points to
 ``results/power_sources.toml`` in the top's build folder. The sign-off
 configuration lists the same points as its power sources, one line a bump,
 and ``make check-power-sources`` fails if the two differ, for example after
@@ -254,13 +255,15 @@ layout that fed the leaf band put its worst drop there, 4.99% on VSS and
 drop figures rest on the banks' typical-only views and on each slice's own
 power figure, so they are estimates.
 
-The grid is not yet enough for the slices. Each slice draws 57.9 mW at its
-supply pins, 4.6 W/mm2, and the top then drops 8.23% on VDD and 7.37% on VSS,
-worst at the slices' pins, against its 2.0% share. The drop builds up in the
-M8 and M9 mesh, whose 1.6 um straps have 0.401 ohm a square in sign-off's
-rules. The kit allows at most 2.0 um on M8, so the next grid gives each net
-two 1.5 um straps in every 10 um pitch on M8 and M9 and feeds each bump on
-both.
+Each slice draws 57.9 mW at its supply pins, 4.6 W/mm2. With one 1.6 um
+strap a net every 10 um on M8 and M9 the top dropped 8.23% on VDD and 7.37%
+on VSS, worst at the slices' pins, against its 2.0% share. The drop builds up
+in the M8 and M9 mesh, which has 0.401 ohm a square in sign-off's rules, as
+much as M7, and the kit allows at most 2.0 um on M8. The straps therefore
+repeat every 5 um, which doubles the metal of each net, and each bump feeds
+every strap of its net under its pad. That brought the drop down to 6.15% on
+VDD and 5.27% on VSS, still over the share, so the grid is not yet enough for
+the slices.
 
 Clock tree
 ----------

@@ -76,8 +76,8 @@ puts "Leaf band feeds: [llength $feed_gaps] under [llength [instances_of wbd_sli
 # Build the core grid
 # M5 and M6 stop at the slices, whose own straps end on M6; M7 runs over
 # everything and picks up the slice straps. The M8 and M9 mesh is lined up
-# with the bump grid, VDD strap centres at 5 um + 10 um steps and VSS at
-# 0 um + 10 um steps, so that every bump stands on a strap of its own net.
+# with the bump grid, VDD strap centres at 2.5 um + 5 um steps and VSS at
+# 5 um steps, so that every bump's pad spans straps of its own net.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -101,8 +101,12 @@ foreach feed $feed_gaps {
 }
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 4.2
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 4.2
+# Repeat the M8 and M9 straps every 5 um, 1.5 um wide
+# Straps of 1.6 um every 10 um left the slices 8% down, since these layers
+# have the resistance of M7 in the kit, and M8 takes at most 2.0 um. This
+# doubles the metal of each net and keeps the 1.0 um spacing of wide metal.
+add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 1.75
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 1.75
 
 # Join the layers
 # Cuts above M6 are spaced by hand, because the default arrays break the
@@ -128,8 +132,8 @@ foreach obstruction $leaf_blocks {
 }
 
 # List the bump feeds for the drop analysis
-# Each bump is a 16 um pad over an M9 strap of its own net, so it feeds the strap at three
-# points along its width rather than at one, which would overstate the drop.
+# Each bump is a 16 um pad joined to the M9 straps of its own net under it, so it feeds
+# each of them at three points along its width rather than at one point.
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set m9 [[$block getTech] findLayer M9]
@@ -147,9 +151,10 @@ dict for {net origin} $flow(bump_origin) {
   lassign $origin x0 y0
   for {set x $x0} {$x * $dbu < [$die xMax]} {set x [expr {$x + $flow(bump_pitch)}]} {
     for {set y $y0} {$y * $dbu < [$die yMax]} {set y [expr {$y + $flow(bump_pitch)}]} {
-      foreach step $flow(bump_points) {
-        set px [expr {round($x * $dbu)}]
-        set py [expr {round(($y + $step) * $dbu)}]
+      foreach point [dict get $flow(bump_points) $net] {
+        lassign $point dx dy
+        set px [expr {round(($x + $dx) * $dbu)}]
+        set py [expr {round(($y + $dy) * $dbu)}]
         set found 0
         foreach strap $straps {
           lassign $strap xa xb ya yb
@@ -161,12 +166,12 @@ dict for {net origin} $flow(bump_origin) {
         if {!$found} {
           error "the $net bump at ($x, $y) has no $net strap on M9 under it"
         }
-        lappend points [format {["M9", %.1f, %.1f]} $x [expr {$y + $step}]]
+        lappend points [format {["M9", %.2f, %.1f]} [expr {$x + $dx}] [expr {$y + $dy}]]
       }
     }
   }
   lappend lines "sources.$net = \[[join $points {, }]\]"
-  puts "$net: [expr {[llength $points] / [llength $flow(bump_points)]}] bumps"
+  puts "$net: [expr {[llength $points] / [llength [dict get $flow(bump_points) $net]]}] bumps"
 }
 set channel [open $::env(RESULTS_DIR)/power_sources.toml w]
 puts $channel [join $lines \n]

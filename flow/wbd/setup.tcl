@@ -41,7 +41,10 @@ set flow(pin_pitch) 0.096
 # Bumps of the cluster over the strip, each rail on its own 50 um grid
 set flow(bump_pitch) 50.0
 set flow(bump_origin) {VDD {25.0 35.0} VSS {50.0 10.0}}
-set flow(bump_points) {-6.0 0.0 6.0}
+set flow(bump_points) {
+  VDD {{-2.5 -6.0} {-2.5 0.0} {-2.5 6.0} {2.5 -6.0} {2.5 0.0} {2.5 6.0}}
+  VSS {{-5.0 -6.0} {-5.0 0.0} {-5.0 6.0} {0.0 -6.0} {0.0 0.0} {0.0 6.0} {5.0 -6.0} {5.0 0.0} {5.0 6.0}}
+}
 
 # Routing
 set flow(signal_layers) M2-M7
