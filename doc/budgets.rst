@@ -230,7 +230,7 @@ with a worst margin of 31.0 ps.
      - 24.5 ps
      - 6.9 ps
      - none
-     - 5.8 ps (``scan_out`` of ``u_slice_3``)
+     - 5.4 ps (``scan_out`` of ``u_slice_3``)
 
 The first run's reports are in ``runs/flat/first/``, and those of the final layouts in
 ``runs/flat/``.

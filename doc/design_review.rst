@@ -147,7 +147,7 @@ are the Murphi models that ``make model`` runs.
        and ``make clock-levels``
      - closed: after the one budget revision every slice port of every
        instance is inside the budgets at SS and FF in both modes, and each
-       slice's mean arrival is within 5.4 ps of the top's at SS
+       slice's mean arrival is within 3.6 ps of the top's at SS
    * - DR-12
      - With the banks in two mirrored pairs, about 1,280 bus wires cross each
        inner bank, where M6 is the only horizontal signal layer (1,312 tracks
@@ -208,7 +208,7 @@ are the Murphi models that ``make model`` runs.
        open until then.
      - the top's IR-drop run, with the current at the slices' supply pins
        read from its report
-     - open: with each slice drawn at its own run's 57.9 mW the top drops 8.23% on VDD and 7.37% on VSS. One run read 1.90% because it found no slice run and drew no slice power (80 mW in all against 312 mW), which is exactly this case
+     - open: with each slice drawn at its own run's 57.9 mW the top drops 8.23% on VDD and 7.37% on VSS, and 6.15% and 5.27% with M8 and M9 straps every 5 um. One run read 1.90% because it found no slice run and drew no slice power (80 mW in all against 312 mW), which is exactly this case
    * - R2-5
      - A run-length record whose zero runs carry weights past lane 31, for
        example 15 pairs with a zero run of 2 (45 lanes), or one pair with a

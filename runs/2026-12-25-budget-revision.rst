@@ -44,7 +44,7 @@ slack on every one of those groups, so the boundary moved into the slice
      - 530
      - 560
      - -12.8
-     - +5.8
+     - +5.4
    * - leaf outputs
      - 640
      - 720
@@ -159,8 +159,16 @@ in sign-off's rules: cells in the leaf band under ``u_slice_0`` already read
 up to 27 mV. The kit allows at most 2.0 um on M8, so the next grid gives each
 net two 1.5 um straps in every 10 um pitch on M8 and M9 and feeds each bump
 on both. The drops of both levels add to 9.05% on VDD and 8.31% on VSS
-(``make ir-total``). The power figure was recorded again with ``--only power
---record``. Every own check of ``make signoff`` passed but ``ir-total``.
+(``make ir-total``). Every own check of ``make signoff`` passed but
+``ir-total``.
+
+As a first attempt the M8 and M9 straps now repeat every 5 um, 1.5 um wide,
+in place of 1.6 um every 10 um (the kit takes at most 2.0 um on M8), and each
+bump feeds every strap of its net under its pad. The top's whole sign-off on
+that grid passes DRC, LVS, slack, clocks and power, and drops 6.15% on VDD
+and 5.27% on VSS; with the slice's drop the sums are 6.97% and 6.20%. Flat
+timing on this layout is unchanged in slack (+24.5 ps and +6.9 ps) with a
+worst port margin of 5.4 ps.
 
 What was not run here: a whole top run with the final list of open items,
 which ``make signoff`` makes next.

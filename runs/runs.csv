@@ -38,3 +38,5 @@ date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-25,wbd,signoff,5f09b90,60.9,0,8.3,,0,4690,25 checks pass incl drc lvs; equiv rtl open as tool rows; ir 1.90% VDD 1.57% VSS drawn without slice power (levels found no slice run); area is cells without macros
 2026-12-25,flat,final,5f09b90,24.5,0,6.9,,,,every slice port inside the revised budgets; worst margin 5.8 ps
 2026-12-25,wbd,signoff,4038d18,60.9,0,8.3,,0,4690,make signoff; FAIL ir 8.23% VDD 7.37% VSS with 312 mW (slices drawn) and record (power); equiv rtl open as tool rows
+2026-12-25,wbd,final,3034cda,49.7,0,8.5,,0,,M8 and M9 straps every 5 um
+2026-12-25,wbd,signoff,3034cda,,,,,0,,M8 and M9 every 5 um; drc lvs slack clocks power pass; ir 6.15% VDD 5.27% VSS (first attempt; was 8.23% 7.37%)

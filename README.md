@@ -24,9 +24,9 @@ command on both levels and then every own check. The runs are recorded in
 `runs/` (`runs/runs.csv`, `runs/signoff.csv` and one record a run that decided
 something, the latest `runs/2026-12-25-budget-revision.rst`). The design is
 **not signed off**. The slice partition gives `SIGNOFF PASS`. The top level
-gives `SIGNOFF FAIL`: its static IR drop is 8.23% on VDD and 7.37% on VSS
-against its 2.0% share once each slice draws its own power, and its run record
-had been written by an earlier run that drew no slice power. The two checks
+gives `SIGNOFF FAIL`: its static IR drop is 6.15% on VDD and 5.27% on VSS
+against its 2.0% share once each slice draws its own power. The top's figures
+below come from its whole sign-off run on the grid of the latest commit. The two checks
 that compare the first slice's scan inputs with the RTL stand open as faults
 of the command. `signoff/pending` lists every open item with its figure.
 
@@ -39,7 +39,7 @@ of the command. `signoff/pending` lists every open item with its figure.
 | top setup, SS, func | 1.0 GHz | +60.9 ps, on the slice's views | top whole sign-off |
 | top hold, FF | 10 ps uncertainty | +8.3 ps | top whole sign-off |
 | flat timing, top and four slices | met in both modes at both corners | met: func +24.5 ps setup at SS, +6.9 ps hold at FF; shift met | `make flat-timing` (`runs/flat/summary.txt`) |
-| slice ports against one budget set | every port of every instance inside it | all inside in both modes at SS and FF, worst margin +5.8 ps | `runs/flat/ports_*.txt` |
+| slice ports against one budget set | every port of every instance inside it | all inside in both modes at SS and FF, worst margin +5.4 ps | `runs/flat/ports_*.txt` |
 | budget revision | exactly one, after the first flat run | made once, both sets and the reason in `doc/budgets.rst` | first run in `runs/flat/first/` |
 | sustained rate, 30% density, each tile decoded four times | at least 124 weights a cycle | 128.0 | testbench `test=workload` |
 | latency, descriptor to first strobe | at most 20 cycles | 16 (worst over every first-record type, one slice and four) | testbench `test=latency` |
@@ -48,9 +48,9 @@ of the command. `signoff/pending` lists every open item with its figure.
 | partition utilization | 52% at the floorplan | 52.0% at the floorplan, 56.8% routed (at most 60%) | `make utilization-slice` |
 | SLVT share | at most 28% at each level | 0% at both levels | `make vt-share` |
 | static IR drop, slice | 1.0% per rail, the slice's share | 0.82% VDD, 0.93% VSS | slice whole sign-off |
-| static IR drop, top | 2.0% per rail, the top's share | 8.23% VDD, 7.37% VSS, at the slices' supply pins: open | top whole sign-off in `make signoff` |
-| IR drop of both levels | 3% per rail | 9.05% VDD, 8.31% VSS: open | `make ir-total` |
-| clock across the levels | each slice's mean and port registers within 30 ps of the shared mean | slices within 5.4 ps of the top at SS and 16.9 ps at FF; port registers within 17.4 ps | `make clock-levels` (`runs/clock_levels/`) |
+| static IR drop, top | 2.0% per rail, the top's share | 6.15% VDD, 5.27% VSS, at the slices' supply pins: open (8.23% and 7.37% before the denser M8 and M9) | top whole sign-off |
+| IR drop of both levels | 3% per rail | 6.97% VDD, 6.20% VSS: open | the two sign-off runs added |
+| clock across the levels | each slice's mean and port registers within 30 ps of the shared mean | slices within 3.6 ps of the top at SS and 16.2 ps at FF; port registers within 17.3 ps | `make clock-levels` (`runs/clock_levels/`) |
 | coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 99.7% | sign-off coverage check, in CI from RTL freeze |
 | mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | sign-off mutants check |
 | die | strip about 5:1 | 834.03 x 173.61 um (4.80:1) | top floorplan |
@@ -127,13 +127,14 @@ and the four-state reset check; RTL freeze.
 
 Open, each in `signoff/pending`:
 
-- The top's static IR drop: 8.23% on VDD and 7.37% on VSS against 2.0%, and
-  9.05% and 8.31% with the slice's own drop against 3%. Each slice draws
-  57.9 mW at its supply pins (4.6 W/mm2), and the M8 and M9 straps, 1.6 um
-  wide at 0.401 ohm a square, spread each bump's current too thinly. The kit
-  allows at most 2.0 um on M8. The next grid gives each net two 1.5 um straps
-  on M8 and M9 in every 10 um pitch, feeds each bump on both, and checks what
-  bump density the strip then needs.
+- The top's static IR drop: 6.15% on VDD and 5.27% on VSS against 2.0%, and
+  6.97% and 6.20% with the slice's own drop against 3%. Each slice draws
+  57.9 mW at its supply pins (4.6 W/mm2), and M8 and M9 have 0.401 ohm a
+  square in sign-off's rules and take at most 2.0 um. The first attempt,
+  1.5 um straps every 5 um in place of 1.6 um every 10 um, brought the drop
+  down from 8.23% and 7.37%. The next attempts are a mesh under the slices
+  that joins M7 to every slice strap at its full width, and a check of the
+  bump density that the strip needs with the cluster's package owners.
 - The top's `equiv` and `rtl` checks compare the 8 scan inputs of `u_slice_0`
   with the RTL in functional mode. The stitched top segment ahead of the
   first slice rewires them, and the command's list of inserted ports takes
@@ -146,4 +147,4 @@ Open, each in `signoff/pending`:
   specified minimum of four, so no legal test catches it. The bars are met.
 
 Weaknesses seen and left: the flat margin of `scan_out` of `u_slice_3` in
-functional mode is 5.8 ps, and the top carries about 3,400 hold buffers.
+functional mode is 5.4 ps, and the top carries about 3,400 hold buffers.
