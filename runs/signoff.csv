@@ -4,18 +4,18 @@ wbd,bench_latency_cycles,16
 wbd,bench_steady_end_ns,2944
 wbd,bench_steady_start_ns,466
 wbd,bench_weights_per_cycle,128
-wbd,cell_area_um2,4690.01
+wbd,cell_area_um2,4699.62
 wbd,core_area_um2,144083
 wbd,die_area_um2,144758
 wbd,excepted_endpoints,0
 wbd,exceptions,2
-wbd,hold_slack_ns,0.008289
+wbd,hold_slack_ns,0.008225
 wbd,period_ns,1
-wbd,power_mw,80.4311
-wbd,setup_slack_ns,0.060875
+wbd,power_mw,312.125
+wbd,setup_slack_ns,0.059321
 wbd,synth_cells,15170
 wbd,timed_endpoints,32976
-wbd,wire_length_um,508031
+wbd,wire_length_um,508316
 wbd_slice,bench_cycles,3255
 wbd_slice,bench_latency_cycles,16
 wbd_slice,bench_steady_end_ns,2944

@@ -18,26 +18,28 @@ budgets, the protocol models, verification and the design review table.
 
 ## Status
 
-Figures come from the layouts built at commit `5f09b90` and from `make
-signoff` at commit `4038d18`, which rebuilt nothing and ran the sign-off
-command on both levels and then every own check. The runs are recorded in
-`runs/` (`runs/runs.csv`, `runs/signoff.csv` and one record a run that decided
-something, the latest `runs/2026-12-25-budget-revision.rst`). The design is
-**not signed off**. The slice partition gives `SIGNOFF PASS`. The top level
-gives `SIGNOFF FAIL`: its static IR drop is 6.15% on VDD and 5.27% on VSS
-against its 2.0% share once each slice draws its own power. The top's figures
-below come from its whole sign-off run on the grid of the latest commit. The two checks
-that compare the first slice's scan inputs with the RTL stand open as faults
-of the command. `signoff/pending` lists every open item with its figure.
+The slice's figures come from its layout built at commit `5f09b90` and from
+`make signoff` at commit `4038d18`, which rebuilt nothing, ran the sign-off
+command on both levels and then every own check. The top's figures, flat
+timing and the clock across the levels come from the top rebuilt on the
+grid of commit `3034cda`, signed off in full with `--record`. The runs are
+recorded in `runs/` (`runs/runs.csv`, `runs/signoff.csv` and one record a run
+that decided something, the latest `runs/2026-12-25-budget-revision.rst`).
+The design is **not signed off**. The slice partition gives `SIGNOFF PASS`.
+The top level gives `SIGNOFF OPEN`: every check passes but those listed in
+`signoff/pending`, chiefly its static IR drop of 6.15% on VDD and 5.27% on
+VSS against its 2.0% share once each slice draws its own power, and the two
+checks that compare the first slice's scan inputs with the RTL, which stand
+open as faults of the command.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice sign-off | `SIGNOFF PASS` | PASS, 27 checks, figures recorded | slice whole sign-off with `--record` |
+| slice sign-off | `SIGNOFF PASS` | PASS, 28 checks with the run record | slice whole sign-off in `make signoff` |
 | slice setup, SS, func | 1.0 GHz, 5% OCV, 30 ps uncertainty | +36.6 ps, routed and extracted | slice whole sign-off |
 | slice hold, FF | 10 ps uncertainty | +6.2 ps | slice whole sign-off |
-| top sign-off | `SIGNOFF PASS` | FAIL: 26 checks pass, DRC and LVS among them; ir fails; equiv and rtl open as 'tool:' rows, `make equiv-top` standing in | top whole sign-off in `make signoff` |
-| top setup, SS, func | 1.0 GHz | +60.9 ps, on the slice's views | top whole sign-off |
-| top hold, FF | 10 ps uncertainty | +8.3 ps | top whole sign-off |
+| top sign-off | `SIGNOFF PASS` | OPEN: 26 checks pass, DRC and LVS among them; ir open; equiv and rtl open as 'tool:' rows, `make equiv-top` standing in | top whole sign-off with `--record` |
+| top setup, SS, func | 1.0 GHz | +59.3 ps, on the slice's views | top whole sign-off |
+| top hold, FF | 10 ps uncertainty | +8.2 ps | top whole sign-off |
 | flat timing, top and four slices | met in both modes at both corners | met: func +24.5 ps setup at SS, +6.9 ps hold at FF; shift met | `make flat-timing` (`runs/flat/summary.txt`) |
 | slice ports against one budget set | every port of every instance inside it | all inside in both modes at SS and FF, worst margin +5.4 ps | `runs/flat/ports_*.txt` |
 | budget revision | exactly one, after the first flat run | made once, both sets and the reason in `doc/budgets.rst` | first run in `runs/flat/first/` |
