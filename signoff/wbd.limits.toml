@@ -88,3 +88,9 @@ min = 124.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 20
+
+# Outline fixed at RTL freeze from 52% utilization in the slices (834 x 173.6 um strip)
+[[goal]]
+figure = "die_area_um2"
+min = 144000
+max = 145500

@@ -25,3 +25,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline fixed at RTL freeze from 52% utilization (204 x 62.1 um)
+[[goal]]
+figure = "die_area_um2"
+min = 12600
+max = 12730

@@ -15,11 +15,19 @@ sdc = ["constraints/wbd_slice/func.sdc"]
 name = "shift"
 sdc = ["constraints/wbd_slice/shift.sdc"]
 
-# Port budgets, first set (doc/budgets.rst)
+# Port budgets, the revised set of the budgets document (its revision record), as the
+# slice constraints give them; sign-off holds the SDC to these floors
 [[timing.port]]
-name = ["fetch_*", "cmd_*", "rst_n", "scan_en", "scan_in*"]
+name = ["fetch_*", "cmd_*", "rst_n", "scan_en"]
 modes = ["func"]
-input_ns = [0.0, 0.58]
+input_ns = [0.0, 0.64]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.68]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -31,23 +39,37 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["credit_return", "cmd_credit_return", "done_*", "scan_out*"]
+name = ["credit_return", "cmd_credit_return", "done_*"]
 modes = ["func"]
 output_ns = [0.0, 0.53]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["leaf*"]
+name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.64]
+output_ns = [0.0, 0.56]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["fetch_*", "cmd_*", "rst_n", "scan_en", "scan_in*"]
+name = ["leaf*"]
+modes = ["func"]
+output_ns = [0.0, 0.72]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["fetch_*", "cmd_*", "rst_n", "scan_en"]
 modes = ["shift"]
-input_ns = [0.0, 2.58]
+input_ns = [0.0, 2.64]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 2.68]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -59,20 +81,26 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["credit_return", "cmd_credit_return", "done_*", "scan_out*"]
+name = ["credit_return", "cmd_credit_return", "done_*"]
 modes = ["shift"]
 output_ns = [0.0, 2.53]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["leaf*"]
+name = ["scan_out*"]
 modes = ["shift"]
-output_ns = [0.0, 3.39]
+output_ns = [0.0, 2.56]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Clock port
+[[timing.port]]
+name = ["leaf*"]
+modes = ["shift"]
+output_ns = [0.0, 3.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = ["clk"]
 driver = "BUFx4_ASAP7_75t_R"
