@@ -238,25 +238,27 @@ equiv-slice: $(SLICE_RESULTS)/3_place.odb
 	$(call prove,$(SLICE),$(BUILD)/equiv/$(SLICE),$(SLICE_RTL),$(abspath $(SLICE_RESULTS)/3_place.v),$(abspath $(SLICE_SYNTH)/stages),scan_out,scan_en 0,$(SLICE_MACROS),$(SLICE_PARAMETERS))
 
 # Equivalence of the routed top with the RTL in functional mode
-# The top's own scan segment is stitched in ahead of u_slice_0, so its scan inputs take a register
-# of the top where the RTL has the die's scan inputs. A copy of the netlist with that link undone is
-# proved; the link itself is covered by the scan shift simulation.
+# Every chain runs through the four slices first and then through the top's own segment to the
+# die's scan outputs, so every slice input is driven as in the RTL and only scan_out differs,
+# which the proof leaves out.
 TOP_EQUIV := $(BUILD)/equiv
-TOP_EQUIV_LINK ?= u_slice_0
+TOP_EQUIV_NETLIST ?= $(TOP_RESULTS)/6_final.v
 
 equiv-top: $(TOP_RESULTS)/6_final.v
 	mkdir -p $(TOP_EQUIV)
-	python3 scripts/scan_link.py $< $(TOP_EQUIV_LINK) scan_in scan_in $(TOP_EQUIV)/$(TOP)_functional.v
-	$(call prove,$(TOP),$(TOP_EQUIV)/$(TOP),$(TOP_RTL),$(abspath $(TOP_EQUIV)/$(TOP)_functional.v),$(abspath $(TOP_SYNTH)/stages),scan_out,scan_en 0,$(TOP_MACROS),,$(SLICE))
+	$(call prove,$(TOP),$(TOP_EQUIV)/$(TOP),$(TOP_RTL),$(abspath $(TOP_EQUIV_NETLIST)),$(abspath $(TOP_SYNTH)/stages),scan_out,scan_en 0,$(TOP_MACROS),,$(SLICE))
 
-# Show that the proof fails when the link is undone at the wrong slice
+# Show that the proof fails on a copy whose second slice takes its scan inputs from the die's
 test-equiv-top: $(TOP_RESULTS)/6_final.v
-	@if $(MAKE) --no-print-directory equiv-top TOP_EQUIV=$(BUILD)/equiv/bad TOP_EQUIV_LINK=u_slice_1 > $(BUILD)/equiv_bad.log 2>&1; then \
-	  echo "FAIL: the proof passed a netlist that differs at two slices' scan inputs"; exit 1; \
+	mkdir -p $(BUILD)/equiv
+	python3 scripts/scan_link.py $< u_slice_1 scan_in scan_in $(BUILD)/equiv/$(TOP)_bad.v
+	@if $(MAKE) --no-print-directory equiv-top TOP_EQUIV=$(BUILD)/equiv/bad TOP_EQUIV_NETLIST=$(BUILD)/equiv/$(TOP)_bad.v \
+	  > $(BUILD)/equiv_bad.log 2>&1; then \
+	  echo "FAIL: the proof passed a netlist that differs at a slice's scan inputs"; exit 1; \
 	fi
 	@grep "Verdict: NOT-EQUIVALENT" $(BUILD)/equiv_bad.log \
 	  || { echo "FAIL: the proof stopped without a difference"; exit 1; }
-	@echo "The proof failed on the netlist that differs at two slices' scan inputs"
+	@echo "The proof failed on the netlist that differs at a slice's scan inputs"
 
 # Sign-off
 early-slice: $(SLICE_RESULTS)/3_place.odb

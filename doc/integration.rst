@@ -91,9 +91,11 @@ direction.
 Scan
 ----
 
-The block has eight scan chains. Chain i runs from ``scan_in[i]`` through the
-top's own flip-flops and then through ``u_slice_0``, ``u_slice_1``,
-``u_slice_2`` and ``u_slice_3`` in that order to ``scan_out[i]``. Shift runs
+The block has eight scan chains. Chain i runs from ``scan_in[i]`` through
+``u_slice_0``, ``u_slice_1``, ``u_slice_2`` and ``u_slice_3`` in that order,
+and then through the top's own flip-flops to ``scan_out[i]``. The ``scan_in``
+pins stand on the north edge above ``u_slice_0``'s scan inputs, and the
+``scan_out`` pins at the east end of the north edge. Shift runs
 at 200 MHz with ``scan_en`` at 1. The chains are stitched in the layout, so
 take their lengths and order from the hand-off netlist, not from the RTL, in
 which ``scan_out`` is tied to 0. The ASAP7 scan flip-flop has only an

@@ -553,9 +553,14 @@ Scan
 ~~~~
 
 Full scan replaces every flip-flop with a scan flip-flop. Each level has eight
-chains. Die chain i runs from ``scan_in[i]`` through the top's own segment and
-then through ``u_slice_0`` to ``u_slice_3`` in order to ``scan_out[i]``.
-Shift runs at 200 MHz.
+chains. Die chain i runs from ``scan_in[i]`` through ``u_slice_0`` to
+``u_slice_3`` in order, and then through the top's own segment to
+``scan_out[i]``. Every slice's scan inputs are therefore driven as in the RTL,
+where the die's ``scan_in`` feeds ``u_slice_0`` and each slice feeds the next,
+and only the die's ``scan_out``, which the RTL ties to 0, takes a new driver.
+The segment is stitched by location after the first placement. It starts near
+``u_slice_3``'s scan outputs and ends at the die's scan outputs near the east
+end of the north edge. Shift runs at 200 MHz.
 
 Power
 ~~~~~

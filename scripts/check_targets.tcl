@@ -248,7 +248,8 @@ set blocks [lmap pair [lsort -dictionary -index 0 $blocks] {lindex $pair 1}]
 set block_names [lmap inst $blocks {$inst getName}]
 
 # Trace every chain from its input port to its output port, once they are stitched after placement
-# Each chain must run through the level's own flops first, then through every block from scan_in[i] to scan_out[i].
+# Each chain must run through every block from scan_in[i] to scan_out[i] first, in name order, and then
+# through the level's own flops to its output port, so that every block's scan inputs are driven as in the RTL.
 set chained {}
 set chain_report {}
 set broken {}
@@ -271,6 +272,10 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
           lappend broken "chain $chain enters [$inst getName] at $pin"
           break
         }
+        if {$length > 0} {
+          lappend broken "chain $chain enters [$inst getName] after $length own flops, not before them"
+          break
+        }
         if {[$inst getName] in $passed} {
           lappend broken "chain $chain loops at [$inst getName]"
           break
@@ -283,8 +288,8 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
         }
         continue
       }
-      if {[llength $passed]} {
-        lappend broken "chain $chain reaches [$inst getName] after [lindex $passed end], not before the first block"
+      if {[llength $passed] < [llength $blocks]} {
+        lappend broken "chain $chain reaches [$inst getName] before [lindex $block_names [llength $passed]]"
         break
       }
       if {[dict exists $chained [$inst getName]]} {
@@ -310,7 +315,7 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
     lappend broken "chain $chain passes [join $passed {, }] in that order"
   }
   lappend chain_report $length
-  puts "Chain $chain: [join [concat [list "$length own flops"] $passed] { -> }]"
+  puts "Chain $chain: [join [concat $passed [list "$length own flops"]] { -> }]"
 }
 set flops 0
 set plain {}
@@ -329,7 +334,7 @@ foreach inst [$block getInsts] {
 judge "flops swapped for scan" [expr {![llength $plain] && $flops > 0}] "$flops scan flops, [llength $plain] without scan" \
   "every flop a scan flop"
 if {$::env(CHECK_STAGE) ne "2_floorplan"} {
-  judge "scan chains" [expr {![llength $broken]}] [expr {[llength $broken] ? [lindex $broken 0] : "own lengths $chain_report[expr {[llength $blocks] ? ", then $block_names" : ""}]"}] \
+  judge "scan chains" [expr {![llength $broken]}] [expr {[llength $broken] ? [lindex $broken 0] : "[expr {[llength $blocks] ? "$block_names, then " : ""}]own lengths $chain_report"}] \
     "[dict get $target chains] chains from scan_in to scan_out"
   judge "flops on a chain" [expr {![llength $unchained]}] "[llength $unchained] of $flops off the chains" \
     "every flop on exactly one chain"

@@ -158,7 +158,7 @@ proc reach {design net} {
   return $found
 }
 
-# Trace every chain from scan_in[i] through the level's own flops, then through each block in name order, to scan_out[i]
+# Trace every chain from scan_in[i] through each block in name order, then through the level's own flops, to scan_out[i]
 # block_chains gives each block master's chains as {length inversions}; the result gives the design's own.
 proc trace_chains {design chains block_chains} {
   set flops [dict get $design flops]
@@ -198,8 +198,8 @@ proc trace_chains {design chains block_chains} {
         break
       }
       if {$kind eq "flop"} {
-        if {[llength $path]} {
-          fault "$module chain $chain passes its own flip-flop $name after [lindex $path end]"
+        if {[llength $path] < [dict size $blocks]} {
+          fault "$module chain $chain passes its own flip-flop $name before [lindex [lsort -dictionary [dict keys $blocks]] [llength $path]]"
           break
         }
         if {[dict exists $on_chain $name]} {
@@ -218,6 +218,10 @@ proc trace_chains {design chains block_chains} {
         fault "$module chain $chain enters $name at scan_in\[$bit\]"
         break
       }
+      if {$own > 0} {
+        fault "$module chain $chain enters $name after $own of its own flip-flops"
+        break
+      }
       if {[dict exists $used $name,$bit]} {
         fault "$module chain $chain enters $name at scan_in\[$bit\] a second time"
         break
@@ -234,9 +238,9 @@ proc trace_chains {design chains block_chains} {
       fault "$module chain $chain passes the blocks in the order $path"
     }
     if {$complete} {
-      set through [expr {[llength $path] ? ", then [join $path {, }]" : ""}]
-      puts [format "  %s chain %d: %d flip-flops, %d inversions (%d own flip-flops, %d inverters%s)" \
-        $module $chain $length $inversions $own $inverters $through]
+      set through [expr {[llength $path] ? "[join $path {, }], then " : ""}]
+      puts [format "  %s chain %d: %d flip-flops, %d inversions (%s%d own flip-flops, %d inverters)" \
+        $module $chain $length $inversions $through $own $inverters]
     }
     lappend result [list [expr {$complete ? $length : 0}] $inversions $members]
   }

@@ -181,17 +181,16 @@ set span [expr {[llength $stat_row] * $flow(pin_pitch)}]
 set x0 [expr {$store_east + 4.0}]
 place_ports_in_order $stat_row north $flow(pin_layer) $x0 [expr {$x0 + $span}] $flow(pin_length)
 
-# Put the scan inputs west of the descriptor port and the scan outputs above the last slice's
-# Each chain ends in the easternmost slice, so its output pins go straight up from there.
-set scan_in_row [port_bits scan_in 8]
-set span [expr {[llength $scan_in_row] * $flow(pin_pitch)}]
-set x1 [expr {$store_west - 4.0 - [llength $desc_row] * $flow(pin_pitch) - 2.0}]
-place_ports_in_order $scan_in_row north $flow(pin_layer) [expr {$x1 - $span}] $x1 $flow(pin_length)
-set last_slice [lindex $slices end]
-set scan_x [centre_x [[$last_slice findITerm {scan_out[0]}] getBBox]]
+# Put the scan inputs above the first slice's and the scan outputs at the east end of the north edge
+# Each chain runs from its input straight down into the westernmost slice, through the four
+# slices, and then through the top's own segment, which ends at the east end of the north band.
+set first_slice [lindex $slices 0]
+set scan_x [centre_x [[$first_slice findITerm {scan_in[0]}] getBBox]]
 set span [expr {8 * $flow(pin_pitch)}]
-place_ports_in_order [port_bits scan_out 8] north $flow(pin_layer) [expr {$scan_x - $span / 2}] \
+place_ports_in_order [port_bits scan_in 8] north $flow(pin_layer) [expr {$scan_x - $span / 2}] \
   [expr {$scan_x + $span / 2}] $flow(pin_length)
+set x1 [expr {$die_width - $flow(scan_out_margin)}]
+place_ports_in_order [port_bits scan_out 8] north $flow(pin_layer) [expr {$x1 - $span}] $x1 $flow(pin_length)
 
 # Build the power grid
 source [file dirname [info script]]/pdn.tcl

@@ -7,13 +7,15 @@ estimate_parasitics -placement
 # Place once for the chains
 global_placement -timing_driven -routability_driven -density $flow(density)
 
-# Stitch the top's own flops into each chain ahead of the first slice
-# The RTL already runs chain i from scan_in[i] through the four slices to scan_out[i], so the
-# top's segment is cut in between the input port and the first slice. Each chain takes one
-# stripe of the north band, west to east along its upper half and back along its lower half,
-# so that it starts near the scan inputs and ends near the first slice's scan pins.
+# Stitch the top's own flops into each chain after the last slice
+# The RTL runs chain i from scan_in[i] through the four slices to scan_out[i], so every
+# slice's scan input is driven as in the RTL, and the top's segment is cut in between the last
+# slice and the output port. Each chain takes one stripe of the flops, sorted north to south,
+# and runs east to west along its lower half and back along its upper half, so that it starts
+# near the last slice's scan pins and ends near the scan outputs at the east end of the north
+# edge.
 set block [ord::get_db_block]
-set first_slice [lindex [instances_of wbd_slice] 0]
+set last_slice [lindex [instances_of wbd_slice] end]
 set flops [lsort -integer -decreasing -index 2 [scan_flops]]
 set total [llength $flops]
 set first 0
@@ -22,12 +24,17 @@ for {set chain 0} {$chain < $flow(scan_chains)} {incr chain} {
   set stripe [lrange $flops $first $last]
   set first [expr {$last + 1}]
   set middle [expr {[llength $stripe] / 2}]
-  set order [concat [lsort -integer -index 1 [lrange $stripe 0 [expr {$middle - 1}]]] \
-    [lsort -integer -decreasing -index 1 [lrange $stripe $middle end]]]
+  set order [concat [lsort -integer -decreasing -index 1 [lrange $stripe $middle end]] \
+    [lsort -integer -index 1 [lrange $stripe 0 [expr {$middle - 1}]]]]
 
-  set slice_input [$first_slice findITerm "scan_in\[$chain\]"]
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  $slice_input disconnect
+  # Hang the segment from the last slice's scan output, then move the output port to its end
+  # Placement may have buffered the port's net; once the segment loads the slice's net, taking the
+  # port off removes that buffer and stops at the slice.
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  set net [[$last_slice findITerm "scan_out\[$chain\]"] getNet]
+  if {$net eq "NULL"} {
+    error "[$last_slice getName]/scan_out\[$chain\] drives no net"
+  }
   foreach flop $order {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $net
@@ -37,8 +44,9 @@ for {set chain 0} {$chain < $flow(scan_chains)} {incr chain} {
       [$inst findITerm QN] connect $net
     }
   }
-  $slice_input connect $net
-  puts "Chain $chain: [llength $order] top flip-flops, then the four slices"
+  release_port $output
+  $output connect $net
+  puts "Chain $chain: the four slices, then [llength $order] top flip-flops"
 }
 global_connect
 save_stage 3_1_global_place

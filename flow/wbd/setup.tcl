@@ -37,6 +37,7 @@ set flow(tap_distance) 25
 set flow(pin_layer) M5
 set flow(pin_length) 0.4
 set flow(pin_pitch) 0.096
+set flow(scan_out_margin) 10.0
 
 # Bumps of the cluster over the strip, each rail on its own 50 um grid
 set flow(bump_pitch) 50.0

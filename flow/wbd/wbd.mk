@@ -125,7 +125,8 @@ congestion-top: $(TOP_RESULTS)/5_1_global_route.odb
 	  PNG=$(BUILD)/$(TOP)/congestion.png openroad -no_splash -gui -exit flow/$(TOP)/congestion.tcl
 
 # Floorplan and scan targets, and the bad cases that the check must catch at the top
-TOP_TARGET_CASES := tests/cases/targets_broken_chain.tcl tests/cases/targets_leaf_order.tcl tests/cases/top_chain_order.tcl
+TOP_TARGET_CASES := tests/cases/targets_broken_chain.tcl tests/cases/targets_leaf_order.tcl tests/cases/top_chain_order.tcl \
+  tests/cases/top_segment_first.tcl
 
 check-targets-top: $(TOP_RESULTS)/3_place.odb
 	SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) $(call layout_check,$(TOP),scripts/check_targets.tcl,2_floorplan,)
