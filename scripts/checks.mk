@@ -4,7 +4,7 @@ CHECKS := $(BUILD)/checks
 IR_SLICE_REPORT ?= $(BUILD)/signoff/$(SLICE)/report.json
 IR_TOP_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
 
-.PHONY: utilization-slice test-utilization ir-total test-ir-total
+.PHONY: utilization-slice test-utilization ir-total test-ir-total ir-layers-top ir-map-top
 
 utilization-slice:
 	mkdir -p $(CHECKS)
@@ -36,3 +36,27 @@ test-ir-total:
 	@grep "^TARGET MISSED: VDD" $(CHECKS)/ir_total_over.log \
 	  || { echo "FAIL: the IR check stopped without a missed rail"; exit 1; }
 	@echo "The IR check caught the summed drop over the limit"
+
+# Split the top's worst IR drop by layer: the sign-off run's layout solved as drawn and with each
+# level made ideal in turn, four at a time (about 9 GB and 5 minutes each)
+IR_LAYERS_NET ?= VDD
+IR_LAYERS_LEVELS ?= none M9 V8 M8 V7 M7 V6 M6
+IR_LAYERS_RUN ?= $(BUILD)/signoff/$(TOP)
+ir-layers-top:
+	mkdir -p $(CHECKS)/ir_layers
+	echo $(IR_LAYERS_LEVELS) | tr ' ' '\n' | xargs -P 4 -I LEVEL sh -c '\
+	  IR_DB=$(abspath $(IR_LAYERS_RUN))/layout/final.odb IR_NET=$(IR_LAYERS_NET) \
+	  IR_POWER=$(abspath $(IR_LAYERS_RUN))/ir/$(IR_LAYERS_NET).tcl IR_SOURCES=$(abspath $(TOP_RESULTS))/power_sources.toml \
+	  IR_IDEAL=LEVEL IR_OUT=$(abspath $(CHECKS))/ir_layers/$(IR_LAYERS_NET)_LEVEL.csv CHECK_STAGE=6_final \
+	  SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) DESIGN_NAME=$(TOP) RESULTS_DIR=$(abspath $(TOP_RESULTS)) \
+	  LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -threads 1 -no_splash -exit scripts/ir_layers.tcl > $(CHECKS)/ir_layers/$(IR_LAYERS_NET)_LEVEL.log 2>&1'
+	python3 scripts/ir_layers_table.py $(IR_LAYERS_NET) $(CHECKS)/ir_layers $(IR_LAYERS_LEVELS) | tee $(CHECKS)/ir_layers_$(IR_LAYERS_NET).txt
+
+# Draw the drop map of each rail from the sign-off run's IR results
+ir-map-top:
+	mkdir -p $(CHECKS)
+	for net in VDD VSS; do \
+	  python3 scripts/ir_map.py --voltages $(IR_LAYERS_RUN)/ir/$$net.voltage.csv --def $(TOP_RESULTS)/6_final.def \
+	    --net $$net --png $(CHECKS)/ir_map_$$net.png | tee $(CHECKS)/ir_map_$$net.txt || exit 1; \
+	done
