@@ -320,3 +320,5 @@ ci-bench:
 ci-slice: place-slice
 
 FORCE:
+
+include scripts/handoff.mk

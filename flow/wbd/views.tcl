@@ -1,0 +1,38 @@
+# Top level views
+
+source [file dirname [info script]]/setup.tcl
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEWS_DIR)
+file mkdir $views
+
+# Load the final top at this corner alone, with the slice's view of the same corner
+# With several corners loaded, every view would take the slow corner's clock-to-output.
+set flow(corners) [list $corner]
+read_platform
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+# Read the constraints on the built tree, from a copy without the ports' driving cell
+# A driving cell on the clock port would count its delay into every arc of the timing model.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_layout_rules
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# Keep the scan paths in the model, so that the chip can time its shift mode on it
+release_scan_enable scan_en 5
+
+# Record the mean clock arrival at the top's own registers
+# The chip's tree must reach the clock pin early by this much.
+set insertion [mean_clock_arrival clk]
+set channel [open $views/wbd_${corner}_insertion.tcl w]
+puts $channel [format "set wbd_clock_insertion(%s) %.1f" $corner $insertion]
+close $channel
+puts [format "Mean clock arrival of the top's registers at %s: %.1f ps" $corner $insertion]
+
+# Write the timing view, and the abstract once
+write_timing_model -library_name wbd_$corner -cell_name wbd $views/wbd_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/wbd.lef
+}
+puts "Wrote the top views at $corner"

@@ -1,0 +1,58 @@
+# Hand-off views of both levels
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+TOP_VIEWS := $(BUILD)/$(TOP)/top_views
+TOP_VIEW_SDC := $(TOP_VIEWS)/$(TOP)_view.sdc
+TOP_VIEW_LOGS := $(BUILD)/$(TOP)/logs
+
+.PHONY: handoff
+
+# Copy the top's functional constraints without the ports' driving cell, for its views
+$(TOP_VIEW_SDC): $(TOP_SDC)
+	mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+# Write the top's views at each corner in a session of its own
+$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_SDC) $(TOP_STAGE_INPUTS) \
+  flow/$(TOP)/views.tcl
+	mkdir -p $(TOP_VIEW_LOGS)
+	VIEW_CORNER=$* VIEWS_DIR=$(abspath $(TOP_VIEWS)) SDC_FILE=$(abspath $(TOP_VIEW_SDC)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
+	  $(call layout_check,$(TOP),flow/$(TOP)/views.tcl,6_final,) 2>&1 | tee $(TOP_VIEW_LOGS)/views_$*.log
+
+$(TOP_VIEWS)/$(TOP)_%_insertion.tcl: $(TOP_VIEWS)/$(TOP)_%.lib ;
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/$(TOP)_SS.lib ;
+
+# Gather a copy of every hand-off file: $(call handoff_file,name in the package,source)
+define handoff_file
+$(HANDOFF)/$(1): $(2)
+	mkdir -p $$(@D)
+	cp $$< $$@
+HANDOFF_FILES += $(1)=$(2)
+endef
+
+# Take each level's layout, netlist, parasitics, abstract, timing views and constraints
+# One extraction with the kit's one set of RC rules serves every corner, so each level has one SPEF.
+define handoff_level
+$(eval $(call handoff_file,$(1)/$(1).gds,$(2)/6_final.gds))
+$(eval $(call handoff_file,$(1)/$(1).v,$(2)/6_final.v))
+$(eval $(call handoff_file,$(1)/$(1).spef,$(2)/6_final.spef))
+$(eval $(call handoff_file,$(1)/$(1).lef,$(3)/$(1).lef))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_file,$(1)/$(1)_$(corner).lib,$(3)/$(1)_$(corner).lib)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_file,$(1)/$(1)_$(corner)_insertion.tcl,$(3)/$(1)_$(corner)_insertion.tcl)))
+$(foreach mode,func shift,$(eval $(call handoff_file,$(1)/$(1)_$(mode).sdc,constraints/$(1)/$(mode).sdc)))
+endef
+
+$(eval $(call handoff_level,$(SLICE),$(SLICE_RESULTS),$(SLICE_VIEWS)))
+$(eval $(call handoff_level,$(TOP),$(TOP_RESULTS),$(TOP_VIEWS)))
+
+# List every file with its size, checksum and source
+$(HANDOFF)/files.txt: $(addprefix $(HANDOFF)/,$(foreach file,$(HANDOFF_FILES),$(firstword $(subst =, ,$(file)))))
+	cd $(HANDOFF) && for pair in $(HANDOFF_FILES); do \
+	  name=$${pair%%=*}; \
+	  printf '%-34s %11s  %s  %s\n' $$name $$(stat -c %s $$name) $$(sha256sum $$name | cut -c1-16) $${pair#*=}; \
+	done > files.txt
+
+handoff: $(HANDOFF)/files.txt
+	@echo "Hand-off files in $(HANDOFF): name, bytes, start of the SHA-256, source"
+	@cat $<
