@@ -5,8 +5,9 @@ HANDOFF_CORNERS := SS TT FF
 TOP_VIEWS := $(BUILD)/$(TOP)/top_views
 TOP_VIEW_SDC := $(TOP_VIEWS)/$(TOP)_view.sdc
 TOP_VIEW_LOGS := $(BUILD)/$(TOP)/logs
+COMPARE := $(BUILD)/compare_views
 
-.PHONY: handoff
+.PHONY: handoff compare-views test-compare-views
 
 # Copy the top's functional constraints without the ports' driving cell, for its views
 $(TOP_VIEW_SDC): $(TOP_SDC)
@@ -56,3 +57,34 @@ $(HANDOFF)/files.txt: $(addprefix $(HANDOFF)/,$(foreach file,$(HANDOFF_FILES),$(
 handoff: $(HANDOFF)/files.txt
 	@echo "Hand-off files in $(HANDOFF): name, bytes, start of the SHA-256, source"
 	@cat $<
+
+# Compare each level's view at SS with its own routed timing under the same constraints
+# $(call compare_view,level,constraints,views folder,output folder)
+define compare_view
+COMPARE_SIDE=layout COMPARE_DIR=$(abspath $(4)) SDC_FILE=$(abspath $(2)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
+  $(call layout_check,$(1),scripts/compare_views.tcl,6_final,) > $(4)/$(1)_layout.log 2>&1 && \
+COMPARE_SIDE=view COMPARE_DIR=$(abspath $(4)) SDC_FILE=$(abspath $(2)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
+  COMPARE_VIEW=$(abspath $(3))/$(1)_SS.lib COMPARE_LEF=$(abspath $(3))/$(1).lef \
+  COMPARE_INSERTION=$(abspath $(3))/$(1)_SS_insertion.tcl \
+  $(call layout_check,$(1),scripts/compare_views.tcl,6_final,) 2>&1 | tee $(4)/$(1)_view.log
+endef
+
+compare-views: $(SLICE_VIEWS)/$(SLICE)_SS.lib $(SLICE_VIEWS)/$(SLICE).lef $(SLICE_VIEWS)/$(SLICE)_SS_insertion.tcl \
+  $(TOP_VIEWS)/$(TOP)_SS.lib $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP)_SS_insertion.tcl
+	mkdir -p $(COMPARE)
+	status=0; \
+	$(call compare_view,$(SLICE),$(SLICE_SDC),$(SLICE_VIEWS),$(COMPARE)) || status=1; \
+	$(call compare_view,$(TOP),$(TOP_VIEW_SDC),$(TOP_VIEWS),$(COMPARE)) || status=1; \
+	exit $$status
+
+# Show that the comparison fails on a top view written from the constraints with the driving cell
+test-compare-views: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_SDC) $(TOP_SLICE_FILES)
+	mkdir -p $(COMPARE)/bad
+	VIEW_CORNER=SS VIEWS_DIR=$(abspath $(COMPARE))/bad SDC_FILE=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
+	  $(call layout_check,$(TOP),flow/$(TOP)/views.tcl,6_final,) > $(COMPARE)/bad/views.log 2>&1
+	@if ( $(call compare_view,$(TOP),$(TOP_VIEW_SDC),$(COMPARE)/bad,$(COMPARE)/bad) ) > $(COMPARE)/bad/compare.log 2>&1; then \
+	  echo "FAIL: the comparison passed a view written with the driving cell"; exit 1; \
+	fi
+	@grep "^TARGET MISSED: $(TOP) clock insertion" $(COMPARE)/bad/compare.log \
+	  || { echo "FAIL: the comparison stopped without a difference"; exit 1; }
+	@echo "The comparison caught the view written with the driving cell"
