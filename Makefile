@@ -290,13 +290,19 @@ SIGNOFF_RUNS := $(BUILD)/signoff
 SIGNOFF_CHECKS := equiv-top test-equiv-top flat-timing test-flat-timing clock-levels test-clock-levels utilization-slice test-utilization vt-share \
   scan-sim-slice scan-sim-top x-sim
 
+# SIGNOFF_FLAGS=--record adds both runs to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+SIGNOFF_PICTURES := picture-slice picture-top ir-map-top
+
 signoff: $(SLICE_HANDOFF) $(TOP_HANDOFF)
 	status=0; \
-	signoff run signoff/$(SLICE).toml --out $(SIGNOFF_RUNS)/$(SLICE) -j $(THREADS) || status=1; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_RUNS)/$(TOP) -D slice_views=$(TOP_SLICE_VIEWS) -j $(THREADS) || status=1; \
+	signoff run signoff/$(SLICE).toml --out $(SIGNOFF_RUNS)/$(SLICE) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_RUNS)/$(TOP) -D slice_views=$(TOP_SLICE_VIEWS) -j $(THREADS) \
+	  $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory ir-total IR_SLICE_REPORT=$(SIGNOFF_RUNS)/$(SLICE)/report.json \
 	  IR_TOP_REPORT=$(SIGNOFF_RUNS)/$(TOP)/report.json || status=1; \
+	for picture in $(SIGNOFF_PICTURES); do $(MAKE) --no-print-directory $$picture || status=1; done; \
 	exit $$status
 
 # Continuous integration
