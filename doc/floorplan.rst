@@ -187,7 +187,7 @@ Layers
      - signals and supply straps, not over the slices
    * - M7
      - not used
-     - signals and supply straps, also over the slices
+     - signals and supply straps outside the slices, a dense supply mesh over them
    * - M8, M9
      - not used
      - supply mesh; supply pins on M9
@@ -224,14 +224,19 @@ Power grid
    * - M7
      - 0.544
      - 10.8
-     - the whole die
+     - outside the slices
+   * - M7 over the slices
+     - 0.288
+     - 1.152, a pair straddling each slice's centre line
+     - the slices
    * - M8, M9
      - 1.5
      - 5.0
      - the whole die
 
 The banks' horizontal M4 supply pins are joined from the M5 straps that
-cross them, and the slices' M6 supply straps from M7. Vias from M6 to M7 use
+cross them, and the slices' M6 supply straps from the dense M7 over them,
+with cuts at every crossing with M6 and M8. Vias from M6 to M7 use
 a cut pitch of 0.078 um and from M8 to M9 of 0.114 um, because the kit's
 default via arrays break its spacing rules there.
 
@@ -241,7 +246,7 @@ x = 50 + 50 i, y = 10 + 50 j, which puts 51 VDD and 64 VSS bumps over the
 die. The M8 and M9 straps are placed so that every bump's pad spans straps
 of its own net (VDD centres at 2.5 + 5 k um, VSS at 5 k um), and the
 floorplan stops with an error if one does not. A bump is a 16 um pad joined
-to the straps of its own net under it, two for VDD and three for VSS, and
+to every strap of its own net under it, four for VDD and three for VSS, and
 feeds each at three points 6 um apart. The floorplan writes these points to
 ``results/power_sources.toml`` in the top's build folder. The sign-off
 configuration lists the same points as its power sources, one line a bump,
@@ -262,8 +267,20 @@ in the M8 and M9 mesh, which has 0.401 ohm a square in sign-off's rules, as
 much as M7, and the kit allows at most 2.0 um on M8. The straps therefore
 repeat every 5 um, which doubles the metal of each net, and each bump feeds
 every strap of its net under its pad. That brought the drop down to 6.15% on
-VDD and 5.27% on VSS, still over the share, so the grid is not yet enough for
-the slices.
+VDD and 5.27% on VSS, still over the share.
+
+The sign-off analysis draws each slice's current at the centre of each of its
+M6 pin straps, so a slice's 83 mA meets in one column of 11 points a rail. Its
+current report shows 3.85 mA running 4.9 um along a 0.288 um pin strap from
+the nearest M7 strap to that column, which is about 25 mV, and with M6 made
+ideal the worst drop fell from 6.15% to 0.67%. Two changes answer that
+column. Over the slices, where the top routes no signal, M7 is a mesh of
+0.288 um straps, a VDD and a VSS strap every 1.152 um, with a pair straddling
+each slice's centre line. The slice's own M6 straps are 0.416 um wide and
+repeat every 2.7 um for each net, which halves the current of each pin strap
+and lowers its resistance by 2.9 times. Each VDD bump also feeds the two
+outer straps that its pad covers. The run records of the closure work give
+the drop after each step.
 
 Clock tree
 ----------

@@ -568,7 +568,8 @@ Power
 SLVT cells are at most 28% of the cells at each level. The SRAM read power
 is 4 x 14 = 56 mW at the top and 4 x 3 + 6 = 18 mW per slice, 128 mW in all.
 The slice's grid feeds its macros' M4 power pins from M5 and M6 straps. The
-top reaches the slices' M6 straps through M7 from the M8 and M9 mesh. The
+top reaches the slices' M6 straps through a dense M7 mesh over each slice
+from the M8 and M9 mesh. The
 banks' M4 power pins run east and west at R0 and MY and are joined from the
 top's M5 straps.
 

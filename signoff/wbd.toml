@@ -59,65 +59,66 @@ reason = "scan flops replace the flops after the floorplan and the chains are st
 
 # Feed points of the cluster's bumps over the strip (floorplan document, Power grid)
 # Each rail's bumps stand on a 50 um grid, VDD from (25, 35) and VSS from (50, 10) um. A bump is a
-# 16 um pad joined to the M9 straps of its own net under it, two for VDD and three for VSS, and
+# 16 um pad joined to every M9 strap of its own net under it, four for VDD and three for VSS, and
 # feeds each at its centre line and 6 um either side. The points are those that the floorplan
-# writes, one line a bump; make check-power-sources compares the two.
+# writes, one line a bump (make check-power-sources compares them, and with --write on the
+# script writes these lists).
 [power]
 sources.VDD = [
   # bumps at y = 35 um
-  ["M9", 22.5, 29], ["M9", 22.5, 35], ["M9", 22.5, 41], ["M9", 27.5, 29], ["M9", 27.5, 35], ["M9", 27.5, 41],
-  ["M9", 72.5, 29], ["M9", 72.5, 35], ["M9", 72.5, 41], ["M9", 77.5, 29], ["M9", 77.5, 35], ["M9", 77.5, 41],
-  ["M9", 122.5, 29], ["M9", 122.5, 35], ["M9", 122.5, 41], ["M9", 127.5, 29], ["M9", 127.5, 35], ["M9", 127.5, 41],
-  ["M9", 172.5, 29], ["M9", 172.5, 35], ["M9", 172.5, 41], ["M9", 177.5, 29], ["M9", 177.5, 35], ["M9", 177.5, 41],
-  ["M9", 222.5, 29], ["M9", 222.5, 35], ["M9", 222.5, 41], ["M9", 227.5, 29], ["M9", 227.5, 35], ["M9", 227.5, 41],
-  ["M9", 272.5, 29], ["M9", 272.5, 35], ["M9", 272.5, 41], ["M9", 277.5, 29], ["M9", 277.5, 35], ["M9", 277.5, 41],
-  ["M9", 322.5, 29], ["M9", 322.5, 35], ["M9", 322.5, 41], ["M9", 327.5, 29], ["M9", 327.5, 35], ["M9", 327.5, 41],
-  ["M9", 372.5, 29], ["M9", 372.5, 35], ["M9", 372.5, 41], ["M9", 377.5, 29], ["M9", 377.5, 35], ["M9", 377.5, 41],
-  ["M9", 422.5, 29], ["M9", 422.5, 35], ["M9", 422.5, 41], ["M9", 427.5, 29], ["M9", 427.5, 35], ["M9", 427.5, 41],
-  ["M9", 472.5, 29], ["M9", 472.5, 35], ["M9", 472.5, 41], ["M9", 477.5, 29], ["M9", 477.5, 35], ["M9", 477.5, 41],
-  ["M9", 522.5, 29], ["M9", 522.5, 35], ["M9", 522.5, 41], ["M9", 527.5, 29], ["M9", 527.5, 35], ["M9", 527.5, 41],
-  ["M9", 572.5, 29], ["M9", 572.5, 35], ["M9", 572.5, 41], ["M9", 577.5, 29], ["M9", 577.5, 35], ["M9", 577.5, 41],
-  ["M9", 622.5, 29], ["M9", 622.5, 35], ["M9", 622.5, 41], ["M9", 627.5, 29], ["M9", 627.5, 35], ["M9", 627.5, 41],
-  ["M9", 672.5, 29], ["M9", 672.5, 35], ["M9", 672.5, 41], ["M9", 677.5, 29], ["M9", 677.5, 35], ["M9", 677.5, 41],
-  ["M9", 722.5, 29], ["M9", 722.5, 35], ["M9", 722.5, 41], ["M9", 727.5, 29], ["M9", 727.5, 35], ["M9", 727.5, 41],
-  ["M9", 772.5, 29], ["M9", 772.5, 35], ["M9", 772.5, 41], ["M9", 777.5, 29], ["M9", 777.5, 35], ["M9", 777.5, 41],
-  ["M9", 822.5, 29], ["M9", 822.5, 35], ["M9", 822.5, 41], ["M9", 827.5, 29], ["M9", 827.5, 35], ["M9", 827.5, 41],
+  ["M9", 17.5, 29], ["M9", 17.5, 35], ["M9", 17.5, 41], ["M9", 22.5, 29], ["M9", 22.5, 35], ["M9", 22.5, 41], ["M9", 27.5, 29], ["M9", 27.5, 35], ["M9", 27.5, 41], ["M9", 32.5, 29], ["M9", 32.5, 35], ["M9", 32.5, 41],
+  ["M9", 67.5, 29], ["M9", 67.5, 35], ["M9", 67.5, 41], ["M9", 72.5, 29], ["M9", 72.5, 35], ["M9", 72.5, 41], ["M9", 77.5, 29], ["M9", 77.5, 35], ["M9", 77.5, 41], ["M9", 82.5, 29], ["M9", 82.5, 35], ["M9", 82.5, 41],
+  ["M9", 117.5, 29], ["M9", 117.5, 35], ["M9", 117.5, 41], ["M9", 122.5, 29], ["M9", 122.5, 35], ["M9", 122.5, 41], ["M9", 127.5, 29], ["M9", 127.5, 35], ["M9", 127.5, 41], ["M9", 132.5, 29], ["M9", 132.5, 35], ["M9", 132.5, 41],
+  ["M9", 167.5, 29], ["M9", 167.5, 35], ["M9", 167.5, 41], ["M9", 172.5, 29], ["M9", 172.5, 35], ["M9", 172.5, 41], ["M9", 177.5, 29], ["M9", 177.5, 35], ["M9", 177.5, 41], ["M9", 182.5, 29], ["M9", 182.5, 35], ["M9", 182.5, 41],
+  ["M9", 217.5, 29], ["M9", 217.5, 35], ["M9", 217.5, 41], ["M9", 222.5, 29], ["M9", 222.5, 35], ["M9", 222.5, 41], ["M9", 227.5, 29], ["M9", 227.5, 35], ["M9", 227.5, 41], ["M9", 232.5, 29], ["M9", 232.5, 35], ["M9", 232.5, 41],
+  ["M9", 267.5, 29], ["M9", 267.5, 35], ["M9", 267.5, 41], ["M9", 272.5, 29], ["M9", 272.5, 35], ["M9", 272.5, 41], ["M9", 277.5, 29], ["M9", 277.5, 35], ["M9", 277.5, 41], ["M9", 282.5, 29], ["M9", 282.5, 35], ["M9", 282.5, 41],
+  ["M9", 317.5, 29], ["M9", 317.5, 35], ["M9", 317.5, 41], ["M9", 322.5, 29], ["M9", 322.5, 35], ["M9", 322.5, 41], ["M9", 327.5, 29], ["M9", 327.5, 35], ["M9", 327.5, 41], ["M9", 332.5, 29], ["M9", 332.5, 35], ["M9", 332.5, 41],
+  ["M9", 367.5, 29], ["M9", 367.5, 35], ["M9", 367.5, 41], ["M9", 372.5, 29], ["M9", 372.5, 35], ["M9", 372.5, 41], ["M9", 377.5, 29], ["M9", 377.5, 35], ["M9", 377.5, 41], ["M9", 382.5, 29], ["M9", 382.5, 35], ["M9", 382.5, 41],
+  ["M9", 417.5, 29], ["M9", 417.5, 35], ["M9", 417.5, 41], ["M9", 422.5, 29], ["M9", 422.5, 35], ["M9", 422.5, 41], ["M9", 427.5, 29], ["M9", 427.5, 35], ["M9", 427.5, 41], ["M9", 432.5, 29], ["M9", 432.5, 35], ["M9", 432.5, 41],
+  ["M9", 467.5, 29], ["M9", 467.5, 35], ["M9", 467.5, 41], ["M9", 472.5, 29], ["M9", 472.5, 35], ["M9", 472.5, 41], ["M9", 477.5, 29], ["M9", 477.5, 35], ["M9", 477.5, 41], ["M9", 482.5, 29], ["M9", 482.5, 35], ["M9", 482.5, 41],
+  ["M9", 517.5, 29], ["M9", 517.5, 35], ["M9", 517.5, 41], ["M9", 522.5, 29], ["M9", 522.5, 35], ["M9", 522.5, 41], ["M9", 527.5, 29], ["M9", 527.5, 35], ["M9", 527.5, 41], ["M9", 532.5, 29], ["M9", 532.5, 35], ["M9", 532.5, 41],
+  ["M9", 567.5, 29], ["M9", 567.5, 35], ["M9", 567.5, 41], ["M9", 572.5, 29], ["M9", 572.5, 35], ["M9", 572.5, 41], ["M9", 577.5, 29], ["M9", 577.5, 35], ["M9", 577.5, 41], ["M9", 582.5, 29], ["M9", 582.5, 35], ["M9", 582.5, 41],
+  ["M9", 617.5, 29], ["M9", 617.5, 35], ["M9", 617.5, 41], ["M9", 622.5, 29], ["M9", 622.5, 35], ["M9", 622.5, 41], ["M9", 627.5, 29], ["M9", 627.5, 35], ["M9", 627.5, 41], ["M9", 632.5, 29], ["M9", 632.5, 35], ["M9", 632.5, 41],
+  ["M9", 667.5, 29], ["M9", 667.5, 35], ["M9", 667.5, 41], ["M9", 672.5, 29], ["M9", 672.5, 35], ["M9", 672.5, 41], ["M9", 677.5, 29], ["M9", 677.5, 35], ["M9", 677.5, 41], ["M9", 682.5, 29], ["M9", 682.5, 35], ["M9", 682.5, 41],
+  ["M9", 717.5, 29], ["M9", 717.5, 35], ["M9", 717.5, 41], ["M9", 722.5, 29], ["M9", 722.5, 35], ["M9", 722.5, 41], ["M9", 727.5, 29], ["M9", 727.5, 35], ["M9", 727.5, 41], ["M9", 732.5, 29], ["M9", 732.5, 35], ["M9", 732.5, 41],
+  ["M9", 767.5, 29], ["M9", 767.5, 35], ["M9", 767.5, 41], ["M9", 772.5, 29], ["M9", 772.5, 35], ["M9", 772.5, 41], ["M9", 777.5, 29], ["M9", 777.5, 35], ["M9", 777.5, 41], ["M9", 782.5, 29], ["M9", 782.5, 35], ["M9", 782.5, 41],
+  ["M9", 817.5, 29], ["M9", 817.5, 35], ["M9", 817.5, 41], ["M9", 822.5, 29], ["M9", 822.5, 35], ["M9", 822.5, 41], ["M9", 827.5, 29], ["M9", 827.5, 35], ["M9", 827.5, 41], ["M9", 832.5, 29], ["M9", 832.5, 35], ["M9", 832.5, 41],
   # bumps at y = 85 um
-  ["M9", 22.5, 79], ["M9", 22.5, 85], ["M9", 22.5, 91], ["M9", 27.5, 79], ["M9", 27.5, 85], ["M9", 27.5, 91],
-  ["M9", 72.5, 79], ["M9", 72.5, 85], ["M9", 72.5, 91], ["M9", 77.5, 79], ["M9", 77.5, 85], ["M9", 77.5, 91],
-  ["M9", 122.5, 79], ["M9", 122.5, 85], ["M9", 122.5, 91], ["M9", 127.5, 79], ["M9", 127.5, 85], ["M9", 127.5, 91],
-  ["M9", 172.5, 79], ["M9", 172.5, 85], ["M9", 172.5, 91], ["M9", 177.5, 79], ["M9", 177.5, 85], ["M9", 177.5, 91],
-  ["M9", 222.5, 79], ["M9", 222.5, 85], ["M9", 222.5, 91], ["M9", 227.5, 79], ["M9", 227.5, 85], ["M9", 227.5, 91],
-  ["M9", 272.5, 79], ["M9", 272.5, 85], ["M9", 272.5, 91], ["M9", 277.5, 79], ["M9", 277.5, 85], ["M9", 277.5, 91],
-  ["M9", 322.5, 79], ["M9", 322.5, 85], ["M9", 322.5, 91], ["M9", 327.5, 79], ["M9", 327.5, 85], ["M9", 327.5, 91],
-  ["M9", 372.5, 79], ["M9", 372.5, 85], ["M9", 372.5, 91], ["M9", 377.5, 79], ["M9", 377.5, 85], ["M9", 377.5, 91],
-  ["M9", 422.5, 79], ["M9", 422.5, 85], ["M9", 422.5, 91], ["M9", 427.5, 79], ["M9", 427.5, 85], ["M9", 427.5, 91],
-  ["M9", 472.5, 79], ["M9", 472.5, 85], ["M9", 472.5, 91], ["M9", 477.5, 79], ["M9", 477.5, 85], ["M9", 477.5, 91],
-  ["M9", 522.5, 79], ["M9", 522.5, 85], ["M9", 522.5, 91], ["M9", 527.5, 79], ["M9", 527.5, 85], ["M9", 527.5, 91],
-  ["M9", 572.5, 79], ["M9", 572.5, 85], ["M9", 572.5, 91], ["M9", 577.5, 79], ["M9", 577.5, 85], ["M9", 577.5, 91],
-  ["M9", 622.5, 79], ["M9", 622.5, 85], ["M9", 622.5, 91], ["M9", 627.5, 79], ["M9", 627.5, 85], ["M9", 627.5, 91],
-  ["M9", 672.5, 79], ["M9", 672.5, 85], ["M9", 672.5, 91], ["M9", 677.5, 79], ["M9", 677.5, 85], ["M9", 677.5, 91],
-  ["M9", 722.5, 79], ["M9", 722.5, 85], ["M9", 722.5, 91], ["M9", 727.5, 79], ["M9", 727.5, 85], ["M9", 727.5, 91],
-  ["M9", 772.5, 79], ["M9", 772.5, 85], ["M9", 772.5, 91], ["M9", 777.5, 79], ["M9", 777.5, 85], ["M9", 777.5, 91],
-  ["M9", 822.5, 79], ["M9", 822.5, 85], ["M9", 822.5, 91], ["M9", 827.5, 79], ["M9", 827.5, 85], ["M9", 827.5, 91],
+  ["M9", 17.5, 79], ["M9", 17.5, 85], ["M9", 17.5, 91], ["M9", 22.5, 79], ["M9", 22.5, 85], ["M9", 22.5, 91], ["M9", 27.5, 79], ["M9", 27.5, 85], ["M9", 27.5, 91], ["M9", 32.5, 79], ["M9", 32.5, 85], ["M9", 32.5, 91],
+  ["M9", 67.5, 79], ["M9", 67.5, 85], ["M9", 67.5, 91], ["M9", 72.5, 79], ["M9", 72.5, 85], ["M9", 72.5, 91], ["M9", 77.5, 79], ["M9", 77.5, 85], ["M9", 77.5, 91], ["M9", 82.5, 79], ["M9", 82.5, 85], ["M9", 82.5, 91],
+  ["M9", 117.5, 79], ["M9", 117.5, 85], ["M9", 117.5, 91], ["M9", 122.5, 79], ["M9", 122.5, 85], ["M9", 122.5, 91], ["M9", 127.5, 79], ["M9", 127.5, 85], ["M9", 127.5, 91], ["M9", 132.5, 79], ["M9", 132.5, 85], ["M9", 132.5, 91],
+  ["M9", 167.5, 79], ["M9", 167.5, 85], ["M9", 167.5, 91], ["M9", 172.5, 79], ["M9", 172.5, 85], ["M9", 172.5, 91], ["M9", 177.5, 79], ["M9", 177.5, 85], ["M9", 177.5, 91], ["M9", 182.5, 79], ["M9", 182.5, 85], ["M9", 182.5, 91],
+  ["M9", 217.5, 79], ["M9", 217.5, 85], ["M9", 217.5, 91], ["M9", 222.5, 79], ["M9", 222.5, 85], ["M9", 222.5, 91], ["M9", 227.5, 79], ["M9", 227.5, 85], ["M9", 227.5, 91], ["M9", 232.5, 79], ["M9", 232.5, 85], ["M9", 232.5, 91],
+  ["M9", 267.5, 79], ["M9", 267.5, 85], ["M9", 267.5, 91], ["M9", 272.5, 79], ["M9", 272.5, 85], ["M9", 272.5, 91], ["M9", 277.5, 79], ["M9", 277.5, 85], ["M9", 277.5, 91], ["M9", 282.5, 79], ["M9", 282.5, 85], ["M9", 282.5, 91],
+  ["M9", 317.5, 79], ["M9", 317.5, 85], ["M9", 317.5, 91], ["M9", 322.5, 79], ["M9", 322.5, 85], ["M9", 322.5, 91], ["M9", 327.5, 79], ["M9", 327.5, 85], ["M9", 327.5, 91], ["M9", 332.5, 79], ["M9", 332.5, 85], ["M9", 332.5, 91],
+  ["M9", 367.5, 79], ["M9", 367.5, 85], ["M9", 367.5, 91], ["M9", 372.5, 79], ["M9", 372.5, 85], ["M9", 372.5, 91], ["M9", 377.5, 79], ["M9", 377.5, 85], ["M9", 377.5, 91], ["M9", 382.5, 79], ["M9", 382.5, 85], ["M9", 382.5, 91],
+  ["M9", 417.5, 79], ["M9", 417.5, 85], ["M9", 417.5, 91], ["M9", 422.5, 79], ["M9", 422.5, 85], ["M9", 422.5, 91], ["M9", 427.5, 79], ["M9", 427.5, 85], ["M9", 427.5, 91], ["M9", 432.5, 79], ["M9", 432.5, 85], ["M9", 432.5, 91],
+  ["M9", 467.5, 79], ["M9", 467.5, 85], ["M9", 467.5, 91], ["M9", 472.5, 79], ["M9", 472.5, 85], ["M9", 472.5, 91], ["M9", 477.5, 79], ["M9", 477.5, 85], ["M9", 477.5, 91], ["M9", 482.5, 79], ["M9", 482.5, 85], ["M9", 482.5, 91],
+  ["M9", 517.5, 79], ["M9", 517.5, 85], ["M9", 517.5, 91], ["M9", 522.5, 79], ["M9", 522.5, 85], ["M9", 522.5, 91], ["M9", 527.5, 79], ["M9", 527.5, 85], ["M9", 527.5, 91], ["M9", 532.5, 79], ["M9", 532.5, 85], ["M9", 532.5, 91],
+  ["M9", 567.5, 79], ["M9", 567.5, 85], ["M9", 567.5, 91], ["M9", 572.5, 79], ["M9", 572.5, 85], ["M9", 572.5, 91], ["M9", 577.5, 79], ["M9", 577.5, 85], ["M9", 577.5, 91], ["M9", 582.5, 79], ["M9", 582.5, 85], ["M9", 582.5, 91],
+  ["M9", 617.5, 79], ["M9", 617.5, 85], ["M9", 617.5, 91], ["M9", 622.5, 79], ["M9", 622.5, 85], ["M9", 622.5, 91], ["M9", 627.5, 79], ["M9", 627.5, 85], ["M9", 627.5, 91], ["M9", 632.5, 79], ["M9", 632.5, 85], ["M9", 632.5, 91],
+  ["M9", 667.5, 79], ["M9", 667.5, 85], ["M9", 667.5, 91], ["M9", 672.5, 79], ["M9", 672.5, 85], ["M9", 672.5, 91], ["M9", 677.5, 79], ["M9", 677.5, 85], ["M9", 677.5, 91], ["M9", 682.5, 79], ["M9", 682.5, 85], ["M9", 682.5, 91],
+  ["M9", 717.5, 79], ["M9", 717.5, 85], ["M9", 717.5, 91], ["M9", 722.5, 79], ["M9", 722.5, 85], ["M9", 722.5, 91], ["M9", 727.5, 79], ["M9", 727.5, 85], ["M9", 727.5, 91], ["M9", 732.5, 79], ["M9", 732.5, 85], ["M9", 732.5, 91],
+  ["M9", 767.5, 79], ["M9", 767.5, 85], ["M9", 767.5, 91], ["M9", 772.5, 79], ["M9", 772.5, 85], ["M9", 772.5, 91], ["M9", 777.5, 79], ["M9", 777.5, 85], ["M9", 777.5, 91], ["M9", 782.5, 79], ["M9", 782.5, 85], ["M9", 782.5, 91],
+  ["M9", 817.5, 79], ["M9", 817.5, 85], ["M9", 817.5, 91], ["M9", 822.5, 79], ["M9", 822.5, 85], ["M9", 822.5, 91], ["M9", 827.5, 79], ["M9", 827.5, 85], ["M9", 827.5, 91], ["M9", 832.5, 79], ["M9", 832.5, 85], ["M9", 832.5, 91],
   # bumps at y = 135 um
-  ["M9", 22.5, 129], ["M9", 22.5, 135], ["M9", 22.5, 141], ["M9", 27.5, 129], ["M9", 27.5, 135], ["M9", 27.5, 141],
-  ["M9", 72.5, 129], ["M9", 72.5, 135], ["M9", 72.5, 141], ["M9", 77.5, 129], ["M9", 77.5, 135], ["M9", 77.5, 141],
-  ["M9", 122.5, 129], ["M9", 122.5, 135], ["M9", 122.5, 141], ["M9", 127.5, 129], ["M9", 127.5, 135], ["M9", 127.5, 141],
-  ["M9", 172.5, 129], ["M9", 172.5, 135], ["M9", 172.5, 141], ["M9", 177.5, 129], ["M9", 177.5, 135], ["M9", 177.5, 141],
-  ["M9", 222.5, 129], ["M9", 222.5, 135], ["M9", 222.5, 141], ["M9", 227.5, 129], ["M9", 227.5, 135], ["M9", 227.5, 141],
-  ["M9", 272.5, 129], ["M9", 272.5, 135], ["M9", 272.5, 141], ["M9", 277.5, 129], ["M9", 277.5, 135], ["M9", 277.5, 141],
-  ["M9", 322.5, 129], ["M9", 322.5, 135], ["M9", 322.5, 141], ["M9", 327.5, 129], ["M9", 327.5, 135], ["M9", 327.5, 141],
-  ["M9", 372.5, 129], ["M9", 372.5, 135], ["M9", 372.5, 141], ["M9", 377.5, 129], ["M9", 377.5, 135], ["M9", 377.5, 141],
-  ["M9", 422.5, 129], ["M9", 422.5, 135], ["M9", 422.5, 141], ["M9", 427.5, 129], ["M9", 427.5, 135], ["M9", 427.5, 141],
-  ["M9", 472.5, 129], ["M9", 472.5, 135], ["M9", 472.5, 141], ["M9", 477.5, 129], ["M9", 477.5, 135], ["M9", 477.5, 141],
-  ["M9", 522.5, 129], ["M9", 522.5, 135], ["M9", 522.5, 141], ["M9", 527.5, 129], ["M9", 527.5, 135], ["M9", 527.5, 141],
-  ["M9", 572.5, 129], ["M9", 572.5, 135], ["M9", 572.5, 141], ["M9", 577.5, 129], ["M9", 577.5, 135], ["M9", 577.5, 141],
-  ["M9", 622.5, 129], ["M9", 622.5, 135], ["M9", 622.5, 141], ["M9", 627.5, 129], ["M9", 627.5, 135], ["M9", 627.5, 141],
-  ["M9", 672.5, 129], ["M9", 672.5, 135], ["M9", 672.5, 141], ["M9", 677.5, 129], ["M9", 677.5, 135], ["M9", 677.5, 141],
-  ["M9", 722.5, 129], ["M9", 722.5, 135], ["M9", 722.5, 141], ["M9", 727.5, 129], ["M9", 727.5, 135], ["M9", 727.5, 141],
-  ["M9", 772.5, 129], ["M9", 772.5, 135], ["M9", 772.5, 141], ["M9", 777.5, 129], ["M9", 777.5, 135], ["M9", 777.5, 141],
-  ["M9", 822.5, 129], ["M9", 822.5, 135], ["M9", 822.5, 141], ["M9", 827.5, 129], ["M9", 827.5, 135], ["M9", 827.5, 141],
+  ["M9", 17.5, 129], ["M9", 17.5, 135], ["M9", 17.5, 141], ["M9", 22.5, 129], ["M9", 22.5, 135], ["M9", 22.5, 141], ["M9", 27.5, 129], ["M9", 27.5, 135], ["M9", 27.5, 141], ["M9", 32.5, 129], ["M9", 32.5, 135], ["M9", 32.5, 141],
+  ["M9", 67.5, 129], ["M9", 67.5, 135], ["M9", 67.5, 141], ["M9", 72.5, 129], ["M9", 72.5, 135], ["M9", 72.5, 141], ["M9", 77.5, 129], ["M9", 77.5, 135], ["M9", 77.5, 141], ["M9", 82.5, 129], ["M9", 82.5, 135], ["M9", 82.5, 141],
+  ["M9", 117.5, 129], ["M9", 117.5, 135], ["M9", 117.5, 141], ["M9", 122.5, 129], ["M9", 122.5, 135], ["M9", 122.5, 141], ["M9", 127.5, 129], ["M9", 127.5, 135], ["M9", 127.5, 141], ["M9", 132.5, 129], ["M9", 132.5, 135], ["M9", 132.5, 141],
+  ["M9", 167.5, 129], ["M9", 167.5, 135], ["M9", 167.5, 141], ["M9", 172.5, 129], ["M9", 172.5, 135], ["M9", 172.5, 141], ["M9", 177.5, 129], ["M9", 177.5, 135], ["M9", 177.5, 141], ["M9", 182.5, 129], ["M9", 182.5, 135], ["M9", 182.5, 141],
+  ["M9", 217.5, 129], ["M9", 217.5, 135], ["M9", 217.5, 141], ["M9", 222.5, 129], ["M9", 222.5, 135], ["M9", 222.5, 141], ["M9", 227.5, 129], ["M9", 227.5, 135], ["M9", 227.5, 141], ["M9", 232.5, 129], ["M9", 232.5, 135], ["M9", 232.5, 141],
+  ["M9", 267.5, 129], ["M9", 267.5, 135], ["M9", 267.5, 141], ["M9", 272.5, 129], ["M9", 272.5, 135], ["M9", 272.5, 141], ["M9", 277.5, 129], ["M9", 277.5, 135], ["M9", 277.5, 141], ["M9", 282.5, 129], ["M9", 282.5, 135], ["M9", 282.5, 141],
+  ["M9", 317.5, 129], ["M9", 317.5, 135], ["M9", 317.5, 141], ["M9", 322.5, 129], ["M9", 322.5, 135], ["M9", 322.5, 141], ["M9", 327.5, 129], ["M9", 327.5, 135], ["M9", 327.5, 141], ["M9", 332.5, 129], ["M9", 332.5, 135], ["M9", 332.5, 141],
+  ["M9", 367.5, 129], ["M9", 367.5, 135], ["M9", 367.5, 141], ["M9", 372.5, 129], ["M9", 372.5, 135], ["M9", 372.5, 141], ["M9", 377.5, 129], ["M9", 377.5, 135], ["M9", 377.5, 141], ["M9", 382.5, 129], ["M9", 382.5, 135], ["M9", 382.5, 141],
+  ["M9", 417.5, 129], ["M9", 417.5, 135], ["M9", 417.5, 141], ["M9", 422.5, 129], ["M9", 422.5, 135], ["M9", 422.5, 141], ["M9", 427.5, 129], ["M9", 427.5, 135], ["M9", 427.5, 141], ["M9", 432.5, 129], ["M9", 432.5, 135], ["M9", 432.5, 141],
+  ["M9", 467.5, 129], ["M9", 467.5, 135], ["M9", 467.5, 141], ["M9", 472.5, 129], ["M9", 472.5, 135], ["M9", 472.5, 141], ["M9", 477.5, 129], ["M9", 477.5, 135], ["M9", 477.5, 141], ["M9", 482.5, 129], ["M9", 482.5, 135], ["M9", 482.5, 141],
+  ["M9", 517.5, 129], ["M9", 517.5, 135], ["M9", 517.5, 141], ["M9", 522.5, 129], ["M9", 522.5, 135], ["M9", 522.5, 141], ["M9", 527.5, 129], ["M9", 527.5, 135], ["M9", 527.5, 141], ["M9", 532.5, 129], ["M9", 532.5, 135], ["M9", 532.5, 141],
+  ["M9", 567.5, 129], ["M9", 567.5, 135], ["M9", 567.5, 141], ["M9", 572.5, 129], ["M9", 572.5, 135], ["M9", 572.5, 141], ["M9", 577.5, 129], ["M9", 577.5, 135], ["M9", 577.5, 141], ["M9", 582.5, 129], ["M9", 582.5, 135], ["M9", 582.5, 141],
+  ["M9", 617.5, 129], ["M9", 617.5, 135], ["M9", 617.5, 141], ["M9", 622.5, 129], ["M9", 622.5, 135], ["M9", 622.5, 141], ["M9", 627.5, 129], ["M9", 627.5, 135], ["M9", 627.5, 141], ["M9", 632.5, 129], ["M9", 632.5, 135], ["M9", 632.5, 141],
+  ["M9", 667.5, 129], ["M9", 667.5, 135], ["M9", 667.5, 141], ["M9", 672.5, 129], ["M9", 672.5, 135], ["M9", 672.5, 141], ["M9", 677.5, 129], ["M9", 677.5, 135], ["M9", 677.5, 141], ["M9", 682.5, 129], ["M9", 682.5, 135], ["M9", 682.5, 141],
+  ["M9", 717.5, 129], ["M9", 717.5, 135], ["M9", 717.5, 141], ["M9", 722.5, 129], ["M9", 722.5, 135], ["M9", 722.5, 141], ["M9", 727.5, 129], ["M9", 727.5, 135], ["M9", 727.5, 141], ["M9", 732.5, 129], ["M9", 732.5, 135], ["M9", 732.5, 141],
+  ["M9", 767.5, 129], ["M9", 767.5, 135], ["M9", 767.5, 141], ["M9", 772.5, 129], ["M9", 772.5, 135], ["M9", 772.5, 141], ["M9", 777.5, 129], ["M9", 777.5, 135], ["M9", 777.5, 141], ["M9", 782.5, 129], ["M9", 782.5, 135], ["M9", 782.5, 141],
+  ["M9", 817.5, 129], ["M9", 817.5, 135], ["M9", 817.5, 141], ["M9", 822.5, 129], ["M9", 822.5, 135], ["M9", 822.5, 141], ["M9", 827.5, 129], ["M9", 827.5, 135], ["M9", 827.5, 141], ["M9", 832.5, 129], ["M9", 832.5, 135], ["M9", 832.5, 141],
 ]
 sources.VSS = [
   # bumps at y = 10 um

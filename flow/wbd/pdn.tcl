@@ -118,9 +118,16 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the slice straps on M6 from M7
+# Join the slice straps on M6 from a dense M7 layer over each slice
+# The sign-off analysis draws each slice's current from the centre of each M6 pin strap, and with
+# M7 straps 10.8 um apart that current ran up to 5.4 um along the 0.288 um pins (1.3 ohm a micron):
+# 40 of the 43 mV of the worst slice's drop. Over the slices M7 carries no top signal, so it becomes
+# a mesh of 0.288 um straps, a VDD and a VSS strap every 1.152 um, with a pair straddling each
+# slice's centre line, and full cut arrays at every M6 and M8 crossing.
 define_pdn_grid -name slice -macro -cells wbd_slice -voltage_domains CORE
+add_pdn_stripe -grid slice -layer M7 -width 0.288 -spacing 0.288 -pitch 1.152 -offset 0.288 -starts_with POWER
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M7 M8}
 
 # Join the store banks on M4 from M5
 define_pdn_grid -name store -macro -cells fakeram7_256x256 -voltage_domains CORE
