@@ -144,6 +144,11 @@ foreach inst [instances_of wbd_slice] {
 }
 report_slice_clocks
 
+# Reorder each chain's top segment by clock leaf before hold repair
+source [file dirname [info script]]/restitch.tcl
+restitch_by_clock_leaf $flow(scan_chains) [lindex [instances_of wbd_slice] end]
+estimate_parasitics -placement
+
 # Repair setup at the slow corner, then hold at both
 set flow(setup_margin) 10
 set flow(hold_margin) 8

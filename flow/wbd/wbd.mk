@@ -69,7 +69,7 @@ $(TOP_RESULTS)/3_place.odb: $(BUILD)/$(TOP)/place.sha
 	$(call layout,$(TOP),place,$(TOP_NETLIST),$(TOP_SDC))
 
 $(BUILD)/$(TOP)/clock.sha: $(TOP_RESULTS)/3_place.odb FORCE
-	@$(STAMP) $@ "$(THREADS)" $< $(TOP_STAGE_INPUTS) flow/$(TOP)/clock.tcl
+	@$(STAMP) $@ "$(THREADS)" $< $(TOP_STAGE_INPUTS) flow/$(TOP)/clock.tcl flow/$(TOP)/restitch.tcl
 
 $(TOP_RESULTS)/4_cts.odb: $(BUILD)/$(TOP)/clock.sha
 	$(call layout,$(TOP),clock,$(TOP_NETLIST),$(TOP_SDC))
