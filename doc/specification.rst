@@ -21,15 +21,18 @@ Levels and instances
 
    * - level
      - instances
-     - own cells (estimate)
+     - own cells, planned
+     - own cells, synthesized
      - macros
    * - ``wbd`` (top)
      - one
      - 14,000
+     - 15,178
      - 4 x ``fakeram7_256x256`` (store banks)
    * - ``wbd_slice`` (partition)
      - ``u_slice_0`` to ``u_slice_3``
      - 22,000 each
+     - 20,213 each
      - 4 x ``fakeregfile_64x64`` (FIFO), 1 x ``fakeram7_64x256`` (lane-mask
        table)
 
@@ -37,9 +40,20 @@ The top holds the store, the 4x4 bank-to-slice crossbar, the credit-based
 fetch arbiter, the fill and descriptor holding registers, the parser for
 configuration beats, the half interlock and the status queue. The slice is
 hardened once and placed four times. Its only parameter is ``EXTRACT_WIDTH``
-(see the ``CAPABILITY`` register), which may lie between 16 and 27. It is
-planned at 24 and is fixed at the first synthesis to the value that comes
-nearest to 22,000 cells per slice.
+(see the ``CAPABILITY`` register), which may lie between 16 and 27. It was
+planned at 24 and was fixed at 27 at the first synthesis, the value that
+comes nearest to 22,000 cells per slice.
+
+The synthesized counts differ from the plan. The slice comes out 8% under
+it, at 20,213 cells with 6,528 registers, and the extraction width cannot
+bring it nearer, because it sets only the expansion network and moves the
+total by less than 800 cells over its whole range. The top comes out 8% over
+it, at 15,178 cells with 4,754 registers, and the sign-off size check counts
+15,148 without buffers and ties. 3,745 of the top's cells, and 3,221 of the
+slice's, are inverters behind register outputs, because the kit's flip-flops
+have an inverted output only. Layout adds port, repair, clock and hold
+buffers to these counts. In the routed top from which the first hand-off
+views were written they came to 23,700 cells, 8,773 of them hold buffers.
 
 Clock and modes
 ---------------
