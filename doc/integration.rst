@@ -11,7 +11,9 @@ stitching are internal to it.
 
 The ports, their formats and their behaviour are specified in the Como-WBD
 interface specification. These notes cover what you need to place, connect,
-time and power the block.
+time and power the block. The positions and figures below are those of the
+layout from which the hand-off files were built. The LEF is the reference if
+the two ever differ.
 
 Instantiating the block
 -----------------------
@@ -29,26 +31,227 @@ The leaf ports need no handshake. Die leaf port N feeds PE columns 4N to
 4N+3, and every leaf port shows lane 0 in bits 7:0, whether its slice is
 mirrored or not. Connect each one straight down to its PE columns.
 
-Clock and reset
----------------
+Outline and bands
+-----------------
+
+The block is a rectangle of 833.814 x 173.610 um (4.80:1). Its origin is the
+south-west corner, and every coordinate below is in um from it. The strip is
+built in five bands, south to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - from y
+     - to y
+     - contents
+   * - leaf band
+     - 0.00
+     - 5.40
+     - a buffer in front of every leaf pin, and the supply feeds between the
+       leaf columns
+   * - slice row
+     - 5.40
+     - 67.50
+     - the four slices, 203.904 x 62.10 um each
+   * - crossbar band
+     - 67.50
+     - 88.56
+     - crossbar, fetch arbiter, parser and fill registers
+   * - store
+     - 88.56
+     - 172.56
+     - the four store banks around the fill gap
+   * - north margin
+     - 172.56
+     - 173.61
+     - the space above the banks, under the north pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - from x
+     - to x
+     - orientation
+   * - ``u_slice_0``
+     - 2.160
+     - 206.064
+     - R0
+   * - ``u_slice_1``
+     - 210.384
+     - 414.288
+     - R0
+   * - ``u_slice_2``
+     - 418.824
+     - 622.728
+     - MY
+   * - ``u_slice_3``
+     - 627.048
+     - 830.952
+     - MY
+   * - ``u_store.u_bank_0``
+     - 332.370
+     - 365.620
+     - R0
+   * - ``u_store.u_bank_1``
+     - 365.742
+     - 398.992
+     - MY
+   * - ``u_store.u_bank_2``
+     - 434.862
+     - 468.112
+     - R0
+   * - ``u_store.u_bank_3``
+     - 468.234
+     - 501.484
+     - MY
+
+The channels between the slices are 4.32 to 4.54 um wide and hold no rows.
+The fill gap between the two bank pairs is 35.87 um wide and lies under the
+fill pins. The floorplan document derives these sizes.
+
+Pins
+----
+
+Every signal pin is on M5, 0.024 um wide and 0.400 um long, and touches the
+die edge. North pins stand between y = 173.21 and 173.61, south pins between
+y = 0 and 0.40. Within every bus, bit 0 is the westmost pin. No pin stands on
+the west or east edge.
+
+North edge, west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - from x
+     - to x
+     - pitch
+     - above
+   * - ``scan_in[7:0]``
+     - 173.436
+     - 174.108
+     - 0.096
+     - ``u_slice_0``'s scan inputs
+   * - ``desc_valid``, ``desc_ready``, ``desc_data[63:0]``
+     - 322.092
+     - 328.332
+     - 0.096
+     - the crossbar band
+   * - ``fill_data[127:0]``
+     - 403.644
+     - 415.836
+     - 0.096
+     - the fill gap
+   * - ``clk``, ``rst_n``, ``scan_en``, ``fill_valid``, ``fill_ready``,
+       ``fill_header[15:0]``
+     - 415.932
+     - 417.852
+     - 0.096
+     - the fill gap, at the centre of the edge
+   * - ``fill_data[255:128]``
+     - 417.948
+     - 430.140
+     - 0.096
+     - the fill gap
+   * - ``stat_valid``, ``stat_ready``, ``stat_data[63:0]``
+     - 505.548
+     - 511.788
+     - 0.096
+     - east of the store
+   * - ``scan_out[7:0]``
+     - 823.116
+     - 823.788
+     - 0.096
+     - ``u_slice_3``, near the east end
+
+The fill pins are split around the clock so that the clock and the fill
+controls stand at the centre of the edge (416.907 um). Within each row of the
+table the pins follow the order in which they are listed.
+
+South edge: the 16 leaf ports stand in PE column order from west to east,
+289 pins each, every pin directly below its slice pin. Within a port the lanes
+run west to east. Lane k takes ``leafN_data[8k+7:8k]``, bit 8k first, and
+then ``leafN_lane_valid[k]``. ``leafN_strobe`` stands between lanes 15
+and 16. The pins stand on the M5 track grid, 0.144 to 0.192 um apart. Every
+port has the same order, the mirrored slices' ports included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf ports
+     - slice
+     - port N from x
+     - port N to x
+   * - 0 to 3
+     - ``u_slice_0``
+     - 2.268 + 50.976 N
+     - 53.052 + 50.976 N
+   * - 4 to 7
+     - ``u_slice_1``
+     - 210.492 + 50.976 (N - 4)
+     - 261.276 + 50.976 (N - 4)
+   * - 8 to 11
+     - ``u_slice_2``
+     - 418.908 + 50.976 (N - 8)
+     - 469.692 + 50.976 (N - 8)
+   * - 12 to 15
+     - ``u_slice_3``
+     - 627.132 + 50.976 (N - 12)
+     - 677.916 + 50.976 (N - 12)
+
+Clock
+-----
 
 The block has one clock, ``clk``, at 1.0 GHz in functional mode and 200 MHz
 in scan shift. It has no other clock domain and no asynchronous input. Bring
 every signal from another domain into the ``clk`` domain before it reaches a
 port of the block.
 
-The clock pin stands at the north edge centre. The block's Liberty view gives
-its insertion delay at each corner. Balance the chip's tree so that the
-clock arrives at the block's pin early by that delay, because every port
-budget below is counted from the mean clock arrival at the block's
-registers.
+The clock pin is at x = 415.932 um on the north edge. Every port budget counts
+from the mean clock arrival at the block's registers, so balance your tree to
+reach the pin early by the latency below. The figures are the mean arrival at
+the top's own registers from an ideal edge at the pin, with no driver in
+front of it, because your driver is timed in your own design. Each corner's
+figure stands in ``wbd_<corner>_insertion.tcl``, and the Liberty views give
+the earliest and latest register arrival as their clock tree paths.
+
+The top's tree reaches each slice's clock pin early by the slice's own
+insertion delay, so the slices' registers share the top's mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - latency at ``clk``
+     - slice clock pins reached at
+     - slice registers against the top's mean
+   * - SS
+     - 449.1 ps
+     - 152.2 to 160.4 ps
+     - -10.0 to -1.8 ps
+   * - TT
+     - 319.7 ps
+     - 111.4 to 122.9 ps
+     - -4.3 to +7.3 ps
+   * - FF
+     - 246.8 ps
+     - 88.0 to 100.8 ps
+     - -1.2 to +11.5 ps
+
+The slice's own insertion delay is 286.9 ps at SS, 204.1 ps at TT and
+157.5 ps at FF.
+
+Reset
+-----
 
 ``rst_n`` is synchronous and active low. Drive it from a register in the
-``clk`` domain. It is registered once at the top and once more at each
-slice. Its minimum length and the behaviour of the ports during and after
-reset are given in the Reset section of the interface specification. A reset
-leaves the store and the mask tables as they were. After power-up both hold
-unknown data, so write every layer's masks before its first descriptor.
+``clk`` domain and hold it for at least 4 cycles. It is registered once at
+the top and once more at each slice. The behaviour of the ports during and
+after reset is given in the Reset section of the interface specification. A
+reset leaves the store and the mask tables as they were. After power-up both
+hold unknown data, so write every layer's masks before its first descriptor.
 
 The hardened slice
 ------------------
@@ -93,26 +296,104 @@ Scan
 
 The block has eight scan chains. Chain i runs from ``scan_in[i]`` through
 ``u_slice_0``, ``u_slice_1``, ``u_slice_2`` and ``u_slice_3`` in that order,
-and then through the top's own flip-flops to ``scan_out[i]``. The ``scan_in``
-pins stand on the north edge above ``u_slice_0``'s scan inputs, and the
-``scan_out`` pins at the east end of the north edge. Shift runs
-at 200 MHz with ``scan_en`` at 1. The chains are stitched in the layout, so
-take their lengths and order from the hand-off netlist, not from the RTL, in
-which ``scan_out`` is tied to 0. The ASAP7 scan flip-flop has only an
-inverted output, so the data is inverted at each flip-flop of a chain. The
-clock gates pass the clock while ``scan_en`` is 1.
+and then through the top's own segment to ``scan_out[i]``. Shift runs at
+200 MHz with ``scan_en`` at 1, and the clock gates pass the clock while
+``scan_en`` is 1. The chains are stitched in the layout, so take their
+lengths and order from the hand-off netlist, not from the RTL, in which
+``scan_out`` is tied to 0. The lengths below were traced in the hand-off
+netlists by the scan shift check's tracer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flip-flops in each slice
+     - in the top's segment
+     - length
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1, 2, 4, 5, 6
+     - 816
+     - 594
+     - 3,858
+     - same polarity
+   * - 3
+     - 816
+     - 595
+     - 3,859
+     - inverted
+   * - 7
+     - 816
+     - 595
+     - 3,859
+     - inverted
+
+The ASAP7 scan flip-flop has only an inverted output, so the data is inverted
+at each flip-flop of a chain, and the count of flip-flops and inverters on a
+chain sets its polarity. Loading all chains takes 3,859 shift cycles, 19.3 us
+at 200 MHz.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its power mesh is on M8
-and M9 and is fed at the points of the cluster's bump grid that fall on the
-strip. Tell the block's owners before you move or remove a bump over the
-strip, because the IR analysis assumes all of them.
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
+M9 straps, 1.5 um wide and running the full height of the block, one of each
+net every 5 um: VDD from x = 1.0 + 5k um and VSS from x = 3.5 + 5k um. The
+LEF also shows the ends of the rails and of the M6 and M8 straps at the west
+and east edges. Connect only at the M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - width (um)
+     - pitch for each net (um)
+     - where
+   * - M1, M2
+     - row rails
+     - 0.018
+     - 0.54
+     - every row of the top
+   * - M5
+     - vertical
+     - 0.120
+     - 5.4
+     - outside the slices, with thin feeds between the leaf columns
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - outside the slices
+   * - M7
+     - vertical
+     - 0.544 (0.288 over the slices)
+     - 10.8 (1.152 over the slices)
+     - the whole die
+   * - M8
+     - horizontal
+     - 1.5
+     - 5.0
+     - the whole die
+   * - M9
+     - vertical
+     - 1.5
+     - 5.0
+     - the whole die, the supply pins
+
+The IR analysis assumes the cluster's bumps over the strip, each rail on its
+own 50 um grid: VDD bumps at x = 25 + 50 i, y = 35 + 50 j and VSS bumps at
+x = 50 + 50 i, y = 10 + 50 j, 51 VDD and 64 VSS bumps over the block. Each
+bump is taken as a 16 um pad joined to every M9 strap of its own net under
+it. Tell the block's owners before you move or remove a bump over the strip,
+because the analysis assumes all of them.
 
 The static IR drop inside the block is at most 3% per rail, counted from the
-bumps, 2.0% in the top's grid and 1.0% in each slice's grid. The drop in the
-package and bumps comes on top of that and is the chip's.
+bumps. It is shared as 2.0% in the top's grid and 1.0% in each slice's grid,
+because a slice's cells see both drops. The drop in the package and bumps
+comes on top of that and is the chip's. The measured drop of each level will
+be entered here from the top's IR closure run, the whole sign-off run of both
+levels on the final supply grid, which the run records give under The top's
+static IR drop.
 
 The SRAMs' read power is 56 mW in the store and 18 mW in each slice, 128 mW
 in all. The logic power is taken from the testbench's sustained workload and
@@ -129,32 +410,19 @@ Layers
    * - M1 to M6
      - slice signals and slice grid
    * - M1 to M7
-     - top signals
+     - top signals, with only M7 over the slices
    * - M8, M9
      - power mesh
 
-The LEF obstructs M1 to M9 over the whole outline. The chip connects to the
-block only at its signal pins and at the supply straps on M9.
-
-Outline and pins
-----------------
-
-The outline is fixed at RTL freeze from the measured slice area. It is
-planned at about 790 x 170 um and will be brought to about 5:1. The LEF gives
-the final outline and every pin position.
-
-Fill, descriptor, status, clock, reset and scan pins stand on the north edge,
-the fill pins and the clock at its centre. The 4,624 leaf pins stand along
-the south edge, each directly below its slice pin. Inside a slice the four
-leaf ports are about 47.5 um wide each, and there is a 10 um channel between
-slices.
+The LEF obstructs every layer from M1 to M9 over the whole outline. The chip
+connects to the block only at its signal pins and at the M9 supply straps.
 
 Port budgets
 ------------
 
 A budget is the external delay that the chip may use, counted from the mean
 clock arrival at the block's registers. Minimum delays are 0 ps. The block is
-timed with every input driven by ``BUFx4_ASAP7_75t_R`` and every output
+signed off with every input driven by ``BUFx4_ASAP7_75t_R`` and every output
 loaded with 5 fF.
 
 .. list-table::
@@ -194,35 +462,140 @@ In ``shift`` mode every port has a budget of 2.0 ns. ``fill_ready`` and
 an input, so the chip's paths into and out of the block meet a register on
 each side.
 
-Hand-off views
---------------
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
 
-The Makefile builds every view from a clean checkout with the installed
-tools.
+You need the slice's budgets only to time the block flat or to reuse the
+slice. One constraint set serves all four placements. It was revised once,
+after the first flat timing run with extracted parasitics across both levels,
+because the top's part of some paths came out longer than its estimate while
+the slice alone kept 117 to 153 ps on every one of them. The derivation, both
+versions and the figures of that run are in the slice port budgets, sections
+First functional budgets and Revision from the first flat run.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - slice ports
+     - first budget, ``func``
+     - revised, ``func``
+     - revised, ``shift``
+   * - ``fetch_*``, ``cmd_*``, ``rst_n``, ``scan_en`` (in)
+     - 580 ps
+     - 640 ps
+     - 2640 ps
+   * - ``scan_in`` (in)
+     - 580 ps
+     - 680 ps
+     - 2680 ps
+   * - ``mirror`` (in)
+     - 280 ps
+     - 280 ps
+     - 2280 ps
+   * - ``credit_return``, ``cmd_credit_return``, ``done_*`` (out)
+     - 530 ps
+     - 530 ps
+     - 2530 ps
+   * - ``scan_out`` (out)
+     - 530 ps
+     - 560 ps
+     - 2560 ps
+   * - ``leaf*`` (out)
+     - 640 ps
+     - 720 ps
+     - 3470 ps
+
+Hand-off files
+--------------
+
+``make handoff`` writes every file into ``build/handoff/``, one folder for
+each level, and lists them in ``build/handoff/files.txt`` with their size,
+the start of their SHA-256 and the build file each was copied from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
      - contents
-   * - GDS
-     - ``wbd`` with the four slices merged in, the stream for the chip's
-       DRC and LVS
-   * - LEF
-     - abstract of ``wbd``: outline, pins, blockages, supply straps
-   * - Liberty
-     - timing model of ``wbd`` at SS, TT and FF, one file a corner
-   * - netlist
-     - Verilog of ``wbd`` and ``wbd_slice`` after routing, with scan and the
-       clock tree
-   * - SPEF
-     - parasitics of ``wbd`` and of ``wbd_slice`` at each corner
-   * - SDC
-     - constraints of ``wbd`` for ``func`` and ``shift``, and the slice's one
-       constraint set with its revision record
+     - made by
+   * - ``wbd.gds``, ``wbd_slice.gds``
+     - layout for the chip's DRC and LVS. The top takes the slice's GDS as a
+       child cell. The SRAMs are abstracts, because the kit has no layout
+       for them.
+     - the GDS merge of each level's routed DEF with the cells' layouts
+   * - ``wbd.lef``, ``wbd_slice.lef``
+     - abstract: outline, signal pins, supply pins and obstructions
+     - each level's views script at SS
+   * - ``wbd_SS.lib``, ``wbd_TT.lib``, ``wbd_FF.lib`` and the slice's three
+     - timing view of the level at SS, TT and FF
+     - each level's views script, one session a corner
+   * - ``wbd_<corner>_insertion.tcl``, ``wbd_slice_<corner>_insertion.tcl``
+     - mean clock arrival at the level's own registers at each corner
+     - each level's views script
+   * - ``wbd.v``, ``wbd_slice.v``
+     - routed netlist with scan, clock tree, buffers, tap and fill cells. In
+       ``wbd.v`` each slice is an instance of ``wbd_slice``.
+     - each level's final stage
+   * - ``wbd.spef``, ``wbd_slice.spef``
+     - parasitics of the level's own wires
+     - each level's final stage
+   * - ``wbd_func.sdc``, ``wbd_shift.sdc``, ``wbd_slice_func.sdc``,
+       ``wbd_slice_shift.sdc``
+     - constraints of each mode
+     - written by hand, in ``constraints/``
+   * - ``files.txt``
+     - the list of the files above
+     - ``make handoff``
+
+The kit gives one set of RC rules, so each level is extracted once, and that
+one SPEF serves SS, TT and FF alike. There is no separate SPEF for each
+corner.
 
 Each Liberty view is written in a session with only its own corner loaded,
-and with no driving cell on the inputs, so that your own driver is timed once.
-The SRAM views are typical only, so figures that pass through the banks are
-estimates. To time the block flat with the chip, read the netlists, link
-``wbd``, and read the slice's SPEF once for each of the four instances.
+because with several corners loaded every view would take the slow corner's
+clock-to-output. It is written from the functional constraints without the
+driving cell, so that your own driver is timed once, and with ``scan_en``
+left free, so that you can time shift mode through it too.
+
+The SRAM views are typical only, and the kit's typical view stands in at
+every corner. Every figure that passes through a store bank or a slice's
+SRAM is therefore an estimate. No port arc of either view passes through an
+SRAM: a trace of both routed levels at SS found no path from a port into an
+SRAM pin or from an SRAM to a port, so the arcs rest on the kit's cell
+libraries at their own corner. The SRAMs' clock pins do load the clock tree,
+so the insertion delays carry a small share of the typical view.
+
+Both SDC files of each level source the sign-off command's helper
+(``/opt/signoff/sdc.tcl``) to find the register nearest the mean clock
+arrival, which every budget counts from. Read them where that helper is
+installed.
+
+The views at SS were compared with each level's own routed timing under the
+same constraints (``make compare-views``). Every input matched to 0.01 ps. At
+the outputs the view is the more pessimistic, by up to 1.4 ps on setup and
+0.6 ps on hold. The clock insertion matched to 0.01 ps. The run records give the figures.
+
+To time the block flat with the chip, read both netlists, link ``wbd``, read
+``wbd.spef``, and read ``wbd_slice.spef`` once for each of the four slice
+instances with the instance as its path.
+
+Rebuilding the views
+--------------------
+
+From a clean checkout, with the installed tools:
+
+.. code-block:: sh
+
+   make handoff
+   make compare-views
+   make test-compare-views
+
+``make handoff`` synthesizes and lays out both levels where their results
+are missing or their inputs have changed, writes the slice's and the top's
+views, and gathers every file. ``make compare-views`` compares each level's
+view at SS with its routed timing and fails on a difference of more than
+5 ps or on a port timed on one side only. ``make test-compare-views`` writes
+a top view from the constraints with the driving cell and shows that the
+comparison fails on it. ``make handoff-slice`` and ``make handoff-top`` build
+one level's layout files in place, without the copies and without the top's
+views.
