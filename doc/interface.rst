@@ -599,9 +599,9 @@ Scan
 ----
 
 In shift mode (``scan_en`` = 1, clock at 200 MHz) the flip-flops form eight
-chains from ``scan_in[i]`` to ``scan_out[i]``. Each chain runs through the
-top's own flip-flops and then through ``u_slice_0`` to ``u_slice_3`` in
-order. In functional mode ``scan_en`` is 0. The chains are stitched in the
+chains from ``scan_in[i]`` to ``scan_out[i]``. Each chain runs through
+``u_slice_0`` to ``u_slice_3`` in order and then through the top's own
+flip-flops. In functional mode ``scan_en`` is 0. The chains are stitched in the
 layout, so in the RTL each slice ties its ``scan_out`` to 0 and the top passes
 ``scan_in`` to ``u_slice_0`` and takes ``scan_out`` from ``u_slice_3``.
 

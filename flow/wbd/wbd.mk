@@ -94,21 +94,21 @@ $(BUILD)/$(TOP)/final.sha: $(TOP_RESULTS)/5_2_route.odb FORCE
 $(TOP_RESULTS)/6_final.odb: $(BUILD)/$(TOP)/final.sha
 	$(call layout,$(TOP),finish,$(TOP_NETLIST),$(TOP_SDC))
 
-# Merge the layouts of the cells into the routed top
-# The store banks have no layout in the kit and stay abstract. So does the slice until its own GDS exists.
+# Merge the layouts of the cells and the slice into the routed top
+# The store banks have no layout in the kit and stay abstract.
 # The reader finds a LEF on a relative path from the DEF's folder, so every path is made absolute.
 TOP_GDS_INPUTS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
-  $(wildcard $(SLICE_GDS))
+  $(SLICE_GDS)
 TOP_LEF_INPUTS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(TOP_SLICE_VIEWS)/$(SLICE).lef
 
-$(BUILD)/$(TOP)/gds.sha: $(TOP_RESULTS)/6_final.odb FORCE
+$(BUILD)/$(TOP)/gds.sha: $(TOP_RESULTS)/6_final.odb $(SLICE_GDS) FORCE
 	@$(STAMP) $@ "$(TOP_GDS_INPUTS)" $(TOP_RESULTS)/6_final.def $(TOP_GDS_INPUTS) $(TOP_LEF_INPUTS) scripts/gds_merge.py
 
 $(TOP_RESULTS)/6_final.gds: $(BUILD)/$(TOP)/gds.sha
 	python3 scripts/gds_merge.py --def $(TOP_RESULTS)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(abspath $(TOP_LEF_INPUTS)) --gds $(abspath $(TOP_GDS_INPUTS)) \
-	  --abstract 'fakeram7_*' $(if $(wildcard $(SLICE_GDS)),,$(SLICE)) --top $(TOP) --out $@ \
+	  --abstract 'fakeram7_*' --top $(TOP) --out $@ \
 	  2>&1 | tee $(BUILD)/$(TOP)/logs/gds.log
 
 # Pictures of the routed die and of the store region, and the congestion map of the global route
