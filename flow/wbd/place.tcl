@@ -48,6 +48,68 @@ for {set chain 0} {$chain < $flow(scan_chains)} {incr chain} {
   $output connect $net
   puts "Chain $chain: the four slices, then [llength $order] top flip-flops"
 }
+
+# Drive each long scan link between two slices through evenly spaced repeaters
+# Scan pins stand together near one end of a slice's north edge, so the link from u_slice_0 to
+# u_slice_1, and from u_slice_2 to u_slice_3 under mirroring, runs some 208 um along the
+# crossbar band. Left to repair it became a chain of 14 small buffers (420 ps at SS), and the
+# link from u_slice_2 missed the 560 ps scan_out budget by 19.7 ps in flat timing. Repeaters
+# of BUFx8 every 35 um still took 280 ps, so strong repeaters stand about 52 um apart, and the
+# links are held against later repair.
+set dbu [$block getDbUnitsPerMicron]
+set repeaters {}
+set links {}
+foreach {from to} [list {*}[lrange [instances_of wbd_slice] 0 1] {*}[lrange [instances_of wbd_slice] 2 3]] {
+  set y [expr {[[$from getBBox] yMax] / double($dbu) + $flow(scan_link_rise)}]
+  for {set chain 0} {$chain < $flow(scan_chains)} {incr chain} {
+    set source [$from findITerm "scan_out\[$chain\]"]
+    set sink [$to findITerm "scan_in\[$chain\]"]
+    set x0 [expr {([[$source getBBox] xMin] + [[$source getBBox] xMax]) / 2.0 / $dbu}]
+    set x1 [expr {([[$sink getBBox] xMin] + [[$sink getBBox] xMax]) / 2.0 / $dbu}]
+    set count [expr {int(ceil(abs($x1 - $x0) / $flow(scan_link_spacing))) - 1}]
+
+    # Take out the buffers that placement put on the link
+    set net [$source getNet]
+    set driver_net $net
+    while {[$sink getNet] ne $driver_net} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set next [$iterm getInst]
+        }
+      }
+      if {$next eq ""} {
+        error "the scan link from [$from getName] to [$to getName] on chain $chain passes other than buffers"
+      }
+      set net [[$next findITerm Y] getNet]
+      odb::dbInst_destroy $next
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $driver_net
+      }
+      odb::dbNet_destroy $net
+      set net $driver_net
+    }
+    set net [$driver_net getName]
+    lappend links $net
+    for {set index 1} {$index <= $count} {incr index} {
+      set x [expr {$x0 + ($x1 - $x0) * $index / ($count + 1)}]
+      set name scan_link_[$from getName]_${chain}_$index
+      set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $flow(scan_link_buffer) -net $net \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_out]]]
+      set net [[[$buffer findITerm Y] getNet] getName]
+      lappend repeaters [$buffer getName]
+      lappend links $net
+    }
+  }
+}
+foreach name $repeaters {
+  set_dont_touch [get_cells $name]
+}
+foreach name $links {
+  set_dont_touch [get_nets $name]
+}
+puts "Scan link repeaters: [llength $repeaters]"
 global_connect
 save_stage 3_1_global_place
 

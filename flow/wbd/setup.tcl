@@ -59,6 +59,9 @@ set flow(routed_hold_margin) 5
 # Placement
 set flow(density) 0.70
 set flow(scan_chains) 8
+set flow(scan_link_buffer) BUFx12f_ASAP7_75t_R
+set flow(scan_link_spacing) 42.0
+set flow(scan_link_rise) 2.0
 
 # Clock tree
 set flow(clock_buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
