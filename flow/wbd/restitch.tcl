@@ -89,23 +89,25 @@ proc restitch_by_clock_leaf {chains first_block} {
       [$inst findITerm SI] connect $net
       set net [[$inst findITerm QN] getNet]
     }
-    lassign [reached_inputs $tail] pins buffers
-    set feed ""
-    foreach iterm [$tail getITerms] {
-      if {[$iterm isInputSignal] && ([string match BUF* [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] ne "SI")} {
-        set inst [$iterm getInst]
-        if {[lsearch -exact $buffers $inst] >= 0} {
-          set feed $iterm
-        }
+    # Move the output port to the new last flop and remove the buffers that fed it from the old one
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set old [$port getNet]
+    $port disconnect
+    $port connect $net
+    while {$old ne $tail && [llength [$old getBTerms]] == 0} {
+      set loads [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set drivers [lmap iterm [$old getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] || [llength $drivers] != 1} {
+        break
       }
-    }
-    if {$feed ne ""} {
-      $feed disconnect
-      $feed connect $net
-    } else {
-      set port [$block findBTerm "scan_out\[$chain\]"]
-      $port disconnect
-      $port connect $net
+      set inst [[lindex $drivers 0] getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        break
+      }
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $old
+      set old $input
     }
 
     # Remove the buffers that the old links left without a load
