@@ -103,13 +103,58 @@ foreach {from to} [list {*}[lrange [instances_of wbd_slice] 0 1] {*}[lrange [ins
     }
   }
 }
+puts "Scan link repeaters: [llength $repeaters]"
+
+# Feed each slice's reset pin from the root of the reset tree through repeaters of its own
+# The reset register stands between the store banks, and the far slices' reset pins sat at the
+# end of a tree 12 buffers deep; u_slice_0's rst_n then arrived 15.9 ps outside its 640 ps
+# budget in flat timing, although the whole path met the clock.
+set reset_root ""
+foreach inst [instances_of wbd_slice] {
+  set sink [$inst findITerm rst_n]
+  set net [$sink getNet]
+  while 1 {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$reset_root ne "" && $net ne $reset_root} {
+    error "the slices' reset pins hang from different nets"
+  }
+  set reset_root $net
+  set box [$driver getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set box [$sink getBBox]
+  set x1 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y1 [expr {[$box yMax] / double($dbu) + $flow(scan_link_rise)}]
+  set count [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $flow(scan_link_spacing)))}]
+  $sink disconnect
+  set previous $net
+  for {set index 1} {$index <= $count} {incr index} {
+    set name reset_branch_[$inst getName]_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow(scan_link_buffer)] $name]
+    set fraction [expr {double($index) / ($count + 1)}]
+    $buffer setLocation [expr {round(($x0 + ($x1 - $x0) * $fraction) * $dbu)}] \
+      [expr {round(($y0 + ($y1 - $y0) * $fraction) * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm Y] connect $previous
+    lappend repeaters $name
+    lappend links ${name}_out
+  }
+  $sink connect $previous
+  puts "[$inst getName]: reset pin fed through $count repeaters"
+}
 foreach name $repeaters {
   set_dont_touch [get_cells $name]
 }
 foreach name $links {
   set_dont_touch [get_nets $name]
 }
-puts "Scan link repeaters: [llength $repeaters]"
 global_connect
 save_stage 3_1_global_place
 

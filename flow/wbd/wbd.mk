@@ -17,8 +17,18 @@ TOP_VIEW_CORNERS := SS TT FF
 TOP_VIEW_FILES = $(addprefix $(1)/$(SLICE),.lef $(foreach corner,$(TOP_VIEW_CORNERS),_$(corner).lib _$(corner)_insertion.tcl))
 TOP_SLICE_FILES := $(call TOP_VIEW_FILES,$(TOP_SLICE_VIEWS))
 
+# Budget views for the top's own stages
+# Each slice input's setup check is raised to what its port budget implies, so that repair holds
+# the top's part of every path into a slice to the budget, and not only the whole path to the
+# clock. Sign-off and flat timing read the slice's own views.
+TOP_BUDGET_VIEWS := $(BUILD)/$(TOP)/budget_views
+TOP_BUDGET_FILES := $(call TOP_VIEW_FILES,$(TOP_BUDGET_VIEWS))
+
+$(TOP_BUDGET_FILES) &: $(TOP_SLICE_FILES) scripts/budget_views.py
+	python3 scripts/budget_views.py --views $(TOP_SLICE_VIEWS) --out $(TOP_BUDGET_VIEWS) --corners $(TOP_VIEW_CORNERS)
+
 # Every stage reads the settings, the constraints and the slice's views
-TOP_STAGE_INPUTS := $(TOP_SETUP) $(TOP_SLICE_FILES)
+TOP_STAGE_INPUTS := $(TOP_SETUP) $(TOP_SLICE_FILES) $(TOP_BUDGET_FILES)
 
 # The slice's layout, once it exists, goes into the top's GDS as a child cell
 SLICE_GDS := $(SLICE_RESULTS)/6_final.gds
@@ -53,10 +63,15 @@ $(call TOP_VIEW_FILES,$(BUILD)/$(TOP)/views) &: $(BUILD)/$(TOP)/views.sha
 	  2>&1 | tee $(BUILD)/$(TOP)/logs/slice_views_$$corner.log || exit 1; \
 	done
 
-# Every top stage reads the slice through its views
+# The routing stages read the slice through its budget views, the earlier ones through its own
+# Placed on the budget views, the top's tree came 59 ps later at SS and its leaf outputs took more
+# than twice the hold buffers; the misses that the budget views remove are a few ps, which the
+# repair after global routing closes.
 $(TOP_RESULTS)/%.odb: export SLICE_VIEWS = $(abspath $(TOP_SLICE_VIEWS))
+$(TOP_RESULTS)/5_1_global_route.odb $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/6_final.odb: \
+  export SLICE_VIEWS = $(abspath $(TOP_BUDGET_VIEWS))
 
-$(BUILD)/$(TOP)/floorplan.sha: $(TOP_NETLIST) $(TOP_SLICE_FILES) FORCE
+$(BUILD)/$(TOP)/floorplan.sha: $(TOP_NETLIST) $(TOP_BUDGET_FILES) FORCE
 	@$(STAMP) $@ "$(THREADS)" $(TOP_NETLIST) $(TOP_STAGE_INPUTS) flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl
 
 $(TOP_RESULTS)/2_floorplan.odb: $(BUILD)/$(TOP)/floorplan.sha
