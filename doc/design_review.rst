@@ -208,7 +208,7 @@ are the Murphi models that ``make model`` runs.
        open until then.
      - the top's IR-drop run, with the current at the slices' supply pins
        read from its report
-     - open: with each slice drawn at its own run's 57.9 mW the top drops 8.23% on VDD and 7.37% on VSS, and 6.15% and 5.27% with M8 and M9 straps every 5 um. One run read 1.90% because it found no slice run and drew no slice power (80 mW in all against 312 mW), which is exactly this case
+     - closed: the closure run draws each slice at its own run's 58.24 mW (314.5 mW in all) and the top drops 1.79% on VDD and 1.76% on VSS (R3-2). One earlier run read 1.90% because it found no slice run and drew no slice power (80 mW against 312 mW), which is exactly this case
    * - R2-5
      - A run-length record whose zero runs carry weights past lane 31, for
        example 15 pairs with a zero run of 2 (45 lanes), or one pair with a
@@ -233,9 +233,35 @@ are the Murphi models that ``make model`` runs.
        word, with a waiting descriptor)
      - closed: interlock run passes
 
+   * - R3-1
+     - The top's scan segment stood between the die's ``scan_in`` and
+       ``u_slice_0``. In the netlist the first slice's eight scan inputs were
+       then driven by top flops, and in the RTL by the die's ports, so the
+       sign-off equivalence and RTL checks of the top failed on those pins in
+       functional mode.
+     - high
+     - Each chain runs through ``u_slice_0`` to ``u_slice_3`` first and then
+       through the top's segment to ``scan_out``, which the RTL ties low.
+       Every slice input is driven as in the RTL.
+     - the top's sign-off ``equiv`` and ``rtl`` checks, ``make scan-sim-top``,
+       and the target check's bad case with a top flop ahead of
+       ``u_slice_0``
+     - closed: both checks pass in the closure run with no stand-in
+   * - R3-2
+     - The top's IR analysis draws each slice's 83 mA at the centre of each
+       of its 11 M6 pin straps. With M7 straps 10.8 um apart, 3.8 mA ran
+       4.9 um along each 0.288 um pin into that node, and the top dropped
+       6.15% against its 2.0% share; with M6 made ideal it dropped 0.67%.
+     - high
+     - A dense M7 mesh over each slice with a pair straddling its centre
+       line, the slice's M6 straps at 0.416 um every 2.7 um, and every VDD
+       strap under a bump's pad fed.
+     - the top's and the slice's sign-off ``ir`` checks and ``make ir-total``
+     - closed: 1.79% and 1.76% at the top, 2.49% and 2.68% summed, in the closure run
+
 The review also checked these and found them sound: the throughput at 30%
 density, 64 credits against a loop of about 12 cycles, the store address
-split, the scan chain order and the clock-gate test enable, the reset skew
+split, the clock-gate test enable, the reset skew
 between the levels, the slice size at 52% utilization, 1,156 south pins at
 about 0.16 um pitch, the 470 ps leaf path, the derated bank read of 240 ps,
 bus stages of about 100 um, and the division of the IR drop. Their

@@ -7,7 +7,7 @@ with a band of leaf port buffers under them, and the store with its crossbar
 fills the north band. Every size below follows from the slice outline, which
 comes from the slice's own floorplan at 52% utilization, so the die moves
 with the slice. The figures are those of the current build, with a slice of
-203.96 x 62.10 um.
+203.904 x 62.10 um.
 
 .. list-table:: Bands of the die, south to north
    :header-rows: 1
@@ -31,7 +31,7 @@ with the slice. The figures are those of the current build, with a slice of
      - 1.05
      - north pins, with no rows under them
 
-The die is 834.03 x 173.61 um, an aspect of 4.80:1, and cells and macros
+The die is 833.814 x 173.61 um, an aspect of 4.80:1, and cells and macros
 cover 45% of its core on the floorplan and 46% once it is routed.
 Utilization at the top follows from the strip, so it is measured and not
 planned.
@@ -42,8 +42,8 @@ Slice
 The slice's core is 59.94 um high (222 rows) and as wide as 52% utilization
 asks. Its cells take 3,796 um2 after scan insertion and its macros
 2,492 um2, so the core is (3,796 + 2,492) / 0.52 / 59.94 = 201.7 um wide,
-201.80 um in whole sites. A margin of 1.08 um on each side gives the outline
-of 203.96 x 62.10 um.
+201.744 um in whole sites. A margin of 1.08 um on each side gives the outline
+of 203.904 x 62.10 um.
 
 The lane-mask table stands in the north-east corner at R0. The four FIFO
 macros stand along the north edge west of it, in two pairs whose pin edges
@@ -54,7 +54,7 @@ one direction.
 Every slice signal pin is on M5, and its supply pins are its M6 straps.
 
 * South edge: 1,156 leaf pins spread over the whole width, a pitch of
-  203.96 / 1,156 = 0.176 um, or 3.7 M5 tracks. Each port takes a quarter of
+  203.904 / 1,156 = 0.176 um, or 3.7 M5 tracks. Each port takes a quarter of
   the edge, and its pins are ordered symmetrically about its strobe (lanes 0
   to 15 as data then valid, the strobe, lanes 16 to 31 as valid then data).
   A mirrored copy, whose leaf port k is wired to die port 3 - k with its bits
@@ -77,8 +77,8 @@ leaf wire is straight only on a track. The channels come out 4.00 to
 every slice pin is on the north or south edge, and their rows are removed,
 since a row under 14 um beside a macro gets no tap cell.
 
-The die is therefore 2 x 2.16 + 4 x 203.96 + 3 x 4.32 + 16 x 0.054 =
-833.98 um wide, 834.03 um in whole sites.
+The die is therefore 2 x 2.16 + 4 x 203.904 + 3 x 4.32 + 16 x 0.054 =
+833.76 um wide, 833.814 um in whole sites.
 
 Leaf band
 ---------
@@ -279,8 +279,9 @@ column. Over the slices, where the top routes no signal, M7 is a mesh of
 each slice's centre line. The slice's own M6 straps are 0.416 um wide and
 repeat every 2.7 um for each net, which halves the current of each pin strap
 and lowers its resistance by 2.9 times. Each VDD bump also feeds the two
-outer straps that its pad covers. The run records of the closure work give
-the drop after each step.
+outer straps that its pad covers. The closure run drops 1.79% on VDD and
+1.76% on VSS at the top, and 2.49% and 2.68% with the slice's own drop. The
+run records of the closure work give the drop after each step.
 
 Clock tree
 ----------

@@ -390,10 +390,10 @@ because the analysis assumes all of them.
 The static IR drop inside the block is at most 3% per rail, counted from the
 bumps. It is shared as 2.0% in the top's grid and 1.0% in each slice's grid,
 because a slice's cells see both drops. The drop in the package and bumps
-comes on top of that and is the chip's. The measured drop of each level will
-be entered here from the top's IR closure run, the whole sign-off run of both
-levels on the final supply grid, which the run records give under The top's
-static IR drop.
+comes on top of that and is the chip's. In the closure run the top's grid
+drops 1.79% on VDD and 1.76% on VSS and each slice's 0.70% and 0.92%, 2.49%
+and 2.68% in all (run records, Closure run). The figures rest on the SRAMs'
+typical-only views and are estimates.
 
 The SRAMs' read power is 56 mW in the store and 18 mW in each slice, 128 mW
 in all. The logic power is taken from the testbench's sustained workload and

@@ -40,3 +40,5 @@ date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-25,wbd,signoff,4038d18,60.9,0,8.3,,0,4690,make signoff; FAIL ir 8.23% VDD 7.37% VSS with 312 mW (slices drawn) and record (power); equiv rtl open as tool rows
 2026-12-25,wbd,final,3034cda,49.7,0,8.5,,0,,M8 and M9 straps every 5 um
 2026-12-25,wbd,signoff,3034cda,,,,,0,,M8 and M9 every 5 um; drc lvs slack clocks power pass; ir 6.15% VDD 5.27% VSS (first attempt; was 8.23% 7.37%)
+2026-12-25,wbd_slice,signoff,ad09379,46.4,0,4.6,,0,,closure run (make signoff from a clean clone); SIGNOFF PASS; IR 0.70% VDD 0.92% VSS
+2026-12-25,wbd,signoff,ad09379,28.3,0,8.4,,0,,closure run; SIGNOFF FAIL on clocks port_skew func SS 54.6 ps (limit 50); IR 1.79% VDD 1.76% VSS; equiv rtl pass; 8861 hold buffers

@@ -18,48 +18,48 @@ budgets, the protocol models, verification and the design review table.
 
 ## Status
 
-The slice's figures come from its layout built at commit `5f09b90` and from
-`make signoff` at commit `4038d18`, which rebuilt nothing, ran the sign-off
-command on both levels and then every own check. The top's figures, flat
-timing and the clock across the levels come from the top rebuilt on the
-grid of commit `3034cda`, signed off in full with `--record`. The runs are
-recorded in `runs/` (`runs/runs.csv`, `runs/signoff.csv` and one record a run
-that decided something, the latest `runs/2026-12-25-budget-revision.rst`).
+Every figure below comes from one `make signoff SIGNOFF_FLAGS=--record` run
+from a clean clone of commit `ad09379`, with an empty build folder (the
+closure run, `runs/2026-12-25-closure.rst`). It built both levels from the RTL
+to GDS, ran the sign-off command on the slice and on the top, and then every
+own check, the pictures and the drop maps. The runs are recorded in `runs/`
+(`runs/signoff.csv`, `runs/runs.csv` and one record a run that decided
+something). Slack and power figures that pass through the SRAM views rest on
+typical-only models and are estimates.
+
 The design is **not signed off**. The slice partition gives `SIGNOFF PASS`.
-The top level gives `SIGNOFF OPEN`: every check passes but those listed in
-`signoff/pending`, chiefly its static IR drop of 6.15% on VDD and 5.27% on
-VSS against its 2.0% share once each slice draws its own power, and the two
-checks that compare the first slice's scan inputs with the RTL, which stand
-open as faults of the command.
+The top level gives `SIGNOFF FAIL` on one item of its `clocks` check: four
+port registers of the fill port are clocked 54.6 ps after the registers' mean
+at SS, against 50 ps. Every other check of both levels and every own check
+passed, the top's IR drop and the top's equivalence and RTL checks among them.
+The fix for the late branch landed after the run and has not had a whole run
+yet; `signoff/pending` lists the item.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice sign-off | `SIGNOFF PASS` | PASS, 28 checks with the run record | slice whole sign-off in `make signoff` |
-| slice setup, SS, func | 1.0 GHz, 5% OCV, 30 ps uncertainty | +36.6 ps, routed and extracted | slice whole sign-off |
-| slice hold, FF | 10 ps uncertainty | +6.2 ps | slice whole sign-off |
-| top sign-off | `SIGNOFF PASS` | OPEN: 26 checks pass, DRC and LVS among them; ir open; equiv and rtl open as 'tool:' rows, `make equiv-top` standing in | top whole sign-off with `--record` |
-| top setup, SS, func | 1.0 GHz | +59.3 ps, on the slice's views | top whole sign-off |
-| top hold, FF | 10 ps uncertainty | +8.2 ps | top whole sign-off |
-| flat timing, top and four slices | met in both modes at both corners | met: func +24.5 ps setup at SS, +6.9 ps hold at FF; shift met | `make flat-timing` (`runs/flat/summary.txt`) |
-| slice ports against one budget set | every port of every instance inside it | all inside in both modes at SS and FF, worst margin +5.4 ps | `runs/flat/ports_*.txt` |
+| slice sign-off | `SIGNOFF PASS` | PASS, 27 checks | closure run, slice |
+| slice setup, SS, func | 1.0 GHz, 5% OCV, 30 ps uncertainty | +46.4 ps, routed and extracted | closure run, slice |
+| slice hold, FF | 10 ps uncertainty | +4.6 ps | closure run, slice |
+| top sign-off | `SIGNOFF PASS` | FAIL: 27 checks pass, DRC, LVS, equiv, rtl and IR among them; clocks fails on port skew, 54.6 ps at SS (at most 50) | closure run, top |
+| top setup, SS, func | 1.0 GHz | +28.3 ps, on the slice's views | closure run, top |
+| top hold, FF | 10 ps uncertainty | +8.4 ps | closure run, top |
+| flat timing, top and four slices | met in both modes at both corners | met: func +28.5 ps setup at SS, +5.6 ps hold at FF; shift met | `make flat-timing` in the closure run (`runs/flat/summary.txt`) |
+| slice ports against one budget set | every port of every instance inside it | all inside in both modes at SS and FF, worst margin +35.9 ps | `runs/flat/ports_*.txt` |
 | budget revision | exactly one, after the first flat run | made once, both sets and the reason in `doc/budgets.rst` | first run in `runs/flat/first/` |
-| sustained rate, 30% density, each tile decoded four times | at least 124 weights a cycle | 128.0 | testbench `test=workload` |
-| latency, descriptor to first strobe | at most 20 cycles | 16 (worst over every first-record type, one slice and four) | testbench `test=latency` |
-| slice cells | about 22,000 | 20,198 (`EXTRACT_WIDTH` 27) | slice sign-off, size check |
-| top cells of its own | about 14,000 | 15,148, buffers and ties aside | top sign-off, size check |
-| partition utilization | 52% at the floorplan | 52.0% at the floorplan, 56.8% routed (at most 60%) | `make utilization-slice` |
+| sustained rate, 30% density, each tile decoded four times | at least 124 weights a cycle | 128 | sign-off bench (`test=workload`) |
+| latency, descriptor to first strobe | at most 20 cycles | 16 (worst over every first-record type, one slice and four) | sign-off bench (`test=latency`) |
+| slice cells | about 22,000 (corrected in the specification) | 20,208 (`EXTRACT_WIDTH` 27) | closure run, slice size check |
+| top cells of its own | about 14,000 (corrected in the specification) | 15,148, buffers and ties aside (and 8,861 hold buffers) | closure run, top size check |
+| partition utilization | 52% at the floorplan | 52.0% at the floorplan, 57.5% routed (at most 60%) | `make utilization-slice` |
 | SLVT share | at most 28% at each level | 0% at both levels | `make vt-share` |
-| static IR drop, slice | 1.0% per rail, the slice's share | 0.82% VDD, 0.93% VSS | slice whole sign-off |
-| static IR drop, top | 2.0% per rail, the top's share | 6.15% VDD, 5.27% VSS, at the slices' supply pins: open (8.23% and 7.37% before the denser M8 and M9) | top whole sign-off |
-| IR drop of both levels | 3% per rail | 6.97% VDD, 6.20% VSS: open | the two sign-off runs added |
-| clock across the levels | each slice's mean and port registers within 30 ps of the shared mean | slices within 3.6 ps of the top at SS and 16.2 ps at FF; port registers within 17.3 ps | `make clock-levels` (`runs/clock_levels/`) |
+| static IR drop, slice | 1.0% per rail, the slice's share | 0.70% VDD, 0.92% VSS | closure run, slice |
+| static IR drop, top | 2.0% per rail, the top's share | 1.79% VDD, 1.76% VSS, at the slices' supply pins (6.15% and 5.27% before the closure work) | closure run, top |
+| IR drop of both levels | 3% per rail | 2.49% VDD, 2.68% VSS | `make ir-total` in the closure run |
+| clock across the levels | each slice's mean and port registers within 30 ps of the shared mean | slices within 10.5 ps of the top's mean, port registers within 17.2 ps | `make clock-levels` (`runs/clock_levels/`) |
 | coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 99.7% | sign-off coverage check, in CI from RTL freeze |
 | mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | sign-off mutants check |
-| die | strip about 5:1 | 834.03 x 173.61 um (4.80:1) | top floorplan |
+| die | strip about 5:1 | 833.814 x 173.61 um (4.80:1), 144,758 um2 | closure run, top goals |
 | RTL freeze | declared after the budget revision | declared at commit `5f09b90` (see below) | |
-
-Figures that pass through the SRAM views rest on typical-only models and are
-estimates.
 
 ## RTL freeze
 
@@ -74,9 +74,9 @@ The outline that 52% partition utilization gives, as built:
 | item | size |
 |---|---|
 | slice cells and macros after scan insertion | 3,796 um2 and 2,492 um2 |
-| slice core | 201.80 x 59.94 um (222 rows), 52.0% utilization |
-| slice outline | 203.96 x 62.10 um |
-| die | 834.03 x 173.61 um, aspect 4.80:1 |
+| slice core | 201.744 x 59.94 um (222 rows), 52.0% utilization |
+| slice outline | 203.904 x 62.10 um |
+| die | 833.814 x 173.61 um, aspect 4.80:1 |
 | bands, south to north | leaf band 5.40 um, slices 62.10 um, crossbar band 21.06 um, store 84.00 um, top margin 1.05 um |
 | channels between slices | 4.00 to 4.70 um, no rows (limit 12 um) |
 | top utilization | 45% of the core at the floorplan, 46% routed |
@@ -109,44 +109,50 @@ sign-off command on each level, and then the project's own checks: the top's
 equivalence proof, flat timing with the per-instance port report, the clock
 across the levels, utilization, the SLVT share, the scan shift simulations,
 the four-state reset check and the summed IR drop, each with the bad case
-that must make it fail. It fails if any of them fails. `make handoff-slice`
-and `make handoff-top` build the hand-off files (GDS, netlist, SPEF and the
-constraints of both modes, and for the slice its LEF and Liberty views at SS,
-TT and FF). `make help` lists the other targets, and `make model` runs the
-protocol models.
+that must make it fail where CI does not run it already. It then draws the
+routed slice and top and each rail's drop map. It fails if any check fails.
+`SIGNOFF_FLAGS=--record` adds both sign-off runs to `runs/signoff.csv`.
+`make handoff` builds every hand-off view of both levels (GDS, LEF, Liberty
+at SS, TT and FF, netlist, SPEF and the constraints of both modes) into
+`build/handoff/` with a file list, and `make compare-views` checks each
+level's SS view against its own routed timing. `make help` lists the other
+targets, and `make model` runs the protocol models.
 
 ## Closed and open
 
 Closed: the specification, the interface specification and the design review
 table; the protocol models; the reference model and the testbench, whose
-twelve runs pass on the RTL and both levels' netlists; the slice partition
-through GDS and its hand-off views with `SIGNOFF PASS`; the top routed to GDS
-on the slice's views, with DRC, LVS, timing and the power grid passing in its
-whole sign-off run but for its IR drop; flat timing across both levels with every slice port
-inside the one budget set; the one budget revision; the clock across the
-levels; utilization; the SLVT share; the scan shift simulation of every chain
-and the four-state reset check; RTL freeze.
+runs pass on the RTL and both levels' netlists; the slice partition through
+GDS with `SIGNOFF PASS`; the top through GDS with DRC, LVS, timing, the power
+grid, its IR drop, equivalence and the RTL check passing in its whole
+sign-off run; flat timing across both levels with every slice port inside
+the one budget set; the one budget revision; the clock across the levels;
+utilization; the SLVT share; the scan shift simulation of every chain and the
+four-state reset check; the summed IR drop; RTL freeze; the hand-off views of
+both levels (`make handoff`, `runs/2026-12-25-handoff-views.rst`).
 
 Open, each in `signoff/pending`:
 
-- The top's static IR drop: 6.15% on VDD and 5.27% on VSS against 2.0%, and
-  6.97% and 6.20% with the slice's own drop against 3%. Each slice draws
-  57.9 mW at its supply pins (4.6 W/mm2), and M8 and M9 have 0.401 ohm a
-  square in sign-off's rules and take at most 2.0 um. The first attempt,
-  1.5 um straps every 5 um in place of 1.6 um every 10 um, brought the drop
-  down from 8.23% and 7.37%. The next attempts are a mesh under the slices
-  that joins M7 to every slice strap at its full width, and a check of the
-  bump density that the strip needs with the cluster's package owners.
-- The top's `equiv` and `rtl` checks compare the 8 scan inputs of `u_slice_0`
-  with the RTL in functional mode. The stitched top segment ahead of the
-  first slice rewires them, and the command's list of inserted ports takes
-  die ports only, so the command cannot serve this case. `make equiv-top`
-  stands in: a copy of the routed top with that link undone is proved equal
-  to the RTL with `scan_en` at 0, registers free, and `make scan-sim-top`
-  shifts through the link.
+- Port skew at the top: four port registers of the fill port came 54.6 ps
+  after the registers' mean at SS in the closure run, against 50 ps, behind a
+  clock buffer that repair had turned back into a `BUFx4` with three loads.
+  The tree's buffers are now held against repair after they are sized
+  (after the closure run); a whole run has not been made on that change.
 - One slice control mutant survives (a lost reset of the expansion stage's
   `prefix_valid`). It differs only under a reset of one cycle, below the
   specified minimum of four, so no legal test catches it. The bars are met.
 
-Weaknesses seen and left: the flat margin of `scan_out` of `u_slice_3` in
-functional mode is 5.4 ps, and the top carries about 3,400 hold buffers.
+Weaknesses seen and left:
+
+- The top carries 8,861 hold buffers (7,123 before the closure work). The
+  scan links now carry 289 of them instead of 1,856, but the rebuilt slice's
+  leaf outputs need 4,503. Builds with small changes gave 5,315 to 13,385.
+  The top's tree reaches its registers at 507 ps at SS; a trunk with a tap
+  above each slice could bring that to about 390 ps and was not built
+  (`runs/2026-12-25-top-clock-tree.rst`).
+- The four FIFO register files of each slice draw 1.345 pJ on every edge of
+  both clocks, 21.5 mW of the slice's 58.2 mW, while their read and write
+  enables are high in 42.5% of the sustained run's cycles. Gating their
+  clocks with the enables would save about 12 mW a slice; it is an RTL change
+  and was not made.
+- The slice's hold margin at FF is 4.6 ps.
