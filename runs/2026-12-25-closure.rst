@@ -74,10 +74,13 @@ Four port registers of the fill port, ``u_fill.back_valid`` the latest, are
 clocked 54.6 ps after the registers' mean at SS, against sign-off's 50 ps
 (34.4 ps at TT and 23.8 ps at FF). Their branch runs through
 ``clkbuf_7_0_0_clk``, a ``BUFx4`` that drives three buffers with a 102 ps
-slew and takes 75.5 ps. The clock stage makes every such buffer a
-``BUFx12f``, and a later repair turned this one back. The fix holds the
-tree's buffers against repair after the resize (``flow/wbd/clock.tcl``, after
-this run), and it has not been through a whole run yet.
+slew and takes 75.5 ps. The clock stage makes every ``BUFx4`` of the tree
+with more than one load a ``BUFx12f``, but it did so before it fed the store
+banks' clock buffers from higher in the tree, and that step hung two of them
+on this buffer, which had one load when it was passed over. The resize now
+runs after the banks are fed (``flow/wbd/clock.tcl``, after this run), and
+the buffer becomes a ``BUFx12f``. That change has not been through a whole
+run yet.
 
 Own checks
 ----------

@@ -135,9 +135,9 @@ Open, each in `signoff/pending`:
 
 - Port skew at the top: four port registers of the fill port came 54.6 ps
   after the registers' mean at SS in the closure run, against 50 ps, behind a
-  clock buffer that repair had turned back into a `BUFx4` with three loads.
-  The tree's buffers are now held against repair after they are sized
-  (after the closure run); a whole run has not been made on that change.
+  `BUFx4` of the clock tree that the bank clock buffers were hung on after
+  the tree's buffers had been sized. The sizing now runs after the banks are
+  fed (after the closure run); a whole run has not been made on that change.
 - One slice control mutant survives (a lost reset of the expansion stage's
   `prefix_valid`). It differs only under a reset of one cycle, below the
   specified minimum of four, so no legal test catches it. The bars are met.
