@@ -57,11 +57,22 @@ build_clock_tree $flow(clock_skew) -buf_list $flow(clock_buffers) -root_buf [lin
   -apply_ndr half
 set_propagated_clock [all_clocks]
 
-# Give every branch buffer of the tree the strongest size
+# Hang the bank clock pins on buffers of their own beside the banks, fed from above the nearest leaf
+# Each buffer is then fed from higher in the tree while that brings its bank nearer the registers'
+# mean arrival at SS. A bank clock on a plain leaf came 90 ps late, and some 1,100 bank inputs
+# then needed hold buffers for the bank's 50 ps hold time.
+set bank_buffers [attach_macro_clocks $bank_clocks clk $flow(bank_clock_gap)]
+global_connect
+set ::clock_tree_built 1
+balance_macro_clocks $bank_buffers clk SS
+
+# Give every branch buffer of the tree the strongest size, once the bank clocks hang on it
 # The builder leaves its smallest buffer on some branches that drive several buffers or registers. One
 # such BUFx4 drove 25 fF with a 110 ps slew and put 177 registers, 16 of them at ports, 60 ps after the
 # mean arrival, past sign-off's 50 ps for port registers. A buffer that drives one load stays as it is,
-# since the builder uses those as delays.
+# since the builder uses those as delays. The bank clocks are fed from higher in the tree first, since
+# that gave one BUFx4 three loads after it had been passed over, with a 102 ps slew and four fill-port
+# registers 54.6 ps late.
 set block [ord::get_db_block]
 set strongest [[ord::get_db] findMaster [lindex $flow(clock_buffers) end]]
 set resized 0
@@ -76,15 +87,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock branch buffers resized: $resized"
-
-# Hang the bank clock pins on buffers of their own beside the banks, fed from above the nearest leaf
-# Each buffer is then fed from higher in the tree while that brings its bank nearer the registers'
-# mean arrival at SS. A bank clock on a plain leaf came 90 ps late, and some 1,100 bank inputs
-# then needed hold buffers for the bank's 50 ps hold time.
-set bank_buffers [attach_macro_clocks $bank_clocks clk $flow(bank_clock_gap)]
-global_connect
-set ::clock_tree_built 1
-balance_macro_clocks $bank_buffers clk SS
 
 # Read the constraints again on the built tree
 # Port budgets count from the registers' mean arrival, which exists only once the tree is built.
