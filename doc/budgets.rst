@@ -3,11 +3,12 @@ Slice port budgets
 
 The slice partition ``wbd_slice`` is hardened once and placed four times, two
 copies at R0 and two mirrored. One constraint set must close in all four
-placements, so every slice port carries one budget: the external delay that the
-top may spend on its side of the boundary. This page derives the first budget
-set from the plan and then gives the one revision that followed the first flat
-timing run with extracted parasitics across both levels. The slice is built
-with the revised set, and both versions stay here with the reason.
+placements, so every slice port carries one budget, which is the external
+delay that the top may spend on its side of the boundary. This page derives
+the first budget set from the specification and then gives the one revision
+that followed the first flat timing run with extracted parasitics across both
+levels. The slice is built with the revised set, and both versions stay here
+with the reason.
 
 How a budget counts
 -------------------
@@ -15,10 +16,10 @@ How a budget counts
 A budget counts from the mean clock arrival at the registers, as sign-off
 measures it, and not from the clock pin. The top's clock tree reaches each
 slice's clock pin early by the slice's own insertion delay, so the slice's
-registers and the top's registers share one mean arrival (design review,
-DR-11). A path from a top register to a slice register therefore splits into a
-top part and a slice part that both count from the same edge, and the budget is
-the point between them.
+registers and the top's registers share one mean arrival (the design review,
+row DR-11). A path from a top register to a slice register therefore splits
+into a top part and a slice part that both count from the same edge, and the
+budget is the point between them.
 
 In functional mode you have 970 ps between two edges, the 1.0 ns period less
 30 ps of setup uncertainty. In shift mode you have 4970 ps.
@@ -53,11 +54,11 @@ register's setup time where the path ends in the slice.
      - 30 ps
      - sign-off's limit on registers at ports, taken once on each side
 
-The plan places the fetch station and the command queue registers up to about
-400 um from the slice's north pins, so the top's fetch and command part is
-90 + 4 x 60 + 30 = 360 ps. Leaf outputs leave the slice on its south edge and
-reach their die pins through one buffer in the top's leaf band, where the
-specification's leaf budget of 500 ps takes over.
+The first budgets take the fetch station and the command queue registers to
+stand up to about 400 um from the slice's north pins, so the top's fetch and
+command part is 90 + 4 x 60 + 30 = 360 ps. Leaf outputs leave the slice on its
+south edge and reach their die pins through one buffer in the top's leaf band,
+where the specification's leaf budget of 500 ps takes over.
 
 First functional budgets
 ------------------------
@@ -208,10 +209,10 @@ because the top's parts are the same wires. The flat shift run had more than
 2.4 ns of slack and needed no change of its own.
 
 The slice was rebuilt from synthesis with the revised set, and the top was
-rebuilt on its new views. Flat timing of the final layouts puts every port of
+rebuilt on its new views. Flat timing of the closure run puts every port of
 every instance inside the revised set at SS and FF in both modes. The first
-flat run after the revision, on an earlier top layout, had the same outcome
-with a worst margin of 31.0 ps.
+flat run after the revision, on an earlier top layout, had the same
+outcome.
 
 .. list-table::
    :header-rows: 1
@@ -226,14 +227,14 @@ with a worst margin of 31.0 ps.
      - 6.7 ps
      - 15 groups, worst -62.6 ps
      - -62.6 ps
-   * - flat run on the final layouts, revised budgets
-     - 24.5 ps
-     - 6.9 ps
+   * - flat run of the closure run, revised budgets
+     - 28.5 ps
+     - 5.6 ps
      - none
-     - 5.4 ps (``scan_out`` of ``u_slice_3``)
+     - 35.9 ps (leaf outputs of ``u_slice_2``)
 
-The first run's reports are in ``runs/flat/first/``, and those of the final layouts in
-``runs/flat/``.
+The first run's reports are in ``runs/flat/first/``, and those of the closure
+run in ``runs/flat/``.
 
 Hold
 ----
@@ -248,37 +249,3 @@ Drivers and loads
 Every slice input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded
 with 5 fF, as at the die's ports. The top buffers each bus near the slice's
 pins, so the slice sees one buffer input and a short wire.
-
-Checking a placement
---------------------
-
-The placement made with this set keeps positive slack at every port group in
-functional mode at SS with ideal clocks:
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - arrival
-     - slack
-   * - fetch inputs
-     - 658 ps
-     - 271 ps
-   * - command inputs
-     - 664 ps
-     - 265 ps
-   * - ``scan_in``
-     - 681 ps
-     - 225 ps
-   * - ``mirror``
-     - 754 ps
-     - 150 ps
-   * - credit and done outputs
-     - 194 ps
-     - 246 ps
-   * - leaf outputs
-     - 234 ps
-     - 96 ps
-
-These figures rest on estimated wires and on the typical-only SRAM views, so
-they are estimates until the slice is routed and extracted.

@@ -1,11 +1,11 @@
 Como-WBD design review
 ======================
 
-The plan was reviewed against the requirements before design work, and its
-changes were reviewed again. Each finding below was shown on a concrete case.
-The table gives that case, its severity, the change made or the reason for
-none, and the test or run that covers it. A row stays open until its covering
-test or run has passed.
+The specification was reviewed before design work, and each later change to
+the architecture was reviewed again. Each finding below was shown on a
+concrete case. The table gives that case, its severity, the change made or the
+reason for none, and the test or run that covers it. A row stays open until
+its covering test or run has passed.
 
 Test runs are those of the top-level testbench (``+test=NAME``). The models
 are the Murphi models that ``make model`` runs.
@@ -121,7 +121,8 @@ are the Murphi models that ``make model`` runs.
        registers of DR-5.
      - placed and signed-off timing of the ``fill_*`` and ``desc_*`` paths in
        ``func`` at SS
-     - closed: the top's whole sign-off passes setup at SS (+60.9 ps), flat timing +24.5 ps
+     - closed: the top's sign-off in the closure run passes setup at SS
+       (+28.3 ps), and flat timing gives +28.5 ps
    * - DR-10
      - MY reverses each leaf port's bit order in ``u_slice_2`` and
        ``u_slice_3``. Undoing it at the top needs 289 crossing wires per
@@ -133,7 +134,8 @@ are the Murphi models that ``make model`` runs.
      - ``test=lanes`` (every die leaf port's lane order in both
        orientations), the top's routed leaf band with no crossing, seen in
        the layout picture
-     - closed: lanes run passes; top routed with straight leaf wires
+     - closed: lanes run passes, and the top is routed with straight leaf
+       wires
    * - DR-11
      - With the slice clock pins balanced to the top's register latency,
        slice registers are clocked one slice insertion delay (100 to 200 ps)
@@ -146,8 +148,9 @@ are the Murphi models that ``make model`` runs.
      - flat timing across both levels with the per-instance port report,
        and ``make clock-levels``
      - closed: after the one budget revision every slice port of every
-       instance is inside the budgets at SS and FF in both modes, and each
-       slice's mean arrival is within 3.6 ps of the top's at SS
+       instance is inside the budgets at SS and FF in both modes, and in the
+       closure run each slice's mean arrival is within 7.2 ps of the top's at
+       SS and 10.5 ps at FF
    * - DR-12
      - With the banks in two mirrored pairs, about 1,280 bus wires cross each
        inner bank, where M6 is the only horizontal signal layer (1,312 tracks
@@ -157,7 +160,10 @@ are the Murphi models that ``make model`` runs.
      - The review's fix, rotating the banks R90, is withdrawn (R2-1). The
        pairs stand over a crossbar band of about 20 um, which adds about 730
        M4 and M6 tracks, so the crossing uses about 63% of 2,040 tracks. Each
-       pin channel is 20 um wide for its 790 descending wires.
+       pin channel is 20 um wide for its 790 descending wires. The trial route
+       overflowed three times as many tracks with this arrangement as with
+       each pair's banks back to back (3,835 against 1,171), and the pairs
+       were placed back to back around a 36 um fill gap.
      - the top's trial floorplan through global and detailed route of the
        store region, with its congestion map and picture
      - closed: whole top routed with 0 router violations
@@ -208,7 +214,11 @@ are the Murphi models that ``make model`` runs.
        open until then.
      - the top's IR-drop run, with the current at the slices' supply pins
        read from its report
-     - closed: the closure run draws each slice at its own run's 58.24 mW (314.5 mW in all) and the top drops 1.79% on VDD and 1.76% on VSS (R3-2). One earlier run read 1.90% because it found no slice run and drew no slice power (80 mW against 312 mW), which is exactly this case
+     - closed: the closure run draws each slice at its own run's 58.24 mW
+       (314.5 mW in all at the top), and the top drops 1.79% on VDD and 1.76%
+       on VSS (R3-2). One earlier run read 1.90% because it found no slice
+       run and drew no slice power (80 mW against 312 mW), which is this
+       case.
    * - R2-5
      - A run-length record whose zero runs carry weights past lane 31, for
        example 15 pairs with a zero run of 2 (45 lanes), or one pair with a
@@ -251,7 +261,7 @@ are the Murphi models that ``make model`` runs.
      - The top's IR analysis draws each slice's 83 mA at the centre of each
        of its 11 M6 pin straps. With M7 straps 10.8 um apart, 3.8 mA ran
        4.9 um along each 0.288 um pin into that node, and the top dropped
-       6.15% against its 2.0% share; with M6 made ideal it dropped 0.67%.
+       6.15% against its 2.0% share. With M6 made ideal it dropped 0.67%.
      - high
      - A dense M7 mesh over each slice with a pair straddling its centre
        line, the slice's M6 straps at 0.416 um every 2.7 um, and every VDD

@@ -5,8 +5,8 @@ The block is a strip between the cluster L2 to the north and the PE array to
 the south. Four copies of the slice stand in one row along the south edge,
 with a band of leaf port buffers under them, and the store with its crossbar
 fills the north band. Every size below follows from the slice outline, which
-comes from the slice's own floorplan at 52% utilization, so the die moves
-with the slice. The figures are those of the current build, with a slice of
+comes from the slice's own floorplan at 52% utilization, and the die changes
+size with the slice. The sizes are those of the closure run, with a slice of
 203.904 x 62.10 um.
 
 .. list-table:: Bands of the die, south to north
@@ -31,10 +31,10 @@ with the slice. The figures are those of the current build, with a slice of
      - 1.05
      - north pins, with no rows under them
 
-The die is 833.814 x 173.61 um, an aspect of 4.80:1, and cells and macros
-cover 45% of its core on the floorplan and 46% once it is routed.
-Utilization at the top follows from the strip, so it is measured and not
-planned.
+The die is 833.814 x 173.61 um, an aspect of 4.80:1. Cells and macros cover
+45% of its core on the floorplan and 46% once it is routed, as the table of
+runs gives them for commit ``5f09b90``. Utilization at the top follows from the
+strip and is measured, not planned.
 
 Slice
 -----
@@ -91,11 +91,12 @@ buffer and on to the die pin. Under one slice the 1,156 buffers
 (``BUFx3``, 0.324 x 0.27 um) take 101 um2 of the 988 um2 of rows, about 10%,
 and each stands within 0.3 um of its pin column.
 
-No regular M5 strap may stand in a leaf column, so while the grid is built
-each leaf column under a slice carries an M5 obstruction, and the regular
-straps stop above the band. The band's rails are fed instead by thin M5 feeds
-(0.024 um, the minimum width) in the gaps between leaf columns, a VDD feed
-and a VSS feed three gaps apart about every 10.8 um, 152 feeds in all. Each
+Because no regular M5 strap may stand in a leaf column, each leaf column
+under a slice carries an M5 obstruction while the grid is built, and the
+regular straps stop above the band. The band's rails are fed instead by thin
+M5 feeds (0.024 um, the minimum width) in the gaps between leaf columns, a
+VDD feed and a VSS feed three gaps apart about every 10.8 um, 152 feeds in
+all. Each
 feed joins the M2 rails it crosses to the M6 strap pair that runs along the
 band. A feed stands at least 0.064 um from the nearest leaf column, and only
 in gaps clear of the regular strap positions, so that the obstructions that
@@ -122,13 +123,13 @@ edge. Read data leaves each bank at the foot of its pin edge (the lowest 37
 um), next to the crossbar band, and write data enters in the middle of the
 edge. The two banks of a pair stand 0.12 um apart, at least the 0.072 um that
 wide metal on M4 needs between their obstructions. The banks stand on the
-manufacturing grid at R0 and MY, because ASAP7 can't build a turned macro, and
+manufacturing grid at R0 and MY, because ASAP7 cannot build a turned macro, and
 the floorplan check rejects any other orientation.
 
-The gap must hold the north pins of the fill port: 256 data, 16 header,
-valid and ready, with clock, reset and scan enable at the centre, 277 pins
-on every second M5 track (0.096 um), or 26.6 um. The gap is 36 um, and the
-store row is 2 x 66.5 + 36 = 169 um wide.
+The gap must hold the north pins of the fill port (256 data, 16 header,
+valid and ready) with the clock, reset and scan enable at the centre. These
+277 pins take 26.6 um on every second M5 track (0.096 um). The gap is 36 um,
+and the store row is 2 x 66.5 + 36 = 169 um wide.
 
 Under each pair of banks about 780 wires cross: the outer bank's 256 read
 bits going to the crossbar in the gap, the 256-bit fetch bus of the outer
@@ -178,19 +179,19 @@ Layers
      - cell pins and supply rails
    * - M3, M4
      - signals
-     - signals; bank pins on M4
+     - signals, and the bank pins on M4
    * - M5
-     - signals and supply straps; signal pins
-     - signals and supply straps; die pins
+     - signals, supply straps and the signal pins
+     - signals, supply straps and the die pins
    * - M6
-     - signals and supply straps; supply pins
+     - signals, supply straps and the supply pins
      - signals and supply straps, not over the slices
    * - M7
      - not used
      - signals and supply straps outside the slices, a dense supply mesh over them
    * - M8, M9
      - not used
-     - supply mesh; supply pins on M9
+     - supply mesh, with the supply pins on M9
 
 No top signal layer under M7 crosses a slice, because the slice's abstract
 blocks M1 to M6 over its whole outline.
@@ -256,22 +257,23 @@ the die has changed size.
 The M5 straps stop about 0.4 um short of the north pins, so the three rows
 under the pins would be fed only from the ends of each pin span. The first
 layout that fed the leaf band put its worst drop there, 4.99% on VSS and
-3.07% on VDD in the top row above the fill pins, so those rows are cut. The
+3.07% on VDD in the top row above the fill pins, and those rows are cut. The
 drop figures rest on the banks' typical-only views and on each slice's own
 power figure, so they are estimates.
 
-Each slice draws 57.9 mW at its supply pins, 4.6 W/mm2. With one 1.6 um
-strap a net every 10 um on M8 and M9 the top dropped 8.23% on VDD and 7.37%
-on VSS, worst at the slices' pins, against its 2.0% share. The drop builds up
+In the first top run that drew the slices' power (commit ``4038d18``), each
+slice drew 57.9 mW at its supply pins, 4.6 W/mm2. With one 1.6 um strap a net
+every 10 um on M8 and M9, that run dropped 8.23% on VDD and 7.37% on VSS,
+worst at the slices' pins, against the top's 2.0% share. The drop builds up
 in the M8 and M9 mesh, which has 0.401 ohm a square in sign-off's rules, as
 much as M7, and the kit allows at most 2.0 um on M8. The straps therefore
 repeat every 5 um, which doubles the metal of each net, and each bump feeds
 every strap of its net under its pad. That brought the drop down to 6.15% on
-VDD and 5.27% on VSS, still over the share.
+VDD and 5.27% on VSS (commit ``3034cda``), still over the share.
 
 The sign-off analysis draws each slice's current at the centre of each of its
 M6 pin straps, so a slice's 83 mA meets in one column of 11 points a rail. Its
-current report shows 3.85 mA running 4.9 um along a 0.288 um pin strap from
+current report shows 3.8 mA running 4.9 um along a 0.288 um pin strap from
 the nearest M7 strap to that column, which is about 25 mV, and with M6 made
 ideal the worst drop fell from 6.15% to 0.67%. Two changes answer that
 column. Over the slices, where the top routes no signal, M7 is a mesh of
@@ -281,7 +283,7 @@ repeat every 2.7 um for each net, which halves the current of each pin strap
 and lowers its resistance by 2.9 times. Each VDD bump also feeds the two
 outer straps that its pad covers. The closure run drops 1.79% on VDD and
 1.76% on VSS at the top, and 2.49% and 2.68% with the slice's own drop. The
-run records of the closure work give the drop after each step.
+run record *The top's static IR drop* gives the drop after each step.
 
 Clock tree
 ----------
@@ -294,11 +296,17 @@ is bounded to 30 ps, and the upper half of its levels is routed with a
 non-default rule. The builder leaves some ``BUFx4`` cells on branches that
 drive several loads, and one of them drove 25 fF with a 110 ps slew and put
 177 registers, 16 of them at ports, 60 ps after the mean arrival, past
-sign-off's 50 ps for port registers. Every ``BUFx4`` of the tree that drives
-more than one load is therefore made a ``BUFx12f``. Those that drive one load
-stay, since the builder uses them as delays. Setup is then repaired at SS and
-hold at FF, with 10 ps and 8 ps in hand. Scan enable keeps the buffer tree
-that placement gave it.
+sign-off's 50 ps for port registers. Once the bank clocks hang on the tree
+(see Store banks below), every ``BUFx4`` of the tree that drives more than one
+load is made a ``BUFx12f``. Those that drive one load stay, since the builder
+uses them as delays. Setup is then repaired at SS and hold at FF, with 10 ps
+and 8 ps in hand. Scan enable keeps the buffer tree that placement gave it.
+
+In the closure run the buffers were resized before the bank clocks were hung.
+Two bank clock buffers then landed on a ``BUFx4`` that had been passed over
+with one load, four fill-port registers came 54.6 ps after the mean at SS, and
+the top failed sign-off on that port skew. No whole run has yet been made
+with the resize after the bank clocks.
 
 Slices
 ~~~~~~
@@ -318,7 +326,7 @@ copies are unchanged.
 After the tree is built, each slice pin can take a few ``BUFx4`` cells in
 front of it, one at a time. A cell is kept only while it brings the slice's
 registers closer to the top's mean at both corners, and the kept cells are
-held against later repair. In the current build no slice keeps one.
+held against later repair.
 
 The figures below come from the final database with its extracted wires, with
 each slice's registers taken at its pin arrival plus its insertion delay. They
@@ -357,20 +365,20 @@ The banks' clock pins are taken off the clock net while the tree is built,
 since the builder would give them a macro tree of their own. Afterwards each
 bank gets a buffer of its own just outside its pin edge, fed from above the
 nearest leaf net. The buffer is then fed from higher in the tree while that
-brings the bank nearer the registers' mean arrival at SS, which leaves the
-four banks within 17 ps of it. A bank hung straight on a leaf net came 90 ps
-late, and some 1,100 bank inputs then needed hold buffers for the bank's
-50 ps hold time.
+brings the bank nearer the registers' mean arrival at SS. A bank hung straight
+on a leaf net came 90 ps late, and some 1,100 bank inputs then needed hold
+buffers for the bank's 50 ps hold time.
 
 Hold
 ~~~~
 
 An input port's minimum delay is 0 ps from the mean arrival, and the 5%
 derates on a tree of some 500 ps at SS leave the input registers 50 to 70 ps
-short of hold before repair. The clock stage adds about 4,800 hold buffers,
-the global route stage 4,900 and the repair on the extracted wires 230 more,
-nearly all on input ports and on the scan paths between neighbouring
-flip-flops. They make up a quarter of the top's 39,800 cells.
+short of hold before repair. The routed top of the closure run carries 8,861
+hold buffers, most of them on the slices' leaf outputs (4,503), on paths
+between registers (2,200) and on input ports (2,095). The run record *The
+top's clock tree and hold buffers* sorts them by path and gives what was
+tried against them.
 
 Routing
 -------
@@ -382,16 +390,13 @@ a limit is broken. On routes that broke none, that repair once buffered
 14,000 nets that met their limits narrowly and lost 280 ps of setup in the
 crossbar band.
 
-The router counts overflow against the capacity left after that reserve,
-and states for every over-full gcell edge whether tracks are still free on
-it. The detailed route starts only when no edge is short of tracks and setup
-on the global routes misses by no more than 20 ps. In the current build
-666 gcell edges use part of the reserve, by 718 tracks in all, and none is
-short of tracks. The tightest spot is the mouth of the channel between
-``u_slice_1`` and ``u_slice_2``, where the buses of the two inner slices drop
-from the crossbar band. After the detailed route, the wires are extracted,
-setup and hold are repaired once more with 5 ps in hand, and the changed nets
-are routed again. The route ends with no violation and no antenna fault.
+The router counts overflow against the capacity left after that reserve, and
+states for every over-full gcell edge whether tracks are still free on it. The
+detailed route starts only when no edge is short of tracks and setup on the
+global routes misses by no more than 20 ps. After the detailed route, the
+wires are extracted, setup and hold are repaired once more with 5 ps in hand,
+and the changed nets are routed again. The route ends with no violation and no
+antenna fault.
 
 The final stage fills every row gap with the R and L filler cells next to
 cells of their own threshold, and extracts the wires. The GDS merges the
@@ -426,11 +431,12 @@ Each stage is a make target, redone when its inputs change:
 
 ``make check-targets-top`` holds the floorplan and the placement to the
 targets of utilization, macro orientation, keep-outs, pin sides and order,
-layers and scan. Each die chain must run through the top's own flip-flops and
-then through ``u_slice_0`` to ``u_slice_3``, entering each slice at
-``scan_in[i]`` and leaving it at ``scan_out[i]``. ``make test-targets-top``
-shows that the check fails on a broken chain, on swapped leaf pins and on
-slices passed out of order. ``make early-top-place`` runs the early
-sign-off on the placed top with the slice's timing views, so that paths into
-and out of the slices are judged. ``make timing-top`` and ``make layout-top``
-run the sign-off timing and layout checks on the routed top.
+layers and scan. Each die chain must run through ``u_slice_0`` to
+``u_slice_3``, entering each slice at ``scan_in[i]`` and leaving it at
+``scan_out[i]``, and then through the top's own flip-flops.
+``make test-targets-top`` shows that the check fails on a broken chain, on
+swapped leaf pins, on slices passed out of order and on a top flip-flop ahead
+of ``u_slice_0``. ``make early-top-place`` runs the early sign-off on the
+placed top with the slice's timing views, so that paths into and out of the
+slices are judged. ``make timing-top`` and ``make layout-top`` run the
+sign-off timing and layout checks on the routed top.

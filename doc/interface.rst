@@ -14,10 +14,11 @@ Conventions
 
 Every port is sampled and driven on the rising edge of ``clk``. A transfer on
 a valid/ready interface happens in a cycle in which both valid and ready are
-high at the clock edge. Once a sender raises valid, it holds valid and the offered
-data unchanged until the transfer happens. Bit 0 is the least significant bit. Byte ``i`` of a
-256-bit word is bits ``8*i+7`` to ``8*i``. Lane ``j`` of a vector is byte
-``j``, and lane ``j`` of a lane mask is bit ``j``.
+high at the clock edge. Once a sender raises valid, it holds valid and the
+offered data unchanged until the transfer happens. Bit 0 is the least
+significant bit. Byte ``i`` of a 256-bit word is bits ``8*i+7`` to ``8*i``.
+Lane ``j`` of a vector is byte ``j``, and lane ``j`` of a lane mask is bit
+``j``.
 
 Two words describe a descriptor's progress:
 
@@ -101,7 +102,7 @@ Top-level ports
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable; 0 in functional mode
+     - scan shift enable, 0 in functional mode
    * - ``scan_in``
      - in
      - 8
@@ -124,8 +125,8 @@ either a vector or nothing:
 * When ``leafN_strobe`` is 1, lane ``j`` of ``leafN_data`` holds the decoded
   weight of lane ``j`` if ``leafN_lane_valid[j]`` is 1, and 0 otherwise.
 * ``leafN_lane_valid`` is the lane mask that applies to this vector and this
-  leaf port: the tail mask for the last vector of a tile, and the body mask
-  for every other vector.
+  leaf port, which is the tail mask for the last vector of a tile and the
+  body mask for every other vector.
 * When ``leafN_strobe`` is 0, ``leafN_data`` and ``leafN_lane_valid`` are 0.
 
 The four leaf ports of one slice strobe together, with the same weights and
@@ -147,19 +148,19 @@ field selects one of four beats.
      - data
    * - 0
      - weight word
-     - 13: publish, 9:0: word address; 12:10 ignored
+     - 13: publish, 9:0: word address, 12:10 ignored
      - 32 bytes of compressed weights
    * - 1
      - register write
-     - 7:0: register address; 13:8 ignored
-     - 31:0: value; the rest ignored
+     - 7:0: register address, 13:8 ignored
+     - 31:0: value, the rest ignored
    * - 2
      - readback request
-     - 7:0: register address; 13:8 ignored
+     - 7:0: register address, 13:8 ignored
      - ignored
    * - 3
      - mask-table write
-     - 5:0: layer, 11:8: slice mask; the rest ignored
+     - 5:0: layer, 11:8: slice mask, the rest ignored
      - one mask-table entry (see `Mask table`_)
 
 Fill beats are processed one at a time in port order. A beat that must wait
@@ -178,7 +179,7 @@ cycle.
 Each bank reads one word a cycle. The read goes to every slice whose next word
 it is and which holds a word credit, so slices that decode one tile together
 share every read. When slices ask one bank for different words, the bank
-serves them round robin: each bank keeps a pointer, which is slice 0 after
+serves them round robin. Each bank keeps a pointer, which is slice 0 after
 reset. It serves the first asking slice at or after the pointer in slice order
 (0, 1, 2, 3, then 0 again), and the pointer then moves to the slice after the
 one served. A slice fetches its tile's words in order, one a cycle at most.
@@ -216,7 +217,7 @@ status queue instead, and change nothing.
      - ``CAPABILITY``
      - read
      - see contents
-     - 7:0: extraction width ``EXTRACT_WIDTH``; 15:8: slices (4); 23:16: FIFO words per slice (64)
+     - 7:0: extraction width ``EXTRACT_WIDTH``, 15:8: slices (4), 23:16: FIFO words per slice (64)
    * - 0x02
      - ``SCRATCH``
      - read and write
@@ -262,7 +263,7 @@ Descriptor port
      - meaning
    * - 9:0
      - ``start``
-     - word address of the tile's first word; bit 9 names the half
+     - word address of the tile's first word, whose bit 9 names the half
    * - 19:10
      - ``length``
      - words in the tile, 1 to 512
@@ -274,7 +275,7 @@ Descriptor port
      - mask-table entry for the tile
    * - 43:42
      - ``format``
-     - 0: INT8, 1: FP8; 2 and 3 are reserved
+     - 0 for INT8 and 1 for FP8, with 2 and 3 reserved
    * - 44
      - ``epoch``
      - epoch of the half that the tile was filled in
@@ -283,7 +284,7 @@ Descriptor port
      - the last descriptor of this epoch
    * - 49:46
      - ``slices``
-     - slice mask; bit s selects slice s
+     - slice mask, in which bit s selects slice s
    * - 50
      - ``release_only``
      - release the epoch without a tile
@@ -361,9 +362,9 @@ An accepted tile descriptor adds one reader to its half for each selected
 slice. A reader is removed when that slice's last word of the tile has been
 read from the store. An accepted descriptor with ``release`` or
 ``release_only`` set moves the half to released after the descriptor's own
-readers are added. A fill word for a half waits while the half is published, has readers, or
-has a publishing word that has left the fill holding register but has not yet
-published the half.
+readers are added. A fill word for a half waits while the half is published,
+has readers, or has a publishing word that has left the fill holding register
+but has not yet published the half.
 
 The holding registers make the outcome depend only on the order of beats on
 each port, never on when beats reach the two ports. When a descriptor and a
@@ -463,10 +464,11 @@ are 0.
      - mask-table write with an empty slice mask
 
 Completions leave in the order in which descriptors were captured, rejected
-ones included: a completion is placed only after every completion of an
+ones included. A completion is placed only after every completion of an
 earlier captured descriptor. A readback or configuration error record is
 placed only while the queue has room after counting every reserved
-completion, including that of a descriptor captured in the same cycle. Readback and configuration error records leave in fill order.
+completion, including that of a descriptor captured in the same cycle.
+Readback and configuration error records leave in fill order.
 The order between a completion and a fill-side record is free. A completion
 of code 0 or 3 is placed in the queue when every selected slice has delivered
 the tile's last vector or ended the tile on a format error.
@@ -486,7 +488,7 @@ slice's command queue, so:
   slice's command queue,
 * a descriptor that waits for its half to be published uses every table
   write that precedes the publishing word in the fill stream. Whether it sees
-  a table write that follows the publishing word is free; to be sure of the
+  a table write that follows the publishing word is free. To be sure of the
   old masks, send such a write only after the descriptor's completion.
 
 Records
@@ -625,7 +627,7 @@ Slice partition ports
    * - ``rst_n``
      - in
      - 1
-     - reset from the top's reset register; registered again inside
+     - reset from the top's reset register, registered again inside
    * - ``mirror``
      - in
      - 1
@@ -707,13 +709,14 @@ refuses either.
      - 0
      - 0
 
-A mask-table write reaches a slice as eight table beats in index order; the
-slice writes its table row on the beat of index 7. A tile command reaches the
-slice before the tile's first word.
+A mask-table write reaches a slice as eight table beats in index order, and
+the slice writes its table row on the beat of index 7. A tile command reaches
+the slice before the tile's first word.
 
 With ``mirror`` at 1, the slice drives its leaf port ``3-k`` with logical leaf
-port ``k`` and reverses the bit order: bit ``b`` of ``leaf(3-k)_data`` carries
-bit ``255-b`` of logical port ``k``, and bit ``j`` of ``leaf(3-k)_lane_valid``
-carries lane valid ``31-j``. The top wires a mirrored slice's leaf port ``p``
-straight down to die leaf port ``4*s+3-p`` with its bits reversed, which the
-mirror undoes, so every die leaf port shows lane 0 in bits 7:0.
+port ``k`` and reverses the bit order. Bit ``b`` of ``leaf(3-k)_data`` then
+carries bit ``255-b`` of logical port ``k``, and bit ``j`` of
+``leaf(3-k)_lane_valid`` carries lane valid ``31-j``. The top wires a mirrored
+slice's leaf port ``p`` straight down to die leaf port ``4*s+3-p`` with its
+bits reversed, which the mirror undoes, so every die leaf port shows lane 0 in
+bits 7:0.

@@ -44,16 +44,16 @@ hardened once and placed four times. Its only parameter is ``EXTRACT_WIDTH``
 planned at 24 and was fixed at 27 at the first synthesis, the value that
 comes nearest to 22,000 cells per slice.
 
-The synthesized counts differ from the plan. The slice comes out 8% under
-it, at 20,213 cells with 6,528 registers, and the extraction width cannot
-bring it nearer, because it sets only the expansion network and moves the
-total by less than 800 cells over its whole range. The top comes out 8% over
-it, at 15,178 cells with 4,754 registers, and the sign-off size check counts
-15,148 without buffers and ties. 3,745 of the top's cells, and 3,221 of the
-slice's, are inverters behind register outputs, because the kit's flip-flops
-have an inverted output only. Layout adds port, repair, clock and hold
-buffers to these counts. In the routed top from which the first hand-off
-views were written they came to 23,700 cells, 8,773 of them hold buffers.
+The synthesized counts differ from the planned ones. The slice comes out 8%
+under its estimate, at 20,213 cells with 6,528 registers. The extraction
+width cannot bring it nearer, because it sets only the expansion network and
+moves the total by less than 800 cells over its whole range. The top comes
+out 8% over its estimate, at 15,178 cells with 4,754 registers, and the
+sign-off size check of the closure run counts 15,148 without buffers and
+ties. Many of the cells at both levels are inverters behind register
+outputs, because the kit's flip-flops have an inverted output only. Layout
+adds port, repair, clock and hold buffers to these counts. The routed top of
+the closure run carries 8,861 hold buffers.
 
 Clock and modes
 ---------------
@@ -127,8 +127,8 @@ Fill and store
 A fill beat is a 256-bit word with a 16-bit header whose kind field marks a
 weight word, a register write, a readback request or a mask-table write. The
 fill and descriptor ports each capture the offered beat in a holding
-register. Their readies depend on registered state only, and every check runs
-on the registered copy, so no input path passes through a decision.
+register. Because their readies depend on registered state only and every
+check runs on the registered copy, no input path passes through a decision.
 
 The store has four single-port banks of 256 x 256 bits. Word address
 ``A[9:0]`` selects bank ``A[1:0]`` and row ``{A[9], A[8:2]}``, so consecutive
@@ -160,7 +160,7 @@ When a descriptor and a fill word touch the same half in one cycle, the
 descriptor is decided first. The outcome therefore depends on the order of
 beats within each port and never on when beats reach the two ports. The
 interlock, the per-slice credits and the status queue are model-checked in
-Murphi before their RTL (``make model``). The protocol model document
+Murphi before their RTL (``make model``). The document *Protocol models*
 describes the models, what they leave out and what they found.
 
 Descriptors and the arbiter
@@ -172,11 +172,11 @@ layer (the mask-table index), its format, its epoch and release flags, and a
 can be decoded up to four times. Fields are checked in the holding register,
 and a descriptor that fails gets an error completion.
 
-The top keeps a queue of at least two commands per slice, so the next tile's
-fetch overlaps the current tile's decode. The fetch arbiter keeps 64 word
-credits per slice, one per FIFO word. Each bank serves one read per cycle,
-and that read is delivered to every slice whose next word it is and which
-holds a credit. Slices that start one tile together therefore take every
+The top keeps a queue of at least two commands per slice, which lets the next
+tile's fetch overlap the current tile's decode. The fetch arbiter keeps 64
+word credits per slice, one per FIFO word. Each bank serves one read per
+cycle, and that read is delivered to every slice whose next word it is and
+which holds a credit. Slices that start one tile together therefore take every
 word from the same reads while they stay in step. Otherwise the arbiter is
 round-robin across slices. A slice returns one credit for every word that
 leaves its FIFO stage, whether popped or passed on the bypass.
@@ -186,9 +186,9 @@ Crossbar and stations
 
 Each slice's 256-bit fetch bus is a 4:1 bank multiplexer followed by the
 crossbar register, one station register in the north band, and the slice's
-input register. Every slice has the same fetch latency, so the credit loop
-and the latency budget are the same for the near and the far slices. Several
-slices can select the same bank in one cycle.
+input register. Because every slice has the same fetch latency, the credit
+loop and the latency budget are the same for the near and the far slices.
+Several slices can select the same bank in one cycle.
 
 Command path and ordering
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,10 +293,10 @@ Memories
      - lane-mask table
      - 6 mW
 
-Every memory is instantiated in a wrapper module of its own. The kit ships no
-usable model for the two smaller macros, so the project keeps models with the
-LEF's pin names. Read data is registered where it is used, because the models
-do not promise to hold it.
+Every memory is instantiated in a wrapper module of its own. Because the kit
+ships no usable model for the two smaller macros, the project keeps models
+with the LEF's pin names. Read data is registered where it is used, because
+the models do not promise to hold it.
 
 Masks
 ~~~~~
@@ -312,7 +312,7 @@ queue. The table is not cleared by reset.
 Pipeline and latency
 --------------------
 
-The requirement is at most 20 cycles from descriptor acceptance to the first
+Latency must be at most 20 cycles from descriptor acceptance to the first
 vector at the leaf ports of the farthest slice, without contention. A
 descriptor for all four slices is free of contention, because one read serves
 all of them. The pipeline below places the first vector of a one-cycle first
@@ -380,8 +380,8 @@ captures the descriptor.
      - leaf output register
      - slice
 
-The table is the plan's budget. The slice as built is three edges faster:
-on an idle FIFO the bypass hands the word to the aligner's window one edge
+The table is the planned budget. The slice as built is three edges faster.
+On an idle FIFO the bypass hands the word to the aligner's window one edge
 after the input register, and the pointer step and the record shift share
 one edge, so the first record leaves the front at edge 8 and the first vector
 is loaded into the leaf output registers at edge 14. Latency is counted as the
@@ -389,9 +389,9 @@ interface specification states (the capture edge is edge 0).
 
 A two-cycle first record costs two more edges, one for the tile's second word,
 which a 33-byte record needs, and one for the second expansion pass. The
-testbench's latency run measures 14 edges for one-cycle first records and 16
-for raw and over-width bitmask records, for each slice alone and for all four,
-against the requirement of 20.
+testbench's latency run times each slice alone and all four together with
+every type of first record. Its worst case in the closure run is 16 edges,
+against the limit of 20.
 
 Timing inside a stage
 ~~~~~~~~~~~~~~~~~~~~~
@@ -406,15 +406,15 @@ splits it into stages of about 100 to 130 um.
 Floorplan
 ---------
 
-The die is a strip between the cluster L2 to the north and the PE array to
-the south. The four slices stand in one row along the south side, west to
-east in PE column order. ``u_slice_0`` and ``u_slice_1`` are placed R0, and
+The die is a strip between the cluster L2 to the north and the PE array to the
+south. The four slices stand in one row along the south side, west to east in
+PE column order. ``u_slice_0`` and ``u_slice_1`` are placed R0, and
 ``u_slice_2`` and ``u_slice_3`` are mirrored about the vertical axis (MY). A
 slice's fetch, command, credit, completion, clock, reset and scan pins stand
-on its north edge at its east end, so after mirroring every slice's pins face
-the store in the middle. A top-level row band of 5 um under the slices holds
-the leaf port buffers, and each die leaf pin stands directly below its slice
-pin.
+on its north edge at its east end. After mirroring, the pins of all four
+slices face the store in the middle. A top-level row band of 5 um under the
+slices holds the leaf port buffers, and each die leaf pin stands directly
+below its slice pin.
 
 Mirroring reverses the order of a slice's south pins, and the 5 um band has
 no room to cross 289 wires per port back. The slice therefore has a tie-off
@@ -440,9 +440,10 @@ crossbar, arbiter, parser and fill registers, and the fetch buses run east and
 west in it to each slice's north edge.
 
 The arrangement with each pair's pins facing a channel between its two banks
-was tried on the same netlist and flow and overflowed about three times as
-many global-route tracks (3,835 against 1,171), so the back-to-back pairs were
-kept. The floorplan document gives the figures.
+was tried on the same netlist and flow. It overflowed about three times as
+many global-route tracks (3,835 against 1,171), and the back-to-back pairs
+were kept. The run record *Top level: first placement, clock tree and
+routing* gives the figures.
 
 Slice size
 ~~~~~~~~~~
@@ -583,9 +584,8 @@ SLVT cells are at most 28% of the cells at each level. The SRAM read power
 is 4 x 14 = 56 mW at the top and 4 x 3 + 6 = 18 mW per slice, 128 mW in all.
 The slice's grid feeds its macros' M4 power pins from M5 and M6 straps. The
 top reaches the slices' M6 straps through a dense M7 mesh over each slice
-from the M8 and M9 mesh. The
-banks' M4 power pins run east and west at R0 and MY and are joined from the
-top's M5 straps.
+from the M8 and M9 mesh. The banks' M4 power pins run east and west at R0
+and MY and are joined from the top's M5 straps.
 
 The static IR drop is at most 3% per rail. It is divided as 2.0% for the top
 and 1.0% for the slice, because a slice's cells see the drop of the top's
@@ -595,7 +595,8 @@ and the slice's grid carries only its own current over at most 60 um. The
 top's share must include the slices' current. The sign-off command takes a
 hardened block's power from the block's own sign-off run by default, and the
 top's run must be seen to draw that power at the slices' supply pins. Until
-that is seen, the top's IR figure is treated as open.
+that is seen, the top's IR figure is treated as open. The closure run draws
+each slice at the 58.24 mW of the slice's own run.
 
 Throughput and credits
 ----------------------
@@ -633,9 +634,9 @@ buffer and the die pin, so every leaf output leaves the slice straight from a
 register.
 
 The slice has one constraint set for all four placements, two of them
-mirrored. Its first budgets are derived in the port budget document. After
-the first flat timing run with extracted parasitics across both levels they
-are revised once from that run's figures, both versions are kept with the
+mirrored. Its first budgets are derived in the document *Slice port budgets*.
+After the first flat timing run with extracted parasitics across both levels
+they are revised once from that run's figures, both versions are kept with the
 reason, and the design is closed again.
 
 .. list-table::

@@ -18,7 +18,8 @@ descriptors and predicts every leaf vector and status record from its own
 model of the specification. Each run is one entry of the bench's plusargs in
 ``design.json``, and it passes when its last line is ``BENCH PASS``. The slice
 has no bench of its own. Its sign-off configuration tests it where it stands,
-as ``dut.u_slice_0`` of the same bench.
+as the four instances ``dut.u_slice_0`` to ``dut.u_slice_3`` of the same
+bench.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -106,8 +107,8 @@ The script first reads the netlist and traces each chain from
 At the top it counts each slice's chain as traced in the slice's netlist. It
 reports each chain's length and inversions, and a fault if a chain breaks,
 ends at another output, passes a flop twice, or leaves a flop on no chain. At
-the top every chain must pass its own flops first and then ``u_slice_0`` to
-``u_slice_3`` in order.
+the top every chain must pass ``u_slice_0`` to ``u_slice_3`` in order and then
+the top's own flops.
 
 Then the simulator runs the netlist in four states with zero delay, with the
 PDK's cell models and the memory models. The low-threshold cells have no
@@ -120,7 +121,7 @@ following 256 bits or more must repeat the sequence, and their polarity must
 match the traced inversions. The kit's scan flop has only an inverting
 output, so a chain inverts once per flop.
 
-.. list-table:: Chains of the current layouts
+.. list-table:: Chains in the closure run
    :header-rows: 1
 
    * - netlist
@@ -155,8 +156,8 @@ Four-state reset simulation
 You run it with ``make x-sim``. The simulator runs the top-level RTL of
 ``design.json`` with the memory models and the PDK's clock-gate model, from a
 state in which every register and memory is unknown. The testbench holds
-every input idle and ``rst_n`` low for 4 cycles, the minimum length of the
-interface specification. From the end of reset it checks, at every falling
+every input idle and ``rst_n`` low for 4 cycles, the minimum length that the
+interface specification gives. From the end of reset it checks, at every falling
 edge, that each control output is 0 or 1:
 
 .. list-table:: Control outputs checked
@@ -187,7 +188,7 @@ includes a transaction.
 
 The run leaves out data outputs (``leafN_data``, ``stat_data``) and internal
 state. RTL simulation is optimistic about unknowns, since an ``if`` on an
-unknown condition takes its ``else`` branch, so the netlist runs of
-``gatesim`` remain the stronger check. Longer traffic, resets in
+unknown condition takes its ``else`` branch. The netlist runs of ``gatesim``
+therefore remain the stronger check. Longer traffic, resets in
 mid-traffic and random start states are covered by the ``reset`` and
 ``random`` runs of the testbench.
