@@ -52,7 +52,9 @@ register's setup time where the path ends in the slice.
      - BUFx4 into 5 fF
    * - port register away from the mean arrival
      - 30 ps
-     - sign-off's limit on registers at ports, taken once on each side
+     - the project's target for port registers across the levels
+       (``make clock-levels``), taken once on each side, inside sign-off's
+       limit of 50 ps
 
 The first budgets take the fetch station and the command queue registers to
 stand up to about 400 um from the slice's north pins, so the top's fetch and

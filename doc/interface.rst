@@ -558,7 +558,9 @@ Latency
 Latency is counted in clock edges. The edge at which a descriptor is captured
 is edge 0, and the latency is the number of the first edge after which the
 tile's first vector shows a strobe on its leaf ports. Without contention it is
-17 for a first record of one cycle and at most 20 for every first record.
+14 for a first record of one cycle and 16 for a first record of two cycles
+(a raw record, or a bitmask record with more nonzeros than
+``EXTRACT_WIDTH``). It must not exceed 20 for any first record or slice.
 
 Mask table
 ----------

@@ -399,9 +399,10 @@ Timing inside a stage
 Every stage is limited to about 12 to 15 levels of simple cells at SS. The
 bank read leaves 1,000 - 240 - 30 = 730 ps after the derated clock-to-output
 of 218 ps + 10% for the 4:1 crossbar multiplexer, its wires and the crossbar
-register's setup. The longest bus run, from the store to the pin group of
-``u_slice_0`` or ``u_slice_3``, is about 230 um, and the station register
-splits it into stages of about 100 to 130 um.
+register's setup. The fetch buses of ``u_slice_0`` and ``u_slice_3`` are the
+longest. Their crossbar and station registers are placed about 120 um out
+from the fill gap, which leaves about 150 um from the station register to the
+slice's fetch pins.
 
 Floorplan
 ---------
@@ -411,12 +412,12 @@ south. The four slices stand in one row along the south side, west to east in
 PE column order. ``u_slice_0`` and ``u_slice_1`` are placed R0, and
 ``u_slice_2`` and ``u_slice_3`` are mirrored about the vertical axis (MY). A
 slice's fetch, command, credit, completion, clock, reset and scan pins stand
-on its north edge at its east end. After mirroring, the pins of all four
-slices face the store in the middle. A top-level row band of 5 um under the
-slices holds the leaf port buffers, and each die leaf pin stands directly
-below its slice pin.
+in the eastern half of its north edge. After mirroring, the pins of all four
+slices face the store in the middle. A top-level band of 20 rows (5.40 um)
+under the slices holds the leaf port buffers, and each die leaf pin stands
+directly below its slice pin.
 
-Mirroring reverses the order of a slice's south pins, and the 5 um band has
+Mirroring reverses the order of a slice's south pins, and the leaf band has
 no room to cross 289 wires per port back. The slice therefore has a tie-off
 input ``mirror``, set by a tie cell at the top for the two mirrored copies.
 With ``mirror`` at 1 the slice drives its leaf port 3-k with logical leaf
@@ -427,99 +428,98 @@ pin order.
 Store placement
 ~~~~~~~~~~~~~~~
 
-The north band holds the store in the middle. The four banks are placed R0
-and MY in two pairs that stand back to back, R0 west and MY east, on either
-side of a 36 um fill gap, so that the two inner banks face the gap with their
-pin edges and the outer banks face the crossbar band's ends. ASAP7 fins and
-gates run in one fixed direction on fixed grids, so a macro turned by 90
-degrees could not be built from real bitcells, even though its abstract views
-pass DRC and LVS. Only R0, R180, MX and MY are used, and the floorplan check
-rejects any other orientation. The fill input pins stand at the north edge
-centre, in the gap. A crossbar band of 21 um under the banks holds the
-crossbar, arbiter, parser and fill registers, and the fetch buses run east and
-west in it to each slice's north edge.
+The store stands in the middle of the north band as two pairs of banks. Each
+pair is an R0 bank west of an MY bank, placed back to back, and the two pairs
+stand on either side of a 36 um fill gap at the centre of the die. A bank has
+all its pins on one edge, so the two inner banks face the gap and the outer
+banks face the open band to the west and east. The banks are back to back
+because a trial route of the store region overflowed 3,835 global-route
+tracks with a pin channel between the banks of each pair, against 1,171 with
+the banks back to back (the design review, row DR-12).
 
-The arrangement with each pair's pins facing a channel between its two banks
-was tried on the same netlist and flow. It overflowed about three times as
-many global-route tracks (3,835 against 1,171), and the back-to-back pairs
-were kept. The run record *Top level: first placement, clock tree and
-routing* gives the figures.
+ASAP7 fins and gates run in one fixed direction on fixed grids, so a macro
+turned by 90 degrees could not be built from real bitcells, even though its
+abstract views pass DRC and LVS. Only R0, R180, MX and MY are used, and the
+floorplan check rejects any other orientation.
 
 Slice size
 ~~~~~~~~~~
 
 Utilization is standard-cell area plus macro area over core area. It is
 measured on the floorplan after scan insertion and again after routing by the
-project's own script.
-After routing it is held to at most 60%, because the clock tree, the scan
-stitching and timing repair add about 15% to the cell area. The sign-off
-command's closing notes for ASAP7 give 8 to 24%, and 24% would bring the slice
-to 59%.
+project's own script. After routing it is held to at most 60%, because the
+clock tree, the scan stitching and timing repair add about 15% to the cell
+area. The sign-off command's closing notes for ASAP7 give 8 to 24%, and 24%
+would bring the slice to 59.5%.
 
-* Cells: 22,000 at an average of 0.156 um2 give 3,430 um2. The average
-  assumes one scan flip-flop (0.36 um2) in five cells and logic cells of
-  about 0.10 um2.
-* Macros: 4 x 8.36 x 28.0 + 33.25 x 46.8 = 936 + 1,556 = 2,492 um2.
-* Slice: (3,430 + 2,492) / 0.52 = 11,390, about 11,400 um2, for example
-  190 x 60 um, which fits the 46.8 um mask table.
+The slice's core is 222 rows (59.94 um) high, the nearest whole number of
+rows to 60 um, and as wide as 52% utilization asks. After scan insertion its
+cells take 3,796 um2 and its macros 4 x 8.36 x 28.0 + 33.25 x 46.8 =
+2,492 um2, so the core is 201.744 um wide in whole sites. A margin of 1.08 um
+on each side gives an outline of 203.904 x 62.10 um. The floorplan document,
+section Slice, derives these figures and places the macros. The closure run
+measures 52.0% at the floorplan and 57.5% after routing.
 
 Pins and channels
 ~~~~~~~~~~~~~~~~~
 
-Slice signal pins are on M5 along the north and south edges.
+Every slice signal pin is on M5 along the north or south edge, and its supply
+pins are its M6 straps.
 
-* South edge: 1,156 leaf pins on 190 um give a mean pitch of 0.164 um, which
-  is 3.4 M5 tracks of 0.048 um, so each pin can stand on every third track.
-  The four ports of a slice are 47.5 um wide each.
-* North edge: 256 + 1 fetch, 48 + 1 command, 4 returns and completions, 17
-  scan, and clock, reset and ``mirror`` come to 330 pins. On every second M5
-  track (0.096 um) they take about 32 um at the slice's east end.
-* Channels between slices: every slice pin stands on the north or south edge,
-  so a channel carries no signal. The channels are plain (a placement
-  blockage, because rows narrower than 14 um beside a macro get no tap
-  cells) and 10 um wide, 2 um inside the 12 um limit.
-* Bank pin channel: a pair has 2 x 523 = 1,046 signal pins on M4 facing its
-  channel. The wires that go down to the crossbar band are 512 read bits, the
-  256 write bits that both banks take from one fill bus, and 22 controls, 790
-  in all. The vertical layers M3, M5 and M7 give 27.8 + 20.8 + 15.6 = 64
-  tracks per um, so 790 wires at about 65% use need 19 um, and the channel
-  is 20 um.
-* Fill gap: 274 fill wires at the same use need about 7 um, and the gap
-  between the pairs is 10 um.
-
-The store row is then 4 x 33.25 + 2 x 20 + 10 = 183 um wide.
+* South edge: the 1,156 leaf pins spread over the whole width at a mean pitch
+  of 0.176 um, or 3.7 M5 tracks. Each leaf port takes a quarter of the edge,
+  with its pins ordered symmetrically about its strobe, so a mirrored copy
+  shows the same order at the die.
+* North edge: the 257 fetch pins stand above the FIFO (x = 110 to 170 um at
+  R0), and the 73 command, return, clock, reset and scan pins above the
+  lane-mask table at the east end, on every second M5 track (0.096 um).
+* Channels between slices: the slices stand 2.16 um from the west edge of the
+  die and one slice width plus 4.32 um apart. Each is then moved east by at
+  most 15 sites (0.81 um) until its first leaf pin lies on an M5 track of the
+  top, because a leaf wire is straight only on a track. The channels come out
+  4.32 to 4.54 um wide, inside the 12 um limit. No signal needs them, and
+  their rows are removed, since a row narrower than 14 um beside a macro gets
+  no tap cell.
+* Fill gap: the gap must hold the 274 pins of the fill port (256 data,
+  16 header, valid and ready) with the clock, reset and scan enable at its
+  centre. These 277 pins take 26.6 um on every second M5 track. The gap is
+  36 um, and the store row is about 2 x 66.5 + 36 = 169 um wide.
 
 Crossbar band
 ~~~~~~~~~~~~~
 
-The multiplexers of ``u_slice_0`` and ``u_slice_1`` stand under the western
-pair and those of ``u_slice_2`` and ``u_slice_3`` under the eastern pair. The
-widest cut of the north band then runs across an inner bank. Each pair's 512
-read bits cross it to reach the other pair's multiplexers, and the 256-bit
-fill bus crosses it to reach the outer pair, so about 1,280 wires cross. Over
-a bank at R0 or MY the macro blocks M1 to M4, which leaves M6 as the only
-horizontal signal layer there, with 84.0 / 0.064 = 1,312 tracks. At about 65%
-use the crossing needs 1,280 / 0.65 = 1,970 tracks, so the band must add
-about 660. M2 in the band is left to its cells, and M4 and M6 give
-20.8 + 15.6 = 36.5 tracks per um, so the band needs 18 um and is made
-20 um. The cut then has 1,312 + 730 = 2,040 tracks and uses 63% of them
-before power straps. The trial floorplan of the store region must show that
-this routes.
+The crossbar band lies between the slices and the banks, and holds the
+crossbar, the fetch arbiter, the parser and the stations. The banks' lower
+edge stands at least 20 um above the slices and on a multiple of 2.16 um,
+where the rows (0.27 um) and the M4 tracks (0.048 um) coincide, so every bank
+pin lies on an M4 track. With the slices ending at 5.40 + 62.10 = 67.50 um,
+that edge is at 88.56 um and the band is 21.06 um high.
+
+The fetch buses of ``u_slice_1`` and ``u_slice_2`` drop straight down from the
+gap, and those of ``u_slice_0`` and ``u_slice_3`` run west and east through
+the band. About 780 wires run across each pair of banks between the gap and
+the open band: the outer bank's 256 read bits, 256 write bits and 11
+controls, and the 256-bit fetch bus of the outer slice. A bank blocks M1 to
+M4, so over it M6 is the only horizontal signal layer, with
+84 / 0.064 = 1,312 tracks. M4 and M6 in the band add
+21.06 x (20.8 + 15.6) = 767, and the crossing uses 38% of the 2,079 tracks
+before power straps. The floorplan document, section Store, gives the routes
+of these wires.
 
 Die size
 ~~~~~~~~
 
-* Height: the north band is 84 (banks) + 20 (crossbar band) + 1 (halo), about
-  105 um. With the 60 um slice and the 5 um leaf band the die is
-  105 + 60 + 5 = 170 um high.
-* Width: 4 x 190 + 3 x 10 = 790 um.
-* Aspect: 790 / 170, about 4.6:1, which fits the strip.
+Every size of the die follows from the slice outline, so the die changes size
+with the slice. The outline is fixed at RTL freeze from the measured slice
+area at 52% utilization.
 
-The outline is fixed at RTL freeze from the measured slice area at 52%
-utilization. The slice's aspect is chosen then to bring the strip to about
-5:1. For a slice of area S and height h the die is 4 S / h + 30 um wide and
-h + 110 um high, and 5:1 gives 5 h^2 + 520 h - 4 S = 0. At S = 11,400 um2
-that is a slice of about 201 x 56.7 um and a die of about 834 x 167 um.
+* Height: 5.40 (leaf band) + 62.10 (slices) + 21.06 (crossbar band) + 84.00
+  (banks) + 1.05 = 173.61 um. The die's top is the first row edge at least
+  1 um above the banks.
+* Width: 2 x 2.16 + 4 x 203.904 + 3 x 4.32 + 16 x 0.054 = 833.76 um, which is
+  833.814 um in whole sites. The 16 sites leave room for the steps that bring
+  the leaf pins onto the tracks.
+* Aspect: 833.814 / 173.61, or 4.80:1, which fits the strip.
 
 Layers
 ~~~~~~
@@ -533,13 +533,15 @@ Layers
      - slice signals and slice power grid (M1 and M2 rails, M5 and M6
        straps), slice signal pins on M5
    * - M1 to M7
-     - top signals, with only M7 over the slices
+     - top signals, none over the slices, and a dense M7 supply mesh over
+       each slice
    * - M8, M9
      - top power mesh, fed at the points of the cluster's bump grid over the
        strip
 
-The top has no horizontal signal layer over the slices, so no bus may cross
-a slice. Over the banks the top routes on M5 to M7.
+The slice's abstract blocks M1 to M6 over its whole outline, and M7 over a
+slice carries only supply, so no top signal crosses a slice. Over the banks
+the top routes on M5 to M7.
 
 Clock, reset, scan and power
 ----------------------------

@@ -78,7 +78,7 @@ The outline that 52% partition utilization gives, as built:
 | slice outline | 203.904 x 62.10 um |
 | die | 833.814 x 173.61 um, aspect 4.80:1 |
 | bands, south to north | leaf band 5.40 um, slices 62.10 um, crossbar band 21.06 um, store 84.00 um, top margin 1.05 um |
-| channels between slices | 4.00 to 4.70 um, no rows (limit 12 um) |
+| channels between slices | 4.32 to 4.54 um, no rows (limit 12 um) |
 | top utilization | 45% of the core at the floorplan, 46% routed |
 
 ## What you need
