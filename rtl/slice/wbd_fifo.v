@@ -2,6 +2,7 @@
 module wbd_fifo (
   input          clk,
   input          rst_n,
+  input          scan_en,
 
   input          fetch_valid,
   input  [255:0] fetch_data,
@@ -71,50 +72,120 @@ module wbd_fifo (
     end
   end
 
+  // Clock each macro port only in the cycles that access it
+  // The register files draw their clock pins' energy on every edge, enabled or not.
+  wire write_clk_0;
+  wire read_clk_0;
+
+  wbd_clock_gate u_write_gate_0 (
+    .clk        (clk),
+    .enable     (push),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk_0)
+  );
+
+  wbd_clock_gate u_read_gate_0 (
+    .clk        (clk),
+    .enable     (pop),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk_0)
+  );
+
+  wire write_clk_1;
+  wire read_clk_1;
+
+  wbd_clock_gate u_write_gate_1 (
+    .clk        (clk),
+    .enable     (push),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk_1)
+  );
+
+  wbd_clock_gate u_read_gate_1 (
+    .clk        (clk),
+    .enable     (pop),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk_1)
+  );
+
+  wire write_clk_2;
+  wire read_clk_2;
+
+  wbd_clock_gate u_write_gate_2 (
+    .clk        (clk),
+    .enable     (push),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk_2)
+  );
+
+  wbd_clock_gate u_read_gate_2 (
+    .clk        (clk),
+    .enable     (pop),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk_2)
+  );
+
+  wire write_clk_3;
+  wire read_clk_3;
+
+  wbd_clock_gate u_write_gate_3 (
+    .clk        (clk),
+    .enable     (push),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk_3)
+  );
+
+  wbd_clock_gate u_read_gate_3 (
+    .clk        (clk),
+    .enable     (pop),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk_3)
+  );
+
   // Store 64 words of 256 bits in four macros side by side
   fakeregfile_64x64 u_ram_0 (
-    .wclk     (clk),
+    .wclk     (write_clk_0),
     .wen_in   (push),
     .waddr_in (write_address),
     .wdata_in (in_data[63:0]),
     .wmask_in ({64{1'b1}}),
-    .rclk     (clk),
+    .rclk     (read_clk_0),
     .ren_in   (pop),
     .raddr_in (read_address),
     .rdata_out(read_data[63:0])
   );
 
   fakeregfile_64x64 u_ram_1 (
-    .wclk     (clk),
+    .wclk     (write_clk_1),
     .wen_in   (push),
     .waddr_in (write_address),
     .wdata_in (in_data[127:64]),
     .wmask_in ({64{1'b1}}),
-    .rclk     (clk),
+    .rclk     (read_clk_1),
     .ren_in   (pop),
     .raddr_in (read_address),
     .rdata_out(read_data[127:64])
   );
 
   fakeregfile_64x64 u_ram_2 (
-    .wclk     (clk),
+    .wclk     (write_clk_2),
     .wen_in   (push),
     .waddr_in (write_address),
     .wdata_in (in_data[191:128]),
     .wmask_in ({64{1'b1}}),
-    .rclk     (clk),
+    .rclk     (read_clk_2),
     .ren_in   (pop),
     .raddr_in (read_address),
     .rdata_out(read_data[191:128])
   );
 
   fakeregfile_64x64 u_ram_3 (
-    .wclk     (clk),
+    .wclk     (write_clk_3),
     .wen_in   (push),
     .waddr_in (write_address),
     .wdata_in (in_data[255:192]),
     .wmask_in ({64{1'b1}}),
-    .rclk     (clk),
+    .rclk     (read_clk_3),
     .ren_in   (pop),
     .raddr_in (read_address),
     .rdata_out(read_data[255:192])

@@ -59,6 +59,7 @@ module wbd_slice #(
   wbd_fifo u_fifo (
     .clk          (clk),
     .rst_n        (slice_rst_n),
+    .scan_en      (scan_en),
     .fetch_valid  (fetch_valid),
     .fetch_data   (fetch_data),
     .word_take    (word_take),
@@ -106,6 +107,7 @@ module wbd_slice #(
 
   wbd_mask_table u_mask (
     .clk       (clk),
+    .scan_en   (scan_en),
     .read      (table_read),
     .write     (table_write),
     .address   (table_address),
