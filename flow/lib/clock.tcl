@@ -1,9 +1,10 @@
 # Clock tree helpers
 
-# Take the macros' clock pins off their nets and return them as {instance pin net} triples
+# Take the macros' ungated clock pins off their nets and return them as {instance pin net} triples
 # The tree builder would give the macros a tree of their own, clocked well before the registers.
 # A pattern of master names limits this to some macros, such as the SRAMs beside hardened blocks.
-proc detach_macro_clocks {{masters *}} {
+# A pin behind a clock gate stays on the gate, which the tree clocks as one of its sinks.
+proc detach_macro_clocks {source {masters *}} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -12,12 +13,57 @@ proc detach_macro_clocks {{masters *}} {
       set iterm [$inst findITerm [get_property $pin lib_pin_name]]
       set net [$iterm getNet]
       if {$net eq "NULL"} continue
+      if {![ungated_clock_net $net $source]} continue
       lappend detached [list $inst [[$iterm getMTerm] getName] [$net getName]]
       $iterm disconnect
     }
   }
   puts "Detached [llength $detached] macro clock pins"
   return $detached
+}
+
+# Return the clock gates that drive macro clock pins, through the tree's buffers, as {gate macro pin} triples
+proc macro_clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"] {
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      set net [$iterm getNet]
+      while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver $candidate
+          }
+        }
+        if {$driver eq ""} break
+        if {[[$driver getMTerm] getName] eq "GCLK"} {
+          lappend gates [list [$driver getInst] $inst [[$iterm getMTerm] getName]]
+          break
+        }
+        set net [[clock_input [$driver getInst]] getNet]
+      }
+    }
+  }
+  puts "Found [llength $gates] macro clock pins behind clock gates"
+  return $gates
+}
+
+# Return the input of a tree cell that carries the clock: a buffer's only input or a gate's clock pin
+proc clock_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+    lappend inputs $iterm
+  }
+  if {[llength $inputs] != 1} {
+    error "[$inst getName] has no single clock input"
+  }
+  return [lindex $inputs 0]
 }
 
 # Tell whether a clock net reaches its source port through buffers and inverters alone
@@ -166,11 +212,7 @@ proc balance_macro_clocks {buffers source corner} {
   foreach triple $buffers {
     lassign $triple buffer inst pin
     set sink [$inst getName]/$pin
-    foreach candidate [$buffer getITerms] {
-      if {[$candidate isInputSignal]} {
-        set input $candidate
-      }
-    }
+    set input [clock_input $buffer]
     set gap [expr {[clock_arrival_at $sink $corner] - $mean}]
     while {$gap > 0} {
       set net [$input getNet]

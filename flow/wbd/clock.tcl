@@ -48,7 +48,7 @@ release_scan_enable scan_en 5
 
 # Take the store banks' clock pins off the clock net while the tree is built
 # The tree builder would put the banks on a macro tree of their own, clocked well before the registers.
-set bank_clocks [detach_macro_clocks fakeram7_256x256]
+set bank_clocks [detach_macro_clocks clk fakeram7_256x256]
 
 # Build one tree from the clock pin at the north edge centre, with bounded skew
 # The slices stay on the net as sinks. Their timing views carry the slice's own insertion delay as the

@@ -11,25 +11,17 @@ release_scan_enable scan_en 5
 # The platform's clock value of 51 ohm/um would overstate the insertion delay, as M5 has 19.
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off the clock net while the tree is built
-# The tree builder would put the macros on a tree of their own, clocked well before the registers.
-set macro_clocks [detach_macro_clocks]
-
 # Build the tree with bounded skew
 # Unbounded, the tree builder spends skew on data paths, and the port registers must stay near the mean arrival.
 set flow(clock_skew) 30
 build_clock_tree $flow(clock_skew) -buf_list $flow(clock_buffers) -root_buf [lindex $flow(clock_buffers) end]
 set_propagated_clock [all_clocks]
 
-# Hang the SRAM clock pins on the register tree, each macro through a buffer of its own
-set macro_buffers [attach_macro_clocks $macro_clocks clk [expr {$flow(macro_halo) + 1.0}]]
-global_connect
-detailed_placement
-
 # Bring the SRAM clocks near the registers' mean arrival
-# A late SRAM clock needs hold buffers on every SRAM input and shortens the paths from its read data.
+# Every SRAM clock pin is behind a clock gate, which the tree clocks as a register. A late SRAM clock
+# needs hold buffers on every SRAM input and shortens the paths from its read data.
 set ::clock_tree_built 1
-balance_macro_clocks $macro_buffers clk SS
+balance_macro_clocks [macro_clock_gates] clk SS
 
 # Read the constraints again on the built tree
 # Port budgets count from the registers' mean arrival, which exists only once the tree is built.

@@ -9,8 +9,9 @@ read_constraints $::env(SDC_FILE)
 # Swap the flops before sizing, so that the outline counts the scan flops
 insert_scan_flops scan_en
 
-# Size the core from the cell and macro area at the planned utilization
-# The height is fixed by the strip, so the width follows from the area.
+# Keep the core fixed at RTL freeze, and report the utilization that it gives
+# The outline was sized at freeze from the cell and macro area at the planned utilization, with the
+# height fixed by the strip, and later changes must not move it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -27,15 +28,15 @@ foreach inst [$block getInsts] {
 set site [find_site asap7sc7p5t]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set rows [expr {int(round($flow(core_height) / $row_height))}]
-set core_width [expr {($cell_area + $macro_area) / $flow(utilization) / ($rows * $row_height)}]
-set sites [expr {int(ceil($core_width / $site_width))}]
+set rows $flow(core_rows)
+set sites $flow(core_sites)
 make_core_rows $rows $sites $flow(core_margin) asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_layout_rules
 set width [expr {$sites * $site_width}]
 set height [expr {$rows * $row_height}]
-puts [format "Core %.2f x %.2f um: cells %.0f um2, macros %.0f um2" $width $height $cell_area $macro_area]
+puts [format "Core %.3f x %.2f um: cells %.0f um2, macros %.0f um2, utilization %.3f" $width $height $cell_area \
+  $macro_area [expr {($cell_area + $macro_area) / ($width * $height)}]]
 
 # Place the lane-mask table in the north-east corner, pins facing west
 # Command pins enter above it, and its read data fans out west and south to the leaf ports.

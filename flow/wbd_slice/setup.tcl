@@ -12,7 +12,8 @@ set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL
 
 # Floorplan
 set flow(utilization) 0.52
-set flow(core_height) 60.0
+set flow(core_rows) 222
+set flow(core_sites) 3736
 set flow(core_margin) 1.08
 set flow(macro_halo) 2.0
 set flow(tap_distance) 25
