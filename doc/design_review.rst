@@ -268,6 +268,21 @@ are the Murphi models that ``make model`` runs.
        strap under a bump's pad fed.
      - the top's and the slice's sign-off ``ir`` checks and ``make ir-total``
      - closed: 1.79% and 1.76% at the top, 2.49% and 2.68% summed, in the closure run
+   * - R3-3
+     - In the slice's sustained run each FIFO register file drew 5.4 mW,
+       because its timing view charges 1.345 pJ on every edge of both clock
+       pins whether the port is enabled or not. The four drew 21.6 mW of the
+       slice's 58.2 mW, while the write and read ports are used in less than
+       half of the cycles. The lane-mask table drew 2.7 mW, and it is used
+       only when a layer's masks are written or loaded.
+     - medium
+     - Each register file port and the table are clocked through a clock gate
+       of their own, enabled by the port's access. The tree builder clocks
+       each gate as a register, and the clock stage moves the gate up the
+       tree until its macro sits near the registers' mean arrival.
+     - the slice's sign-off ``power``, ``bench``, ``gatesim``, ``equiv`` and
+       ``mutants`` checks, and flat timing
+     - closed: the slice draws 43.3 mW in its sign-off power check
 
 The review also checked these and found them sound: the throughput at 30%
 density, 64 credits against a loop of about 12 cycles, the store address

@@ -51,6 +51,11 @@ face a 14 um channel each, with another 14 um channel in front of the
 table's pins. Only R0 and MY are used, because ASAP7 builds fins and gates in
 one direction.
 
+Each SRAM clock pin of the slice is driven by a clock gate of its own, which
+the tree builder clocks as one of its sinks and follows with a ``BUFx12f``.
+The clock stage then moves each gate's clock input up the tree, one level at
+a time, while that brings its macro nearer the registers' mean arrival at SS.
+
 Every slice signal pin is on M5, and its supply pins are its M6 straps.
 
 * South edge: 1,156 leaf pins spread over the whole width, a pitch of

@@ -458,7 +458,10 @@ cells take 3,796 um2 and its macros 4 x 8.36 x 28.0 + 33.25 x 46.8 =
 2,492 um2, so the core is 201.744 um wide in whole sites. A margin of 1.08 um
 on each side gives an outline of 203.904 x 62.10 um. The floorplan document,
 section Slice, derives these figures and places the macros. The closure run
-measures 52.0% at the floorplan and 57.5% after routing.
+measures 52.0% at the floorplan and 57.5% after routing. The outline was
+fixed at RTL freeze, and the flow has kept the core at 222 rows of 3,736 sites
+since then. The SRAM clock gates added after freeze raise the utilization on
+the floorplan to 52.1% instead of moving the outline.
 
 Pins and channels
 ~~~~~~~~~~~~~~~~~
@@ -558,6 +561,15 @@ its mean arrival. SRAM clock pins hang on the register tree, not on a
 separate macro tree. Integrated clock gates (``ICGx1_ASAP7_75t_R`` in the
 clock gate wrapper) gate wide data registers that load only under an enable,
 and their test enable is ``scan_en``.
+
+In each slice, every port of the four FIFO register files and the lane-mask
+table is clocked through a clock gate of its own, enabled by that port's
+access (``push``, ``pop``, or a table read or write). The macros' timing
+views charge their clock pins' energy on every edge whether the port is
+enabled or not, and the ports are accessed in less than half of the cycles.
+The gates cut the slice's power in the sustained run from 58.2 mW to
+43.3 mW. They are an RTL change after freeze, made from the power report
+(the design review, row R3-3).
 
 Reset
 ~~~~~
