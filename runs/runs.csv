@@ -42,3 +42,7 @@ date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-25,wbd,signoff,3034cda,,,,,0,,M8 and M9 every 5 um; drc lvs slack clocks power pass; ir 6.15% VDD 5.27% VSS (first attempt; was 8.23% 7.37%)
 2026-12-25,wbd_slice,signoff,ad09379,46.4,0,4.6,,0,,closure run (make signoff from a clean clone); SIGNOFF PASS; IR 0.70% VDD 0.92% VSS
 2026-12-25,wbd,signoff,ad09379,28.3,0,8.4,,0,,closure run; SIGNOFF FAIL on clocks port_skew func SS 54.6 ps (limit 50); IR 1.79% VDD 1.76% VSS; equiv rtl pass; 8861 hold buffers
+2026-12-25,wbd_slice,signoff,0cdf072,46.4,0,4.6,,0,,second closure run (make signoff --record from a clean clone); SIGNOFF PASS; IR 0.70% VDD 0.92% VSS; 58.2 mW
+2026-12-25,wbd,signoff,0cdf072,57.9,0,9.0,,0,,second closure run; SIGNOFF PASS; port skew 31.4 ps SS; IR 1.79% VDD 1.76% VSS; 314.2 mW; 7407 hold buffers; all own checks pass
+2026-12-25,wbd_slice,signoff,086049e,68.4,0,0.3,,0,,record run of the release design (SRAM clock gates) from a clean clone; SIGNOFF PASS; IR 0.49% VDD 0.56% VSS; 43.3 mW
+2026-12-25,wbd,signoff,086049e,58.0,0,11.0,,0,,record run of the release design; SIGNOFF PASS; port skew 28.6 ps SS; IR 1.33% VDD 1.31% VSS; 254.4 mW; 11316 hold buffers
