@@ -267,7 +267,9 @@ are the Murphi models that ``make model`` runs.
        line, the slice's M6 straps at 0.416 um every 2.7 um, and every VDD
        strap under a bump's pad fed.
      - the top's and the slice's sign-off ``ir`` checks and ``make ir-total``
-     - closed: 1.79% and 1.76% at the top, 2.49% and 2.68% summed, in the closure run
+     - closed: 1.79% and 1.76% at the top, 2.49% and 2.68% summed, in the
+       first closure run, and 1.33%, 1.31%, 1.82% and 1.87% in the release
+       run
    * - R3-3
      - In the slice's sustained run each FIFO register file drew 5.4 mW,
        because its timing view charges 1.345 pJ on every edge of both clock
@@ -282,7 +284,7 @@ are the Murphi models that ``make model`` runs.
        tree until its macro sits near the registers' mean arrival.
      - the slice's sign-off ``power``, ``bench``, ``gatesim``, ``equiv`` and
        ``mutants`` checks, and flat timing
-     - closed: the slice draws 43.3 mW in its sign-off power check
+     - closed: the slice draws 43.2 mW in its sign-off power check of the release run
 
 The review also checked these and found them sound: the throughput at 30%
 density, 64 credits against a loop of about 12 cycles, the store address

@@ -286,9 +286,12 @@ column. Over the slices, where the top routes no signal, M7 is a mesh of
 each slice's centre line. The slice's own M6 straps are 0.416 um wide and
 repeat every 2.7 um for each net, which halves the current of each pin strap
 and lowers its resistance by 2.9 times. Each VDD bump also feeds the two
-outer straps that its pad covers. The closure run drops 1.79% on VDD and
-1.76% on VSS at the top, and 2.49% and 2.68% with the slice's own drop. The
-run record *The top's static IR drop* gives the drop after each step.
+outer straps that its pad covers. The first closure run dropped 1.79% on VDD
+and 1.76% on VSS at the top, and 2.49% and 2.68% with the slice's own drop.
+With the slice's SRAM clock gates, which cut the slices' power by a quarter,
+the release run drops 1.33% and 1.31% at the top, and 1.82% and 1.87% in
+all. The run record *The top's static IR drop* gives the drop after each
+step.
 
 Clock tree
 ----------
@@ -310,8 +313,9 @@ and 8 ps in hand. Scan enable keeps the buffer tree that placement gave it.
 In the closure run the buffers were resized before the bank clocks were hung.
 Two bank clock buffers then landed on a ``BUFx4`` that had been passed over
 with one load, four fill-port registers came 54.6 ps after the mean at SS, and
-the top failed sign-off on that port skew. No whole run has yet been made
-with the resize after the bank clocks.
+the top failed sign-off on that port skew. With the resize after the bank
+clocks, the second closure run put the worst port register 31.4 ps from the
+mean at SS.
 
 Slices
 ~~~~~~
@@ -325,7 +329,7 @@ that path from the slice's latest clock sink, its SRAMs included, which at SS
 lies about 100 ps past the mean of the slice's registers. The clock stage
 therefore hands the builder copies of the slice's views in which both clock
 tree path tables are shifted to start at the mean insertion delay that the
-slice's views record, 294.3 ps at SS and 164.6 ps at FF. The data arcs of the
+slice's views record, 260.5 ps at SS and 141.5 ps at FF in the release build. The data arcs of the
 copies are unchanged.
 
 After the tree is built, each slice pin can take a few ``BUFx4`` cells in
@@ -333,8 +337,9 @@ front of it, one at a time. A cell is kept only while it brings the slice's
 registers closer to the top's mean at both corners, and the kept cells are
 held against later repair.
 
-The figures below come from the final database with its extracted wires, with
-each slice's registers taken at its pin arrival plus its insertion delay. They
+The figures below come from the release build's final database with its
+extracted wires, with each slice's registers taken at its pin arrival plus
+its insertion delay. They
 rest on the slice's timing views and on the typical-only SRAM views, so they
 are estimates.
 
@@ -348,17 +353,17 @@ are estimates.
      - ``u_slice_2`` pin, registers
      - ``u_slice_3`` pin, registers
    * - SS
-     - 488.7
-     - 198.6, +4.2
-     - 189.7, -4.7
-     - 194.1, -0.3
-     - 196.6, +2.2
+     - 465.0
+     - 203.1, -1.4
+     - 191.8, -12.8
+     - 208.7, +4.1
+     - 207.4, +2.9
    * - FF
-     - 259.6
-     - 113.0, +18.0
-     - 99.7, +4.6
-     - 104.9, +9.9
-     - 111.3, +16.3
+     - 246.9
+     - 112.9, +7.5
+     - 103.0, -2.4
+     - 109.9, +4.5
+     - 115.8, +10.4
 
 The offsets are against the top's mean. ``make clock-top`` and the later
 stages print the same figures in their reports.
@@ -379,11 +384,12 @@ Hold
 
 An input port's minimum delay is 0 ps from the mean arrival, and the 5%
 derates on a tree of some 500 ps at SS leave the input registers 50 to 70 ps
-short of hold before repair. The routed top of the closure run carries 8,861
-hold buffers, most of them on the slices' leaf outputs (4,503), on paths
+short of hold before repair. The routed top of the first closure run carries
+8,861 hold buffers, most of them on the slices' leaf outputs (4,503), on paths
 between registers (2,200) and on input ports (2,095). The run record *The
 top's clock tree and hold buffers* sorts them by path and gives what was
-tried against them.
+tried against them. The count moves with small changes, and the second
+closure run carries 7,407 and the release run 11,316.
 
 Routing
 -------

@@ -225,23 +225,20 @@ insertion delay, so the slices' registers share the top's mean arrival.
 
    * - corner
      - latency at ``clk``
-     - slice clock pins reached at
      - slice registers against the top's mean
    * - SS
-     - 449.1 ps
-     - 152.2 to 160.4 ps
-     - -10.0 to -1.8 ps
+     - 423.4 ps
+     - -7.1 to +14.5 ps
    * - TT
-     - 319.7 ps
-     - 111.4 to 122.9 ps
-     - -4.3 to +7.3 ps
+     - 301.9 ps
+     - not measured
    * - FF
-     - 246.8 ps
-     - 88.0 to 100.8 ps
-     - -1.2 to +11.5 ps
+     - 233.1 ps
+     - +0.3 to +14.7 ps
 
-The slice's own insertion delay is 286.9 ps at SS, 204.1 ps at TT and
-157.5 ps at FF.
+The slice's own insertion delay is 260.5 ps at SS, 184.1 ps at TT and
+141.5 ps at FF. The figures come from the release build's views and from
+``make clock-levels`` in the release run.
 
 Reset
 -----
@@ -390,9 +387,9 @@ because the analysis assumes all of them.
 The static IR drop inside the block is at most 3% per rail, counted from the
 bumps. It is shared as 2.0% in the top's grid and 1.0% in each slice's grid,
 because a slice's cells see both drops. The drop in the package and bumps
-comes on top of that and is the chip's. In the closure run the top's grid
-drops 1.79% on VDD and 1.76% on VSS and each slice's 0.70% and 0.92%, 2.49%
-and 2.68% in all (run records, Closure run). The figures rest on the SRAMs'
+comes on top of that and is the chip's. In the release run the top's grid
+drops 1.33% on VDD and 1.31% on VSS and each slice's 0.49% and 0.56%, 1.82%
+and 1.87% in all (run record *Release 1.0*). The figures rest on the SRAMs'
 typical-only views and are estimates.
 
 The SRAMs' read power is 56 mW in the store and 18 mW in each slice, 128 mW
@@ -505,6 +502,30 @@ First functional budgets and Revision from the first flat run.
      - 720 ps
      - 3470 ps
 
+Sign-off status
+---------------
+
+Release 1.0 is commit ``b3e7b96``. In its release run, the sign-off
+command gave ``SIGNOFF PASS`` for ``wbd_slice`` and ``SIGNOFF PASS`` for ``wbd``,
+with the release bars, and every check of the project's own passed: flat
+timing of the top with all four slices in both modes at SS and FF, every
+slice port inside the slice's budgets, the clock across the levels,
+utilization, the SLVT share, the scan shift of every chain, the four-state
+reset check and the summed IR drop. The run record *Release 1.0* gives the
+report lines and figures.
+
+Two items stay open, and both are on the pending list:
+
+* The top's timing view at SS is 7.85 ps optimistic on a falling
+  ``desc_valid`` (see Hand-off files).
+* One slice control mutant survives, because it differs only under a reset
+  shorter than the specified minimum.
+
+The slice's hold margin at FF in its own sign-off is +0.3 ps, on its
+``scan_in`` inputs, and its worst port in flat timing has 0.9 ps of margin
+against its budget. Both are met, but leave you little room if you reuse
+the slice under other constraints.
+
 Hand-off files
 --------------
 
@@ -571,9 +592,18 @@ arrival, which every budget counts from. Read them where that helper is
 installed.
 
 The views at SS were compared with each level's own routed timing under the
-same constraints (``make compare-views``). Every input matched to 0.01 ps. At
-the outputs the view is the more pessimistic, by up to 1.4 ps on setup and
-0.6 ps on hold. The clock insertion matched to 0.01 ps. The run records give the figures.
+same constraints (``make compare-views``). The slice's view matches at every
+port, inputs to 0.01 ps and outputs up to 0.75 ps more pessimistic than the
+layout. The top's view matches at every port but one, with outputs up to
+1.25 ps more pessimistic and the clock insertion within 0.05 ps. At
+``desc_valid`` the top's view allows a falling input 7.85 ps later than the
+routed block does (965.71 ps against 957.86 ps after the clock edge), so the
+view is optimistic there and the comparison fails. The worst routed path from
+``desc_valid`` runs through the sum outputs of two full adders in
+``u_status``, and the rising input, whose worst path differs, matches to
+0.01 ps. Keep ``desc_valid`` inside its 400 ps budget, which leaves the block
+75 ps of setup slack at SS, or time the port 8 ps earlier than the view
+allows. The run records give the figures.
 
 To time the block flat with the chip, read both netlists, link ``wbd``, read
 ``wbd.spef``, and read ``wbd_slice.spef`` once for each of the four slice

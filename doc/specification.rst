@@ -45,7 +45,8 @@ planned at 24 and was fixed at 27 at the first synthesis, the value that
 comes nearest to 22,000 cells per slice.
 
 The synthesized counts differ from the planned ones. The slice comes out 8%
-under its estimate, at 20,213 cells with 6,528 registers. The extraction
+under its estimate, at 20,213 cells with 6,528 registers before the nine SRAM
+clock gates were added after freeze. The extraction
 width cannot bring it nearer, because it sets only the expansion network and
 moves the total by less than 800 cells over its whole range. The top comes
 out 8% over its estimate, at 15,178 cells with 4,754 registers, and the
@@ -53,7 +54,7 @@ sign-off size check of the closure run counts 15,148 without buffers and
 ties. Many of the cells at both levels are inverters behind register
 outputs, because the kit's flip-flops have an inverted output only. Layout
 adds port, repair, clock and hold buffers to these counts. The routed top of
-the closure run carries 8,861 hold buffers.
+the release run carries 11,316 hold buffers.
 
 Clock and modes
 ---------------
@@ -568,7 +569,7 @@ access (``push``, ``pop``, or a table read or write). The macros' timing
 views charge their clock pins' energy on every edge whether the port is
 enabled or not, and the ports are accessed in less than half of the cycles.
 The gates cut the slice's power in the sustained run from 58.2 mW to
-43.3 mW. They are an RTL change after freeze, made from the power report
+43.2 mW. They are an RTL change after freeze, made from the power report
 (the design review, row R3-3).
 
 Reset
@@ -609,8 +610,8 @@ and the slice's grid carries only its own current over at most 60 um. The
 top's share must include the slices' current. The sign-off command takes a
 hardened block's power from the block's own sign-off run by default, and the
 top's run must be seen to draw that power at the slices' supply pins. Until
-that is seen, the top's IR figure is treated as open. The closure run draws
-each slice at the 58.24 mW of the slice's own run.
+that is seen, the top's IR figure is treated as open. The release run draws
+each slice at the 43.25 mW of the slice's own run.
 
 Throughput and credits
 ----------------------

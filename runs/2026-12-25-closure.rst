@@ -125,6 +125,54 @@ Own checks
      - 128 weights a cycle
      - (sign-off bench)
 
+Second closure run
+------------------
+
+The same command ran from a clean clone of ``0cdf072``, the commit that
+resizes the top's clock branch buffers after the bank clocks hang on the
+tree, with a lock folder beside the clone. It ended with exit 0, and the
+hand-off views, their comparison and its bad case passed after it.
+
+::
+
+   SIGNOFF PASS wbd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS wbd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  clocks       10 of 10 items passed, 2867 s
+   port_skew/func/SS/clk: 0.031396 ns (at most 0.05), u_desc.vectors[12]$_DFF_P_/CLK at 0.4626, mean 0.494; 0 of 668 port registers over
+   drop/VDD 1.7944 % (at most 2), 12.6 mV at u_slice_0 (104.112, 35.855)
+   drop/VSS 1.7596 % (at most 2), 12.3 mV at u_slice_2 (520.776, 36.693)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice
+     - top
+   * - setup at SS, func (ps)
+     - +46.4
+     - +57.9
+   * - hold at FF, func (ps)
+     - +4.6
+     - +9.0
+   * - port skew at SS (ps)
+     - within 50
+     - 31.4
+   * - power (mW)
+     - 58.2
+     - 314.2
+   * - hold buffers
+     - not counted
+     - 7,407
+
+Every own check passed: flat timing met in both modes (setup +48.1 ps at SS,
+hold +5.6 ps at FF) with every slice port inside the revised budgets (worst
++28.2 ps, ``u_slice_2`` leaf outputs at SS), the clock across the levels
+(slices within 8.9 ps of the top's mean, port registers within 19.1 ps),
+utilization 52.0% and 57.5%, 0% SLVT, the scan shift of every chain, the
+four-state reset check and the summed IR drop. This run closes the
+closure work. The release that followed adds the slice's SRAM clock gates
+(run record *Slice SRAM clock gates*) and is recorded in *Release 1.0*.
+
 What led here
 -------------
 

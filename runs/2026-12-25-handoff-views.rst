@@ -100,6 +100,39 @@ Lines from the top's comparison::
     Ports not compared: 54
     The view of wbd matches its routed timing within 5.0 ps
 
+Release builds
+--------------
+
+``make handoff``, ``make compare-views`` and ``make test-compare-views`` ran
+again after ``make signoff`` in the clean clones of the second closure run
+(``0cdf072``) and of the release build (``086049e``).
+
+At ``0cdf072`` both views matched, as above: inputs within 0.01 ps, outputs
+up to 1.11 ps more pessimistic, and the top's insertion 449.0 ps on both
+sides.
+
+At ``086049e`` the slice's view matched (outputs up to 0.75 ps more
+pessimistic, insertion 260.5 ps on both sides), and so did the top's at every
+port but one::
+
+    desc_valid             inp        1      +7.85      -0.00  desc_valid
+    TARGET MISSED: wbd desc_valid setup differs by +7.85 ps at desc_valid
+    clock insertion        -          -      -0.05          -  view 423.4 ps, layout 423.4 ps
+    Error: compare_views.tcl, 226 the view of wbd differs from its routed timing in 1 places by more than 5.0 ps
+
+The routed block takes a falling ``desc_valid`` until 957.86 ps after the
+clock edge, and the view until 965.71 ps. The rising input matches at
+969.47 ps. The latest falling path runs from the port through an input
+buffer and three buffers to the occupancy counter of ``u_status``, through
+the sum outputs of two ``FAx1`` full adders, to ``u_status.occupancy[2]``
+with 75.2 ps of slack at the 400 ps budget. The view's setup table for a
+falling input starts at 4.29 ps, where the layout needs 12.14 ps. A sum
+output is neither positive nor negative unate in its inputs, and that is the
+likely place where the two timings part, but the cause inside the timing
+model writer was not traced. The bad case failed as it must in both clones. The miss is on
+the pending list, and the integration notes tell the integrator how much to
+allow at that port.
+
 The driving cell and the bad view
 ---------------------------------
 
