@@ -149,5 +149,6 @@ Not run or not judged
 
 * The top's IR split by layer (``make ir-layers-top``) on this layout.
 * The TT and FF hand-off views against routed timing, and shift mode.
-* CI on the release commit is the landing's own run. A clean clone of
-  ``086049e`` passed ``.ci/run`` with an empty home in 9 minutes.
+* CI on the release commit is the landing's own run. Clean clones of
+  ``086049e`` and of ``fa8c9a5``, which adds this record, passed ``.ci/run``
+  with an empty home in 9 minutes each.
