@@ -9,7 +9,7 @@ file mkdir $views
 # With several corners loaded, every view would take the slow corner's clock-to-output.
 set flow(corners) [list $corner]
 read_platform
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(RESULTS_DIR)/$::env(CHECK_STAGE).odb
 
 # Read the constraints on the built tree, from a copy without the ports' driving cell
 # A driving cell on the clock port would count its delay into every arc of the timing model.

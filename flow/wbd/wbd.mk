@@ -33,7 +33,7 @@ TOP_STAGE_INPUTS := $(TOP_SETUP) $(TOP_SLICE_FILES) $(TOP_BUDGET_FILES)
 # The slice's layout, once it exists, goes into the top's GDS as a child cell
 SLICE_GDS := $(SLICE_RESULTS)/6_final.gds
 
-.PHONY: views-top-slice floorplan-top place-top clock-top global-route-top route-top final-top gds-top \
+.PHONY: views-top-slice floorplan-top place-top clock-top global-route-top route-top final-top eco-top gds-top \
   picture-top congestion-top check-targets-top test-targets-top early-top-place check-power-sources \
   timing-top layout-top clean-top
 
@@ -44,7 +44,7 @@ clock-top: $(TOP_RESULTS)/4_cts.odb
 global-route-top: $(TOP_RESULTS)/5_1_global_route.odb
 route-top: $(TOP_RESULTS)/5_2_route.odb
 final-top: $(TOP_RESULTS)/6_final.odb
-gds-top: $(TOP_RESULTS)/6_final.gds
+gds-top: $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/$(TOP_RELEASE_STAGE).gds
 
 # The slice's views record its insertion delay beside each timing view
 $(SLICE_VIEWS)/$(SLICE)_%_insertion.tcl: $(SLICE_VIEWS)/$(SLICE)_%.lib ;
@@ -109,7 +109,24 @@ $(BUILD)/$(TOP)/final.sha: $(TOP_RESULTS)/5_2_route.odb FORCE
 $(TOP_RESULTS)/6_final.odb: $(BUILD)/$(TOP)/final.sha
 	$(call layout,$(TOP),finish,$(TOP_NETLIST),$(TOP_SDC))
 
-# Merge the layouts of the cells and the slice into the routed top
+# Cut the M9 strap ends back to the die on the routed top, a metal-only ECO of release 1.0.1
+# The straps ran 9 nm past the die at both ends. The ECO moves no cell and touches no signal
+# wire, so the final stage's netlist and parasitics stay valid for its database.
+TOP_RELEASE_STAGE := 6_1_eco
+
+$(BUILD)/$(TOP)/eco.sha: $(TOP_RESULTS)/6_final.odb FORCE
+	@$(STAMP) $@ "$(THREADS)" $< $(TOP_SETUP) flow/$(TOP)/eco.tcl
+
+$(TOP_RESULTS)/6_1_eco.odb: export ECO_START = 6_final
+$(TOP_RESULTS)/6_1_eco.odb: export ECO_NAME = 6_1_eco
+$(TOP_RESULTS)/6_1_eco.odb: $(BUILD)/$(TOP)/eco.sha
+	$(call layout,$(TOP),eco,$(TOP_NETLIST),$(TOP_SDC))
+
+$(TOP_RESULTS)/6_1_eco.def $(TOP_RESULTS)/6_1_eco.v: $(TOP_RESULTS)/6_1_eco.odb ;
+
+eco-top: $(TOP_RESULTS)/6_1_eco.odb
+
+# Merge the layouts of the cells and the slice into the routed top, for each stage that has a GDS
 # The store banks have no layout in the kit and stay abstract.
 # The reader finds a LEF on a relative path from the DEF's folder, so every path is made absolute.
 TOP_GDS_INPUTS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
@@ -117,14 +134,16 @@ TOP_GDS_INPUTS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DI
 TOP_LEF_INPUTS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(TOP_SLICE_VIEWS)/$(SLICE).lef
 
-$(BUILD)/$(TOP)/gds.sha: $(TOP_RESULTS)/6_final.odb $(SLICE_GDS) FORCE
-	@$(STAMP) $@ "$(TOP_GDS_INPUTS)" $(TOP_RESULTS)/6_final.def $(TOP_GDS_INPUTS) $(TOP_LEF_INPUTS) scripts/gds_merge.py
+$(BUILD)/$(TOP)/gds_%.sha: $(TOP_RESULTS)/%.odb $(SLICE_GDS) FORCE
+	@$(STAMP) $@ "$(TOP_GDS_INPUTS)" $(TOP_RESULTS)/$*.def $(TOP_GDS_INPUTS) $(TOP_LEF_INPUTS) scripts/gds_merge.py
 
-$(TOP_RESULTS)/6_final.gds: $(BUILD)/$(TOP)/gds.sha
-	python3 scripts/gds_merge.py --def $(TOP_RESULTS)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+.PRECIOUS: $(BUILD)/$(TOP)/gds_%.sha
+
+$(TOP_RESULTS)/%.gds: $(BUILD)/$(TOP)/gds_%.sha
+	python3 scripts/gds_merge.py --def $(TOP_RESULTS)/$*.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(abspath $(TOP_LEF_INPUTS)) --gds $(abspath $(TOP_GDS_INPUTS)) \
 	  --abstract 'fakeram7_*' --top $(TOP) --out $@ \
-	  2>&1 | tee $(BUILD)/$(TOP)/logs/gds.log
+	  2>&1 | tee $(BUILD)/$(TOP)/logs/gds_$*.log
 
 # Pictures of the routed die and of the store region, and the congestion map of the global route
 # The fill cells of the final stage would only cover the picture, so it is drawn from the routed stage.
