@@ -273,13 +273,14 @@ early-top: $(TOP_NETLIST)
 
 validate:
 	signoff validate signoff/$(TOP).toml
+	signoff validate $(TOP_SIGNOFF)
 	signoff validate signoff/$(SLICE).toml
 
 model:
 	$(MAKE) -C model model
 
 # Top hand-off: GDS, routed netlist, SPEF and the constraints of both modes
-TOP_HANDOFF := $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+TOP_HANDOFF := $(TOP_RESULTS)/$(TOP_RELEASE_STAGE).gds $(TOP_RESULTS)/$(TOP_RELEASE_STAGE).v $(TOP_RESULTS)/6_final.spef \
   constraints/$(TOP)/func.sdc constraints/$(TOP)/shift.sdc
 
 $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_final.odb ;
@@ -295,13 +296,15 @@ SIGNOFF_CHECKS := equiv-top test-equiv-top flat-timing test-flat-timing clock-le
   scan-sim-slice scan-sim-top x-sim
 
 # SIGNOFF_FLAGS=--record adds both runs to runs/signoff.csv
+# The released top is the ECO stage, which its own configuration judges against the final stage.
 SIGNOFF_FLAGS ?=
+TOP_SIGNOFF := signoff/$(TOP)-1.0.1.toml
 SIGNOFF_PICTURES := picture-slice picture-top ir-map-top
 
 signoff: $(SLICE_HANDOFF) $(TOP_HANDOFF)
 	status=0; \
 	signoff run signoff/$(SLICE).toml --out $(SIGNOFF_RUNS)/$(SLICE) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_RUNS)/$(TOP) -D slice_views=$(TOP_SLICE_VIEWS) -j $(THREADS) \
+	signoff run $(TOP_SIGNOFF) --out $(SIGNOFF_RUNS)/$(TOP) -D slice_views=$(TOP_SLICE_VIEWS) -j $(THREADS) \
 	  $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory ir-total IR_SLICE_REPORT=$(SIGNOFF_RUNS)/$(SLICE)/report.json \
