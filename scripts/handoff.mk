@@ -14,12 +14,12 @@ $(TOP_VIEW_SDC): $(TOP_SDC)
 	mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
-# Write the top's views at each corner in a session of its own
-$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_SDC) $(TOP_STAGE_INPUTS) \
+# Write the top's views of the released stage at each corner in a session of its own
+$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_RESULTS)/$(TOP_RELEASE_STAGE).odb $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_SDC) $(TOP_STAGE_INPUTS) \
   flow/$(TOP)/views.tcl
 	mkdir -p $(TOP_VIEW_LOGS)
 	VIEW_CORNER=$* VIEWS_DIR=$(abspath $(TOP_VIEWS)) SDC_FILE=$(abspath $(TOP_VIEW_SDC)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
-	  $(call layout_check,$(TOP),flow/$(TOP)/views.tcl,6_final,) 2>&1 | tee $(TOP_VIEW_LOGS)/views_$*.log
+	  $(call layout_check,$(TOP),flow/$(TOP)/views.tcl,$(TOP_RELEASE_STAGE),) 2>&1 | tee $(TOP_VIEW_LOGS)/views_$*.log
 
 $(TOP_VIEWS)/$(TOP)_%_insertion.tcl: $(TOP_VIEWS)/$(TOP)_%.lib ;
 $(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/$(TOP)_SS.lib ;
@@ -34,9 +34,10 @@ endef
 
 # Take each level's layout, netlist, parasitics, abstract, timing views and constraints
 # One extraction with the kit's one set of RC rules serves every corner, so each level has one SPEF.
+# The released stage of a level may be a metal-only ECO after its final stage, whose parasitics it keeps.
 define handoff_level
-$(eval $(call handoff_file,$(1)/$(1).gds,$(2)/6_final.gds))
-$(eval $(call handoff_file,$(1)/$(1).v,$(2)/6_final.v))
+$(eval $(call handoff_file,$(1)/$(1).gds,$(2)/$(4).gds))
+$(eval $(call handoff_file,$(1)/$(1).v,$(2)/$(4).v))
 $(eval $(call handoff_file,$(1)/$(1).spef,$(2)/6_final.spef))
 $(eval $(call handoff_file,$(1)/$(1).lef,$(3)/$(1).lef))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_file,$(1)/$(1)_$(corner).lib,$(3)/$(1)_$(corner).lib)))
@@ -44,8 +45,8 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_file,$(1)/$(1)_$(corne
 $(foreach mode,func shift,$(eval $(call handoff_file,$(1)/$(1)_$(mode).sdc,constraints/$(1)/$(mode).sdc)))
 endef
 
-$(eval $(call handoff_level,$(SLICE),$(SLICE_RESULTS),$(SLICE_VIEWS)))
-$(eval $(call handoff_level,$(TOP),$(TOP_RESULTS),$(TOP_VIEWS)))
+$(eval $(call handoff_level,$(SLICE),$(SLICE_RESULTS),$(SLICE_VIEWS),6_final))
+$(eval $(call handoff_level,$(TOP),$(TOP_RESULTS),$(TOP_VIEWS),$(TOP_RELEASE_STAGE)))
 
 # List every file with its size, checksum and source
 $(HANDOFF)/files.txt: $(addprefix $(HANDOFF)/,$(foreach file,$(HANDOFF_FILES),$(firstword $(subst =, ,$(file)))))
@@ -57,6 +58,26 @@ $(HANDOFF)/files.txt: $(addprefix $(HANDOFF)/,$(foreach file,$(HANDOFF_FILES),$(
 handoff: $(HANDOFF)/files.txt
 	@echo "Hand-off files in $(HANDOFF): name, bytes, start of the SHA-256, source"
 	@cat $<
+	$(MAKE) --no-print-directory check-outline
+
+# Fail on any abstract or layout shape of a level outside its outline
+.PHONY: check-outline test-check-outline
+check-outline: $(HANDOFF)/files.txt
+	status=0; \
+	for level in $(SLICE) $(TOP); do \
+	  $(PYTHON_EXE) scripts/check_outline.py --lef $(HANDOFF)/$$level/$$level.lef --macro $$level \
+	    --gds $(HANDOFF)/$$level/$$level.gds || status=1; \
+	done; \
+	exit $$status
+
+# Show that the outline check fails on a slice abstract with one pin moved across its west edge
+test-check-outline: $(HANDOFF)/files.txt
+	mkdir -p $(HANDOFF)/bad
+	awk '/^  PIN / { pin = 1 } pin && /RECT/ && !moved { sub(/RECT[^;]*;/, "RECT -0.5 1.0 0.1 1.2 ;"); moved = 1 } { print }' \
+	  $(HANDOFF)/$(SLICE)/$(SLICE).lef > $(HANDOFF)/bad/$(SLICE).lef
+	$(call bad_case,$(PYTHON_EXE) scripts/check_outline.py --lef $(HANDOFF)/bad/$(SLICE).lef --macro $(SLICE),\
+	  $(HANDOFF)/bad/outline.log,"OUTLINE MISSED: $(SLICE) LEF pin shapes on M[0-9]: 1 reach up to 500 nm")
+	@echo "The outline check caught the pin outside the slice"
 
 # Compare each level's view at SS with its own routed timing under the same constraints
 # $(call compare_view,level,constraints,views folder,output folder)
