@@ -84,6 +84,24 @@ proc read_netlist {path} {
       }
       continue
     }
+
+    # Follow assignments as buffers
+    # The routed top drives its scan_out bits through assignments from internal nets.
+    if {[regexp {^assign\s+(.+?)\s*=\s*(.+)$} $statement -> target source]} {
+      set targets [bits $target $ranges]
+      set sources [bits $source $ranges]
+      if {[llength $targets] != [llength $sources]} {
+        fault "unequal widths in the assignment $statement"
+        continue
+      }
+      foreach output $targets input $sources {
+        if {$input ne "const"} {
+          dict set design buffers "assign $output" [list 0 $output]
+          dict lappend loads $input [list "assign $output" A]
+        }
+      }
+      continue
+    }
     if {![regexp {^([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$} $statement -> master name body]} {
       continue
     }
