@@ -142,18 +142,18 @@ proc read_netlist {path} {
 }
 
 # Follow a net through buffers and inverters to the scan inputs and scan outputs that it reaches
-# Each result is {kind name index inverters}: a flop's SI, a block's scan_in[index] or the port scan_out[index].
+# Each result is {kind name index inverters cells}: a flop's SI, a block's scan_in[index] or the port scan_out[index].
 proc reach {design net} {
   set loads [dict get $design loads]
   set buffers [dict get $design buffers]
   set found {}
-  set queue [list [list $net 0]]
+  set queue [list [list $net 0 0]]
   set visited [dict create $net 1]
   while {[llength $queue]} {
     set queue [lassign $queue item]
-    lassign $item net inverters
+    lassign $item net inverters cells
     if {[regexp {^scan_out\[(\d+)\]$} $net -> bit]} {
-      lappend found [list port scan_out $bit $inverters]
+      lappend found [list port scan_out $bit $inverters $cells]
     }
     if {![dict exists $loads $net]} {
       continue
@@ -161,15 +161,16 @@ proc reach {design net} {
     foreach load [dict get $loads $net] {
       lassign $load name pin
       if {$pin eq "SI"} {
-        lappend found [list flop $name 0 $inverters]
+        lappend found [list flop $name 0 $inverters $cells]
       } elseif {$pin eq "A"} {
         lassign [dict get $buffers $name] invert output
         if {![dict exists $visited $output]} {
           dict set visited $output 1
-          lappend queue [list $output [expr {$inverters + $invert}]]
+          set cell [expr {![string match "assign *" $name]}]
+          lappend queue [list $output [expr {$inverters + $invert}] [expr {$cells + $cell}]]
         }
       } elseif {[regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
-        lappend found [list block $name $bit $inverters]
+        lappend found [list block $name $bit $inverters $cells]
       }
     }
   }
@@ -190,6 +191,7 @@ proc trace_chains {design chains block_chains} {
     set length 0
     set own 0
     set inverters 0
+    set cells 0
     set inversions 0
     set members {}
     set path {}
@@ -204,8 +206,9 @@ proc trace_chains {design chains block_chains} {
         fault "$module chain $chain: net $net reaches [llength $found] scan inputs ([lrange $found 0 2])"
         break
       }
-      lassign [lindex $found 0] kind name bit invert
+      lassign [lindex $found 0] kind name bit invert passed
       incr inverters $invert
+      incr cells $passed
       incr inversions $invert
       if {$kind eq "port"} {
         if {$bit != $chain} {
@@ -257,8 +260,8 @@ proc trace_chains {design chains block_chains} {
     }
     if {$complete} {
       set through [expr {[llength $path] ? "[join $path {, }], then " : ""}]
-      puts [format "  %s chain %d: %d flip-flops, %d inversions (%s%d own flip-flops, %d inverters)" \
-        $module $chain $length $inversions $through $own $inverters]
+      puts [format "  %s chain %d: %d flip-flops, %d inversions (%s%d own flip-flops, %d buffers, %d inverters)" \
+        $module $chain $length $inversions $through $own [expr {$cells - $inverters}] $inverters]
     }
     lappend result [list [expr {$complete ? $length : 0}] $inversions $members]
   }
