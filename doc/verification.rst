@@ -96,32 +96,39 @@ Scan shift simulation
 ---------------------
 
 You run the scan shift of the routed slice with ``make scan-sim-slice`` and
-that of the placed top with ``make scan-sim-top``. The top's netlist holds the
+that of the routed top with ``make scan-sim-top``. The top's netlist holds the
 slices as black boxes, so the slice's routed netlist is simulated under each
-of the four instances. ``SCAN_SLICE_STAGE`` and ``SCAN_TOP_STAGE`` choose
-other saved stages (``6_final`` and ``3_place`` by default). The results are
-in ``build/scan_sim/``.
+of the four instances. The top's chains are reordered by clock leaf in the
+clock stage and get hold buffers after it, so only the routed netlist
+(``6_final``) has the order that is handed over. ``SCAN_SLICE_STAGE`` and
+``SCAN_TOP_STAGE`` choose other saved stages (``6_final`` for both by
+default). The results are in ``build/scan_sim/``, with the time and peak
+memory of each run in a ``.time`` file beside its folder.
 
 The script first reads the netlist and traces each chain from
-``scan_in[i]`` through buffers, inverters and scan flops to ``scan_out[i]``.
-At the top it counts each slice's chain as traced in the slice's netlist. It
-reports each chain's length and inversions, and a fault if a chain breaks,
-ends at another output, passes a flop twice, or leaves a flop on no chain. At
-the top every chain must pass ``u_slice_0`` to ``u_slice_3`` in order and then
-the top's own flops.
+``scan_in[i]`` through buffers, inverters, assignments and scan flops to
+``scan_out[i]``. At the top it counts each slice's chain as traced in the
+slice's netlist. It reports each chain's length, inversions and the buffers
+on its own links, and a fault if a chain breaks, ends at another output,
+passes a flop twice, or leaves a flop on no chain. At the top every chain
+must pass ``u_slice_0`` to ``u_slice_3`` in order and then the top's own
+flops.
 
 Then the simulator runs the netlist in four states with zero delay, with the
 PDK's cell models and the memory models. The low-threshold cells have no
 model in the PDK, so each runs as its regular-threshold twin, and the
-physical-only cells are empty. ``scan_en`` is held at 1 with a 5 ns clock and
-every other input at 0. Each chain is fed a pseudo-random sequence of its
-own. Every flop starts unknown, so the first known bit at ``scan_out[i]``
-shows the chain's length. That length must equal the traced flop count, the
-following 256 bits or more must repeat the sequence, and their polarity must
-match the traced inversions. The kit's scan flop has only an inverting
-output, so a chain inverts once per flop.
+physical-only cells (fill, tap and decap) are empty. ``scan_en`` is held at 1
+with a 5 ns clock and every other input at 0. Each chain is fed a
+pseudo-random sequence of its own. Every flop starts unknown, so the first
+known bit at ``scan_out[i]`` shows the chain's length. That length must equal
+the traced flop count, the following 256 bits or more must repeat the
+sequence, and their polarity must match the traced inversions. The kit's scan
+flop has only an inverting output, so a chain inverts once per flop.
 
-.. list-table:: Chains in the closure run
+The table gives the chains of release 1.0 as shifted at commit ``a5d2ea2``
+with ``make scan-sim-slice scan-sim-top THREADS=6 SIM_THREADS=4``.
+
+.. list-table:: Chains of release 1.0
    :header-rows: 1
 
    * - netlist
@@ -132,12 +139,12 @@ output, so a chain inverts once per flop.
      - 0 to 7
      - 816
      - not inverted
-   * - ``wbd``, placed
-     - 0 to 6
+   * - ``wbd``, routed
+     - 0, 1, 2, 4, 5, 6
      - 594 own and 4 x 816 in the slices, 3,858 in all
      - not inverted
-   * - ``wbd``, placed
-     - 7
+   * - ``wbd``, routed
+     - 3 and 7
      - 595 own and 4 x 816 in the slices, 3,859 in all
      - inverted
 
