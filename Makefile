@@ -83,7 +83,7 @@ help:
 	@echo "ir-map-top           drop map of each rail from the top's sign-off run"
 	@echo "handoff-top          the top's GDS, netlist, SPEF and constraints"
 	@echo "handoff              every hand-off view of both levels, gathered with a file list"
-	@echo "compare-views        each level's SS timing view against its own routed timing"
+	@echo "compare-views        each level's timing views at every corner and mode against its routed timing"
 	@echo "signoff              every level to GDS, whole sign-off of each, and the project's own checks"
 	@echo "validate             read every sign-off configuration"
 	@echo "model                run the protocol models"
@@ -194,6 +194,7 @@ $(SLICE_VIEWS)/$(SLICE)_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_f
 	VIEW_CORNER=$* VIEWS_DIR=$(abspath $(SLICE_VIEWS)) SDC_FILE=$(abspath $(SLICE_SDC)) \
 	  $(call layout_check,$(SLICE),flow/$(SLICE)/views.tcl,6_final,) 2>&1 | tee $(BUILD)/$(SLICE)/logs/views_$*.log
 
+$(SLICE_VIEWS)/$(SLICE)_%_insertion.tcl: $(SLICE_VIEWS)/$(SLICE)_%.lib ;
 $(SLICE_VIEWS)/$(SLICE).lef: $(SLICE_VIEWS)/$(SLICE)_SS.lib ;
 
 SLICE_HANDOFF := $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef \

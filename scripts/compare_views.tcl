@@ -2,19 +2,27 @@
 
 set level $::env(DESIGN_NAME)
 set side $::env(COMPARE_SIDE)
+set corner $::env(COMPARE_CORNER)
+set mode $::env(COMPARE_MODE)
 set out $::env(COMPARE_DIR)
+set run ${level}_${corner}_$mode
 file mkdir $out
-puts "Comparing $level at SS: $side side"
+puts "Comparing $level at $corner in $mode mode: $side side"
 
+source [file dirname [info script]]/view_timing.tcl
 source [file dirname [info script]]/../flow/$level/setup.tcl
-set flow(corners) SS
+set flow(corners) [list $corner]
 read_platform
 
 # Load the routed level with its parasitics, or the view inside a wrapper of the same ports
 if {$side eq "layout"} {
+  foreach kind {layout.txt layout_clock.txt view.txt compare.txt} {
+    file delete $out/${run}_$kind
+  }
   read_db $::env(RESULTS_DIR)/6_final.odb
 } else {
-  foreach file [list $::env(COMPARE_LEF) $::env(COMPARE_VIEW) $::env(COMPARE_INSERTION) $out/${level}_wrapper.v $out/${level}_layout.txt] {
+  foreach file [list $::env(COMPARE_LEF) $::env(COMPARE_VIEW) $::env(COMPARE_INSERTION) $out/${level}_wrapper.v \
+    $out/${run}_layout.txt $out/${run}_layout_clock.txt] {
     if {![file readable $file]} {
       error "missing input $file"
     }
@@ -25,8 +33,9 @@ if {$side eq "layout"} {
   link_design ${level}_wrapper
 }
 
-# Constrain as the views were written
-# The slice's constraints leave out the driving cell in a view session, and the top's copy has none.
+# Constrain as the views were written, from constraints without the ports' driving cell
+# In functional mode the scan enable is timed as data, as in the view sessions. Shift mode keeps
+# it held by case analysis on both sides.
 set ::clock_tree_built 1
 set ::timing_view 1
 read_constraints $::env(SDC_FILE)
@@ -35,61 +44,23 @@ if {$side eq "layout"} {
   set_layout_rules
   read_spef $::env(RESULTS_DIR)/6_final.spef
 }
-release_scan_enable scan_en 5
-
-# Record the mean clock arrival at the registers, which the view gives beside its arcs
-if {$side eq "layout"} {
-  set channel [open $out/${level}_layout_clock.txt w]
-  puts $channel [format %.2f [mean_clock_arrival clk]]
-  close $channel
+if {$mode eq "func"} {
+  release_scan_enable scan_en 5
 }
 
-# Read the earliest and the latest time of a report, over both data edges
-# Each report line reads (clk ^) r early:late f early:late, with --- where nothing is timed.
-proc edge_times {text} {
-  set early {}
-  set late {}
-  foreach line [split $text \n] {
-    if {![regexp {^\(clk \^\) r (\S+):(\S+) f (\S+):(\S+)} [string trim $line] -> rise_early rise_late fall_early fall_late]} {
-      continue
-    }
-    foreach time [list $rise_early $fall_early] {
-      if {[string is double -strict $time]} { lappend early $time }
-    }
-    foreach time [list $rise_late $fall_late] {
-      if {[string is double -strict $time]} { lappend late $time }
-    }
-  }
-  return [list $early $late]
-}
-
-# Time every port from the clock edge at the clock pin
-# An input gives the latest and the earliest arrival that it may have, an output the latest and
-# the earliest arrival that it has, so that neither depends on the external delays.
-set ports {}
-foreach port [concat [all_inputs] [all_outputs]] {
-  set name [get_full_name $port]
-  if {$name eq "clk"} continue
-  set direction [get_property $port direction]
-  if {$direction eq "input"} {
-    with_output_to_variable text {report_required -digits 2 $port}
-    lassign [edge_times $text] early late
-    set setup [expr {[llength $late] ? [tcl::mathfunc::min {*}$late] : "-"}]
-    set hold [expr {[llength $early] ? [tcl::mathfunc::max {*}$early] : "-"}]
-  } else {
-    with_output_to_variable text {report_arrival -digits 2 $port}
-    lassign [edge_times $text] early late
-    set setup [expr {[llength $late] ? [tcl::mathfunc::max {*}$late] : "-"}]
-    set hold [expr {[llength $early] ? [tcl::mathfunc::min {*}$early] : "-"}]
-  }
-  dict set ports $name [list $direction $setup $hold]
-}
-set channel [open $out/${level}_$side.txt w]
+# Time every port, and record the layout's mean clock arrival at its registers
+set ports [port_times clk]
+set channel [open $out/${run}_$side.txt w]
 dict for {name times} $ports {
   puts $channel "$name $times"
 }
 close $channel
 puts "Timed [dict size $ports] ports"
+if {$side eq "layout"} {
+  set channel [open $out/${run}_layout_clock.txt w]
+  puts $channel [format %.2f [mean_clock_arrival clk]]
+  close $channel
+}
 
 # Write the wrapper of the level's ports for the view side
 if {$side eq "layout"} {
@@ -124,62 +95,72 @@ if {$side eq "layout"} {
   exit
 }
 
-# Read the layout's times and mean clock arrival
-set channel [open $out/${level}_layout_clock.txt]
+# Read the layout's times and mean clock arrival, and the view's insertion delay
+set channel [open $out/${run}_layout_clock.txt]
 set layout_insertion [string trim [read $channel]]
 close $channel
 set channel [open $::env(COMPARE_INSERTION)]
 set text [read $channel]
 close $channel
-if {![regexp {\(SS\)\s+([-0-9.]+)} $text -> view_insertion]} {
-  error "no insertion delay at SS in $::env(COMPARE_INSERTION)"
+if {![regexp "\\($corner\\)\\s+(\[-0-9.\]+)" $text -> view_insertion]} {
+  error "no insertion delay at $corner in $::env(COMPARE_INSERTION)"
 }
 set layout {}
-set channel [open $out/${level}_layout.txt]
+set channel [open $out/${run}_layout.txt]
 while {[gets $channel line] >= 0} {
   dict set layout [lindex $line 0] [lrange $line 1 end]
 }
 close $channel
+if {![dict size $layout]} {
+  error "no port timed in the layout"
+}
 
-# Take the difference in slack that the view gives against the layout, by port group
-# A positive difference is slack that the view promises and the layout lacks.
+# Take the view's optimism against the layout at every port, check and data edge
+# Differences are counted in steps of 0.01 ps, so that rounding in the reports is no finding.
 set groups {}
 set uncompared {}
+set worst {optimistic {0 -} pessimistic {0 -}}
 dict for {name times} $layout {
-  lassign $times direction layout_setup layout_hold
   set group [regsub {^leaf\d+_} [regsub {\[\d+\]$} $name {}] {leaf*_}]
   if {![dict exists $ports $name]} {
     lappend uncompared "$name (not in the view)"
+    dict set groups $group missing 1
     continue
   }
-  lassign [dict get $ports $name] view_direction view_setup view_hold
-  set sign [expr {$direction eq "input" ? 1 : -1}]
-  foreach check {setup hold} layout_time [list $layout_setup $layout_hold] view_time [list $view_setup $view_hold] {
+  set direction [lindex $times 0]
+  dict set groups $group direction $direction
+  dict set groups $group bits [expr {[dict exists $groups $group bits] ? [dict get $groups $group bits] + 1 : 1}]
+  foreach key {setup_rise setup_fall hold_rise hold_fall} layout_time [lrange $times 1 end] \
+    view_time [lrange [dict get $ports $name] 1 end] {
+    lassign [split $key _] check edge
     if {$layout_time eq "-" && $view_time eq "-"} {
-      lappend uncompared "$name $check (untimed on both sides)"
+      lappend uncompared "$name $check $edge (untimed on both sides)"
       continue
     }
     if {$layout_time eq "-" || $view_time eq "-"} {
-      lappend uncompared "$name $check (layout $layout_time, view $view_time)"
+      lappend uncompared "$name $check $edge (layout $layout_time, view $view_time)"
       dict set groups $group missing 1
       continue
     }
-    set difference [expr {($check eq "setup" ? $sign : -$sign) * ($view_time - $layout_time)}]
-    if {![dict exists $groups $group $check] || abs($difference) > abs([lindex [dict get $groups $group $check] 0])} {
-      dict set groups $group $check [list $difference $name]
+    set difference [expr {round(100 * [optimism $direction $check $layout_time $view_time]) / 100.0}]
+    set kind [expr {$difference > 0 ? "optimistic" : "pessimistic"}]
+    if {$difference == 0} continue
+    if {![dict exists $groups $group $check $kind] || abs($difference) > abs([lindex [dict get $groups $group $check $kind] 0])} {
+      dict set groups $group $check $kind [list $difference "$name $edge"]
     }
-    dict set groups $group direction $direction
-    set count [expr {[dict exists $groups $group bits:$check] ? [dict get $groups $group bits:$check] : 0}]
-    dict set groups $group bits:$check [incr count]
+    if {abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
+      dict set worst $kind [list $difference "$name $check $edge"]
+    }
   }
 }
 
-# Report each group and fail on one outside the limit or timed on one side only
-# The limit allows for the view's table interpolation, which moves an output by about a picosecond.
+# Report each group, and fail on any optimism, on pessimism beyond the limit and on a port timed on one side only
+# A view may lose a picosecond or two to table interpolation, which the limit on pessimism allows for.
 set limit 5.0
-set report [open $out/${level}_compare.txt w]
-set header [format "%-22s %-6s %5s %10s %10s  %s" group dir bits setup hold "worst ports"]
-puts $report "View of $level at SS against its routed timing, slack difference of the view in ps"
+set report [open $out/${run}_compare.txt w]
+puts $report "View of $level at $corner in $mode mode against its routed timing, slack difference of the view in ps"
+puts $report "A positive difference is optimism of the view, a negative one pessimism."
+set header [format "%-18s %-4s %5s %9s %9s %9s %9s  %s" group dir bits "setup +" "setup -" "hold +" "hold -" "worst ports"]
 puts $report $header
 puts $header
 set missed 0
@@ -188,40 +169,53 @@ foreach group [lsort [dict keys $groups]] {
   set figures {}
   set names {}
   foreach check {setup hold} {
-    if {[dict exists $entry $check]} {
-      lassign [dict get $entry $check] difference name
+    foreach kind {optimistic pessimistic} {
+      if {![dict exists $entry $check $kind]} {
+        lappend figures -
+        continue
+      }
+      lassign [dict get $entry $check $kind] difference where
       lappend figures [format %+.2f $difference]
-      lappend names $name
-      if {abs($difference) > $limit} {
-        puts "TARGET MISSED: $level $group $check differs by [format %+.2f $difference] ps at $name"
+      lappend names [lindex $where 0]
+      if {$kind eq "optimistic" || $difference < -$limit} {
+        puts "TARGET MISSED: $level $corner $mode $group $check is $kind by [format %.2f [expr {abs($difference)}]] ps at $where"
         incr missed
       }
-    } else {
-      lappend figures -
     }
   }
   if {[dict exists $entry missing]} {
-    puts "TARGET MISSED: $level $group is timed on one side only"
+    puts "TARGET MISSED: $level $corner $mode $group is timed on one side only"
     incr missed
   }
-  set bits [expr {[dict exists $entry bits:setup] ? [dict get $entry bits:setup] : 0}]
+  set bits [expr {[dict exists $entry bits] ? [dict get $entry bits] : 0}]
   set direction [expr {[dict exists $entry direction] ? [string range [dict get $entry direction] 0 2] : "-"}]
-  set line [format "%-22s %-6s %5d %10s %10s  %s" $group $direction $bits {*}$figures [join [lsort -unique $names] " "]]
+  set line [format "%-18s %-4s %5d %9s %9s %9s %9s  %s" $group $direction $bits {*}$figures [join [lsort -unique $names] " "]]
   puts $report $line
   puts $line
 }
+
+# Compare the insertion delay that the view gives beside its arcs
+# The file holds it to 0.1 ps, so it is held to the limit both ways.
 set difference [expr {$view_insertion - $layout_insertion}]
-set line [format "%-22s %-6s %5s %10s %10s  view %.1f ps, layout %.1f ps" "clock insertion" - - [format %+.2f $difference] - $view_insertion $layout_insertion]
+set line [format "clock insertion %+.2f ps: view %.1f ps, layout %.2f ps" $difference $view_insertion $layout_insertion]
 puts $report $line
 puts $line
 if {abs($difference) > $limit} {
-  puts "TARGET MISSED: $level clock insertion differs by [format %+.2f $difference] ps"
+  puts "TARGET MISSED: $level $corner $mode clock insertion differs by [format %+.2f $difference] ps"
   incr missed
 }
+
+# Sum up the run in one line
+lassign [dict get $worst optimistic] high high_where
+lassign [dict get $worst pessimistic] low low_where
+set line [format "%-10s %-3s %-6s worst optimism %5.2f ps%s, worst pessimism %5.2f ps%s" $level $corner $mode \
+  $high [expr {$high > 0 ? " ($high_where)" : ""}] [expr {abs($low)}] [expr {$low < 0 ? " ($low_where)" : ""}]]
+puts $report $line
+puts "Summary: $line"
 puts $report "\nNot compared:\n[join $uncompared \n]"
 close $report
 puts "Ports not compared: [llength $uncompared]"
 if {$missed} {
-  error "the view of $level differs from its routed timing in $missed places by more than $limit ps"
+  error "the view of $level at $corner in $mode mode misses the comparison in $missed places"
 }
-puts "The view of $level matches its routed timing within $limit ps"
+puts "The view of $level at $corner in $mode mode is nowhere optimistic, and pessimistic by $limit ps at most"

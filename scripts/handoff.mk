@@ -58,33 +58,61 @@ handoff: $(HANDOFF)/files.txt
 	@echo "Hand-off files in $(HANDOFF): name, bytes, start of the SHA-256, source"
 	@cat $<
 
-# Compare each level's view at SS with its own routed timing under the same constraints
-# $(call compare_view,level,constraints,views folder,output folder)
+# Compare each level's view at every corner and mode with its own routed timing under the same constraints
+# $(call compare_view,level,views folder,output folder,corner,mode)
+COMPARE_CORNERS := SS TT FF
+COMPARE_MODES := func shift
+COMPARE_SDC := $(foreach level,$(SLICE) $(TOP),$(foreach mode,$(COMPARE_MODES),$(COMPARE)/sdc/$(level)/$(mode).sdc))
+
 define compare_view
-COMPARE_SIDE=layout COMPARE_DIR=$(abspath $(4)) SDC_FILE=$(abspath $(2)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
-  $(call layout_check,$(1),scripts/compare_views.tcl,6_final,) > $(4)/$(1)_layout.log 2>&1 && \
-COMPARE_SIDE=view COMPARE_DIR=$(abspath $(4)) SDC_FILE=$(abspath $(2)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
-  COMPARE_VIEW=$(abspath $(3))/$(1)_SS.lib COMPARE_LEF=$(abspath $(3))/$(1).lef \
-  COMPARE_INSERTION=$(abspath $(3))/$(1)_SS_insertion.tcl \
-  $(call layout_check,$(1),scripts/compare_views.tcl,6_final,) 2>&1 | tee $(4)/$(1)_view.log
+COMPARE_SIDE=layout COMPARE_CORNER=$(4) COMPARE_MODE=$(5) COMPARE_DIR=$(abspath $(3)) \
+  SDC_FILE=$(abspath $(COMPARE))/sdc/$(1)/$(5).sdc SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
+  $(call layout_check,$(1),scripts/compare_views.tcl,6_final,) > $(3)/$(1)_$(4)_$(5)_layout.log 2>&1 && \
+COMPARE_SIDE=view COMPARE_CORNER=$(4) COMPARE_MODE=$(5) COMPARE_DIR=$(abspath $(3)) \
+  SDC_FILE=$(abspath $(COMPARE))/sdc/$(1)/$(5).sdc SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
+  COMPARE_VIEW=$(abspath $(2))/$(1)_$(4).lib COMPARE_LEF=$(abspath $(2))/$(1).lef \
+  COMPARE_INSERTION=$(abspath $(2))/$(1)_$(4)_insertion.tcl \
+  $(call layout_check,$(1),scripts/compare_views.tcl,6_final,) > $(3)/$(1)_$(4)_$(5)_view.log 2>&1
 endef
 
-compare-views: $(SLICE_VIEWS)/$(SLICE)_SS.lib $(SLICE_VIEWS)/$(SLICE).lef $(SLICE_VIEWS)/$(SLICE)_SS_insertion.tcl \
-  $(TOP_VIEWS)/$(TOP)_SS.lib $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP)_SS_insertion.tcl
-	mkdir -p $(COMPARE)
-	status=0; \
-	$(call compare_view,$(SLICE),$(SLICE_SDC),$(SLICE_VIEWS),$(COMPARE)) || status=1; \
-	$(call compare_view,$(TOP),$(TOP_VIEW_SDC),$(TOP_VIEWS),$(COMPARE)) || status=1; \
+# Copy each level's constraints of a mode without the ports' driving cell, as the views are written
+$(COMPARE)/sdc/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+compare-views: $(COMPARE_SDC) $(SLICE_VIEWS)/$(SLICE).lef $(TOP_VIEWS)/$(TOP).lef \
+  $(foreach corner,$(COMPARE_CORNERS),$(SLICE_VIEWS)/$(SLICE)_$(corner).lib $(SLICE_VIEWS)/$(SLICE)_$(corner)_insertion.tcl \
+    $(TOP_VIEWS)/$(TOP)_$(corner).lib $(TOP_VIEWS)/$(TOP)_$(corner)_insertion.tcl)
+	@mkdir -p $(COMPARE)
+	@status=0; \
+	for corner in $(COMPARE_CORNERS); do \
+	  for mode in $(COMPARE_MODES); do \
+	    for pair in $(SLICE):$(SLICE_VIEWS) $(TOP):$(TOP_VIEWS); do \
+	      level=$${pair%%:*}; \
+	      views=$${pair#*:}; \
+	      echo "Comparing the view of $$level at $$corner in $$mode mode"; \
+	      if ! ( $(call compare_view,$${level},$${views},$(COMPARE),$${corner},$${mode}) ); then status=1; fi; \
+	      grep -h "^TARGET MISSED\|^Error" $(COMPARE)/$${level}_$${corner}_$${mode}_layout.log \
+	        $(COMPARE)/$${level}_$${corner}_$${mode}_view.log; \
+	      grep -h "^Summary" $(COMPARE)/$${level}_$${corner}_$${mode}_view.log \
+	        || { echo "No summary for $$level at $$corner in $$mode mode"; status=1; }; \
+	    done; \
+	  done; \
+	done; \
 	exit $$status
 
 # Show that the comparison fails on a top view written from the constraints with the driving cell
-test-compare-views: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_SDC) $(TOP_SLICE_FILES)
-	mkdir -p $(COMPARE)/bad
-	VIEW_CORNER=SS VIEWS_DIR=$(abspath $(COMPARE))/bad SDC_FILE=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
-	  $(call layout_check,$(TOP),flow/$(TOP)/views.tcl,6_final,) > $(COMPARE)/bad/views.log 2>&1
-	@if ( $(call compare_view,$(TOP),$(TOP_VIEW_SDC),$(COMPARE)/bad,$(COMPARE)/bad) ) > $(COMPARE)/bad/compare.log 2>&1; then \
+COMPARE_BAD := $(COMPARE)/bad
+
+test-compare-views: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_SLICE_FILES) $(COMPARE_SDC) \
+  $(TOP_VIEWS)/$(TOP).lef
+	rm -rf $(COMPARE_BAD)
+	mkdir -p $(COMPARE_BAD)
+	VIEW_CORNER=SS VIEWS_DIR=$(abspath $(COMPARE_BAD)) SDC_FILE=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
+	  $(call layout_check,$(TOP),flow/$(TOP)/views.tcl,6_final,) > $(COMPARE_BAD)/views.log 2>&1
+	@if ( $(call compare_view,$(TOP),$(COMPARE_BAD),$(COMPARE_BAD),SS,func) ); then \
 	  echo "FAIL: the comparison passed a view written with the driving cell"; exit 1; \
 	fi
-	@grep "^TARGET MISSED: $(TOP) clock insertion" $(COMPARE)/bad/compare.log \
+	@grep "^TARGET MISSED: $(TOP) SS func clock insertion" $(COMPARE_BAD)/$(TOP)_SS_func_view.log \
 	  || { echo "FAIL: the comparison stopped without a difference"; exit 1; }
 	@echo "The comparison caught the view written with the driving cell"
