@@ -189,13 +189,18 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def scripts/gds_merge.py
 SLICE_VIEWS := $(BUILD)/$(SLICE)/views
 SLICE_CORNERS := SS TT FF
 
-$(SLICE_VIEWS)/$(SLICE)_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE_SETUP) flow/$(SLICE)/views.tcl
+$(SLICE_VIEWS)/model/$(SLICE)_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE_SETUP) \
+  flow/$(SLICE)/views.tcl scripts/view_timing.tcl
 	mkdir -p $(SLICE_VIEWS) $(BUILD)/$(SLICE)/logs
 	VIEW_CORNER=$* VIEWS_DIR=$(abspath $(SLICE_VIEWS)) SDC_FILE=$(abspath $(SLICE_SDC)) \
 	  $(call layout_check,$(SLICE),flow/$(SLICE)/views.tcl,6_final,) 2>&1 | tee $(BUILD)/$(SLICE)/logs/views_$*.log
 
-$(SLICE_VIEWS)/$(SLICE)_%_insertion.tcl: $(SLICE_VIEWS)/$(SLICE)_%.lib ;
-$(SLICE_VIEWS)/$(SLICE).lef: $(SLICE_VIEWS)/$(SLICE)_SS.lib ;
+# Raise the written model's tables into the view, so that no arc of it is optimistic
+$(SLICE_VIEWS)/$(SLICE)_%.lib: $(SLICE_VIEWS)/model/$(SLICE)_%.lib scripts/pad_view.py
+	python3 scripts/pad_view.py --model $< --margins $(SLICE_VIEWS)/model/$(SLICE)_$*_margins.txt --out $@
+
+$(SLICE_VIEWS)/$(SLICE)_%_insertion.tcl: $(SLICE_VIEWS)/model/$(SLICE)_%.lib ;
+$(SLICE_VIEWS)/$(SLICE).lef: $(SLICE_VIEWS)/model/$(SLICE)_SS.lib ;
 
 SLICE_HANDOFF := $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef \
   $(SLICE_VIEWS)/$(SLICE).lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/$(SLICE)_$(corner).lib)

@@ -15,14 +15,18 @@ $(TOP_VIEW_SDC): $(TOP_SDC)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
 # Write the top's views at each corner in a session of its own
-$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_SDC) $(TOP_STAGE_INPUTS) \
-  flow/$(TOP)/views.tcl
+$(TOP_VIEWS)/model/$(TOP)_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_SDC) $(TOP_STAGE_INPUTS) \
+  flow/$(TOP)/views.tcl scripts/view_timing.tcl
 	mkdir -p $(TOP_VIEW_LOGS)
 	VIEW_CORNER=$* VIEWS_DIR=$(abspath $(TOP_VIEWS)) SDC_FILE=$(abspath $(TOP_VIEW_SDC)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
 	  $(call layout_check,$(TOP),flow/$(TOP)/views.tcl,6_final,) 2>&1 | tee $(TOP_VIEW_LOGS)/views_$*.log
 
-$(TOP_VIEWS)/$(TOP)_%_insertion.tcl: $(TOP_VIEWS)/$(TOP)_%.lib ;
-$(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/$(TOP)_SS.lib ;
+# Raise the written model's tables into the view, so that no arc of it is optimistic
+$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_VIEWS)/model/$(TOP)_%.lib scripts/pad_view.py
+	python3 scripts/pad_view.py --model $< --margins $(TOP_VIEWS)/model/$(TOP)_$*_margins.txt --out $@
+
+$(TOP_VIEWS)/$(TOP)_%_insertion.tcl: $(TOP_VIEWS)/model/$(TOP)_%.lib ;
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/model/$(TOP)_SS.lib ;
 
 # Gather a copy of every hand-off file: $(call handoff_file,name in the package,source)
 define handoff_file
@@ -101,18 +105,35 @@ compare-views: $(COMPARE_SDC) $(SLICE_VIEWS)/$(SLICE).lef $(TOP_VIEWS)/$(TOP).le
 	done; \
 	exit $$status
 
-# Show that the comparison fails on a top view written from the constraints with the driving cell
+# Show that the comparison fails on three bad top views: one written from the constraints with the
+# driving cell, the FF model as written (3.29 ps optimistic at desc_valid, which a 5 ps limit both ways
+# passed), and the SS view with one check raised by 6 ps
 COMPARE_BAD := $(COMPARE)/bad
+COMPARE_BAD_CASES := driving:SS:clock+insertion optimistic:FF:desc_valid+setup+is+optimistic \
+  pessimistic:SS:desc_valid+setup+is+pessimistic
 
 test-compare-views: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_SLICE_FILES) $(COMPARE_SDC) \
-  $(TOP_VIEWS)/$(TOP).lef
+  $(TOP_VIEWS)/$(TOP).lef $(foreach corner,SS FF,$(TOP_VIEWS)/model/$(TOP)_$(corner).lib $(TOP_VIEWS)/$(TOP)_$(corner)_insertion.tcl) \
+  scripts/pad_view.py tests/cases/views_pessimistic_margins.txt
 	rm -rf $(COMPARE_BAD)
-	mkdir -p $(COMPARE_BAD)
-	VIEW_CORNER=SS VIEWS_DIR=$(abspath $(COMPARE_BAD)) SDC_FILE=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
-	  $(call layout_check,$(TOP),flow/$(TOP)/views.tcl,6_final,) > $(COMPARE_BAD)/views.log 2>&1
-	@if ( $(call compare_view,$(TOP),$(COMPARE_BAD),$(COMPARE_BAD),SS,func) ); then \
-	  echo "FAIL: the comparison passed a view written with the driving cell"; exit 1; \
-	fi
-	@grep "^TARGET MISSED: $(TOP) SS func clock insertion" $(COMPARE_BAD)/$(TOP)_SS_func_view.log \
-	  || { echo "FAIL: the comparison stopped without a difference"; exit 1; }
-	@echo "The comparison caught the view written with the driving cell"
+	mkdir -p $(addprefix $(COMPARE_BAD)/,driving optimistic pessimistic)
+	VIEW_CORNER=SS VIEWS_DIR=$(abspath $(COMPARE_BAD))/driving SDC_FILE=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
+	  $(call layout_check,$(TOP),flow/$(TOP)/views.tcl,6_final,) > $(COMPARE_BAD)/driving/views.log 2>&1
+	python3 scripts/pad_view.py --model $(COMPARE_BAD)/driving/model/$(TOP)_SS.lib \
+	  --margins $(COMPARE_BAD)/driving/model/$(TOP)_SS_margins.txt --out $(COMPARE_BAD)/driving/$(TOP)_SS.lib
+	cp $(TOP_VIEWS)/model/$(TOP)_FF.lib $(TOP_VIEWS)/$(TOP)_FF_insertion.tcl $(TOP_VIEWS)/$(TOP).lef $(COMPARE_BAD)/optimistic
+	cat $(TOP_VIEWS)/model/$(TOP)_SS_margins.txt tests/cases/views_pessimistic_margins.txt > $(COMPARE_BAD)/pessimistic/margins.txt
+	python3 scripts/pad_view.py --model $(TOP_VIEWS)/model/$(TOP)_SS.lib --margins $(COMPARE_BAD)/pessimistic/margins.txt \
+	  --out $(COMPARE_BAD)/pessimistic/$(TOP)_SS.lib
+	cp $(TOP_VIEWS)/$(TOP)_SS_insertion.tcl $(TOP_VIEWS)/$(TOP).lef $(COMPARE_BAD)/pessimistic
+	@for entry in $(COMPARE_BAD_CASES); do \
+	  IFS=: read -r case corner expected <<< "$$entry"; \
+	  folder=$(COMPARE_BAD)/$$case; \
+	  echo "Bad case $$case at $$corner"; \
+	  if ( $(call compare_view,$(TOP),$${folder},$${folder},$${corner},func) ); then \
+	    echo "FAIL: the comparison passed the $$case view"; exit 1; \
+	  fi; \
+	  grep "^TARGET MISSED: $(TOP) $$corner func $${expected//+/ }" $$folder/$(TOP)_$${corner}_func_view.log \
+	    || { echo "FAIL: the comparison stopped on the $$case view without the expected miss"; exit 1; }; \
+	done
+	@echo "The comparison caught every bad view"

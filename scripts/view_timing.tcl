@@ -62,3 +62,61 @@ proc optimism {direction check first second} {
   return [expr {$sign * ($second - $first)}]
 }
 
+# Disable every arc from one output of a cell to another, such as a full adder's CON to SN, and
+# return the names of the cells that have one
+proc disable_output_arcs {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [[$inst getMaster] getName] 1
+  }
+  set disabled {}
+  foreach master [dict keys $masters] {
+    foreach lib_cell [get_lib_cells -quiet */$master] {
+      set outputs {}
+      foreach pin [get_lib_pins -of_objects $lib_cell] {
+        if {[get_property $pin direction] eq "output"} {
+          lappend outputs [get_name $pin]
+        }
+      }
+      foreach arc [get_timing_edges -of_objects $lib_cell] {
+        if {![regexp {^\S+ (\S+) -> (\S+)$} [get_full_name $arc] -> from to]} {
+          error "unparsed arc [get_full_name $arc] of $master"
+        }
+        if {$from in $outputs} {
+          set_disable_timing -from $from -to $to $lib_cell
+          lappend disabled "$master $from->$to"
+        }
+      }
+    }
+  }
+  return [lsort -unique $disabled]
+}
+
+# Write the slack that a model would promise at each port, check and edge if it left out the output
+# arcs, as margins for its tables: port check edge ps
+proc write_output_arc_margins {file clock_port} {
+  set kept [port_times $clock_port]
+  set disabled [disable_output_arcs]
+  puts "Output arcs disabled: [expr {[llength $disabled] ? [join $disabled {, }] : {none}}]"
+  set cut [port_times $clock_port]
+  set channel [open $file w]
+  set count 0
+  dict for {name times} $kept {
+    set direction [lindex $times 0]
+    foreach key {setup_rise setup_fall hold_rise hold_fall} kept_time [lrange $times 1 end] \
+      cut_time [lrange [dict get $cut $name] 1 end] {
+      if {$kept_time eq "-"} continue
+      if {$cut_time eq "-"} {
+        error "$name $key is timed through output arcs alone, which the model can't carry"
+      }
+      set margin [optimism $direction [lindex [split $key _] 0] $kept_time $cut_time]
+      if {$margin > 0} {
+        puts $channel [format "%s %s %s %.3f" $name {*}[split $key _] $margin]
+        puts [format "Margin for an output arc: %s %s %.3f ps" $name $key $margin]
+        incr count
+      }
+    }
+  }
+  close $channel
+  return $count
+}

@@ -31,9 +31,18 @@ puts $channel [format "set slice_clock_insertion(%s) %.1f" $corner $insertion]
 close $channel
 puts [format "Mean clock arrival of the slice's registers at %s: %.1f ps" $corner $insertion]
 
-# Write the timing view, and the abstract once
-write_timing_model -library_name wbd_slice_$corner -cell_name wbd_slice $views/wbd_slice_$corner.lib
+# Write the timing model, and the abstract once
+# make raises the model's tables by the margins below and by the writer's rounding into the view.
+file mkdir $views/model
+write_timing_model -library_name wbd_slice_$corner -cell_name wbd_slice $views/model/wbd_slice_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/wbd_slice.lef
 }
-puts "Wrote the slice views at $corner"
+
+# Measure what the model leaves out
+# The model writer follows no arc from one output of a cell to another, such as a full adder's CON to
+# SN, so a port whose worst path takes one gets more slack in the model than in the layout (7.85 ps of
+# setup at the top's desc_valid, SS). Time the ports with those arcs and without, and keep the difference.
+source [file dirname [info script]]/../../scripts/view_timing.tcl
+set count [write_output_arc_margins $views/model/wbd_slice_${corner}_margins.txt clk]
+puts "Wrote the slice model at $corner, with $count margins for output arcs"
