@@ -591,19 +591,83 @@ Both SDC files of each level source the sign-off command's helper
 arrival, which every budget counts from. Read them where that helper is
 installed.
 
-The views at SS were compared with each level's own routed timing under the
-same constraints (``make compare-views``). The slice's view matches at every
-port, inputs to 0.01 ps and outputs up to 0.75 ps more pessimistic than the
-layout. The top's view matches at every port but one, with outputs up to
-1.25 ps more pessimistic and the clock insertion within 0.05 ps. At
-``desc_valid`` the top's view allows a falling input 7.85 ps later than the
-routed block does (965.71 ps against 957.86 ps after the clock edge), so the
-view is optimistic there and the comparison fails. The worst routed path from
-``desc_valid`` runs through the sum outputs of two full adders in
-``u_status``, and the rising input, whose worst path differs, matches to
-0.01 ps. Keep ``desc_valid`` inside its 400 ps budget, which leaves the block
-75 ps of setup slack at SS, or time the port 8 ps earlier than the view
-allows. The run records give the figures.
+Each level's views were compared with its own routed timing under the same
+constraints, at SS, TT and FF in both modes (``make compare-views``). Every
+port is timed for a rising and a falling input or output, setup and hold
+apart. A view must be nowhere optimistic, which the comparison counts in steps
+of 0.01 ps, and may be pessimistic by at most 5 ps.
+
+The model writer follows no arc from one output of a cell to another. In the
+kit's full adder (``FAx1``) the sum output ``SN`` has arcs from the carry
+output ``CON`` as well as from the inputs. The top's latest path from a
+falling ``desc_valid`` passes ``A`` to ``CON`` to ``SN`` of one adder in
+``u_status`` (34.11 ps and 20.07 ps at SS, against 46.33 ps from ``A`` to
+``SN`` directly), so the model as written allows that input 7.85 ps later than
+the routed top does (965.71 ps against 957.86 ps after the clock edge). Both
+sessions time the port with no driving cell and an ideal clock pin, so slew
+and drive play no part. The rising input, whose worst path takes no such arc,
+matches. The model writer has no option to follow these arcs, so each views
+session also times every port without them, and the difference becomes a
+margin. make then raises the model's setup and hold tables and clock-to-output
+delays by that margin, and every table by one 0.01 ps step, because the writer
+rounds each value to the nearest step. The margin is added at every table
+index, since the adder lies four cells past the port and hardly depends on
+its slew.
+
+.. list-table:: Worst optimism and pessimism of each view against its layout, in ps
+   :header-rows: 1
+
+   * - level
+     - corner
+     - optimism before
+     - pessimism before
+     - optimism after
+     - pessimism after
+   * - ``wbd_slice``
+     - SS
+     - 0.01
+     - 0.81
+     - 0
+     - 0.82
+   * - ``wbd_slice``
+     - TT
+     - 0.01
+     - 0.46
+     - 0
+     - 0.47
+   * - ``wbd_slice``
+     - FF
+     - 0.01
+     - 0.37
+     - 0
+     - 0.38
+   * - ``wbd``
+     - SS
+     - 7.85
+     - 1.24
+     - 0
+     - 1.25
+   * - ``wbd``
+     - TT
+     - 5.06
+     - 0.90
+     - 0
+     - 0.92
+   * - ``wbd``
+     - FF
+     - 3.29
+     - 0.69
+     - 0
+     - 0.70
+
+Shift mode gives the same figures as functional mode at every corner. The
+top's optimism lay at the falling ``desc_valid`` at every corner, the slice's
+at its inputs from the writer's rounding. The worst pessimism lies at outputs,
+from table interpolation. The figures before come from ``make compare-views``
+at commit ``d0e51ba`` on the release build's views, and those after from
+commit ``f9fcd77``, both on the release build's routed levels. In the run
+after, the top's view was written from its release layout with the slice's
+new views loaded.
 
 To time the block flat with the chip, read both netlists, link ``wbd``, read
 ``wbd.spef``, and read ``wbd_slice.spef`` once for each of the four slice
@@ -623,9 +687,11 @@ From a clean checkout, with the installed tools:
 ``make handoff`` synthesizes and lays out both levels where their results
 are missing or their inputs have changed, writes the slice's and the top's
 views, and gathers every file. ``make compare-views`` compares each level's
-view at SS with its routed timing and fails on a difference of more than
-5 ps or on a port timed on one side only. ``make test-compare-views`` writes
-a top view from the constraints with the driving cell and shows that the
-comparison fails on it. ``make handoff-slice`` and ``make handoff-top`` build
+views at every corner and mode with its routed timing. It fails on any
+optimism, on pessimism over 5 ps, on a port timed on one side only and on a
+clock insertion more than 5 ps off. ``make test-compare-views`` shows that it
+fails on three bad top views: one written from the constraints with the
+driving cell, the FF model as written, and a view made 6 ps pessimistic at
+one check. ``make handoff-slice`` and ``make handoff-top`` build
 one level's layout files in place, without the copies and without the top's
 views.
