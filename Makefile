@@ -83,7 +83,7 @@ help:
 	@echo "ir-map-top           drop map of each rail from the top's sign-off run"
 	@echo "handoff-top          the top's GDS, netlist, SPEF and constraints"
 	@echo "handoff              every hand-off view of both levels, gathered with a file list"
-	@echo "compare-views        each level's SS timing view against its own routed timing"
+	@echo "compare-views        each level's timing views at every corner and mode against its routed timing"
 	@echo "signoff              every level to GDS, whole sign-off of each, and the project's own checks"
 	@echo "validate             read every sign-off configuration"
 	@echo "model                run the protocol models"
@@ -189,12 +189,25 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def scripts/gds_merge.py
 SLICE_VIEWS := $(BUILD)/$(SLICE)/views
 SLICE_CORNERS := SS TT FF
 
-$(SLICE_VIEWS)/$(SLICE)_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE_SETUP) flow/$(SLICE)/views.tcl
+$(SLICE_VIEWS)/model/$(SLICE)_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE_SETUP) \
+  flow/$(SLICE)/views.tcl scripts/view_timing.tcl
 	mkdir -p $(SLICE_VIEWS) $(BUILD)/$(SLICE)/logs
 	VIEW_CORNER=$* VIEWS_DIR=$(abspath $(SLICE_VIEWS)) SDC_FILE=$(abspath $(SLICE_SDC)) \
 	  $(call layout_check,$(SLICE),flow/$(SLICE)/views.tcl,6_final,) 2>&1 | tee $(BUILD)/$(SLICE)/logs/views_$*.log
 
-$(SLICE_VIEWS)/$(SLICE).lef: $(SLICE_VIEWS)/$(SLICE)_SS.lib ;
+# Raise the written model's tables into the view, so that no arc of it is optimistic
+$(SLICE_VIEWS)/$(SLICE)_%.lib: $(SLICE_VIEWS)/model/$(SLICE)_%.lib scripts/pad_view.py
+	python3 scripts/pad_view.py --model $< --margins $(SLICE_VIEWS)/model/$(SLICE)_$*_margins.txt --out $@
+
+# The folder model holds the views as written, which the top's layout stages read
+$(SLICE_VIEWS)/model/$(SLICE)_%_insertion.tcl: $(SLICE_VIEWS)/model/$(SLICE)_%.lib ;
+$(SLICE_VIEWS)/model/$(SLICE).lef: $(SLICE_VIEWS)/model/$(SLICE)_SS.lib ;
+
+$(SLICE_VIEWS)/$(SLICE)_%_insertion.tcl: $(SLICE_VIEWS)/model/$(SLICE)_%_insertion.tcl
+	cp $< $@
+
+$(SLICE_VIEWS)/$(SLICE).lef: $(SLICE_VIEWS)/model/$(SLICE).lef
+	cp $< $@
 
 SLICE_HANDOFF := $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef \
   $(SLICE_VIEWS)/$(SLICE).lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/$(SLICE)_$(corner).lib)

@@ -15,14 +15,18 @@ $(TOP_VIEW_SDC): $(TOP_SDC)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
 # Write the top's views of the released stage at each corner in a session of its own
-$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_RESULTS)/$(TOP_RELEASE_STAGE).odb $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_SDC) $(TOP_STAGE_INPUTS) \
-  flow/$(TOP)/views.tcl
+$(TOP_VIEWS)/model/$(TOP)_%.lib: $(TOP_RESULTS)/$(TOP_RELEASE_STAGE).odb $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_SDC) \
+  $(TOP_STAGE_INPUTS) $(TOP_SIGNOFF_SLICE_FILES) flow/$(TOP)/views.tcl scripts/view_timing.tcl
 	mkdir -p $(TOP_VIEW_LOGS)
 	VIEW_CORNER=$* VIEWS_DIR=$(abspath $(TOP_VIEWS)) SDC_FILE=$(abspath $(TOP_VIEW_SDC)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
 	  $(call layout_check,$(TOP),flow/$(TOP)/views.tcl,$(TOP_RELEASE_STAGE),) 2>&1 | tee $(TOP_VIEW_LOGS)/views_$*.log
 
-$(TOP_VIEWS)/$(TOP)_%_insertion.tcl: $(TOP_VIEWS)/$(TOP)_%.lib ;
-$(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/$(TOP)_SS.lib ;
+# Raise the written model's tables into the view, so that no arc of it is optimistic
+$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_VIEWS)/model/$(TOP)_%.lib scripts/pad_view.py
+	python3 scripts/pad_view.py --model $< --margins $(TOP_VIEWS)/model/$(TOP)_$*_margins.txt --out $@
+
+$(TOP_VIEWS)/$(TOP)_%_insertion.tcl: $(TOP_VIEWS)/model/$(TOP)_%.lib ;
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/model/$(TOP)_SS.lib ;
 
 # Gather a copy of every hand-off file: $(call handoff_file,name in the package,source)
 define handoff_file
@@ -79,33 +83,78 @@ test-check-outline: $(HANDOFF)/files.txt
 	  $(HANDOFF)/bad/outline.log,"OUTLINE MISSED: $(SLICE) LEF pin shapes on M[0-9]: 1 reach up to 500 nm")
 	@echo "The outline check caught the pin outside the slice"
 
-# Compare each level's view at SS with its own routed timing under the same constraints
-# $(call compare_view,level,constraints,views folder,output folder)
+# Compare each level's view at every corner and mode with its own routed timing under the same constraints
+# $(call compare_view,level,views folder,output folder,corner,mode)
+COMPARE_CORNERS := SS TT FF
+COMPARE_MODES := func shift
+COMPARE_SDC := $(foreach level,$(SLICE) $(TOP),$(foreach mode,$(COMPARE_MODES),$(COMPARE)/sdc/$(level)/$(mode).sdc))
+
 define compare_view
-COMPARE_SIDE=layout COMPARE_DIR=$(abspath $(4)) SDC_FILE=$(abspath $(2)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
-  $(call layout_check,$(1),scripts/compare_views.tcl,6_final,) > $(4)/$(1)_layout.log 2>&1 && \
-COMPARE_SIDE=view COMPARE_DIR=$(abspath $(4)) SDC_FILE=$(abspath $(2)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
-  COMPARE_VIEW=$(abspath $(3))/$(1)_SS.lib COMPARE_LEF=$(abspath $(3))/$(1).lef \
-  COMPARE_INSERTION=$(abspath $(3))/$(1)_SS_insertion.tcl \
-  $(call layout_check,$(1),scripts/compare_views.tcl,6_final,) 2>&1 | tee $(4)/$(1)_view.log
+COMPARE_SIDE=layout COMPARE_CORNER=$(4) COMPARE_MODE=$(5) COMPARE_DIR=$(abspath $(3)) \
+  SDC_FILE=$(abspath $(COMPARE))/sdc/$(1)/$(5).sdc SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
+  $(call layout_check,$(1),scripts/compare_views.tcl,6_final,) > $(3)/$(1)_$(4)_$(5)_layout.log 2>&1 && \
+COMPARE_SIDE=view COMPARE_CORNER=$(4) COMPARE_MODE=$(5) COMPARE_DIR=$(abspath $(3)) \
+  SDC_FILE=$(abspath $(COMPARE))/sdc/$(1)/$(5).sdc SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
+  COMPARE_VIEW=$(abspath $(2))/$(1)_$(4).lib COMPARE_LEF=$(abspath $(2))/$(1).lef \
+  COMPARE_INSERTION=$(abspath $(2))/$(1)_$(4)_insertion.tcl \
+  $(call layout_check,$(1),scripts/compare_views.tcl,6_final,) > $(3)/$(1)_$(4)_$(5)_view.log 2>&1
 endef
 
-compare-views: $(SLICE_VIEWS)/$(SLICE)_SS.lib $(SLICE_VIEWS)/$(SLICE).lef $(SLICE_VIEWS)/$(SLICE)_SS_insertion.tcl \
-  $(TOP_VIEWS)/$(TOP)_SS.lib $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP)_SS_insertion.tcl
-	mkdir -p $(COMPARE)
-	status=0; \
-	$(call compare_view,$(SLICE),$(SLICE_SDC),$(SLICE_VIEWS),$(COMPARE)) || status=1; \
-	$(call compare_view,$(TOP),$(TOP_VIEW_SDC),$(TOP_VIEWS),$(COMPARE)) || status=1; \
+# Copy each level's constraints of a mode without the ports' driving cell, as the views are written
+$(COMPARE)/sdc/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+compare-views: $(COMPARE_SDC) $(SLICE_VIEWS)/$(SLICE).lef $(TOP_VIEWS)/$(TOP).lef \
+  $(foreach corner,$(COMPARE_CORNERS),$(SLICE_VIEWS)/$(SLICE)_$(corner).lib $(SLICE_VIEWS)/$(SLICE)_$(corner)_insertion.tcl \
+    $(TOP_VIEWS)/$(TOP)_$(corner).lib $(TOP_VIEWS)/$(TOP)_$(corner)_insertion.tcl)
+	@mkdir -p $(COMPARE)
+	@status=0; \
+	for corner in $(COMPARE_CORNERS); do \
+	  for mode in $(COMPARE_MODES); do \
+	    for pair in $(SLICE):$(SLICE_VIEWS) $(TOP):$(TOP_VIEWS); do \
+	      level=$${pair%%:*}; \
+	      views=$${pair#*:}; \
+	      echo "Comparing the view of $$level at $$corner in $$mode mode"; \
+	      if ! ( $(call compare_view,$${level},$${views},$(COMPARE),$${corner},$${mode}) ); then status=1; fi; \
+	      grep -h "^TARGET MISSED\|^Error" $(COMPARE)/$${level}_$${corner}_$${mode}_layout.log \
+	        $(COMPARE)/$${level}_$${corner}_$${mode}_view.log; \
+	      grep -h "^Summary" $(COMPARE)/$${level}_$${corner}_$${mode}_view.log \
+	        || { echo "No summary for $$level at $$corner in $$mode mode"; status=1; }; \
+	    done; \
+	  done; \
+	done; \
 	exit $$status
 
-# Show that the comparison fails on a top view written from the constraints with the driving cell
-test-compare-views: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_SDC) $(TOP_SLICE_FILES)
-	mkdir -p $(COMPARE)/bad
-	VIEW_CORNER=SS VIEWS_DIR=$(abspath $(COMPARE))/bad SDC_FILE=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
-	  $(call layout_check,$(TOP),flow/$(TOP)/views.tcl,6_final,) > $(COMPARE)/bad/views.log 2>&1
-	@if ( $(call compare_view,$(TOP),$(TOP_VIEW_SDC),$(COMPARE)/bad,$(COMPARE)/bad) ) > $(COMPARE)/bad/compare.log 2>&1; then \
-	  echo "FAIL: the comparison passed a view written with the driving cell"; exit 1; \
-	fi
-	@grep "^TARGET MISSED: $(TOP) clock insertion" $(COMPARE)/bad/compare.log \
-	  || { echo "FAIL: the comparison stopped without a difference"; exit 1; }
-	@echo "The comparison caught the view written with the driving cell"
+# Show that the comparison fails on three bad top views: one written from the constraints with the
+# driving cell, the FF model as written (3.29 ps optimistic at desc_valid, which a 5 ps limit both ways
+# passed), and the SS view with one check raised by 6 ps
+COMPARE_BAD := $(COMPARE)/bad
+COMPARE_BAD_CASES := driving:SS:clock+insertion optimistic:FF:desc_valid+setup+is+optimistic \
+  pessimistic:SS:desc_valid+setup+is+pessimistic
+
+test-compare-views: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_SIGNOFF_SLICE_FILES) $(COMPARE_SDC) \
+  $(TOP_VIEWS)/$(TOP).lef $(foreach corner,SS FF,$(TOP_VIEWS)/model/$(TOP)_$(corner).lib $(TOP_VIEWS)/$(TOP)_$(corner)_insertion.tcl) \
+  scripts/pad_view.py tests/cases/views_pessimistic_margins.txt
+	rm -rf $(COMPARE_BAD)
+	mkdir -p $(addprefix $(COMPARE_BAD)/,driving optimistic pessimistic)
+	VIEW_CORNER=SS VIEWS_DIR=$(abspath $(COMPARE_BAD))/driving SDC_FILE=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
+	  $(call layout_check,$(TOP),flow/$(TOP)/views.tcl,6_final,) > $(COMPARE_BAD)/driving/views.log 2>&1
+	python3 scripts/pad_view.py --model $(COMPARE_BAD)/driving/model/$(TOP)_SS.lib \
+	  --margins $(COMPARE_BAD)/driving/model/$(TOP)_SS_margins.txt --out $(COMPARE_BAD)/driving/$(TOP)_SS.lib
+	cp $(TOP_VIEWS)/model/$(TOP)_FF.lib $(TOP_VIEWS)/$(TOP)_FF_insertion.tcl $(TOP_VIEWS)/$(TOP).lef $(COMPARE_BAD)/optimistic
+	cat $(TOP_VIEWS)/model/$(TOP)_SS_margins.txt tests/cases/views_pessimistic_margins.txt > $(COMPARE_BAD)/pessimistic/margins.txt
+	python3 scripts/pad_view.py --model $(TOP_VIEWS)/model/$(TOP)_SS.lib --margins $(COMPARE_BAD)/pessimistic/margins.txt \
+	  --out $(COMPARE_BAD)/pessimistic/$(TOP)_SS.lib
+	cp $(TOP_VIEWS)/$(TOP)_SS_insertion.tcl $(TOP_VIEWS)/$(TOP).lef $(COMPARE_BAD)/pessimistic
+	@for entry in $(COMPARE_BAD_CASES); do \
+	  IFS=: read -r case corner expected <<< "$$entry"; \
+	  folder=$(COMPARE_BAD)/$$case; \
+	  echo "Bad case $$case at $$corner"; \
+	  if ( $(call compare_view,$(TOP),$${folder},$${folder},$${corner},func) ); then \
+	    echo "FAIL: the comparison passed the $$case view"; exit 1; \
+	  fi; \
+	  grep "^TARGET MISSED: $(TOP) $$corner func $${expected//+/ }" $$folder/$(TOP)_$${corner}_func_view.log \
+	    || { echo "FAIL: the comparison stopped on the $$case view without the expected miss"; exit 1; }; \
+	done
+	@echo "The comparison caught every bad view"

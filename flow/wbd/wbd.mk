@@ -15,7 +15,18 @@ endif
 TOP_SLICE_STAGE ?= 4_cts
 TOP_VIEW_CORNERS := SS TT FF
 TOP_VIEW_FILES = $(addprefix $(1)/$(SLICE),.lef $(foreach corner,$(TOP_VIEW_CORNERS),_$(corner).lib _$(corner)_insertion.tcl))
-TOP_SLICE_FILES := $(call TOP_VIEW_FILES,$(TOP_SLICE_VIEWS))
+
+# The layout stages read the slice's timing models as written, and sign-off, flat timing and the
+# hand-off read the views raised from them. The two differ by the writer's rounding (0.01 ps) and
+# by the arcs that the writer leaves out (none found in the slice), and release 1.0 was built on the
+# models as written.
+ifeq ($(TOP_SLICE_VIEWS),$(SLICE_VIEWS))
+TOP_FLOW_VIEWS := $(SLICE_VIEWS)/model
+else
+TOP_FLOW_VIEWS := $(TOP_SLICE_VIEWS)
+endif
+TOP_SLICE_FILES := $(call TOP_VIEW_FILES,$(TOP_FLOW_VIEWS))
+TOP_SIGNOFF_SLICE_FILES := $(call TOP_VIEW_FILES,$(TOP_SLICE_VIEWS))
 
 # Budget views for the top's own stages
 # Each slice input's setup check is raised to what its port budget implies, so that repair holds
@@ -25,7 +36,7 @@ TOP_BUDGET_VIEWS := $(BUILD)/$(TOP)/budget_views
 TOP_BUDGET_FILES := $(call TOP_VIEW_FILES,$(TOP_BUDGET_VIEWS))
 
 $(TOP_BUDGET_FILES) &: $(TOP_SLICE_FILES) scripts/budget_views.py
-	python3 scripts/budget_views.py --views $(TOP_SLICE_VIEWS) --out $(TOP_BUDGET_VIEWS) --corners $(TOP_VIEW_CORNERS)
+	python3 scripts/budget_views.py --views $(TOP_FLOW_VIEWS) --out $(TOP_BUDGET_VIEWS) --corners $(TOP_VIEW_CORNERS)
 
 # Every stage reads the settings, the constraints and the slice's views
 TOP_STAGE_INPUTS := $(TOP_SETUP) $(TOP_SLICE_FILES) $(TOP_BUDGET_FILES)
@@ -46,9 +57,6 @@ route-top: $(TOP_RESULTS)/5_2_route.odb
 final-top: $(TOP_RESULTS)/6_final.odb
 gds-top: $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/$(TOP_RELEASE_STAGE).gds
 
-# The slice's views record its insertion delay beside each timing view
-$(SLICE_VIEWS)/$(SLICE)_%_insertion.tcl: $(SLICE_VIEWS)/$(SLICE)_%.lib ;
-
 # Write interim slice views at each corner in a session of its own
 # With several corners loaded, every view would take the slow corner's clock-to-output.
 $(BUILD)/$(TOP)/views.sha: $(SLICE_RESULTS)/$(TOP_SLICE_STAGE).odb FORCE
@@ -67,7 +75,7 @@ $(call TOP_VIEW_FILES,$(BUILD)/$(TOP)/views) &: $(BUILD)/$(TOP)/views.sha
 # Placed on the budget views, the top's tree came 59 ps later at SS and its leaf outputs took more
 # than twice the hold buffers; the misses that the budget views remove are a few ps, which the
 # repair after global routing closes.
-$(TOP_RESULTS)/%.odb: export SLICE_VIEWS = $(abspath $(TOP_SLICE_VIEWS))
+$(TOP_RESULTS)/%.odb: export SLICE_VIEWS = $(abspath $(TOP_FLOW_VIEWS))
 $(TOP_RESULTS)/5_1_global_route.odb $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/6_final.odb: \
   export SLICE_VIEWS = $(abspath $(TOP_BUDGET_VIEWS))
 
