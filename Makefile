@@ -259,14 +259,14 @@ equiv-slice: $(SLICE_RESULTS)/3_place.odb
 # die's scan outputs, so every slice input is driven as in the RTL and only scan_out differs,
 # which the proof leaves out.
 TOP_EQUIV := $(BUILD)/equiv
-TOP_EQUIV_NETLIST ?= $(TOP_RESULTS)/6_final.v
+TOP_EQUIV_NETLIST ?= $(TOP_RESULTS)/$(TOP_RELEASE_STAGE).v
 
-equiv-top: $(TOP_RESULTS)/6_final.v
+equiv-top: $(TOP_RESULTS)/$(TOP_RELEASE_STAGE).v
 	mkdir -p $(TOP_EQUIV)
 	$(call prove,$(TOP),$(TOP_EQUIV)/$(TOP),$(TOP_RTL),$(abspath $(TOP_EQUIV_NETLIST)),$(abspath $(TOP_SYNTH)/stages),scan_out,scan_en 0,$(TOP_MACROS),,$(SLICE))
 
 # Show that the proof fails on a copy whose second slice takes its scan inputs from the die's
-test-equiv-top: $(TOP_RESULTS)/6_final.v
+test-equiv-top: $(TOP_RESULTS)/$(TOP_RELEASE_STAGE).v
 	mkdir -p $(BUILD)/equiv
 	python3 scripts/scan_link.py $< u_slice_1 scan_in scan_in $(BUILD)/equiv/$(TOP)_bad.v
 	@if $(MAKE) --no-print-directory equiv-top TOP_EQUIV=$(BUILD)/equiv/bad TOP_EQUIV_NETLIST=$(BUILD)/equiv/$(TOP)_bad.v \

@@ -5,7 +5,7 @@ X_SIM := $(BUILD)/x_sim
 SIM_THREADS ?= 2
 SIM_TIMEOUT ?= 1800
 SCAN_SLICE_STAGE ?= 6_final
-SCAN_TOP_STAGE ?= 6_final
+SCAN_TOP_STAGE ?= $(TOP_RELEASE_STAGE)
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 MEMORY_MODELS := $(sort $(wildcard rtl/models/*.v))
 
