@@ -84,6 +84,8 @@ help:
 	@echo "handoff-top          the top's GDS, netlist, SPEF and constraints"
 	@echo "handoff              every hand-off view of both levels, gathered with a file list"
 	@echo "compare-views        each level's SS timing view against its own routed timing"
+	@echo "check-handoff-constraints  each level's slack under the hand-off constraints against the project's"
+	@echo "test-handoff-constraints   show that the comparison fails on a changed port delay"
 	@echo "signoff              every level to GDS, whole sign-off of each, and the project's own checks"
 	@echo "validate             read every sign-off configuration"
 	@echo "model                run the protocol models"

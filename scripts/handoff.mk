@@ -32,7 +32,7 @@ $(HANDOFF)/$(1): $(2)
 HANDOFF_FILES += $(1)=$(2)
 endef
 
-# Take each level's layout, netlist, parasitics, abstract, timing views and constraints
+# Take each level's layout, netlist, parasitics, abstract and timing views
 # One extraction with the kit's one set of RC rules serves every corner, so each level has one SPEF.
 define handoff_level
 $(eval $(call handoff_file,$(1)/$(1).gds,$(2)/6_final.gds))
@@ -41,11 +41,93 @@ $(eval $(call handoff_file,$(1)/$(1).spef,$(2)/6_final.spef))
 $(eval $(call handoff_file,$(1)/$(1).lef,$(3)/$(1).lef))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_file,$(1)/$(1)_$(corner).lib,$(3)/$(1)_$(corner).lib)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_file,$(1)/$(1)_$(corner)_insertion.tcl,$(3)/$(1)_$(corner)_insertion.tcl)))
-$(foreach mode,func shift,$(eval $(call handoff_file,$(1)/$(1)_$(mode).sdc,constraints/$(1)/$(mode).sdc)))
 endef
 
 $(eval $(call handoff_level,$(SLICE),$(SLICE_RESULTS),$(SLICE_VIEWS)))
 $(eval $(call handoff_level,$(TOP),$(TOP_RESULTS),$(TOP_VIEWS)))
+
+# ==== Hand-off constraints ====
+# Each level's constraints with the helper's reference register resolved, one file for each mode
+# and corner. The helper picks a different register at SS, TT and FF, so one file can't hold them.
+# Sessions run in openroad, as sign-off's timing does, because the layout tool takes the helper's
+# other branch and picks another register from the same layout.
+HANDOFF_MODES := func shift
+HANDOFF_TIMER := openroad -threads $(THREADS) -no_splash -no_init -exit
+HANDOFF_CHECK := $(BUILD)/handoff_check
+HANDOFF_CHECK_CORNERS := SS TT FF
+HANDOFF_LIMIT := 0.5
+HANDOFF_SESSION := scripts/handoff_session.tcl
+HANDOFF_INPUTS_$(SLICE) := $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.spef $(SLICE_SETUP)
+HANDOFF_INPUTS_$(TOP) := $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.spef $(TOP_SETUP) $(TOP_SLICE_FILES)
+
+$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/6_final.odb ;
+
+.PHONY: check-handoff-constraints test-handoff-constraints
+handoff: check-handoff-constraints
+
+# Run a session on a routed level: $(call handoff_timer,level,script,corner,sdc,output)
+define handoff_timer
+DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(BUILD)/$(1)/results) \
+  LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) HANDOFF_CORNER=$(3) \
+  HANDOFF_SDC=$(abspath $(4)) HANDOFF_SDC_NAME=$(4) HANDOFF_OUTPUT=$(abspath $(5)) $(HANDOFF_TIMER) $(2)
+endef
+
+# Resolve one level's constraints and time both versions: $(call handoff_constraints,level,mode,corner)
+define handoff_constraints
+$(BUILD)/$(1)/handoff_constraints/$(1)_$(2)_$(3).sdc: constraints/$(1)/$(2).sdc $(HANDOFF_INPUTS_$(1)) $(HANDOFF_SESSION) \
+  scripts/handoff_constraints.tcl
+	mkdir -p $$(@D)
+	$$(call handoff_timer,$(1),scripts/handoff_constraints.tcl,$(3),$$<,$$@) > $$@.log 2>&1 || { tail -n 20 $$@.log; exit 1; }
+	@grep -E "^(Resolving|clk at|Wrote)" $$@.log
+
+$(HANDOFF_CHECK)/$(1)_$(2)_$(3)_project.txt: constraints/$(1)/$(2).sdc $(HANDOFF_INPUTS_$(1)) $(HANDOFF_SESSION) scripts/handoff_timing.tcl
+	mkdir -p $$(@D)
+	$$(call handoff_timer,$(1),scripts/handoff_timing.tcl,$(3),$$<,$$@) > $$@.log 2>&1 || { tail -n 20 $$@.log; exit 1; }
+	@grep -E "^(Timing|Worst)" $$@.log
+
+$(HANDOFF_CHECK)/$(1)_$(2)_$(3)_handoff.txt: $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc $(HANDOFF_INPUTS_$(1)) $(HANDOFF_SESSION) \
+  scripts/handoff_timing.tcl
+	mkdir -p $$(@D)
+	$$(call handoff_timer,$(1),scripts/handoff_timing.tcl,$(3),$$<,$$@) > $$@.log 2>&1 || { tail -n 20 $$@.log; exit 1; }
+	@grep -E "^(Timing|Worst)" $$@.log
+
+$(eval $(call handoff_file,$(1)/$(1)_$(2)_$(3).sdc,$(BUILD)/$(1)/handoff_constraints/$(1)_$(2)_$(3).sdc))
+endef
+
+$(foreach level,$(SLICE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_constraints,$(level),$(mode),$(corner))))))
+
+HANDOFF_COMPARISONS := $(foreach level,$(SLICE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+  $(level):$(mode):$(corner))))
+handoff_report = $(HANDOFF_CHECK)/$(subst :,_,$(1))_$(2).txt
+
+# Compare the worst and every port's slack under both versions of the constraints
+check-handoff-constraints: $(foreach run,$(HANDOFF_COMPARISONS),$(call handoff_report,$(run),project) $(call handoff_report,$(run),handoff))
+	@echo "Slack under the project's constraints against the hand-off's, limit $(HANDOFF_LIMIT) ps"
+	@tclsh scripts/handoff_compare.tcl $(HANDOFF_LIMIT) \
+	  $(foreach run,$(HANDOFF_COMPARISONS),"$(subst :, ,$(run))" $(call handoff_report,$(run),project) $(call handoff_report,$(run),handoff)) \
+	  > $(HANDOFF_CHECK)/compare.txt; status=$$?; cat $(HANDOFF_CHECK)/compare.txt; exit $$status
+
+# Show that the comparison fails on a hand-off copy with one port delay changed by 1 ps
+HANDOFF_BAD := $(HANDOFF_CHECK)/bad
+test-handoff-constraints: $(HANDOFF_CHECK)/$(SLICE)_func_SS_project.txt $(HANDOFF)/$(SLICE)/$(SLICE)_func_SS.sdc
+	mkdir -p $(HANDOFF_BAD)
+	rm -f $(HANDOFF_BAD)/handoff.txt
+	sed 's/-max 280 \[get_ports mirror\]$$/-max 281 [get_ports mirror]/' $(HANDOFF)/$(SLICE)/$(SLICE)_func_SS.sdc \
+	  > $(HANDOFF_BAD)/$(SLICE)_func_SS.sdc
+	@test "$$(diff $(HANDOFF)/$(SLICE)/$(SLICE)_func_SS.sdc $(HANDOFF_BAD)/$(SLICE)_func_SS.sdc | grep -c '^>')" = 1 \
+	  || { echo "FAIL: the bad case does not change exactly one line"; exit 1; }
+	$(call handoff_timer,$(SLICE),scripts/handoff_timing.tcl,SS,$(HANDOFF_BAD)/$(SLICE)_func_SS.sdc,$(HANDOFF_BAD)/handoff.txt) \
+	  > $(HANDOFF_BAD)/handoff.log 2>&1 || { tail -n 20 $(HANDOFF_BAD)/handoff.log; exit 1; }
+	@if tclsh scripts/handoff_compare.tcl $(HANDOFF_LIMIT) "$(SLICE) func SS bad" \
+	  $(HANDOFF_CHECK)/$(SLICE)_func_SS_project.txt $(HANDOFF_BAD)/handoff.txt > $(HANDOFF_BAD)/compare.txt 2>&1; then \
+	  cat $(HANDOFF_BAD)/compare.txt; echo "FAIL: the comparison passed a changed port delay"; exit 1; \
+	fi
+	@cat $(HANDOFF_BAD)/compare.txt
+	@grep -q "^DIFFERS: $(SLICE) func SS bad: mirror setup" $(HANDOFF_BAD)/compare.txt \
+	  || { echo "FAIL: the comparison failed without naming mirror"; exit 1; }
+	@echo "The comparison caught the changed delay at mirror"
+# ==== End of hand-off constraints ====
 
 # List every file with its size, checksum and source
 $(HANDOFF)/files.txt: $(addprefix $(HANDOFF)/,$(foreach file,$(HANDOFF_FILES),$(firstword $(subst =, ,$(file)))))
