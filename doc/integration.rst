@@ -560,10 +560,11 @@ the start of their SHA-256 and the build file each was copied from.
    * - ``wbd.spef``, ``wbd_slice.spef``
      - parasitics of the level's own wires
      - each level's final stage
-   * - ``wbd_func.sdc``, ``wbd_shift.sdc``, ``wbd_slice_func.sdc``,
-       ``wbd_slice_shift.sdc``
-     - constraints of each mode
-     - written by hand, in ``constraints/``
+   * - ``wbd_<mode>_<corner>.sdc``, ``wbd_slice_<mode>_<corner>.sdc``
+     - constraints of ``func`` and ``shift``, one file for each of SS, TT
+       and FF, with the reference register named
+     - ``scripts/handoff_constraints.tcl`` from the constraints in
+       ``constraints/``, on the routed level at that corner
    * - ``files.txt``
      - the list of the files above
      - ``make handoff``
@@ -586,10 +587,33 @@ SRAM pin or from an SRAM to a port, so the arcs rest on the kit's cell
 libraries at their own corner. The SRAMs' clock pins do load the clock tree,
 so the insertion delays carry a small share of the typical view.
 
-Both SDC files of each level source the sign-off command's helper
-(``/opt/signoff/sdc.tcl``) to find the register nearest the mean clock
-arrival, which every budget counts from. Read them where that helper is
-installed.
+Every port budget counts from the register nearest the mean clock arrival.
+The project's own constraints find that register with the sign-off
+command's helper (``/opt/signoff/sdc.tcl``) when they are read. The hand-off
+constraints source no file and name the register with ``-reference_pin``
+instead. Sign-off times one corner in each session, and the helper picks
+its register against the corner that is loaded, so the register differs
+between SS, TT and FF and between the two modes. A register taken at SS
+can lie some picoseconds from the mean at FF. Each hand-off file therefore
+holds one mode at one corner, and you read the file of the corner that you
+time, with the clocks propagated. A reference pin was
+chosen over a fixed arrival time because your timer then takes the
+register's arrival from its own delay calculation, in step with the
+registers that it checks, and because a fixed time would need separate
+early and late figures for the 5% derates. Apart from its title line and
+the register, each file is the project's own.
+
+``make check-handoff-constraints``, which ``make handoff`` runs, times each
+routed level in both modes at SS, TT and FF, once with the project's
+constraints and once with the hand-off files, and fails where the worst
+setup or hold slack or the slack at any port differs by more than 0.5 ps,
+or where a port is missing. On the release build every comparison matched
+to 0.000 ps (commit ``671e8d1``, ``make check-handoff-constraints``).
+``make test-handoff-constraints`` moves the delay of the slice's ``mirror``
+input by 1 ps in a copy and shows that the comparison then fails at that
+port. Note that in the same run the slice's worst hold slack at FF in
+``func`` is -0.30 ps on the hand-off SPEF, where sign-off, which extracts
+its own parasitics, found +0.3 ps (run record *Release 1.0*).
 
 The views at SS were compared with each level's own routed timing under the
 same constraints (``make compare-views``). The slice's view matches at every
