@@ -148,8 +148,10 @@ although the scan links carry a sixth of what they did.
      - 719
      - 231
 
-Builds of the same inputs with small changes gave 5,315 to 13,385 hold
-buffers, most of the spread on the leaf outputs. Each leaf output's hold
+The two builds gave 7,123 and 8,861 hold buffers, most of the difference
+on the leaf outputs. (An earlier version of this record gave 5,315 to
+13,385 for builds with small changes, without naming them, so that range
+is withdrawn.) Each leaf output's hold
 check is taken against the register that the constraints pick as the mean
 arrival, so its count follows the slices' clock offset from that register at
 FF (up to 15 ps either way after the tree is trimmed) and the derated tree
