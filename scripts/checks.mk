@@ -60,3 +60,73 @@ ir-map-top:
 	  python3 scripts/ir_map.py --voltages $(IR_LAYERS_RUN)/ir/$$net.voltage.csv --def $(TOP_RESULTS)/6_final.def \
 	    --net $$net --png $(CHECKS)/ir_map_$$net.png | tee $(CHECKS)/ir_map_$$net.txt || exit 1; \
 	done
+
+# Sort the top's hold buffers by path class at a stage
+# The targets read a saved stage without rebuilding it, so that their own thread count stays out of
+# the stages' content stamps.
+HOLD_STAGE ?= 6_final
+HOLD_THREADS ?= 4
+.PHONY: hold-buffers-top test-hold-buffers
+
+hold-buffers-top test-hold-buffers: THREADS := $(HOLD_THREADS)
+
+hold-buffers-top:
+	mkdir -p $(CHECKS)
+	SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) $(call layout_check,$(TOP),scripts/hold_buffers.tcl,$(HOLD_STAGE),) \
+	  2>&1 | tee $(CHECKS)/hold_buffers_$(HOLD_STAGE).txt
+
+# Show that the sort fails on a hold buffer that reaches no path
+test-hold-buffers:
+	mkdir -p $(CHECKS)
+	@if SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
+	  $(call layout_check,$(TOP),scripts/hold_buffers.tcl,$(HOLD_STAGE),$(abspath tests/cases/hold_buffer_open.tcl)) \
+	  > $(CHECKS)/hold_buffers_open.log 2>&1; then \
+	  echo "FAIL: the hold buffer sort passed a buffer that reaches no path"; exit 1; \
+	fi
+	@grep "^UNCLASSED: hold_case" $(CHECKS)/hold_buffers_open.log \
+	  || { echo "FAIL: the hold buffer sort stopped without naming the open buffer"; exit 1; }
+	@echo "The hold buffer sort caught the buffer that reaches no path"
+
+# Hold timing of the top at FF as the routing repair saw it and as sign-off times it
+# The global route stage reads its constraints on the clock stage's database before any wires are
+# estimated, so its reference register is found by loading that database in the same way. OpenROAD
+# reads only the sign-off run's own database, so the sign-off session names it.
+HOLD := $(BUILD)/hold
+HOLD_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+HOLD_PATHS ?= leaf5_data[108] u_fill.head_data[86]$$_DFF_P_/D u_crossbar.g_slice[0].stationed_data[75]$$_DFF_P_/SI \
+  u_crossbar.g_slice[2].stationed_data[195]$$_DFF_P_/D
+HOLD_FLOW_ENV = HOLD_OUT=$(abspath $(HOLD)) HOLD_SESSION=flow SLICE_VIEWS=$(abspath $(TOP_BUDGET_VIEWS))
+HOLD_SIGNOFF_ENV = HOLD_OUT=$(abspath $(HOLD)) HOLD_SESSION=signoff SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
+  HOLD_DATABASE=$(HOLD_SIGNOFF)/layout/final.odb HOLD_PARASITICS=$(HOLD_SIGNOFF)/parasitics/FF.spef \
+  HOLD_COMPARE=$(HOLD_SIGNOFF)/timing/func/FF/sta.tsv DESIGN_NAME=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) \
+  RESULTS_DIR=$(abspath $(TOP_RESULTS)) CHECK_STAGE=6_final LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS))
+.PHONY: hold-timing-top test-hold-timing
+
+hold-timing-top test-hold-timing: THREADS := $(HOLD_THREADS)
+
+hold-timing-top:
+	mkdir -p $(HOLD)
+	reference=$$($(HOLD_FLOW_ENV) HOLD_NAME=global_route_load HOLD_PARASITICS=placement \
+	  $(call layout_check,$(TOP),scripts/hold_timing.tcl,4_cts,) 2>&1 | tee $(HOLD)/global_route_load.log \
+	  | sed -n 's/^Reference register, as the helper chose it: //p') || exit 1; \
+	test -n "$$reference" || { echo "FAIL: no reference register found for the global route stage"; exit 1; }; \
+	$(HOLD_FLOW_ENV) HOLD_NAME=global_route HOLD_PARASITICS=global_routing HOLD_REFERENCE="$$reference" \
+	  HOLD_COMPARE=$(HOLD_SIGNOFF)/timing/func/FF/sta.tsv HOLD_PATHS='$(HOLD_PATHS)' \
+	  $(call layout_check,$(TOP),scripts/hold_timing.tcl,5_1_global_route,) 2>&1 | tee $(HOLD)/global_route.log
+	$(HOLD_SIGNOFF_ENV) HOLD_NAME=signoff HOLD_PATHS='$(HOLD_PATHS)' \
+	  openroad -threads $(HOLD_THREADS) -no_splash -exit scripts/hold_timing.tcl 2>&1 | tee $(HOLD)/signoff.log
+	HOLD_OUT=$(abspath $(HOLD)) HOLD_SESSION=flat HOLD_NAME=flat SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
+	  $(call layout_check,$(TOP),scripts/hold_timing.tcl,6_final,) 2>&1 | tee $(HOLD)/flat.log
+	grep -h "^Hold timing\|^Reference\|^Clock at\|^Worst\|^Terms\|^50 worst" $(HOLD)/global_route_load.log \
+	  $(HOLD)/global_route.log $(HOLD)/signoff.log $(HOLD)/flat.log | tee $(HOLD)/summary.txt
+
+# Show that the sign-off session fails without the sign-off run's parasitics
+test-hold-timing:
+	mkdir -p $(HOLD)/bad
+	@if $(subst $(HOLD_SIGNOFF)/parasitics,$(abspath $(HOLD))/bad,$(HOLD_SIGNOFF_ENV)) HOLD_NAME=bad \
+	  openroad -threads $(HOLD_THREADS) -no_splash -exit scripts/hold_timing.tcl > $(HOLD)/bad/signoff.log 2>&1; then \
+	  echo "FAIL: the sign-off session ran without parasitics"; exit 1; \
+	fi
+	@grep "missing input .*FF.spef" $(HOLD)/bad/signoff.log \
+	  || { echo "FAIL: the sign-off session stopped without naming the missing parasitics"; exit 1; }
+	@echo "The sign-off session stopped on the missing parasitics"
