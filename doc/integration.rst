@@ -111,6 +111,15 @@ The channels between the slices are 4.32 to 4.54 um wide and hold no rows.
 The fill gap between the two bank pairs is 35.87 um wide and lies under the
 fill pins. The floorplan document derives these sizes.
 
+The lowest row of cells starts on the south edge of the block. Its VSS rail
+on M1 and M2, the via stacks that join that rail to the M5 supply straps, and
+the layouts of the cells in the row therefore reach up to 23 nm below the
+outline, in the GDS and in the LEF's obstruction. Keep 23 nm of space, on
+every layer from the wells up to M5, between the block's south edge and any
+shape of yours. Nothing else lies outside the outline: the M9 straps end on
+it (release 1.0.1), and ``make check-outline`` lists every shape that
+reaches past it.
+
 Pins
 ----
 
@@ -505,26 +514,30 @@ First functional budgets and Revision from the first flat run.
 Sign-off status
 ---------------
 
-Release 1.0 is commit ``b3e7b96``. In its release run, the sign-off
-command gave ``SIGNOFF PASS`` for ``wbd_slice`` and ``SIGNOFF PASS`` for ``wbd``,
-with the release bars, and every check of the project's own passed: flat
-timing of the top with all four slices in both modes at SS and FF, every
-slice port inside the slice's budgets, the clock across the levels,
-utilization, the SLVT share, the scan shift of every chain, the four-state
-reset check and the summed IR drop. The run record *Release 1.0* gives the
-report lines and figures.
+Release 1.0.1 is commit ``1922f50``. It is release 1.0 (commit ``b3e7b96``)
+with the top's M9 strap ends cut back to the outline by a metal-only ECO,
+and with hand-off constraints and timing views that stand alone. The top's
+ECO stage (``6_1_eco``) is what you receive. The configuration
+``signoff/wbd-1.0.1.toml`` judges it, because only that one compares it
+with the routed top of release 1.0: netlist, clock tree, placement, cells,
+pins and every layer below M9 unchanged. In the release run the sign-off
+command gave ``SIGNOFF PASS`` for ``wbd_slice`` and for ``wbd-1.0.1``, with
+the release bars. The run record *Release 1.0.1* gives the report lines,
+the figures and the project's own checks.
 
-Two items stay open, and both are on the pending list:
+These items stay open, and both are on the pending list:
 
-* The top's timing view at SS is 7.85 ps optimistic on a falling
-  ``desc_valid`` (see Hand-off files).
+* The top's lowest row reaches up to 23 nm below the outline (see Outline
+  and bands), so ``make check-outline`` fails on the top.
 * One slice control mutant survives, because it differs only under a reset
   shorter than the specified minimum.
 
 The slice's hold margin at FF in its own sign-off is +0.3 ps, on its
-``scan_in`` inputs, and its worst port in flat timing has 0.9 ps of margin
-against its budget. Both are met, but leave you little room if you reuse
-the slice under other constraints.
+``scan_in`` inputs. Timed on the hand-off SPEF, which the layout's own
+extraction wrote, the same check reads -0.30 ps in functional mode, because
+sign-off extracts the layout again with its own tool. Its worst port in
+flat timing has 0.9 ps of margin against its budget. Keep these in mind if
+you time the slice under other constraints or parasitics.
 
 Hand-off files
 --------------
