@@ -26,6 +26,9 @@ $(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_VIEWS)/model/$(TOP)_%.lib scripts/pad_view.py
 	python3 scripts/pad_view.py --model $< --margins $(TOP_VIEWS)/model/$(TOP)_$*_margins.txt --out $@
 
 $(TOP_VIEWS)/$(TOP)_%_insertion.tcl: $(TOP_VIEWS)/model/$(TOP)_%.lib ;
+
+# Keep the written models, which make would otherwise delete as intermediate files
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/model/$(TOP)_$(corner).lib $(SLICE_VIEWS)/model/$(SLICE)_$(corner).lib)
 $(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/model/$(TOP)_SS.lib ;
 
 # Gather a copy of every hand-off file: $(call handoff_file,name in the package,source)
@@ -158,7 +161,7 @@ check-outline: $(HANDOFF)/files.txt
 # Show that the outline check fails on a slice abstract with one pin moved across its west edge
 test-check-outline: $(HANDOFF)/files.txt
 	mkdir -p $(HANDOFF)/bad
-	awk '/^  PIN / { pin = 1 } pin && /RECT/ && !moved { sub(/RECT[^;]*;/, "RECT -0.5 1.0 0.1 1.2 ;"); moved = 1 } { print }' \
+	awk '/^  PIN / { pin = 1 } pin && $$1 == "RECT" && !moved { sub(/RECT[^;]*;/, "RECT -0.5 1.0 0.1 1.2 ;"); moved = 1 } { print }' \
 	  $(HANDOFF)/$(SLICE)/$(SLICE).lef > $(HANDOFF)/bad/$(SLICE).lef
 	$(call bad_case,$(PYTHON_EXE) scripts/check_outline.py --lef $(HANDOFF)/bad/$(SLICE).lef --macro $(SLICE),\
 	  $(HANDOFF)/bad/outline.log,"OUTLINE MISSED: $(SLICE) LEF pin shapes on M[0-9]: 1 reach up to 500 nm")
