@@ -37,6 +37,7 @@ SCAN_SLICE_NETLIST := $(SLICE_RESULTS)/$(SCAN_SLICE_STAGE).v
 
 scan-sim-slice: $(SLICE_RESULTS)/$(SCAN_SLICE_STAGE).odb
 	rm -rf $(SCAN_SIM)/$(SLICE) $(SCAN_SIM)/$(SLICE)_cut
+	mkdir -p $(SCAN_SIM)
 	$(call scan_shift,$(SCAN_SLICE_NETLIST),$(SCAN_SIM)/$(SLICE),)
 	$(call run_usage,$(SCAN_SIM)/$(SLICE))
 	@echo "Bad case: chain 3 cut in a copy of the netlist"
@@ -52,6 +53,7 @@ SCAN_TOP_BLOCK := -block $(SLICE)=$(SCAN_SLICE_NETLIST)
 
 scan-sim-top: $(TOP_RESULTS)/$(SCAN_TOP_STAGE).odb $(SLICE_RESULTS)/$(SCAN_SLICE_STAGE).odb
 	rm -rf $(SCAN_SIM)/$(TOP) $(SCAN_SIM)/$(TOP)_cut
+	mkdir -p $(SCAN_SIM)
 	$(call scan_shift,$(SCAN_TOP_NETLIST),$(SCAN_SIM)/$(TOP),$(SCAN_TOP_BLOCK))
 	$(call run_usage,$(SCAN_SIM)/$(TOP))
 	@echo "Bad case: chain 5 cut in a copy of the netlist"
