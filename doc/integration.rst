@@ -514,7 +514,7 @@ First functional budgets and Revision from the first flat run.
 Sign-off status
 ---------------
 
-Release 1.0.1 is commit ``1922f50``. It is release 1.0 (commit ``b3e7b96``)
+Release 1.0.1 is commit ``4f13fec``. It is release 1.0 (commit ``b3e7b96``)
 with the top's M9 strap ends cut back to the outline by a metal-only ECO,
 and with hand-off constraints and timing views that stand alone. The top's
 ECO stage (``6_1_eco``) is what you receive. The configuration
@@ -700,11 +700,9 @@ its slew.
 Shift mode gives the same figures as functional mode at every corner. The
 top's optimism lay at the falling ``desc_valid`` at every corner, the slice's
 at its inputs from the writer's rounding. The worst pessimism lies at outputs,
-from table interpolation. The figures before come from ``make compare-views``
-at commit ``d0e51ba`` on the release build's views, and those after from
-commit ``f9fcd77``, both on the release build's routed levels. In the run
-after, the top's view was written from its release layout with the slice's
-new views loaded.
+from table interpolation. The figures before come from the views of release
+1.0, and those after from the release 1.0.1 run (``make compare-views`` in
+its clean clone).
 
 To time the block flat with the chip, read both netlists, link ``wbd``, read
 ``wbd.spef``, and read ``wbd_slice.spef`` once for each of the four slice

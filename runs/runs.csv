@@ -46,3 +46,6 @@ date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-25,wbd,signoff,0cdf072,57.9,0,9.0,,0,,second closure run; SIGNOFF PASS; port skew 31.4 ps SS; IR 1.79% VDD 1.76% VSS; 314.2 mW; 7407 hold buffers; all own checks pass
 2026-12-25,wbd_slice,signoff,086049e,68.4,0,0.3,,0,,record run of the release design (SRAM clock gates) from a clean clone; SIGNOFF PASS; IR 0.49% VDD 0.56% VSS; 43.3 mW
 2026-12-25,wbd,signoff,086049e,58.0,0,11.0,,0,,record run of the release design; SIGNOFF PASS; port skew 28.6 ps SS; IR 1.33% VDD 1.31% VSS; 254.4 mW; 11316 hold buffers
+2026-12-26,wbd,signoff,1922f50,58.0,0,11.0,,0,,record run of configuration wbd-1.0.1 on the strap-end ECO stage; every check passed but levels (no slice run in that folder); power ir levels rerun with --record: 254.4 mW
+2026-12-26,wbd_slice,signoff,1922f50,68.4,0,0.3,,0,,release 1.0.1 run (make signoff --release from a clean clone); SIGNOFF PASS 29; IR 0.49% VDD 0.56% VSS; 43.2 mW
+2026-12-26,wbd,signoff,1922f50,58.0,0,11.0,,0,,release 1.0.1 run, configuration wbd-1.0.1 on the ECO stage; SIGNOFF PASS 31; frozen 23 of 23; IR 1.33% VDD 1.30% VSS; 254.4 mW; 11316 hold buffers

@@ -19,13 +19,14 @@ Every figure below comes from the release 1.0.1 run
 (`runs/2026-12-26-release-1.0.1.rst`): `make signoff
 SIGNOFF_FLAGS=--release` from a clean clone of commit `1922f50`, with an
 empty build folder, then `make handoff` and `make compare-views` in the same
-clone. Slack, power and IR figures that pass through the SRAM views rest on
-typical-only models and are estimates.
+clone, and the scan shift checks again at `4f13fec`. Slack, power and IR
+figures that pass through the SRAM views rest on typical-only models and
+are estimates.
 
 | target | specification | measured |
 |---|---|---|
-| slice sign-off | `SIGNOFF PASS` | PASS, @SLICE_CHECKS@ checks, with `--release` |
-| top sign-off | `SIGNOFF PASS` | PASS, @TOP_CHECKS@ checks, with `--release` (configuration `wbd-1.0.1`) |
+| slice sign-off | `SIGNOFF PASS` | PASS, 29 checks, with `--release` |
+| top sign-off | `SIGNOFF PASS` | PASS, 31 checks, with `--release` (configuration `wbd-1.0.1`) |
 | clock, func, SS | 1.0 GHz, 5% OCV, 30 ps setup uncertainty | slice +68.4 ps, top +58.0 ps (on the slice's views) |
 | hold, FF | 10 ps uncertainty | slice +0.3 ps, top +11.0 ps |
 | flat timing, top and four slices | met in both modes at SS and FF | met: func setup +47.5 ps at SS, hold +6.7 ps at FF; shift met |
@@ -35,8 +36,8 @@ typical-only models and are estimates.
 | latency, descriptor to first strobe | at most 20 cycles | 16 |
 | clock across the levels | slices and their port registers within 30 ps of the shared mean | slices within 14.7 ps, port registers within 17.5 ps |
 | static IR drop, slice | 1.0% per rail | 0.49% VDD, 0.56% VSS |
-| static IR drop, top | 2.0% per rail | @TOP_IR@, at the slices' supply pins |
-| IR drop of both levels | 3% per rail | @TOTAL_IR@ |
+| static IR drop, top | 2.0% per rail | 1.33% VDD, 1.30% VSS, at the slices' supply pins |
+| IR drop of both levels | 3% per rail | 1.82% VDD, 1.86% VSS |
 | SLVT share | at most 28% at each level | 0% at both levels |
 | partition utilization | 52% at the floorplan, outline fixed at RTL freeze | 52.1% at the floorplan, 57.4% routed (at most 60%) |
 | die | strip about 5:1 | 833.814 x 173.61 um (4.80:1), 144,758 um2 |
@@ -48,8 +49,13 @@ typical-only models and are estimates.
 
 ## Releases
 
-Release 1.0.1 is commit `1922f50`, and it is the current release. It is
-release 1.0 with four corrections to its hand-off, and no cell moved:
+Release 1.0.1 is commit `4f13fec`, and it is the current release. Its
+design, flow and sign-off configurations are those of `1922f50`, where the
+release run was made. The commits between them add documents, records and
+the hold-buffer diagnosis, and mend two recipes that the run found broken
+in a clean build (the scan runs' folder and the outline check's bad case),
+whose targets were run again at `4f13fec`. Release 1.0.1 is release 1.0
+with four corrections to its hand-off, and no cell moved:
 
 - The top's M9 straps ran 9 nm past the die at both ends. A metal-only ECO
   on the routed top of 1.0 (`flow/wbd/eco.tcl`, stage `6_1_eco`, run by
@@ -72,8 +78,8 @@ configuration holds it to the routed top of 1.0: netlist, clock tree,
 placement, cells, pins, pin order, outline and every layer below M9
 unchanged, no cell added, removed, resized or moved, and no net changed
 but the two supplies. `signoff/wbd.toml` judges the final stage, and make
-still rebuilds that stage of 1.0 first. The frozen design's RTL and layout
-scripts are those of 1.0.
+still rebuilds that stage of 1.0 first, from the RTL and the layout scripts
+of 1.0.
 
 Release 1.0 is commit `b3e7b96` (`runs/2026-12-25-release.rst`).
 
