@@ -569,10 +569,12 @@ the start of their SHA-256 and the build file each was copied from.
    * - ``wbd.v``, ``wbd_slice.v``
      - routed netlist with scan, clock tree, buffers, tap and fill cells. In
        ``wbd.v`` each slice is an instance of ``wbd_slice``.
-     - each level's final stage
+     - the slice's final stage and the top's strap-end ECO stage, whose
+       netlist is that of its final stage
    * - ``wbd.spef``, ``wbd_slice.spef``
      - parasitics of the level's own wires
-     - each level's final stage
+     - each level's final stage, whose signal wires the top's ECO leaves
+       as they are
    * - ``wbd_<mode>_<corner>.sdc``, ``wbd_slice_<mode>_<corner>.sdc``
      - constraints of ``func`` and ``shift``, one file for each of SS, TT
        and FF, with the reference register named
