@@ -99,8 +99,8 @@ and each stands within 0.3 um of its pin column.
 The band's lowest row starts on the die's south edge. The cells' layouts
 and the VSS rail are centred on a row edge, so that row, its rail and the
 via stacks on the rail reach up to 23 nm below the die, which the outline
-check of the hand-off reports. Starting the rows one row above the edge,
-with the band one row taller, removes this in the next layout of the top.
+check of the hand-off reports. Only a floorplan whose rows start inside the
+die removes this, in the next layout of the top.
 
 Because no regular M5 strap may stand in a leaf column, each leaf column
 under a slice carries an M5 obstruction while the grid is built, and the
