@@ -13,3 +13,11 @@ proc make_core_rows {rows sites margin site} {
 proc build_clock_tree {max_skew args} {
   clock_tree_synthesis {*}$args -max_skew $max_skew
 }
+
+# Repair hold up to a margin, and no further
+# laypnr's hold repair by default keeps slack in hand beyond the margin at ends that already meet it;
+# -hold_missed_only stops that. OpenROAD's repair pads only the ends under the margin, so a move to it
+# drops the option.
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
