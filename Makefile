@@ -313,9 +313,8 @@ SIGNOFF_CHECKS := equiv-top test-equiv-top flat-timing test-flat-timing clock-le
   scan-sim-slice scan-sim-top x-sim
 
 # SIGNOFF_FLAGS=--record adds both runs to runs/signoff.csv
-# The released top is the ECO stage, which its own configuration judges against the final stage.
 SIGNOFF_FLAGS ?=
-TOP_SIGNOFF := signoff/$(TOP)-1.0.1.toml
+TOP_SIGNOFF := signoff/$(TOP).toml
 SIGNOFF_PICTURES := picture-slice picture-top ir-map-top
 
 signoff: $(SLICE_HANDOFF) $(TOP_HANDOFF)

@@ -88,12 +88,13 @@ foreach inst [$block getInsts] {
 }
 puts "Clock branch buffers resized: $resized"
 
-# Read the constraints again on the built tree
-# Port budgets count from the registers' mean arrival, which exists only once the tree is built.
+# Read the constraints again on the built tree, with its wires estimated
+# Port budgets count from the register nearest the mean arrival, which exists only once the tree is
+# built, and only the wires' estimate puts the registers in their order.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints $::env(SDC_FILE)
 release_scan_enable scan_en 5
-estimate_parasitics -placement
 
 # Trim each slice's clock pin with whole buffers towards the top's mean arrival
 # The builder balances at one corner on its own estimates, which leaves a slice's registers up to
@@ -155,7 +156,7 @@ estimate_parasitics -placement
 set flow(setup_margin) 10
 set flow(hold_margin) 8
 repair_timing -setup -setup_margin $flow(setup_margin)
-repair_timing -hold -hold_margin $flow(hold_margin)
+repair_hold $flow(hold_margin)
 detailed_placement
 check_placement -verbose
 

@@ -40,8 +40,15 @@ set steps 16
 set die_width [expr {ceil((2 * $flow(edge_margin) + 4 * $slice_width + 3 * $flow(channel) + $steps * $site_width) \
   / $site_width) * $site_width}]
 puts [format "Die %.3f x %.3f um" $die_width $die_height]
+
+# Start the rows one row above the south edge and end them one row below the north edge
+# A row on the die's edge put its rail, the rail's vias and the cells' own layouts up to 23 nm
+# outside the die, and the grid's straps reached 9 nm past the core at both ends. The slices and
+# banks keep their heights above the die's edge, so the leaf band under the slices holds 19 rows
+# of the 20 that its height of leaf_rows gives. Macros are placed from the core's corner, so their
+# heights lose one row when passed on.
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_layout_rules
 
@@ -75,7 +82,7 @@ foreach inst $slices orient $orients {
 
 # Place the slices and check that their leaf pins stayed on the tracks
 foreach inst $slices orient $orients {
-  place_macro_at $inst [dict get $slice_x [$inst getName]] $slice_y $orient
+  place_macro_at $inst [dict get $slice_x [$inst getName]] [expr {$slice_y - $row_height}] $orient
   set box [[$inst findITerm {leaf0_data[0]}] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   if {abs($pin_x - [snap_to_track M5 $pin_x]) > 1e-4} {
@@ -95,10 +102,10 @@ set east_pair [expr {$centre + $flow(fill_gap) / 2.0}]
 # The MY bank goes on the first site at least 0.072 um east of its partner, since the banks'
 # widths are no whole number of sites.
 foreach {west_bank east_bank} $banks pair_x [list $west_pair $east_pair] {
-  place_macro_at $west_bank $pair_x $bank_y R0
+  place_macro_at $west_bank $pair_x [expr {$bank_y - $row_height}] R0
   set partner_east [expr {double([[$west_bank getBBox] xMax]) / $dbu}]
   set x [expr {ceil(($partner_east + 0.072) / $site_width) * $site_width}]
-  place_macro_at $east_bank $x $bank_y MY
+  place_macro_at $east_bank $x [expr {$bank_y - $row_height}] MY
 }
 set store_west [expr {double([[[lindex $banks 0] getBBox] xMin]) / $dbu}]
 set store_east [expr {double([[[lindex $banks 3] getBBox] xMax]) / $dbu}]

@@ -6,9 +6,20 @@ set step $::env(ROUTE_STEP)
 # Load the slow and the fast corner on the built tree
 set flow(corners) {SS FF}
 set ::clock_tree_built 1
-load_stage [expr {$step eq "global" ? "4_cts" : "5_1_global_route"}]
-set_propagated_clock [all_clocks]
-release_scan_enable scan_en 5
+read_platform
+read_db $::env(RESULTS_DIR)/[expr {$step eq "global" ? "4_cts" : "5_1_global_route"}].odb
+set_layout_rules
+
+# Read the constraints once the global routes give the wires
+# Port budgets count from the register nearest the registers' mean clock arrival. Read without
+# wires, the choice fell on one of the latest registers of the tree, 23.8 ps after the mean at FF,
+# and the repair padded the slices' leaf outputs against it with 8,032 hold buffers.
+proc read_routed_constraints {} {
+  estimate_parasitics -global_routing
+  read_constraints $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  release_scan_enable scan_en 5
+}
 
 # Leave a share of each layer free for the detailed router
 set_global_routing_layer_adjustment $flow(signal_layers) $flow(route_adjustment)
@@ -16,7 +27,7 @@ set_global_routing_layer_adjustment $flow(signal_layers) $flow(route_adjustment)
 if {$step eq "global"} {
   # Route globally and time on the routes
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -allow_congestion -verbose
-  estimate_parasitics -global_routing
+  read_routed_constraints
   stage_report global_route_before_repair {
     report_worst_slack -max
     report_worst_slack -min
@@ -33,7 +44,7 @@ if {$step eq "global"} {
     repair_design
   }
   repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 8
+  repair_hold 8
   detailed_placement
   with_output_to_variable route_messages {
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
@@ -74,7 +85,7 @@ if {[regexp {all have free tracks} $text] || ![regexp {GRT-90} $text]} {
 if {$short > 0} {
   error "the global route leaves $short gcell edges short of tracks, see $::env(REPORTS_DIR)/congestion.rpt"
 }
-estimate_parasitics -global_routing
+read_routed_constraints
 set_case_analysis 0 [get_ports scan_en]
 set worst [worst_slack -max]
 if {$worst < $flow(route_setup_floor)} {
@@ -96,7 +107,7 @@ foreach corner $flow(corners) {
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin $flow(routed_setup_margin)
-repair_timing -hold -hold_margin $flow(routed_hold_margin)
+repair_hold $flow(routed_hold_margin)
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -verbose 1

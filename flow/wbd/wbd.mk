@@ -44,7 +44,7 @@ TOP_STAGE_INPUTS := $(TOP_SETUP) $(TOP_SLICE_FILES) $(TOP_BUDGET_FILES)
 # The slice's layout, once it exists, goes into the top's GDS as a child cell
 SLICE_GDS := $(SLICE_RESULTS)/6_final.gds
 
-.PHONY: views-top-slice floorplan-top place-top clock-top global-route-top route-top final-top eco-top gds-top \
+.PHONY: views-top-slice floorplan-top place-top clock-top global-route-top route-top final-top gds-top \
   picture-top congestion-top check-targets-top test-targets-top early-top-place check-power-sources \
   timing-top layout-top clean-top
 
@@ -55,7 +55,7 @@ clock-top: $(TOP_RESULTS)/4_cts.odb
 global-route-top: $(TOP_RESULTS)/5_1_global_route.odb
 route-top: $(TOP_RESULTS)/5_2_route.odb
 final-top: $(TOP_RESULTS)/6_final.odb
-gds-top: $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/$(TOP_RELEASE_STAGE).gds
+gds-top: $(TOP_RESULTS)/6_final.gds
 
 # Write interim slice views at each corner in a session of its own
 # With several corners loaded, every view would take the slow corner's clock-to-output.
@@ -117,22 +117,10 @@ $(BUILD)/$(TOP)/final.sha: $(TOP_RESULTS)/5_2_route.odb FORCE
 $(TOP_RESULTS)/6_final.odb: $(BUILD)/$(TOP)/final.sha
 	$(call layout,$(TOP),finish,$(TOP_NETLIST),$(TOP_SDC))
 
-# Cut the M9 strap ends back to the die on the routed top, a metal-only ECO of release 1.0.1
-# The straps ran 9 nm past the die at both ends. The ECO moves no cell and touches no signal
-# wire, so the final stage's netlist and parasitics stay valid for its database.
-TOP_RELEASE_STAGE := 6_1_eco
-
-$(BUILD)/$(TOP)/eco.sha: $(TOP_RESULTS)/6_final.odb FORCE
-	@$(STAMP) $@ "$(THREADS)" $< $(TOP_SETUP) flow/$(TOP)/eco.tcl
-
-$(TOP_RESULTS)/6_1_eco.odb: export ECO_START = 6_final
-$(TOP_RESULTS)/6_1_eco.odb: export ECO_NAME = 6_1_eco
-$(TOP_RESULTS)/6_1_eco.odb: $(BUILD)/$(TOP)/eco.sha
-	$(call layout,$(TOP),eco,$(TOP_NETLIST),$(TOP_SDC))
-
-$(TOP_RESULTS)/6_1_eco.def $(TOP_RESULTS)/6_1_eco.v: $(TOP_RESULTS)/6_1_eco.odb ;
-
-eco-top: $(TOP_RESULTS)/6_1_eco.odb
+# The released stage of the top
+# Release 1.0.1 added a metal-only ECO after this stage to cut the M9 strap ends back to the die.
+# The grid now ends its straps inside the die, so the final stage is released as it is.
+TOP_RELEASE_STAGE := 6_final
 
 # Merge the layouts of the cells and the slice into the routed top, for each stage that has a GDS
 # The store banks have no layout in the kit and stay abstract.
@@ -188,7 +176,7 @@ test-targets-top: $(TOP_RESULTS)/3_place.odb
 
 # Power sources of the sign-off configuration against the bumps that the floorplan found
 check-power-sources: $(TOP_RESULTS)/2_floorplan.odb
-	python3 flow/$(TOP)/check_power_sources.py signoff/$(TOP).toml $(TOP_RESULTS)/power_sources.toml
+	python3 flow/$(TOP)/check_power_sources.py signoff/$(TOP).common.toml $(TOP_RESULTS)/power_sources.toml
 
 # Early sign-off of the placed top, timed with the slice's views
 early-top-place: $(TOP_RESULTS)/3_place.odb
