@@ -87,6 +87,8 @@ help:
 	@echo "check-handoff-constraints  each level's slack under the hand-off constraints against the project's"
 	@echo "test-handoff-constraints   show that the comparison fails on a changed port delay"
 	@echo "check-outline        every hand-off abstract and layout shape inside its level's outline"
+	@echo "release-targets      the top's hold buffers, slice port margins, area and power against release 1.0"
+	@echo "test-release-targets show that the target check fails on a build with 4,001 hold buffers"
 	@echo "test-check-outline   show that the outline check fails on a pin outside the slice"
 	@echo "signoff              every level to GDS, whole sign-off of each, and the project's own checks"
 	@echo "validate             read every sign-off configuration"
@@ -310,7 +312,7 @@ handoff-top: $(TOP_HANDOFF)
 # Each step runs even when one before it fails, and the target fails at the end if any did.
 SIGNOFF_RUNS := $(BUILD)/signoff
 SIGNOFF_CHECKS := equiv-top test-equiv-top flat-timing test-flat-timing clock-levels test-clock-levels utilization-slice test-utilization vt-share \
-  scan-sim-slice scan-sim-top x-sim
+  scan-sim-slice scan-sim-top x-sim release-targets test-release-targets
 
 # SIGNOFF_FLAGS=--record adds both runs to runs/signoff.csv
 SIGNOFF_FLAGS ?=

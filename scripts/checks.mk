@@ -130,3 +130,24 @@ test-hold-timing:
 	@grep "missing input .*FF.spef" $(HOLD)/bad/signoff.log \
 	  || { echo "FAIL: the sign-off session stopped without naming the missing parasitics"; exit 1; }
 	@echo "The sign-off session stopped on the missing parasitics"
+
+# Release targets of the top's hold recovery
+# This build's hold buffer sort, and those of the two builds with small changes that the run
+# record names (HOLD_VARIANTS, committed under runs/hold_buffers), against release 1.0's figures.
+.PHONY: release-targets test-release-targets
+HOLD_VARIANTS ?= density_0.68 density_0.72
+RELEASE_TARGETS = python3 scripts/release_targets.py --slice-netlist $(SLICE_RESULTS)/6_final.v --flat $(FLAT) \
+  --report $(SIGNOFF_RUNS)/$(TOP)/report.json --baseline runs/hold_buffers/release-1.0-baseline.csv \
+  $(foreach variant,$(HOLD_VARIANTS),--hold $(variant)=runs/hold_buffers/$(variant)_6_final.txt)
+
+release-targets:
+	$(MAKE) --no-print-directory hold-buffers-top HOLD_STAGE=6_final > /dev/null
+	$(RELEASE_TARGETS) --hold build=$(CHECKS)/hold_buffers_6_final.txt 2>&1 | tee $(CHECKS)/release_targets.txt
+
+# Show that the target check fails on a build with one hold buffer too many
+test-release-targets:
+	mkdir -p $(CHECKS)/bad
+	sed 's/^all hold buffers *[0-9]*/all hold buffers 4001/' runs/hold_buffers/base_6_final.txt > $(CHECKS)/bad/hold_4001.txt
+	$(call bad_case,$(RELEASE_TARGETS) --hold bad=$(CHECKS)/bad/hold_4001.txt,$(CHECKS)/bad/release_targets.log,\
+	  "TARGET MISSED: hold buffers 4001, over 4000")
+	@echo "The target check caught the build with 4,001 hold buffers"

@@ -1,0 +1,155 @@
+#!/usr/bin/env python3
+"""Check the top's own release targets for hold recovery.
+
+The targets are the project's, set for release 1.1 (hold recovery at the top):
+  * hold buffers in the routed top: at most 4,000 in the worst of the builds given, where each hold
+    cell that the slice gained over its baseline counts four times, once for each placement;
+  * the setup side of every slice port: at least 20 ps inside its budget in flat timing, at SS and
+    FF and in both modes;
+  * the hold side of every slice input: inside its budget (an earliest arrival of 0 ps or more);
+  * the top's cell area, its clock network power and the sustained run's power: each no worse than
+    the baseline release.
+
+Inputs are the text that `make hold-buffers-top` prints for each build, the port tables that
+`make flat-timing` writes, a sign-off report of the top, the slice's routed netlist and a baseline
+file. Any input that is missing or that can't be read fails the check.
+"""
+
+import argparse
+import csv
+import json
+import re
+import sys
+from pathlib import Path
+
+HOLD_LIMIT = 4000
+SETUP_MARGIN = 20.0
+RUNS = [("func", "SS"), ("shift", "SS"), ("func", "FF"), ("shift", "FF")]
+FIGURES = ("cell_area_um2", "clock_power_mw", "power_mw")
+
+
+class Unreadable(Exception):
+    pass
+
+
+def hold_counts(path):
+    """Return the total and the per-class counts of one hold buffer sort."""
+    text = Path(path).read_text()
+    total = re.search(r"^all hold buffers\s+(\d+)\s", text, re.M)
+    if not total:
+        raise Unreadable(f"{path}: no 'all hold buffers' line")
+    classes = {}
+    for match in re.finditer(r"^(\S.*?\S)\s{2,}(\d+)\s+([\d.]+)\s+(\d+)$", text, re.M):
+        classes[match.group(1)] = int(match.group(2))
+    if not classes:
+        raise Unreadable(f"{path}: no class lines")
+    return int(total.group(1)), classes
+
+
+def slice_hold_cells(netlist):
+    """Count the hold buffers in a slice netlist by their instance names."""
+    text = Path(netlist).read_text()
+    return len(re.findall(r"^\s*\S+\s+(hold\d+)\s*\(", text, re.M))
+
+
+def port_rows(path):
+    """Return (instance, port, margin, hold) for each slice port row of a flat timing table."""
+    rows = []
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 8 or not fields[0].startswith("u_slice_"):
+            continue
+        try:
+            margin = float(fields[6])
+            hold = None if fields[7] == "-" else float(fields[7])
+        except ValueError as error:
+            raise Unreadable(f"{path}: unparsed row: {line}") from error
+        rows.append((fields[0], fields[1], margin, hold))
+    if not rows:
+        raise Unreadable(f"{path}: no slice port rows")
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--hold", action="append", required=True, metavar="NAME=FILE",
+                        help="a build's name and its hold buffer sort; give one for each build")
+    parser.add_argument("--slice-netlist", required=True)
+    parser.add_argument("--flat", required=True, help="folder of the flat timing port tables")
+    parser.add_argument("--report", required=True, help="the top's sign-off report.json")
+    parser.add_argument("--baseline", required=True, help="CSV of figure,value of the baseline release")
+    args = parser.parse_args()
+
+    missed = []
+
+    def miss(text):
+        print(f"TARGET MISSED: {text}")
+        missed.append(text)
+
+    try:
+        baseline = {}
+        with open(args.baseline) as handle:
+            for row in csv.DictReader(row for row in handle if not row.startswith("#")):
+                baseline[row["figure"]] = float(row["value"])
+        for figure in FIGURES + ("slice_hold_cells",):
+            if figure not in baseline:
+                raise Unreadable(f"{args.baseline}: no baseline for {figure}")
+
+        # Hold buffers of each build, with the slice's gain counted four times
+        slice_cells = slice_hold_cells(args.slice_netlist)
+        slice_gain = max(0, slice_cells - int(baseline["slice_hold_cells"]))
+        print(f"Slice hold cells: {slice_cells} (baseline {int(baseline['slice_hold_cells'])}), "
+              f"{4 * slice_gain} counted at the top")
+        worst = None
+        for entry in args.hold:
+            name, _, path = entry.partition("=")
+            if not path:
+                raise Unreadable(f"--hold {entry}: give NAME=FILE")
+            total, classes = hold_counts(path)
+            counted = total + 4 * slice_gain
+            worst = counted if worst is None else max(worst, counted)
+            parts = ", ".join(f"{key} {value}" for key, value in classes.items() if value)
+            print(f"Hold buffers of build {name}: {counted} ({parts})")
+        print(f"Hold buffers, worst build: {worst}, wanted at most {HOLD_LIMIT}")
+        if worst > HOLD_LIMIT:
+            miss(f"hold buffers {worst}, over {HOLD_LIMIT}")
+
+        # Slice ports in flat timing
+        for mode, corner in RUNS:
+            rows = port_rows(Path(args.flat) / f"ports_{mode}_{corner}.txt")
+            setup = min(rows, key=lambda row: row[2])
+            print(f"Slice ports, {mode} {corner}: worst setup margin {setup[2]:.1f} ps "
+                  f"({setup[0]} {setup[1]}), wanted at least {SETUP_MARGIN:.0f} ps")
+            if setup[2] < SETUP_MARGIN:
+                miss(f"{mode} {corner} setup margin {setup[2]:.1f} ps at {setup[0]} {setup[1]}")
+            holds = [row for row in rows if row[3] is not None]
+            if not holds:
+                raise Unreadable(f"ports_{mode}_{corner}.txt: no hold figure for any input")
+            hold = min(holds, key=lambda row: row[3])
+            print(f"Slice ports, {mode} {corner}: worst hold {hold[3]:.1f} ps ({hold[0]} {hold[1]}), "
+                  f"wanted at least 0 ps")
+            if hold[3] < 0:
+                miss(f"{mode} {corner} hold {hold[3]:.1f} ps at {hold[0]} {hold[1]}")
+
+        # Area and power against the baseline release
+        report = json.loads(Path(args.report).read_text())
+        figures = report.get("figures", {})
+        for figure in FIGURES:
+            if figure not in figures:
+                raise Unreadable(f"{args.report}: no figure {figure}")
+            value = float(figures[figure])
+            print(f"{figure}: {value:.4f}, baseline {baseline[figure]:.4f}")
+            if value > baseline[figure]:
+                miss(f"{figure} {value:.4f} over the baseline {baseline[figure]:.4f}")
+    except (OSError, Unreadable, KeyError, ValueError, json.JSONDecodeError) as error:
+        print(f"TARGETS NOT CHECKED: {error}")
+        return 1
+
+    if missed:
+        return 1
+    print("Release targets met")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
