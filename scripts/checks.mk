@@ -88,13 +88,13 @@ test-hold-buffers:
 	@echo "The hold buffer sort caught the buffer that reaches no path"
 
 # Hold timing of the top at FF as the routing repair saw it and as sign-off times it
-# The global route stage reads its constraints on the clock stage's database before any wires are
-# estimated, so its reference register is found by loading that database in the same way. OpenROAD
-# reads only the sign-off run's own database, so the sign-off session names it.
+# The global route stage reads its constraints once its wires are estimated, and its report names
+# the register that the port delays count from. OpenROAD reads only the sign-off run's own database,
+# so the sign-off session names it.
 HOLD := $(BUILD)/hold
 HOLD_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 HOLD_PATHS ?= leaf5_data[108] u_fill.head_data[86]$$_DFF_P_/D u_crossbar.g_slice[0].stationed_data[75]$$_DFF_P_/SI \
-  u_crossbar.g_slice[2].stationed_data[195]$$_DFF_P_/D
+  u_crossbar.g_slice[2].stationed_data[195]$$_DFF_P_/D u_status.entry_code[5][0]$$_DFFE_PP_/SI
 HOLD_FLOW_ENV = HOLD_OUT=$(abspath $(HOLD)) HOLD_SESSION=flow SLICE_VIEWS=$(abspath $(TOP_BUDGET_VIEWS))
 HOLD_SIGNOFF_ENV = HOLD_OUT=$(abspath $(HOLD)) HOLD_SESSION=signoff SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
   HOLD_DATABASE=$(HOLD_SIGNOFF)/layout/final.odb HOLD_PARASITICS=$(HOLD_SIGNOFF)/parasitics/FF.spef \
@@ -106,10 +106,8 @@ hold-timing-top test-hold-timing: THREADS := $(HOLD_THREADS)
 
 hold-timing-top:
 	mkdir -p $(HOLD)
-	reference=$$($(HOLD_FLOW_ENV) HOLD_NAME=global_route_load HOLD_PARASITICS=placement \
-	  $(call layout_check,$(TOP),scripts/hold_timing.tcl,4_cts,) 2>&1 | tee $(HOLD)/global_route_load.log \
-	  | sed -n 's/^Reference register, as the helper chose it: //p') || exit 1; \
-	test -n "$$reference" || { echo "FAIL: no reference register found for the global route stage"; exit 1; }; \
+	reference=$$(sed -n 's/^Port delays count from: //p' $(TOP_REPORTS)/global_route.rpt); \
+	test -n "$$reference" || { echo "FAIL: the global route report names no reference register"; exit 1; }; \
 	$(HOLD_FLOW_ENV) HOLD_NAME=global_route HOLD_PARASITICS=global_routing HOLD_REFERENCE="$$reference" \
 	  HOLD_COMPARE=$(HOLD_SIGNOFF)/timing/func/FF/sta.tsv HOLD_PATHS='$(HOLD_PATHS)' \
 	  $(call layout_check,$(TOP),scripts/hold_timing.tcl,5_1_global_route,) 2>&1 | tee $(HOLD)/global_route.log
@@ -117,7 +115,7 @@ hold-timing-top:
 	  openroad -threads $(HOLD_THREADS) -no_splash -exit scripts/hold_timing.tcl 2>&1 | tee $(HOLD)/signoff.log
 	HOLD_OUT=$(abspath $(HOLD)) HOLD_SESSION=flat HOLD_NAME=flat SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
 	  $(call layout_check,$(TOP),scripts/hold_timing.tcl,6_final,) 2>&1 | tee $(HOLD)/flat.log
-	grep -h "^Hold timing\|^Reference\|^Clock at\|^Worst\|^Terms\|^50 worst" $(HOLD)/global_route_load.log \
+	grep -h "^Hold timing\|^Reference\|^Clock at\|^Worst\|^Terms\|^50 worst" \
 	  $(HOLD)/global_route.log $(HOLD)/signoff.log $(HOLD)/flat.log | tee $(HOLD)/summary.txt
 
 # Show that the sign-off session fails without the sign-off run's parasitics

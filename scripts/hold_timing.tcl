@@ -67,8 +67,8 @@ read_db $database
 set_layout_rules
 
 # Take the wires, then the constraints, in the order of each session
-# The flow's stages read the constraints on a database without parasitics, so the helper chooses its
-# register on clock arrivals without wires. Sign-off reads the extracted wires first and again after.
+# A flow session is given the register that its stage's report names. Sign-off reads the extracted
+# wires first and again after, so the helper chooses its register on extracted clock arrivals.
 if {$session eq "signoff"} {
   read_spef $parasitics
 }

@@ -95,6 +95,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints $::env(SDC_FILE)
 release_scan_enable scan_en 5
+report_reference
 
 # Trim each slice's clock pin with whole buffers towards the top's mean arrival
 # The builder balances at one corner on its own estimates, which leaves a slice's registers up to
@@ -169,6 +170,7 @@ check_constrained
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 stage_report clock {
+  report_reference
   report_design_area
   report_clock_skew
   report_clock_latency -clock clk

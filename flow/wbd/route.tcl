@@ -19,6 +19,7 @@ proc read_routed_constraints {} {
   read_constraints $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   release_scan_enable scan_en 5
+  report_reference
 }
 
 # Leave a share of each layer free for the detailed router
@@ -56,6 +57,7 @@ if {$step eq "global"} {
   set_case_analysis 0 [get_ports scan_en]
   estimate_parasitics -global_routing
   stage_report global_route {
+    report_reference
     puts [join [regexp -all -inline {GRT-90(?:10|38)\][^\n]*} $route_messages] \n]
     report_design_area
     report_clock_skew
@@ -117,6 +119,7 @@ set report [open $::env(REPORTS_DIR)/route_drc.rpt]
 set markers [regexp -all {violation type} [read $report]]
 close $report
 stage_report route {
+  report_reference
   puts "Router violations: $markers"
   puts "Antenna violations: [check_antennas -report_file $::env(REPORTS_DIR)/antenna.rpt]"
   report_design_area
