@@ -43,7 +43,7 @@ puts [format "Die %.3f x %.3f um" $die_width $die_height]
 
 # Start the rows one row above the south edge and end them one row below the north edge
 # A row on the die's edge put its rail, the rail's vias and the cells' own layouts up to 23 nm
-# outside the die, and the grid's straps reached 9 nm past the core at both ends. The slices and
+# outside the die, and the grid's straps reach 9 nm past the core at both ends. The slices and
 # banks keep their heights above the die's edge, so the leaf band under the slices holds 19 rows
 # of the 20 that its height of leaf_rows gives. Macros are placed from the core's corner, so their
 # heights lose one row when passed on.

@@ -138,6 +138,10 @@ foreach obstruction $leaf_blocks {
   odb::dbObstruction_destroy $obstruction
 }
 
+# Stop on any supply shape past the die
+# Straps reach half a rail past the core, so a core on the die's edge put them outside it.
+check_supplies_in_die
+
 # List the bump feeds for the drop analysis
 # Each bump is a 16 um pad joined to the M9 straps of its own net under it, so it feeds
 # each of them at three points along its width rather than at one point.

@@ -10,12 +10,13 @@ read_platform
 read_db $::env(RESULTS_DIR)/[expr {$step eq "global" ? "4_cts" : "5_1_global_route"}].odb
 set_layout_rules
 
-# Read the constraints once the global routes give the wires
+# Read the constraints on estimated wires
 # Port budgets count from the register nearest the registers' mean clock arrival. Read without
 # wires, the choice fell on one of the latest registers of the tree, 23.8 ps after the mean at FF,
-# and the repair padded the slices' leaf outputs against it with 8,032 hold buffers.
-proc read_routed_constraints {} {
-  estimate_parasitics -global_routing
+# and the repair padded the slices' leaf outputs against it with 8,032 hold buffers. The global
+# route stage reads them on the placement's estimates, since the router weighs each net by its slack.
+proc read_estimated_constraints {parasitics} {
+  estimate_parasitics -$parasitics
   read_constraints $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   release_scan_enable scan_en 5
@@ -27,8 +28,9 @@ set_global_routing_layer_adjustment $flow(signal_layers) $flow(route_adjustment)
 
 if {$step eq "global"} {
   # Route globally and time on the routes
+  read_estimated_constraints placement
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -allow_congestion -verbose
-  read_routed_constraints
+  estimate_parasitics -global_routing
   stage_report global_route_before_repair {
     report_worst_slack -max
     report_worst_slack -min
@@ -87,7 +89,7 @@ if {[regexp {all have free tracks} $text] || ![regexp {GRT-90} $text]} {
 if {$short > 0} {
   error "the global route leaves $short gcell edges short of tracks, see $::env(REPORTS_DIR)/congestion.rpt"
 }
-read_routed_constraints
+read_estimated_constraints global_routing
 set_case_analysis 0 [get_ports scan_en]
 set worst [worst_slack -max]
 if {$worst < $flow(route_setup_floor)} {

@@ -116,3 +116,23 @@ proc report_reference {} {
   }
   puts "Port delays count from: [get_full_name [lindex $::outside end]]"
 }
+
+# Fail on any supply shape that reaches past the die
+proc check_supplies_in_die {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape xMin] < [$die xMin] || [$shape yMin] < [$die yMin] || [$shape xMax] > [$die xMax]
+            || [$shape yMax] > [$die yMax]} {
+          error [format "a %s supply shape reaches past the die: (%.3f %.3f) to (%.3f %.3f)" $name \
+            [expr {[$shape xMin] / double($dbu)}] [expr {[$shape yMin] / double($dbu)}] \
+            [expr {[$shape xMax] / double($dbu)}] [expr {[$shape yMax] / double($dbu)}]]
+        }
+      }
+    }
+  }
+  puts "Every supply shape lies inside the die"
+}

@@ -45,7 +45,7 @@ TOP_STAGE_INPUTS := $(TOP_SETUP) $(TOP_SLICE_FILES) $(TOP_BUDGET_FILES)
 SLICE_GDS := $(SLICE_RESULTS)/6_final.gds
 
 .PHONY: views-top-slice floorplan-top place-top clock-top global-route-top route-top final-top gds-top \
-  picture-top congestion-top check-targets-top test-targets-top early-top-place check-power-sources \
+  picture-top congestion-top check-targets-top test-targets-top test-top-flow-checks early-top-place check-power-sources \
   timing-top layout-top clean-top
 
 views-top-slice: $(TOP_SLICE_FILES)
@@ -173,6 +173,13 @@ test-targets-top: $(TOP_RESULTS)/3_place.odb
 	  grep "^TARGET MISSED" $$log || { echo "FAIL: $$case stopped without a missed target"; exit 1; }; \
 	done
 	@echo "The target check caught every bad case at the top"
+
+# Show that the grid's check stops on a supply strap past the die
+test-top-flow-checks: $(TOP_RESULTS)/2_floorplan.odb
+	SDC_FILE=$(abspath $(TOP_SDC)) REPORTS_DIR=$(abspath $(TOP_REPORTS)) SLICE_VIEWS=$(abspath $(TOP_FLOW_VIEWS)) \
+	  $(call layout_check,$(TOP),scripts/test_flow_checks.tcl,2_floorplan,$(abspath tests/cases/top_supply_outside.tcl)) \
+	  2>&1 | grep -E "^(Running|CAUGHT|Error)"
+	@echo "The grid's check caught the strap past the die"
 
 # Power sources of the sign-off configuration against the bumps that the floorplan found
 check-power-sources: $(TOP_RESULTS)/2_floorplan.odb
