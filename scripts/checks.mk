@@ -142,10 +142,16 @@ release-targets:
 	$(MAKE) --no-print-directory hold-buffers-top HOLD_STAGE=6_final > /dev/null
 	$(RELEASE_TARGETS) --hold build=$(CHECKS)/hold_buffers_6_final.txt 2>&1 | tee $(CHECKS)/release_targets.txt
 
-# Show that the target check fails on a build with one hold buffer too many
+# Show that the target check fails on a build with one hold buffer too many, and on a slice port
+# with 19.9 ps of setup margin
 test-release-targets:
-	mkdir -p $(CHECKS)/bad
+	mkdir -p $(CHECKS)/bad/flat
 	sed 's/^all hold buffers *[0-9]*/all hold buffers 4001/' runs/hold_buffers/base_6_final.txt > $(CHECKS)/bad/hold_4001.txt
 	$(call bad_case,$(RELEASE_TARGETS) --hold bad=$(CHECKS)/bad/hold_4001.txt,$(CHECKS)/bad/release_targets.log,\
-	  "TARGET MISSED: hold buffers 4001, over 4000")
-	@echo "The target check caught the build with 4,001 hold buffers"
+	  "TARGET MISSED: hold buffers 4001 over 4000")
+	cp $(FLAT)/ports_*.txt $(CHECKS)/bad/flat/
+	awk '!done && $$1 == "u_slice_2" { $$7 = "19.9"; done = 1 } { print }' $(FLAT)/ports_func_SS.txt > $(CHECKS)/bad/flat/ports_func_SS.txt
+	$(call bad_case,$(subst --flat $(FLAT),--flat $(CHECKS)/bad/flat,$(RELEASE_TARGETS)) \
+	  --hold build=runs/hold_buffers/base_6_final.txt,$(CHECKS)/bad/release_targets_flat.log,\
+	  "TARGET MISSED: func SS setup margin 19.9 ps at u_slice_2")
+	@echo "The target check caught the build with 4,001 hold buffers and the port 19.9 ps inside its budget"

@@ -47,9 +47,11 @@ $budget_reader eval {
     if {"-setup" in $args} { set ::uncertainty [lindex $args [expr {[lsearch $args -setup] + 1}]] }
   }
   proc record_delay {direction args} {
-    set at [lsearch $args -max]
-    if {$at < 0} return
-    foreach pattern [lindex $args end] { lappend ::budgets [list $direction $pattern [lindex $args $at+1]] }
+    foreach side {max min} {
+      set at [lsearch $args -$side]
+      if {$at < 0} continue
+      foreach pattern [lindex $args end] { lappend ::budgets [list $direction$side $pattern [lindex $args $at+1]] }
+    }
   }
   proc set_input_delay {args} { record_delay input {*}$args }
   proc set_output_delay {args} { record_delay output {*}$args }
@@ -65,11 +67,11 @@ set slice_period [$budget_reader eval { set period }]
 set slice_uncertainty [$budget_reader eval { set uncertainty }]
 interp delete $budget_reader
 
-# Find the budget of one slice port
-proc port_budget {name direction} {
+# Find the budget of one slice port, max or min
+proc port_budget {name direction {side max}} {
   foreach entry $::budgets {
-    lassign $entry side pattern value
-    if {$side eq $direction && [string match [string map {[ \\[ ] \\]} $pattern] $name]} {
+    lassign $entry kind pattern value
+    if {$kind eq "$direction$side" && [string match [string map {[ \\[ ] \\]} $pattern] $name]} {
       return $value
     }
   }
@@ -114,10 +116,11 @@ foreach slice $slices {
     set direction [dict get $ports $port]
     set bus [regsub {\[[0-9]+\]$} $port {[*]}]
     set budget [port_budget $port $direction]
+    set hold_budget [port_budget $port $direction min]
     if {[catch {pin_arrivals $pin} times]} {
       set times {}
     }
-    if {$budget eq "" || ![llength $times]} {
+    if {$budget eq "" || $hold_budget eq "" || ![llength $times]} {
       lappend untimed $slice/$port
       continue
     }
@@ -125,17 +128,16 @@ foreach slice $slices {
     if {$direction eq "input"} {
       set time [expr {max($rise_late, $fall_late) - $mean}]
       set margin [expr {$budget - $time}]
-      set hold [expr {min($rise_early, $fall_early) - $mean}]
     } else {
       set rise_required [expr {$rise_late + [get_property [get_pins $pin] max_rise_slack]}]
       set fall_required [expr {$fall_late + [get_property [get_pins $pin] max_fall_slack]}]
       set time [expr {min($rise_required, $fall_required) - $mean}]
       set margin [expr {$time - ($slice_period - $slice_uncertainty - $budget)}]
-      set hold ""
     }
+    set hold [expr {min($rise_early, $fall_early) - $mean - $hold_budget}]
     if {[dict exists $worst $bus]} {
       set kept [dict get $worst $bus]
-      if {$hold ne ""} { set hold [expr {min($hold, [lindex $kept 5])}] }
+      set hold [expr {min($hold, [lindex $kept 5])}]
       if {$margin >= [lindex $kept 3]} {
         dict set worst $bus [lreplace $kept 5 5 $hold]
         continue
@@ -151,7 +153,7 @@ foreach slice $slices {
 # Write the port report, worst margin first within each instance
 set channel [open $out/ports_${mode}_$corner.txt w]
 puts $channel "Slice pins against $budget_file at $corner, from the mean register clock arrival ([format %.1f $mean] ps)"
-puts $channel "Inputs give the latest arrival, outputs the earliest required time, both in ps. Hold is the earliest input arrival against 0 ps."
+puts $channel "Inputs give the latest arrival, outputs the earliest required time, both in ps. Hold is the earliest arrival at the pin against its minimum delay."
 puts $channel [format "%-10s %-28s %-6s %-28s %9s %7s %8s %8s" instance port dir "worst bit" time budget margin hold]
 foreach slice $slices {
   set own [lsort -real -index 5 [lsearch -all -inline -index 0 $rows $slice]]

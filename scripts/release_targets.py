@@ -6,7 +6,8 @@ The targets are the project's, set for release 1.1 (hold recovery at the top):
     cell that the slice gained over its baseline counts four times, once for each placement;
   * the setup side of every slice port: at least 20 ps inside its budget in flat timing, at SS and
     FF and in both modes;
-  * the hold side of every slice input: inside its budget (an earliest arrival of 0 ps or more);
+  * the hold side of every slice port: inside its budget (an earliest arrival at the pin no sooner
+    than its minimum delay);
   * the top's cell area, its clock network power and the sustained run's power: each no worse than
     the baseline release.
 
@@ -26,6 +27,7 @@ HOLD_LIMIT = 4000
 SETUP_MARGIN = 20.0
 RUNS = [("func", "SS"), ("shift", "SS"), ("func", "FF"), ("shift", "FF")]
 FIGURES = ("cell_area_um2", "clock_power_mw", "power_mw")
+SLICES = {f"u_slice_{index}" for index in range(4)}
 
 
 class Unreadable(Exception):
@@ -49,24 +51,30 @@ def hold_counts(path):
 def slice_hold_cells(netlist):
     """Count the hold buffers in a slice netlist by their instance names."""
     text = Path(netlist).read_text()
-    return len(re.findall(r"^\s*\S+\s+(hold\d+)\s*\(", text, re.M))
+    count = len(re.findall(r"^\s*\S+\s+(hold\w*)\s*\(", text, re.M))
+    if not count:
+        raise Unreadable(f"{netlist}: no hold buffer found, so the names were not read")
+    return count
 
 
 def port_rows(path):
     """Return (instance, port, margin, hold) for each slice port row of a flat timing table."""
     rows = []
-    for line in Path(path).read_text().splitlines():
+    for line in Path(path).read_text().splitlines()[3:]:
+        if line.startswith("Untimed pins"):
+            break
         fields = line.split()
-        if len(fields) != 8 or not fields[0].startswith("u_slice_"):
+        if not fields:
             continue
         try:
-            margin = float(fields[6])
-            hold = None if fields[7] == "-" else float(fields[7])
+            if len(fields) != 8 or not fields[0].startswith("u_slice_"):
+                raise ValueError
+            rows.append((fields[0], fields[1], float(fields[6]), float(fields[7])))
         except ValueError as error:
             raise Unreadable(f"{path}: unparsed row: {line}") from error
-        rows.append((fields[0], fields[1], margin, hold))
-    if not rows:
-        raise Unreadable(f"{path}: no slice port rows")
+    missing = SLICES - {row[0] for row in rows}
+    if missing:
+        raise Unreadable(f"{path}: no rows for {', '.join(sorted(missing))}")
     return rows
 
 
@@ -112,7 +120,7 @@ def main():
             print(f"Hold buffers of build {name}: {counted} ({parts})")
         print(f"Hold buffers, worst build: {worst}, wanted at most {HOLD_LIMIT}")
         if worst > HOLD_LIMIT:
-            miss(f"hold buffers {worst}, over {HOLD_LIMIT}")
+            miss(f"hold buffers {worst} over {HOLD_LIMIT}")
 
         # Slice ports in flat timing
         for mode, corner in RUNS:
@@ -122,10 +130,7 @@ def main():
                   f"({setup[0]} {setup[1]}), wanted at least {SETUP_MARGIN:.0f} ps")
             if setup[2] < SETUP_MARGIN:
                 miss(f"{mode} {corner} setup margin {setup[2]:.1f} ps at {setup[0]} {setup[1]}")
-            holds = [row for row in rows if row[3] is not None]
-            if not holds:
-                raise Unreadable(f"ports_{mode}_{corner}.txt: no hold figure for any input")
-            hold = min(holds, key=lambda row: row[3])
+            hold = min(rows, key=lambda row: row[3])
             print(f"Slice ports, {mode} {corner}: worst hold {hold[3]:.1f} ps ({hold[0]} {hold[1]}), "
                   f"wanted at least 0 ps")
             if hold[3] < 0:
