@@ -5,8 +5,9 @@ source [file dirname [info script]]/setup.tcl
 # Load the routed top at the slow and the fast corner
 set flow(corners) {SS FF}
 set ::clock_tree_built 1
-load_stage 5_2_route
-set_propagated_clock [all_clocks]
+read_platform
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+set_layout_rules
 
 # Fill every gap in the rows
 # Plain fill cells only, as a decap cell placed after routing can break spacing to the wires beside it.
@@ -29,9 +30,14 @@ foreach corner $flow(corners) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
+# Read the constraints on the extracted wires, as sign-off does
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
 # Report functional timing on the extracted wires
 set_case_analysis 0 [get_ports scan_en]
 stage_report final {
+  report_reference
   report_design_area
   report_clock_skew
   report_slice_clocks
