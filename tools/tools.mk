@@ -53,3 +53,15 @@ define prove
 	  $(CELL_LIBRARIES) $(foreach macro,$(8),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 	cd "$$(realpath $(2))" && eqcheck --config job.yaml 2>&1 | tee run.log
 endef
+
+# Hold repair trial on the top's global routes: the layout tool's default repair against one that
+# pads only the ends under the margin, each from the clock stage's database
+.PHONY: hold-repair-trial
+hold-repair-trial:
+	mkdir -p $(BUILD)/checks
+	for trial in default missed_only; do \
+	  TRIAL=$$trial SDC_FILE=$(abspath $(TOP_SDC)) REPORTS_DIR=$(abspath $(BUILD)/checks) \
+	  SLICE_VIEWS=$(abspath $(TOP_BUDGET_VIEWS)) $(call layout_check,$(TOP),tools/logs/hold_repair_trial.tcl,4_cts,) \
+	    > $(BUILD)/checks/hold_repair_$$trial.log 2>&1 || exit 1; \
+	  grep -E "^Trial|RSZ-0032" $(BUILD)/checks/hold_repair_$$trial.log; \
+	done
