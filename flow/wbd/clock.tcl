@@ -66,26 +66,37 @@ global_connect
 set ::clock_tree_built 1
 balance_macro_clocks $bank_buffers clk SS
 
-# Give every branch buffer of the tree the strongest size, once the bank clocks hang on it
+# Give a branch buffer of the smallest size the strongest size where it slews slower than the strongest
 # The builder leaves its smallest buffer on some branches that drive several buffers or registers. One
 # such BUFx4 drove 25 fF with a 110 ps slew and put 177 registers, 16 of them at ports, 60 ps after the
-# mean arrival, past sign-off's 50 ps for port registers. A buffer that drives one load stays as it is,
-# since the builder uses those as delays. The bank clocks are fed from higher in the tree first, since
-# that gave one BUFx4 three loads after it had been passed over, with a 102 ps slew and four fill-port
+# mean arrival, past sign-off's 50 ps for port registers. Sizing up every such branch cost a fifth of
+# the tree's power in a build whose worst of them slewed no slower than the strongest buffers, so only
+# the branches over that slew at SS are sized up. A buffer that drives one load stays as it is, since
+# the builder uses those as delays. The bank clocks are fed from higher in the tree first, since that
+# gave one BUFx4 three loads after it had been passed over, with a 102 ps slew and four fill-port
 # registers 54.6 ps late.
 set block [ord::get_db_block]
-set strongest [[ord::get_db] findMaster [lindex $flow(clock_buffers) end]]
+set smallest [lindex $flow(clock_buffers) 0]
+set strongest [lindex $flow(clock_buffers) end]
+estimate_parasitics -placement
+set slew_limit 0.0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] && [[$inst getMaster] getName] eq $strongest} {
+    set slew_limit [expr {max($slew_limit, [get_property [get_pins [$inst getName]/Y] slew_max])}]
+  }
+}
 set resized 0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]] || [[$inst getMaster] getName] ne [lindex $flow(clock_buffers) 0]} {
+  if {![string match clkbuf* [$inst getName]] || [[$inst getMaster] getName] ne $smallest} {
     continue
   }
   set loads [llength [lsearch -all -inline -not [lmap pin [[[$inst findITerm Y] getNet] getITerms] {$pin isInputSignal}] 0]]
-  if {$loads > 1} {
-    $inst swapMaster $strongest
+  if {$loads > 1 && [get_property [get_pins [$inst getName]/Y] slew_max] > $slew_limit} {
+    $inst swapMaster [[ord::get_db] findMaster $strongest]
     incr resized
   }
 }
+puts [format "Slowest slew of the strongest clock buffers at SS: %.1f ps" $slew_limit]
 puts "Clock branch buffers resized: $resized"
 
 # Read the constraints again on the built tree, with its wires estimated
