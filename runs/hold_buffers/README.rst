@@ -6,10 +6,13 @@ HOLD_STAGE=STAGE`` (``scripts/hold_buffers.tcl``) on one build of the top at
 six threads, with the tool's own lines left out. The run record *Release 1.1:
 hold recovery at the top* describes the builds:
 
-* ``base``: the release 1.1 layout, commit ``535604c``.
+* ``base``: the release 1.1 layout, commit ``0cb0098``.
 * ``density_0.68`` and ``density_0.72``: the same commit with the one line
   ``set flow(density)`` of ``flow/wbd/setup.tcl`` set to 0.68 and to 0.72, built
   in a work tree of their own on the same synthesis and slice.
+* ``attempt_3_*``: the same three builds at commit ``535604c``, whose clock
+  stage still gave every smallest clock branch buffer with several loads the
+  strongest size.
 * ``attempt_2_*``: the same three builds at commit ``926b435``, whose global
   route stage read the constraints only after routing.
 * ``attempt_1_5_1_global_route.txt``: the first attempt, which read the
