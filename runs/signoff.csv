@@ -4,18 +4,18 @@ wbd,bench_latency_cycles,16
 wbd,bench_steady_end_ns,2944
 wbd,bench_steady_start_ns,466
 wbd,bench_weights_per_cycle,128
-wbd,cell_area_um2,5161.76
-wbd,core_area_um2,144083
+wbd,cell_area_um2,4416.02
+wbd,core_area_um2,143858
 wbd,die_area_um2,144758
 wbd,excepted_endpoints,0
 wbd,exceptions,2
-wbd,hold_slack_ns,0.010965
+wbd,hold_slack_ns,0.008455
 wbd,period_ns,1
-wbd,power_mw,254.428
-wbd,setup_slack_ns,0.058048
+wbd,power_mw,253.41
+wbd,setup_slack_ns,0.069002
 wbd,synth_cells,15170
 wbd,timed_endpoints,32976
-wbd,wire_length_um,538590
+wbd,wire_length_um,515176
 wbd-1.0.1,bench_cycles,3255
 wbd-1.0.1,bench_latency_cycles,16
 wbd-1.0.1,bench_steady_end_ns,2944
