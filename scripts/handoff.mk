@@ -211,10 +211,11 @@ compare-views: $(COMPARE_SDC) $(SLICE_VIEWS)/$(SLICE).lef $(TOP_VIEWS)/$(TOP).le
 	exit $$status
 
 # Show that the comparison fails on three bad top views: one written from the constraints with the
-# driving cell, the FF model as written (3.29 ps optimistic at desc_valid, which a 5 ps limit both ways
-# passed), and the SS view with one check raised by 6 ps
+# driving cell, the FF model as written (on release 1.0, 3.29 ps optimistic at desc_valid, which a 5 ps
+# limit both ways passed; on release 1.1, 0.01 ps optimistic at several inputs from the writer's
+# rounding), and the SS view with one check raised by 6 ps
 COMPARE_BAD := $(COMPARE)/bad
-COMPARE_BAD_CASES := driving:SS:clock+insertion optimistic:FF:desc_valid+setup+is+optimistic \
+COMPARE_BAD_CASES := driving:SS:clock+insertion optimistic:FF:.*setup+is+optimistic \
   pessimistic:SS:desc_valid+setup+is+pessimistic
 
 test-compare-views: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_SIGNOFF_SLICE_FILES) $(COMPARE_SDC) \
