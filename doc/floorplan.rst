@@ -88,19 +88,23 @@ The die is therefore 2 x 2.16 + 4 x 203.904 + 3 x 4.32 + 16 x 0.054 =
 Leaf band
 ---------
 
-The leaf band is 20 rows (5.40 um) under the slices. Rows within 0.54 um of
-a slice are cut, which leaves 18 rows (4.86 um). Each die leaf pin is placed
+The leaf band is 5.40 um tall under the slices, 20 row heights, of which the
+lowest carries no row (see below), so it holds 19 rows. Rows within 0.54 um of
+a slice are cut, which leaves 17 rows (4.59 um). Each die leaf pin is placed
 on M5 directly below the slice pin that drives it, found by tracing the
 port's net, so each leaf wire runs straight down from the slice pin to its
 buffer and on to the die pin. Under one slice the 1,156 buffers
-(``BUFx3``, 0.324 x 0.27 um) take 101 um2 of the 988 um2 of rows, about 10%,
+(``BUFx3``, 0.324 x 0.27 um) take 101 um2 of the 936 um2 of rows, about 11%,
 and each stands within 0.3 um of its pin column.
 
-The band's lowest row starts on the die's south edge. The cells' layouts
-and the VSS rail are centred on a row edge, so that row, its rail and the
-via stacks on the rail reach up to 23 nm below the die, which the outline
-check of the hand-off reports. Only a floorplan whose rows start inside the
-die removes this, in the next layout of the top.
+The rows start one row height (0.27 um) above the die's south edge and end
+one row height below its north edge. The cells' layouts and the rails are
+centred on row edges, so in releases 1.0 and 1.0.1, whose lowest row started
+on the die's edge, that row, its VSS rail and the via stacks on the rail
+reached up to 23 nm below the die, and the grid's straps 9 nm past both
+edges. Since release 1.1 the outline check of the hand-off finds every shape
+of the top inside the die, and the M9 straps run from 0.261 to 173.349 um.
+The slices and banks keep their heights above the die's edge.
 
 Because no regular M5 strap may stand in a leaf column, each leaf column
 under a slice carries an M5 obstruction while the grid is built, and the
@@ -311,10 +315,16 @@ non-default rule. The builder leaves some ``BUFx4`` cells on branches that
 drive several loads, and one of them drove 25 fF with a 110 ps slew and put
 177 registers, 16 of them at ports, 60 ps after the mean arrival, past
 sign-off's 50 ps for port registers. Once the bank clocks hang on the tree
-(see Store banks below), every ``BUFx4`` of the tree that drives more than one
-load is made a ``BUFx12f``. Those that drive one load stay, since the builder
-uses them as delays. Setup is then repaired at SS and hold at FF, with 10 ps
-and 8 ps in hand. Scan enable keeps the buffer tree that placement gave it.
+(see Store banks below), a ``BUFx4`` of the tree that drives more than one
+load is made a ``BUFx12f`` where its slew at SS exceeds the slowest slew of the
+tree's ``BUFx12f`` cells. Those that drive one load stay, since the builder
+uses them as delays. Up to release 1.0.1 every such ``BUFx4`` was sized up. On
+the placement of release 1.1 that sized up 98 of them, none slower than the
+``BUFx12f`` cells, and put the tree's power a fifth over release 1.0's, so
+release 1.1 sizes up only the slow ones (none in its build). Setup is then
+repaired at SS and hold at FF, with 10 ps and 8 ps in hand, and each hold
+repair pads only the ends under that margin. Scan enable keeps the buffer tree
+that placement gave it.
 
 In the closure run the buffers were resized before the bank clocks were hung.
 Two bank clock buffers then landed on a ``BUFx4`` that had been passed over
@@ -395,7 +405,17 @@ short of hold before repair. The routed top of the first closure run carries
 between registers (2,200) and on input ports (2,095). The run record *The
 top's clock tree and hold buffers* sorts them by path and gives what was
 tried against them. The count moves with small changes, and the second
-closure run carries 7,407 and the release run 11,316.
+closure run carries 7,407 and release 1.0 11,316.
+
+Release 1.1 carries 2,839, none on the leaf outputs: 2,521 on input ports,
+221 between registers and 97 on scan links. Two changes of the flow made
+the difference (run record *Release 1.1: hold recovery at the top*). The
+clock and routing stages read the constraints once the wires are estimated,
+so that the register from which the port delays count lies near the mean
+arrival; read before, it fell on one of the latest registers of the tree.
+And each hold repair of the top pads only the ends under its margin; the
+layout tool's default also pads ends that meet it. Builds with the placement
+density at 0.68 and 0.72 carry 1,893 and 2,578.
 
 Routing
 -------

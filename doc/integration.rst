@@ -111,14 +111,13 @@ The channels between the slices are 4.32 to 4.54 um wide and hold no rows.
 The fill gap between the two bank pairs is 35.87 um wide and lies under the
 fill pins. The floorplan document derives these sizes.
 
-The lowest row of cells starts on the south edge of the block. Its VSS rail
-on M1 and M2, the via stacks that join that rail to the M5 supply straps, and
-the layouts of the cells in the row therefore reach up to 23 nm below the
-outline, in the GDS and in the LEF's obstruction. Keep 23 nm of space, on
-every layer from the wells up to M5, between the block's south edge and any
-shape of yours. Nothing else lies outside the outline: the M9 straps end on
-it (release 1.0.1), and ``make check-outline`` lists every shape that
-reaches past it.
+The rows of cells start 0.27 um above the block's south edge and end 0.27 um
+below its north edge, so no rail, via stack or cell layout reaches past the
+outline, and the M9 straps run from 0.261 to 173.349 um. ``make
+check-outline`` lists any shape of the GDS or the LEF that reaches past it,
+and finds none in release 1.1. In releases 1.0 and 1.0.1 the lowest row
+started on the south edge, and its rail, its via stacks and its cells' layouts
+reached up to 23 nm below the outline.
 
 Pins
 ----
@@ -236,14 +235,14 @@ insertion delay, so the slices' registers share the top's mean arrival.
      - latency at ``clk``
      - slice registers against the top's mean
    * - SS
-     - 423.4 ps
-     - -7.1 to +14.5 ps
+     - 435.3 ps
+     - +6.0 to +15.8 ps
    * - TT
-     - 301.9 ps
+     - 310.0 ps
      - not measured
    * - FF
-     - 233.1 ps
-     - +0.3 to +14.7 ps
+     - 239.5 ps
+     - +6.3 to +14.0 ps
 
 The slice's own insertion delay is 260.5 ps at SS, 184.1 ps at TT and
 141.5 ps at FF. The figures come from the release build's views and from
@@ -397,8 +396,9 @@ The static IR drop inside the block is at most 3% per rail, counted from the
 bumps. It is shared as 2.0% in the top's grid and 1.0% in each slice's grid,
 because a slice's cells see both drops. The drop in the package and bumps
 comes on top of that and is the chip's. In the release run the top's grid
-drops 1.33% on VDD and 1.31% on VSS and each slice's 0.49% and 0.56%, 1.82%
-and 1.87% in all (run record *Release 1.0*). The figures rest on the SRAMs'
+drops 1.33% on VDD and 1.29% on VSS and each slice's 0.49% and 0.56%, 1.82%
+and 1.85% in all (run record *Release 1.1: hold recovery at the top*). The
+figures rest on the SRAMs'
 typical-only views and are estimates.
 
 The SRAMs' read power is 56 mW in the store and 18 mW in each slice, 128 mW
@@ -514,29 +514,22 @@ First functional budgets and Revision from the first flat run.
 Sign-off status
 ---------------
 
-Release 1.0.1 is commit ``4f13fec``. It is release 1.0 (commit ``b3e7b96``)
-with the top's M9 strap ends cut back to the outline by a metal-only ECO,
-and with hand-off constraints and timing views that stand alone. The top's
-ECO stage (``6_1_eco``) is what you receive. The configuration
-``signoff/wbd-1.0.1.toml`` judges it, because only that one compares it
-with the routed top of release 1.0: netlist, clock tree, placement, cells,
-pins and every layer below M9 unchanged. In the release run the sign-off
-command gave ``SIGNOFF PASS`` for ``wbd_slice`` and for ``wbd-1.0.1``, with
-the release bars. The run record *Release 1.0.1* gives the report lines,
-the figures and the project's own checks.
+Release 1.1 is commit ``bff3015``. Its top is release 1.0's design laid out
+again with far fewer hold buffers and with every shape inside the die, and its
+slice is release 1.0's layout byte for byte. You receive each level's final
+stage. In the release run the sign-off command gave ``SIGNOFF PASS`` for
+``wbd_slice`` and for ``wbd``, with the release bars. The run record *Release
+1.1: hold recovery at the top* gives the report lines, the figures and the
+project's own checks. Release 1.0.1 (commit ``4f13fec``) handed off a
+metal-only ECO stage of the top of release 1.0 instead.
 
-These items stay open, and both are on the pending list:
-
-* The top's lowest row reaches up to 23 nm below the outline (see Outline
-  and bands), so ``make check-outline`` fails on the top.
-* One slice control mutant survives, because it differs only under a reset
-  shorter than the specified minimum.
+One item stays open, on the pending list: a slice control mutant survives,
+because it differs only under a reset shorter than the specified minimum.
 
 The slice's hold margin at FF in its own sign-off is +0.3 ps, on its
 ``scan_in`` inputs. Timed on the hand-off SPEF, which the layout's own
 extraction wrote, the same check reads -0.30 ps in functional mode, because
-sign-off extracts the layout again with its own tool. Its worst port in
-flat timing has 0.9 ps of margin against its budget. Keep these in mind if
+sign-off extracts the layout again with its own tool. Keep this in mind if
 you time the slice under other constraints or parasitics.
 
 Hand-off files
@@ -569,12 +562,10 @@ the start of their SHA-256 and the build file each was copied from.
    * - ``wbd.v``, ``wbd_slice.v``
      - routed netlist with scan, clock tree, buffers, tap and fill cells. In
        ``wbd.v`` each slice is an instance of ``wbd_slice``.
-     - the slice's final stage and the top's strap-end ECO stage, whose
-       netlist is that of its final stage
+     - each level's final stage
    * - ``wbd.spef``, ``wbd_slice.spef``
      - parasitics of the level's own wires
-     - each level's final stage, whose signal wires the top's ECO leaves
-       as they are
+     - each level's final stage
    * - ``wbd_<mode>_<corner>.sdc``, ``wbd_slice_<mode>_<corner>.sdc``
      - constraints of ``func`` and ``shift``, one file for each of SS, TT
        and FF, with the reference register named
@@ -685,26 +676,26 @@ its slew.
      - 7.85
      - 1.24
      - 0
-     - 1.25
+     - 1.38
    * - ``wbd``
      - TT
      - 5.06
      - 0.90
      - 0
-     - 0.92
+     - 0.66
    * - ``wbd``
      - FF
      - 3.29
      - 0.69
      - 0
-     - 0.70
+     - 0.63
 
 Shift mode gives the same figures as functional mode at every corner. The
 top's optimism lay at the falling ``desc_valid`` at every corner, the slice's
 at its inputs from the writer's rounding. The worst pessimism lies at outputs,
 from table interpolation. The figures before come from the views of release
-1.0, and those after from the release 1.0.1 run (``make compare-views`` in
-its clean clone).
+1.0, and those after from the release 1.1 run (``make compare-views`` in its
+clean clone). The slice's views are those of releases 1.0.1 and 1.1 alike.
 
 To time the block flat with the chip, read both netlists, link ``wbd``, read
 ``wbd.spef``, and read ``wbd_slice.spef`` once for each of the four slice

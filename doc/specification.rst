@@ -54,7 +54,8 @@ sign-off size check of the closure run counts 15,148 without buffers and
 ties. Many of the cells at both levels are inverters behind register
 outputs, because the kit's flip-flops have an inverted output only. Layout
 adds port, repair, clock and hold buffers to these counts. The routed top of
-the release run carries 11,316 hold buffers.
+release 1.0 carried 11,316 hold buffers, and that of release 1.1 carries
+2,839 (run record *Release 1.1: hold recovery at the top*).
 
 Clock and modes
 ---------------
@@ -414,9 +415,11 @@ PE column order. ``u_slice_0`` and ``u_slice_1`` are placed R0, and
 ``u_slice_2`` and ``u_slice_3`` are mirrored about the vertical axis (MY). A
 slice's fetch, command, credit, completion, clock, reset and scan pins stand
 in the eastern half of its north edge. After mirroring, the pins of all four
-slices face the store in the middle. A top-level band of 20 rows (5.40 um)
-under the slices holds the leaf port buffers, and each die leaf pin stands
-directly below its slice pin.
+slices face the store in the middle. A top-level band of 5.40 um under the slices
+holds the leaf port buffers, and each die leaf pin stands directly below its
+slice pin. The band is 20 row heights tall and holds 19 rows, since the die's
+lowest row height carries no row: every row, and with it every rail and cell,
+stands inside the die.
 
 Mirroring reverses the order of a slice's south pins, and the leaf band has
 no room to cross 289 wires per port back. The slice therefore has a tie-off
@@ -519,7 +522,8 @@ area at 52% utilization.
 
 * Height: 5.40 (leaf band) + 62.10 (slices) + 21.06 (crossbar band) + 84.00
   (banks) + 1.05 = 173.61 um. The die's top is the first row edge at least
-  1 um above the banks.
+  1 um above the banks. The rows start one row height above the die's south
+  edge and end one row height below its north edge.
 * Width: 2 x 2.16 + 4 x 203.904 + 3 x 4.32 + 16 x 0.054 = 833.76 um, which is
   833.814 um in whole sites. The 16 sites leave room for the steps that bring
   the leaf pins onto the tracks.

@@ -49,3 +49,12 @@ date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-26,wbd,signoff,1922f50,58.0,0,11.0,,0,,record run of configuration wbd-1.0.1 on the strap-end ECO stage; every check passed but levels (no slice run in that folder); power ir levels rerun with --record: 254.4 mW
 2026-12-26,wbd_slice,signoff,1922f50,68.4,0,0.3,,0,,release 1.0.1 run (make signoff --release from a clean clone); SIGNOFF PASS 29; IR 0.49% VDD 0.56% VSS; 43.2 mW
 2026-12-26,wbd,signoff,1922f50,58.0,0,11.0,,0,,release 1.0.1 run, configuration wbd-1.0.1 on the ECO stage; SIGNOFF PASS 31; frozen 23 of 23; IR 1.33% VDD 1.30% VSS; 254.4 mW; 11316 hold buffers
+2026-12-26,wbd,global_route,926b435,,,,,,,release 1.1 attempt 2: constraints on estimated wires and repair to the margin only; 2923 hold buffers routed (none on leaf outputs); sign-off timing alone: setup +67.4 ps SS hold +5.9 ps FF
+2026-12-26,wbd,signoff,535604c,65.7,0,5.7,,0,4438,release 1.1 attempt 3 record run (81f79d5); SIGNOFF PASS 29; 2859 hold buffers; 253.76 mW; clock network 2.26 mW over 1.0's 1.88
+2026-12-26,wbd,floorplan,0cb0098,,,,,,64751,release 1.1: rows one row height inside the die; every supply shape inside
+2026-12-26,wbd,clock,0cb0098,52.0,0,8.0,,,66375,estimated wires at SS and FF; 2742 hold buffers; no clock branch sized up
+2026-12-26,wbd,global_route,0cb0098,36.6,0,8.4,0,,66468,after repair to the margin only; 2839 hold buffers
+2026-12-26,wbd,route,0cb0098,,,,,0,66468,router markers; antenna 0; no hold buffer added
+2026-12-26,wbd,final,0cb0098,56.3,0,6.9,,0,66468,extracted at SS and FF; reference read on the extracted wires
+2026-12-26,flat,final,0cb0098,56.3,0,2.0,,,,every slice port inside its budgets; worst setup margin 95.2 ps; worst hold side 10.9 ps
+2026-12-26,wbd,signoff,0cb0098,69.0,0,8.5,,0,4416,release 1.1 record run; SIGNOFF PASS 29; port skew 15.2 ps SS; IR 1.33% VDD 1.29% VSS; 253.4 mW; clock network 1.917 mW; 2839 hold buffers

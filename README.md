@@ -10,78 +10,78 @@ top level `wbd` with four placements of one hardened partition `wbd_slice`
 
 ![routed top level: the store in the north band, the four slices in one row along the south edge](runs/wbd.png)
 
-The picture is the routed top of the release 1.0.1 run, drawn without its
-supply mesh. `runs/wbd_slice.png` shows the routed slice partition.
+The picture is the routed top of release 1.1, drawn without its supply mesh.
+`runs/wbd_slice.png` shows the routed slice partition.
 
 ## Results
 
-Every figure below comes from the release 1.0.1 run
-(`runs/2026-12-26-release-1.0.1.rst`): `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone of commit `1922f50`, with an
-empty build folder, then `make handoff` and `make compare-views` in the same
-clone, and the scan shift checks again at `4f13fec`. Slack, power and IR
-figures that pass through the SRAM views rest on typical-only models and
-are estimates.
+Every figure below comes from the release 1.1 run
+(`runs/2026-12-26-release-1.1.rst`): `make signoff SIGNOFF_FLAGS=--release`
+from a clean clone of commit `bff3015`, with an empty build folder, then
+`make handoff`, `make compare-views` and `make release-targets` in the same
+clone. Slack, power and IR figures that pass through the SRAM views rest on
+typical-only models and are estimates.
 
 | target | specification | measured |
 |---|---|---|
 | slice sign-off | `SIGNOFF PASS` | PASS, 29 checks, with `--release` |
-| top sign-off | `SIGNOFF PASS` | PASS, 31 checks, with `--release` (configuration `wbd-1.0.1`) |
-| clock, func, SS | 1.0 GHz, 5% OCV, 30 ps setup uncertainty | slice +68.4 ps, top +58.0 ps (on the slice's views) |
-| hold, FF | 10 ps uncertainty | slice +0.3 ps, top +11.0 ps |
-| flat timing, top and four slices | met in both modes at SS and FF | met: func setup +47.5 ps at SS, hold +6.7 ps at FF; shift met |
-| slice ports against one budget set | every port of every instance inside it | all inside in both modes at SS and FF, worst margin +0.9 ps (`u_slice_1` leaf outputs, SS) |
+| top sign-off | `SIGNOFF PASS` | PASS, 30 checks, with `--release` |
+| clock, func, SS | 1.0 GHz, 5% OCV, 30 ps setup uncertainty | slice +68.4 ps, top +69.0 ps (on the slice's views) |
+| hold, FF | 10 ps uncertainty | slice +0.3 ps, top +8.5 ps |
+| flat timing, top and four slices | met in both modes at SS and FF | met: func setup +56.3 ps at SS, hold +2.0 ps at FF; shift met |
+| slice ports against one budget set | every port of every instance inside it | all inside in both modes at SS and FF, worst setup margin 95.2 ps (`u_slice_3` `cmd_credit_return`, SS), worst hold side 10.9 ps (`u_slice_2` `fetch_data`, FF) |
 | budget revision | exactly one, after the first flat run | one, both sets and the reason in the slice port budgets |
 | sustained rate, 30% density, each tile decoded four times | at least 124 weights a cycle | 128 |
 | latency, descriptor to first strobe | at most 20 cycles | 16 |
-| clock across the levels | slices and their port registers within 30 ps of the shared mean | slices within 14.7 ps, port registers within 17.5 ps |
+| clock across the levels | slices and their port registers within 30 ps of the shared mean | slices within 15.8 ps, port registers within 12.1 ps |
 | static IR drop, slice | 1.0% per rail | 0.49% VDD, 0.56% VSS |
-| static IR drop, top | 2.0% per rail | 1.33% VDD, 1.30% VSS, at the slices' supply pins |
-| IR drop of both levels | 3% per rail | 1.82% VDD, 1.86% VSS |
+| static IR drop, top | 2.0% per rail | 1.33% VDD, 1.29% VSS, at the slices' supply pins |
+| IR drop of both levels | 3% per rail | 1.82% VDD, 1.85% VSS |
 | SLVT share | at most 28% at each level | 0% at both levels |
 | partition utilization | 52% at the floorplan, outline fixed at RTL freeze | 52.1% at the floorplan, 57.4% routed (at most 60%) |
 | die | strip about 5:1 | 833.814 x 173.61 um (4.80:1), 144,758 um2 |
 | channels between slices | at most 12 um | 4.32 to 4.54 um, no rows |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% |
 | mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 |
-| cells | slice about 22,000, top about 14,000 of its own | slice 20,296, top 15,148 of its own, buffers and ties aside, and 11,316 hold buffers |
-| power in the sustained run | no target | slice 43.2 mW, top with its slices 254.4 mW |
+| cells | slice about 22,000, top about 14,000 of its own | slice 20,296, top 15,148 of its own, buffers and ties aside, and 2,839 hold buffers |
+| power in the sustained run | no target | slice 43.2 mW, top with its slices 253.4 mW (release 1.0: 254.4 mW) |
+| hold buffers in the routed top, release 1.1's own target | at most 4,000 in the worst of three builds | 2,839, 1,893 and 2,578 (release 1.0: 11,316) |
+| top cell area and clock network power, release 1.1's own targets | no worse than release 1.0 | 4,416.0 um2 (5,161.8); clock 1.917 mW against 1.882 mW, missed |
 
 ## Releases
 
-Release 1.0.1 is commit `4f13fec`, and it is the current release. Its
-design, flow and sign-off configurations are those of `1922f50`, where the
-release run was made. The commits between them add documents, records and
-the hold-buffer diagnosis, and mend two recipes that the run found broken
-in a clean build (the scan runs' folder and the outline check's bad case),
-whose targets were run again at `4f13fec`. Release 1.0.1 is release 1.0
-with four corrections to its hand-off, and no cell moved:
+Release 1.1 is commit `bff3015`, where the release run was made, and it is
+the current release. The commits after it add only the run's record and
+documents. It is
+release 1.0's design laid out again at the top with 2,839 hold buffers in
+place of 11,316, and with every row, rail and strap of the top inside the
+die. The RTL, both levels' constraints, the limits, the slice's budgets and
+outline, the die and the testbench are unchanged, and the slice's layout is
+release 1.0's byte for byte.
 
-- The top's M9 straps ran 9 nm past the die at both ends. A metal-only ECO
-  on the routed top of 1.0 (`flow/wbd/eco.tcl`, stage `6_1_eco`, run by
-  make after the final stage) cuts all 333 back to the outline, and the
-  hand-off takes that stage. `make check-outline` fails on any LEF or GDS
-  shape outside a level's outline.
-- The hand-off constraints name the reference register for each mode and
-  corner and source no file. `make handoff` shows that they give the same
-  slack as the project's constraints at every port.
-- The timing views are raised where the model writer leaves out a full
-  adder's arc from one output to the other, which made the top's view
-  7.85 ps optimistic at `desc_valid`. `make compare-views` now compares
-  every view at SS, TT and FF in both modes and fails on any optimism.
-- The top's scan chains are shifted through its routed netlist, in the
-  order that was signed off.
+- The top's clock and routing stages read the constraints once the wires are
+  estimated, so the register that the port delays count from lies near the
+  registers' mean arrival, as in sign-off.
+- Each of the top's hold repairs pads only the ends under its margin. The
+  layout tool's default also padded ends that met it, which put 8,032 hold
+  buffers on the slices' leaf outputs in 1.0.
+- The top's rows start one row height inside the die, and the grid script
+  stops on any supply shape past it. The strap-end ECO of release 1.0.1 is no
+  longer needed, and `make check-outline` passes on both levels.
 
-The released top is judged by `signoff/wbd-1.0.1.toml`, not by
-`signoff/wbd.toml`. The ECO stage is what is handed off, and that
-configuration holds it to the routed top of 1.0: netlist, clock tree,
-placement, cells, pins, pin order, outline and every layer below M9
-unchanged, no cell added, removed, resized or moved, and no net changed
-but the two supplies. `signoff/wbd.toml` judges the final stage, and make
-still rebuilds that stage of 1.0 first, from the RTL and the layout scripts
-of 1.0.
+`make release-targets` measures the release's own targets: at most 4,000 hold
+buffers in the worst of three builds (2,839, 1,893 and 2,578 with the
+placement density at 0.70, 0.68 and 0.72), every slice port at least 20 ps
+inside its setup budget and inside its hold budget in flat timing, and the
+top's cell area, clock power and sustained power no worse than release 1.0's.
+All are met but the clock network's power, which is open below.
 
-Release 1.0 is commit `b3e7b96` (`runs/2026-12-25-release.rst`).
+Release 1.0.1 is commit `4f13fec` (`runs/2026-12-26-release-1.0.1.rst`). It
+is release 1.0 with a metal-only ECO that cut the top's M9 strap ends back to
+the die, judged by its own configuration `signoff/wbd-1.0.1.toml`. That stage
+and that configuration exist only at `4f13fec` and earlier, so build 1.0.1
+from that commit. Release 1.0 is commit `b3e7b96`
+(`runs/2026-12-25-release.rst`).
 
 ## Closed and open
 
@@ -93,16 +93,20 @@ the one budget set; the one budget revision; the clock across the levels;
 utilization; the SLVT share; the scan shift of every chain through the
 routed netlists and the four-state reset check; the summed IR drop; RTL
 freeze with the outline; the hand-off views of both levels, their
-comparison with the layouts at every corner and mode, and the stand-alone
-hand-off constraints.
+comparison with the layouts at every corner and mode, the stand-alone
+hand-off constraints and the outline check; the top's hold recovery and all
+its targets but the clock network's power.
 
 Open, in `signoff/pending` with its figure:
 
-- The top's lowest row of cells starts on the die's south edge. That row's
-  VSS rail on M1 and M2, its via stacks to M5 and the layouts of its cells
-  reach 5 to 23 nm below the die, so `make check-outline` fails on the
-  top's GDS and LEF. A metal-only ECO can't move them. The fix is a
-  floorplan whose rows start inside the die, in the next layout of the top.
+- The top's clock network draws 1.917 mW in the sustained run against
+  release 1.0's 1.882 mW, 1.9% over release 1.1's own target, so `make
+  release-targets` fails on it and `make signoff` ends with an error. Three
+  attempts: every smallest clock branch buffer with several loads sized up
+  (2.260 mW), only those slower than the strongest buffers (1.917 mW, the
+  release), and clock wires estimated on M5 (no change). The limit is the
+  tree that the builder draws on this placement, whose ungated part holds 176
+  buffers against 122 in release 1.0.
 - One slice control mutant survives (a lost reset of the expansion stage's
   `prefix_valid`). It differs only under a reset of one cycle, below the
   specified minimum of four, so no legal test catches it. The bars are met.
@@ -112,18 +116,13 @@ Weaknesses seen and left:
 - The slice's hold margin at FF is +0.3 ps, on its `scan_in` inputs, which
   count from the register that the constraints take as the mean arrival.
   Timed on the hand-off SPEF, the layout's own extraction, the same check
-  reads -0.30 ps, where sign-off's own extraction gives +0.3 ps. In flat
-  timing the slices' worst hold is +6.7 ps.
-- The worst slice port in flat timing has 0.9 ps of margin against its
-  budget (`u_slice_1` leaf outputs at SS).
-- The top carries 11,316 hold buffers, 8,032 of them on the slices' leaf
-  outputs, all placed by the repair after global routing. Earlier builds
-  carried 7,123 (`3034cda`), 8,861 (`ad09379`) and 7,407 (`0cdf072`). The
-  diagnosis in `runs/2026-12-26-top-hold-diagnosis.rst` finds that the
-  global-route stage counts port delays from a register chosen before any
-  wire is estimated, and times output hold against its late arrival where
-  sign-off takes the early one. At sign-off a typical leaf bit would hold
-  by about 55 ps without its buffers.
+  reads -0.30 ps, where sign-off's own extraction gives +0.3 ps.
+- The top's hold margin at FF is +8.5 ps, against +11.0 ps in release 1.0,
+  and flat timing's worst hold is +2.0 ps at the top's `stat_data[24]`. The
+  repairs keep margins of 8, 8 and 5 ps and now pad only the ends under them.
+- The top's input ports keep 2,521 hold buffers, which sign-off needs. A
+  planned early clock at the input registers would remove most of them and
+  was not tried.
 - The timing views' margin for the missing arcs is measured at zero input
   slew and added across each whole table. Shift mode is compared on the
   views written in functional mode with `scan_en` left free.
@@ -149,13 +148,12 @@ levels, and the floorplan, scan, SLVT and IR-sum checks together with the
 cases that must make them fail. `.ci/run` installs what is missing and calls
 it.
 
-`make signoff` builds both levels from a clean checkout to GDS, with the
-top's strap-end ECO after its final stage, runs the sign-off command on the
-slice and on the top's released stage, and then the project's own checks: the top's
+`make signoff` builds both levels from a clean checkout to GDS, runs the
+sign-off command on each, and then the project's own checks: the top's
 equivalence proof, flat timing with the per-instance port report, the clock
 across the levels, utilization, the SLVT share, the scan shift simulations,
-the four-state reset check and the summed IR drop, each with the bad case
-that must make it fail where CI does not run it already. It then draws the
+the four-state reset check, the release targets and the summed IR drop, each
+with the bad case that must make it fail where CI does not run it already. It then draws the
 routed slice and top and each rail's drop map, and fails if any check fails.
 `SIGNOFF_FLAGS=--record` adds both sign-off runs to `runs/signoff.csv`.
 `SIGNOFF_FLAGS=--release` holds them to the release bars, which compare the
