@@ -26,3 +26,25 @@ proc stage_report {name script} {
   close $channel
   puts -nonewline $text
 }
+
+# Name the register from which the constraints count the port delays
+# The constraints take the register nearest the mean clock arrival when they are read, and keep
+# the words of that choice in the variable outside.
+proc report_reference {} {
+  if {![info exists ::outside] || [llength $::outside] != 4} {
+    error "the constraints named no reference register"
+  }
+  puts "Port delays count from: [get_full_name [lindex $::outside end]]"
+}
+
+# Read the constraints on estimated wires
+# Port budgets count from the register nearest the registers' mean clock arrival. Read without
+# wires, the top's choice fell on one of the latest registers of its tree, 23.8 ps after the mean at
+# FF, and the repair padded the slices' leaf outputs against it with 8,032 hold buffers.
+proc read_estimated_constraints {parasitics} {
+  estimate_parasitics -$parasitics
+  read_constraints $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  release_scan_enable scan_en 5
+  report_reference
+}

@@ -10,24 +10,12 @@ read_platform
 read_db $::env(RESULTS_DIR)/[expr {$step eq "global" ? "4_cts" : "5_1_global_route"}].odb
 set_layout_rules
 
-# Read the constraints on estimated wires
-# Port budgets count from the register nearest the registers' mean clock arrival. Read without
-# wires, the choice fell on one of the latest registers of the tree, 23.8 ps after the mean at FF,
-# and the repair padded the slices' leaf outputs against it with 8,032 hold buffers. The global
-# route stage reads them on the placement's estimates, since the router weighs each net by its slack.
-proc read_estimated_constraints {parasitics} {
-  estimate_parasitics -$parasitics
-  read_constraints $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
-  release_scan_enable scan_en 5
-  report_reference
-}
-
 # Leave a share of each layer free for the detailed router
 set_global_routing_layer_adjustment $flow(signal_layers) $flow(route_adjustment)
 
 if {$step eq "global"} {
   # Route globally and time on the routes
+  # The constraints are read on the placement's estimates, since the router weighs each net by its slack.
   read_estimated_constraints placement
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -allow_congestion -verbose
   estimate_parasitics -global_routing

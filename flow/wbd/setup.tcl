@@ -107,16 +107,6 @@ proc report_slice_clocks {} {
   }
 }
 
-# Name the register from which the constraints count the port delays
-# The constraints take the register nearest the mean clock arrival when they are read, and keep
-# the words of that choice in the variable outside.
-proc report_reference {} {
-  if {![info exists ::outside] || [llength $::outside] != 4} {
-    error "the constraints named no reference register"
-  }
-  puts "Port delays count from: [get_full_name [lindex $::outside end]]"
-}
-
 # Fail on any supply shape that reaches past the die
 proc check_supplies_in_die {} {
   set block [ord::get_db_block]

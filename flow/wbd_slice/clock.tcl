@@ -23,17 +23,19 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 balance_macro_clocks [macro_clock_gates] clk SS
 
-# Read the constraints again on the built tree
-# Port budgets count from the registers' mean arrival, which exists only once the tree is built.
-read_constraints $::env(SDC_FILE)
-release_scan_enable scan_en 5
+# Read the constraints again on the built tree, with its wires estimated
+# Port budgets count from the register nearest the mean arrival, which exists only once the tree is
+# built, and only the wires' estimate puts the registers in their order.
+read_estimated_constraints placement
 
 # Repair setup at the slow corner, then hold at both
-set flow(setup_margin) 10
+# The placement's estimates read setup some 20 ps worse than sign-off, so the repair aims at 35 ps to
+# keep sign-off's worst setup near 68 ps. At 10 ps it left the aligner's head paths and the padded
+# scan inputs at 50 to 56 ps. Hold is padded only where it is under its margin.
+set flow(setup_margin) 35
 set flow(hold_margin) 8
-estimate_parasitics -placement
 repair_timing -setup -setup_margin $flow(setup_margin)
-repair_timing -hold -hold_margin $flow(hold_margin)
+repair_hold $flow(hold_margin)
 detailed_placement
 check_placement -verbose
 
@@ -46,6 +48,7 @@ check_constrained
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 stage_report clock {
+  report_reference
   report_design_area
   report_clock_skew
   foreach corner $flow(corners) {

@@ -26,8 +26,13 @@ foreach corner $flow(corners) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
+# Read the constraints on the extracted wires, as sign-off does
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
 # Report functional timing on the extracted wires
 stage_report final {
+  report_reference
   report_design_area
   report_clock_skew
   foreach corner $flow(corners) {

@@ -17,6 +17,8 @@ set_global_routing_layer_adjustment M4-M6 0.20
 
 if {$step eq "global"} {
   # Route globally and time on the routes
+  # The constraints are read on the placement's estimates, since the router weighs each net by its slack.
+  read_estimated_constraints placement
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -allow_congestion -verbose
   estimate_parasitics -global_routing
   stage_report global_route_before_repair {
@@ -26,10 +28,11 @@ if {$step eq "global"} {
   }
 
   # Repair setup and hold on the global routes, then route the changed nets again
+  # Setup aims at 30 ps for the reason given at the clock stage.
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 8
+  repair_timing -setup -setup_margin 30
+  repair_hold 8
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
   check_placement -verbose
@@ -38,6 +41,7 @@ if {$step eq "global"} {
   set_case_analysis 0 [get_ports scan_en]
   estimate_parasitics -global_routing
   stage_report global_route {
+    report_reference
     report_design_area
     report_clock_skew
     report_worst_slack -max
@@ -66,7 +70,7 @@ close $report
 if {$overflow > 0} {
   error "the global route overflows by $overflow tracks, see $::env(REPORTS_DIR)/congestion.rpt"
 }
-estimate_parasitics -global_routing
+read_estimated_constraints global_routing
 set_case_analysis 0 [get_ports scan_en]
 set worst [worst_slack -max]
 if {$worst < $flow(route_setup_floor)} {
@@ -78,6 +82,7 @@ release_scan_enable scan_en 5
 # Route in detail, then count the router's markers and the antenna faults
 detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -verbose 1
 stage_report route {
+  report_reference
   puts "Antenna violations: [check_antennas -report_file $::env(REPORTS_DIR)/antenna.rpt]"
   report_design_area
 }
