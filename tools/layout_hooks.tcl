@@ -7,11 +7,14 @@ proc make_core_rows {rows sites margin site} {
   initialize_floorplan -rows $rows -sites $sites -core_space $margin -site $site
 }
 
-# Build the clock tree with a bound on its skew
+# Build the clock tree with a bound on its skew, and a slew to aim at on register clock pins
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds it. OpenROAD's builder
-# has no such option and balances the tree on its own, so a move to it drops the bound.
-proc build_clock_tree {max_skew args} {
-  clock_tree_synthesis {*}$args -max_skew $max_skew
+# has no such option and balances the tree on its own, so a move to it drops the bound. laypnr
+# takes the slew aim as -max_slew, and an empty aim leaves the libraries' own. OpenROAD's builder
+# has no slew aim of its own either, so a move to it gives a larger tree.
+proc build_clock_tree {max_skew max_slew args} {
+  set aim [expr {$max_slew eq "" ? {} : [list -max_slew $max_slew]}]
+  clock_tree_synthesis {*}$args -max_skew $max_skew {*}$aim
 }
 
 # Repair hold up to a margin, and no further
