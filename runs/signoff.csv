@@ -16,23 +16,6 @@ wbd,setup_slack_ns,0.069002
 wbd,synth_cells,15170
 wbd,timed_endpoints,32976
 wbd,wire_length_um,515176
-wbd-1.0.1,bench_cycles,3255
-wbd-1.0.1,bench_latency_cycles,16
-wbd-1.0.1,bench_steady_end_ns,2944
-wbd-1.0.1,bench_steady_start_ns,466
-wbd-1.0.1,bench_weights_per_cycle,128
-wbd-1.0.1,cell_area_um2,5161.76
-wbd-1.0.1,core_area_um2,144083
-wbd-1.0.1,die_area_um2,144758
-wbd-1.0.1,excepted_endpoints,0
-wbd-1.0.1,exceptions,2
-wbd-1.0.1,hold_slack_ns,0.010965
-wbd-1.0.1,period_ns,1
-wbd-1.0.1,power_mw,254.428
-wbd-1.0.1,setup_slack_ns,0.058048
-wbd-1.0.1,synth_cells,15170
-wbd-1.0.1,timed_endpoints,32976
-wbd-1.0.1,wire_length_um,538590
 wbd_slice,bench_cycles,3255
 wbd_slice,bench_latency_cycles,16
 wbd_slice,bench_steady_end_ns,2944
