@@ -129,6 +129,29 @@ test-hold-timing:
 	  || { echo "FAIL: the sign-off session stopped without naming the missing parasitics"; exit 1; }
 	@echo "The sign-off session stopped on the missing parasitics"
 
+# Clock network power of a top stage in the sustained run
+# The tree cells that a stage built anew take their branch's activity from the top's last sign-off run,
+# so candidate trees can be judged at the clock stage before routing.
+CLOCK_STAGE ?= 6_final
+CLOCK_ACTIVITY ?= $(SIGNOFF_RUNS)/$(TOP)/activity/activity.tcl
+.PHONY: clock-power-top test-clock-power
+
+clock-power-top test-clock-power: THREADS := $(HOLD_THREADS)
+
+clock-power-top:
+	mkdir -p $(CHECKS)
+	SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) SDC_FILE=$(abspath $(TOP_SDC)) CLOCK_ACTIVITY=$(abspath $(CLOCK_ACTIVITY)) \
+	  CLOCK_POWER_TABLE=$(abspath $(CHECKS))/clock_power_$(CLOCK_STAGE).tsv \
+	  $(call layout_check,$(TOP),scripts/clock_power.tcl,$(CLOCK_STAGE),) 2>&1 | tee $(CHECKS)/clock_power_$(CLOCK_STAGE).log
+	@grep -q "^Clock network power" $(CHECKS)/clock_power_$(CLOCK_STAGE).log
+
+# Show that the estimate stops on an activity file that gives the clock pin no activity
+test-clock-power:
+	mkdir -p $(CHECKS)/bad
+	grep -v '^set "::so::activity(clk)"' $(CLOCK_ACTIVITY) > $(CHECKS)/bad/activity_no_clock.tcl
+	$(call bad_case,$(MAKE) --no-print-directory clock-power-top CLOCK_ACTIVITY=$(CHECKS)/bad/activity_no_clock.tcl,\
+	  $(CHECKS)/bad/clock_power.log,"gives no activity for clk")
+
 # Release targets of the top's hold recovery
 # This build's hold buffer sort, and those of the two builds with small changes that the run
 # record names (HOLD_VARIANTS, committed under runs/hold_buffers), against release 1.0's figures.
