@@ -50,10 +50,14 @@ release_scan_enable scan_en 5
 # The tree builder would put the banks on a macro tree of their own, clocked well before the registers.
 set bank_clocks [detach_macro_clocks clk fakeram7_256x256]
 
-# Build one tree from the clock pin at the north edge centre, with bounded skew
+# Build one tree from the clock pin at the north edge centre, with bounded skew and a slew aim
 # The slices stay on the net as sinks. Their timing views carry the slice's own insertion delay as the
 # clock pin's clock tree path, so the builder reaches each slice pin early by about that delay.
-build_clock_tree $flow(clock_skew) -buf_list $flow(clock_buffers) -root_buf [lindex $flow(clock_buffers) end] \
+# The builder's own slew aim, from the libraries, gave register clock pins 33 ps at TT against
+# sign-off's 60 ps, and its tree 2.15 mW in the sustained run on this placement. Aimed at 60 ps at
+# SS, of which it keeps within four fifths, the leaves take larger clusters, and three builds of
+# this placement came out 15 to 20% lower in clock power.
+build_clock_tree $flow(clock_skew) $flow(clock_slew) -buf_list $flow(clock_buffers) -root_buf [lindex $flow(clock_buffers) end] \
   -apply_ndr half
 set_propagated_clock [all_clocks]
 

@@ -14,7 +14,7 @@ set_wire_rc -clock -layer M5
 # Build the tree with bounded skew
 # Unbounded, the tree builder spends skew on data paths, and the port registers must stay near the mean arrival.
 set flow(clock_skew) 30
-build_clock_tree $flow(clock_skew) -buf_list $flow(clock_buffers) -root_buf [lindex $flow(clock_buffers) end]
+build_clock_tree $flow(clock_skew) {} -buf_list $flow(clock_buffers) -root_buf [lindex $flow(clock_buffers) end]
 set_propagated_clock [all_clocks]
 
 # Bring the SRAM clocks near the registers' mean arrival
