@@ -53,10 +53,10 @@ set bank_clocks [detach_macro_clocks clk fakeram7_256x256]
 # Build one tree from the clock pin at the north edge centre, with bounded skew and a slew aim
 # The slices stay on the net as sinks. Their timing views carry the slice's own insertion delay as the
 # clock pin's clock tree path, so the builder reaches each slice pin early by about that delay.
-# The builder's own slew aim, from the libraries, gave register clock pins 33 ps at TT against
-# sign-off's 60 ps, and its tree 2.15 mW in the sustained run on this placement. Aimed at 60 ps at
-# SS, of which it keeps within four fifths, the leaves take larger clusters, and three builds of
-# this placement came out 15 to 20% lower in clock power.
+# With the libraries' slew aim the builder drew 403 to 427 cells in 11 to 13 levels on three
+# placements of this floorplan, and 2.0 to 2.15 mW in the sustained run. Aimed at 60 ps at SS, the
+# same placements took 252 to 374 cells in 9 to 11 levels and 15 to 20% less power, with the same
+# mean slew at register clock pins (40 ps at SS, 27 ps at TT against sign-off's 60 ps).
 build_clock_tree $flow(clock_skew) $flow(clock_slew) -buf_list $flow(clock_buffers) -root_buf [lindex $flow(clock_buffers) end] \
   -apply_ndr half
 set_propagated_clock [all_clocks]
