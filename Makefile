@@ -195,10 +195,25 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def scripts/gds_merge.py
 SLICE_VIEWS := $(BUILD)/$(SLICE)/views
 SLICE_CORNERS := SS TT FF
 
-$(SLICE_VIEWS)/model/$(SLICE)_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE_SETUP) \
+# Extract the routed slice as sign-off does, with the kit's via resistances, for its views
+# make handoff holds the whole sign-off run's extraction to this one.
+SLICE_PARASITICS := $(BUILD)/signoff/$(SLICE)_parasitics
+SLICE_PARASITICS_FILES := $(foreach corner,$(SLICE_CORNERS),$(SLICE_PARASITICS)/parasitics/$(corner).spef)
+
+$(BUILD)/$(SLICE)/parasitics.sha: $(SLICE_RESULTS)/6_final.def FORCE
+	@$(STAMP) $@ "$(THREADS)" $< signoff/$(SLICE).toml signoff/$(SLICE).limits.toml
+
+$(SLICE_PARASITICS_FILES) &: $(BUILD)/$(SLICE)/parasitics.sha
+	signoff run signoff/$(SLICE).toml --only parasitics --out $(SLICE_PARASITICS) -j $(THREADS)
+	@for file in $(SLICE_PARASITICS_FILES); do \
+	  test -s $$file || { echo "FAIL: sign-off's extraction wrote no $$file"; exit 1; }; \
+	done
+
+$(SLICE_VIEWS)/model/$(SLICE)_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_PARASITICS)/parasitics/%.spef $(SLICE_SETUP) \
   flow/$(SLICE)/views.tcl scripts/view_timing.tcl
 	mkdir -p $(SLICE_VIEWS) $(BUILD)/$(SLICE)/logs
 	VIEW_CORNER=$* VIEWS_DIR=$(abspath $(SLICE_VIEWS)) SDC_FILE=$(abspath $(SLICE_SDC)) \
+	  VIEW_SPEF=$(abspath $(SLICE_PARASITICS)/parasitics/$*.spef) \
 	  $(call layout_check,$(SLICE),flow/$(SLICE)/views.tcl,6_final,) 2>&1 | tee $(BUILD)/$(SLICE)/logs/views_$*.log
 
 # Raise the written model's tables into the view, so that no arc of it is optimistic

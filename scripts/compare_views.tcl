@@ -42,7 +42,10 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 if {$side eq "layout"} {
   set_layout_rules
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  if {![file readable $::env(COMPARE_SPEF)]} {
+    error "missing parasitics $::env(COMPARE_SPEF)"
+  }
+  read_spef $::env(COMPARE_SPEF)
 }
 if {$mode eq "func"} {
   release_scan_enable scan_en 5

@@ -4,6 +4,7 @@ FLAT := $(BUILD)/flat
 FLAT_THREADS ?= 3
 FLAT_TOP_RESULTS ?= $(BUILD)/wbd/results
 FLAT_SLICE_RESULTS ?= $(BUILD)/wbd_slice/results
+FLAT_SIGNOFF_RUNS ?= $(BUILD)/signoff
 
 .PHONY: flat-timing test-flat-timing
 
@@ -15,6 +16,7 @@ flat-timing:
 	status=0; for corner in SS FF; do for mode in func shift; do \
 	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_DIR=$(abspath $(FLAT)) \
 	  TOP_RESULTS=$(abspath $(FLAT_TOP_RESULTS)) SLICE_RESULTS=$(abspath $(FLAT_SLICE_RESULTS)) \
+	  SIGNOFF_RUNS=$(abspath $(FLAT_SIGNOFF_RUNS)) \
 	  $(call layout_check,wbd,scripts/flat_timing.tcl,6_final,) 2>&1 | tee $(FLAT)/$${mode}_$$corner.log || status=1; \
 	done; done; \
 	cat $(foreach run,func_SS shift_SS func_FF shift_FF,$(FLAT)/$(run).rpt) > $(FLAT)/summary.txt; \
@@ -27,6 +29,7 @@ test-flat-timing:
 	mkdir -p $(FLAT)/bad
 	@if FLAT_CORNER=SS FLAT_MODE=func FLAT_DIR=$(abspath $(FLAT))/bad FLAT_BUDGETS=$(abspath tests/cases/flat_leaf_budget.sdc) \
 	  TOP_RESULTS=$(abspath $(FLAT_TOP_RESULTS)) SLICE_RESULTS=$(abspath $(FLAT_SLICE_RESULTS)) \
+	  SIGNOFF_RUNS=$(abspath $(FLAT_SIGNOFF_RUNS)) \
 	  $(call layout_check,wbd,scripts/flat_timing.tcl,6_final,) > $(FLAT)/bad/func_SS.log 2>&1; then \
 	  echo "FAIL: flat timing passed a leaf budget that leaves the top too little time"; exit 1; \
 	fi
@@ -36,7 +39,8 @@ test-flat-timing:
 
 # Clock arrival, insertion and slew of every level in each mode at each corner
 CLOCK_LEVELS := $(BUILD)/clock_levels
-FLAT_CLOCK_ENV = FLAT_DIR=$(abspath $(CLOCK_LEVELS)) TOP_RESULTS=$(abspath $(FLAT_TOP_RESULTS)) SLICE_RESULTS=$(abspath $(FLAT_SLICE_RESULTS))
+FLAT_CLOCK_ENV = FLAT_DIR=$(abspath $(CLOCK_LEVELS)) TOP_RESULTS=$(abspath $(FLAT_TOP_RESULTS)) SLICE_RESULTS=$(abspath $(FLAT_SLICE_RESULTS)) \
+	  SIGNOFF_RUNS=$(abspath $(FLAT_SIGNOFF_RUNS))
 
 .PHONY: clock-levels test-clock-levels
 

@@ -13,11 +13,14 @@ set slice_results $::env(SLICE_RESULTS)
 set slices {u_slice_0 u_slice_1 u_slice_2 u_slice_3}
 file mkdir $out
 
-# Take a corner's own parasitics where the flow wrote them
-set top_spef $top_results/6_final.spef
-set slice_spef $slice_results/6_final.spef
-if {[file exists $top_results/6_final_$corner.spef]} { set top_spef $top_results/6_final_$corner.spef }
-if {[file exists $slice_results/6_final_$corner.spef]} { set slice_spef $slice_results/6_final_$corner.spef }
+# Take each level's parasitics of this corner from its sign-off run
+# Sign-off extracts again with the kit's via resistances, so the flat figures are on what it signed off.
+set signoff_runs [file normalize $top_results/../../signoff]
+if {[info exists ::env(SIGNOFF_RUNS)]} {
+  set signoff_runs $::env(SIGNOFF_RUNS)
+}
+set top_spef $signoff_runs/wbd/parasitics/$corner.spef
+set slice_spef $signoff_runs/wbd_slice/parasitics/$corner.spef
 
 # Check every input before reading any
 set inputs [list $top_results/6_final.v $top_spef $slice_results/6_final.v $slice_spef \

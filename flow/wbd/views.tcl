@@ -17,7 +17,12 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_layout_rules
-read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# Read sign-off's extraction of this corner
+if {![file readable $::env(VIEW_SPEF)]} {
+  error "missing parasitics $::env(VIEW_SPEF)"
+}
+read_spef $::env(VIEW_SPEF)
 
 # Keep the scan paths in the model, so that the chip can time its shift mode on it
 release_scan_enable scan_en 5
