@@ -527,9 +527,10 @@ One item stays open, on the pending list: a slice control mutant survives,
 because it differs only under a reset shorter than the specified minimum.
 
 The slice's hold margin at FF in its own sign-off is +0.3 ps, on its
-``scan_in`` inputs. Timed on the hand-off SPEF, which the layout's own
-extraction wrote, the same check reads -0.30 ps in functional mode, because
-sign-off extracts the layout again with its own tool. Keep this in mind if
+``scan_in`` inputs. Release 1.1 handed off the layout tool's own extraction,
+on which the same check read -0.30 ps in functional mode. The hand-off SPEF
+is now sign-off's own extraction, so you see sign-off's figure. This caveat
+is to be renewed by the next release run. Keep the small margin in mind if
 you time the slice under other constraints or parasitics.
 
 Hand-off files
@@ -564,8 +565,12 @@ the start of their SHA-256 and the build file each was copied from.
        ``wbd.v`` each slice is an instance of ``wbd_slice``.
      - each level's final stage
    * - ``wbd.spef``, ``wbd_slice.spef``
-     - parasitics of the level's own wires
-     - each level's final stage
+     - parasitics of the level's own wires, for SS, TT and FF alike
+     - the sign-off run of each level (its ``parasitics/SS.spef``)
+   * - ``wbd_parasitics.txt``, ``wbd_slice_parasitics.txt``
+     - the comparison of the three corners' SPEF files, of the netlist with
+       sign-off's and of the SPEF's names with the netlist
+     - ``scripts/handoff_parasitics.py``
    * - ``wbd_<mode>_<corner>.sdc``, ``wbd_slice_<mode>_<corner>.sdc``
      - constraints of ``func`` and ``shift``, one file for each of SS, TT
        and FF, with the reference register named
@@ -575,9 +580,31 @@ the start of their SHA-256 and the build file each was copied from.
      - the list of the files above
      - ``make handoff``
 
-The kit gives one set of RC rules, so each level is extracted once, and that
-one SPEF serves SS, TT and FF alike. There is no separate SPEF for each
-corner.
+The SPEF of each level is the one that its sign-off run extracted and timed.
+Sign-off extracts the routed layout again with the kit's via resistances. In
+release 1.1 the slice's worst hold at FF read -0.30 ps on the layout tool's
+own extraction and +0.3 ps on sign-off's, so the hand-off now carries
+sign-off's extraction and you time what was signed off. The kit gives one set of RC
+rules, and sign-off writes one file for each of SS, TT and FF. ``make
+handoff`` compares the three files without their ``*DATE`` line and hands
+off one SPEF when they are equal, which they are at both levels. The
+comparison stays in ``<level>_parasitics.txt`` with the size, line count and
+checksum of each file. If the corners ever differ, the step hands off
+``<level>_SS.spef``, ``<level>_TT.spef`` and ``<level>_FF.spef`` instead,
+and you read the file of the corner that you time.
+
+The hand-off netlist stays the layout's own, with its tap and fill cells.
+The same step compares it with the netlist that sign-off wrote from the same
+layout and finds the ports, cells, cell types and the net of every pin equal,
+fill and tap cells aside. It also finds every net and cell pin that the SPEF
+names in the hand-off netlist. A missing or unreadable sign-off file, or any
+difference, stops ``make handoff``.
+
+The slice's views are written on the same extraction. make extracts the
+routed slice as sign-off does (``signoff run signoff/wbd_slice.toml --only
+parasitics``) whenever its layout changes, and ``make handoff`` fails unless
+the whole sign-off run's SPEF equals that one apart from its date. The top's
+views are written after the top's sign-off, on its SPEF.
 
 Each Liberty view is written in a session with only its own corner loaded,
 because with several corners loaded every view would take the slow corner's
@@ -610,16 +637,61 @@ early and late figures for the 5% derates. Apart from its title line and
 the register, each file is the project's own.
 
 ``make check-handoff-constraints``, which ``make handoff`` runs, times each
-routed level in both modes at SS, TT and FF, once with the project's
-constraints and once with the hand-off files, and fails where the worst
+level's sign-off layout and SPEF in both modes at SS, TT and FF, once with
+the project's constraints and once with the hand-off files, and fails where the worst
 setup or hold slack or the slack at any port differs by more than 0.5 ps,
 or where a port is missing. On the release build every comparison matched
 to 0.000 ps (commit ``671e8d1``, ``make check-handoff-constraints``).
 ``make test-handoff-constraints`` moves the delay of the slice's ``mirror``
 input by 1 ps in a copy and shows that the comparison then fails at that
-port. Note that in the same run the slice's worst hold slack at FF in
-``func`` is -0.30 ps on the hand-off SPEF, where sign-off, which extracts
-its own parasitics, found +0.3 ps (run record *Release 1.0*).
+port. In that run the slice's worst hold slack at FF in ``func`` was
+-0.30 ps on the layout tool's extraction, where sign-off found +0.3 ps (run
+record *Release 1.0*). The check now times sign-off's own extraction, and
+this figure is to be renewed by the next release run.
+
+Timing the hand-off files alone
+-------------------------------
+
+``make check-handoff-timing``, which ``make handoff`` runs, times the block
+from ``build/handoff/`` alone, with nothing else but the kit's cell and SRAM
+views (Liberty and LEF) from the platform. It times each level in both modes
+at SS, TT and FF with the hand-off constraints of that mode and corner, the
+top with its four slices as the slice's Liberty view of the same corner, as
+sign-off times it. It also times the block flat, with the top's netlist, the
+slice's netlist linked under the four instances and the slice's SPEF read
+once for each with ``read_spef -path``. It fails where the worst setup or
+hold slack or any port's setup or hold slack differs by more than 0.5 ps
+from its reference, and on any missing file, unread line or crash. A
+level's reference is the worst slack of its sign-off run and the project's
+timing of sign-off's layout under the project's constraints. The flat
+reference is the same flat load of the flow's netlists and sign-off's SPEFs
+under the top's hand-off constraints. The table is printed as the sessions
+end and kept in ``build/handoff_check/alone/compare.txt``.
+
+To time the files yourself, follow the same steps:
+
+.. code-block:: tcl
+
+   # the kit's technology, cell and SRAM LEFs, then the slice's abstract
+   read_lef wbd_slice/wbd_slice.lef
+   # the kit's cell and SRAM Liberty at SS, then the slice's view
+   read_liberty wbd_slice/wbd_slice_SS.lib
+   read_verilog wbd/wbd.v
+   link_design wbd
+   read_spef wbd/wbd.spef
+   source wbd/wbd_func_SS.sdc
+   set_propagated_clock [all_clocks]
+
+For the flat block, read ``wbd_slice/wbd_slice.v`` before ``wbd/wbd.v``,
+link with ``-hier``, and read ``wbd_slice/wbd_slice.spef`` with ``-path``
+for each of ``u_slice_0`` to ``u_slice_3``. Note that OpenSTA passes no
+clock edge through the kit's clock gate (``ICGx*``) when its enable or scan
+enable is held at 1, so in shift mode it leaves every register behind a gate
+untimed and reports a hold slack that is too large. Sign-off, and the check,
+read the kit's register libraries with the condition on the gate's output arc
+removed. ``make test-handoff-timing`` puts the layout tool's own slice SPEF
+in place of the hand-off one in a copy of the folder, and shows that the
+check fails at the slice's hold at FF.
 
 Each level's views were compared with its own routed timing under the same
 constraints, at SS, TT and FF in both modes (``make compare-views``). Every
@@ -699,7 +771,9 @@ clean clone). The slice's views are those of releases 1.0.1 and 1.1 alike.
 
 To time the block flat with the chip, read both netlists, link ``wbd``, read
 ``wbd.spef``, and read ``wbd_slice.spef`` once for each of the four slice
-instances with the instance as its path.
+instances with the instance as its path. The layout side of the view
+comparison reads sign-off's extraction, the same one that the views were
+written on.
 
 Rebuilding the views
 --------------------
