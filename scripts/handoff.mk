@@ -220,8 +220,10 @@ $(HANDOFF_ALONE)/$(1)_$(2)_$(3)_reference.txt: $(SIGNOFF_RUNS)/$(1)/report.json 
 
 $(HANDOFF_ALONE)/$(1)_$(2)_$(3).row: $(HANDOFF_ALONE)/$(1)_$(2)_$(3)_reference.txt $(HANDOFF_ALONE)/$(1)_$(2)_$(3).txt \
   scripts/handoff_compare.tcl
-	@tclsh scripts/handoff_compare.tcl $(HANDOFF_LIMIT) "$(1) $(2) $(3)" $$^ > $$@.partial || true
+	@tclsh scripts/handoff_compare.tcl $(HANDOFF_LIMIT) "$(1) $(2) $(3)" $(HANDOFF_ALONE)/$(1)_$(2)_$(3)_reference.txt \
+	  $(HANDOFF_ALONE)/$(1)_$(2)_$(3).txt > $$@.partial || true
 	@sed -n '2,$$$$p' $$@.partial | grep -v "^Every comparison\|^FAIL: " > $$@.lines || true
+	@grep -q "^$(1) $(2) $(3) " $$@.lines || { cat $$@.partial; echo "UNREADABLE: $(1) $(2) $(3): no comparison row" >> $$@.lines; }
 	@cat $$@.lines
 	@mv $$@.lines $$@
 	@rm -f $$@.partial
