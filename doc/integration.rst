@@ -691,7 +691,7 @@ untimed and reports a hold slack that is too large. Sign-off, and the check,
 read the kit's register libraries with the condition on the gate's output arc
 removed. ``make test-handoff-timing`` puts the layout tool's own slice SPEF
 in place of the hand-off one in a copy of the folder, and shows that the
-check fails at the slice's hold at FF.
+check fails on the slice's worst setup and its port slacks at FF.
 
 Each level's views were compared with its own routed timing under the same
 constraints, at SS, TT and FF in both modes (``make compare-views``). Every
