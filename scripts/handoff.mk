@@ -281,8 +281,10 @@ test-handoff-timing: $(SLICE_RESULTS)/6_final.spef $(foreach run,$(HANDOFF_TIMIN
 HANDOFF_REPORTS := $(foreach level,$(SLICE) $(TOP),$(call HANDOFF_PARASITICS,$(level)))
 
 $(HANDOFF)/files.txt: $(addprefix $(HANDOFF)/,$(foreach file,$(HANDOFF_FILES),$(firstword $(subst =, ,$(file))))) $(HANDOFF_REPORTS)
+	spefs=$$(awk '$$1 == "Handed" && $$2 == "off" { print $$3 "=" $$5 }' $(HANDOFF_REPORTS)) && test -n "$$spefs" \
+	  || { echo "FAIL: no SPEF named in $(HANDOFF_REPORTS)"; exit 1; }; \
 	cd $(HANDOFF) && for pair in $(HANDOFF_FILES) $(foreach report,$(HANDOFF_REPORTS),$(patsubst $(HANDOFF)/%,%,$(report))=scripts/handoff_parasitics.py) \
-	  $$(awk '$$1 == "Handed" && $$2 == "off" { print $$3 "=" $$5 }' $(HANDOFF_REPORTS)); do \
+	  $$spefs; do \
 	  name=$${pair%%=*}; \
 	  printf '%-34s %11s  %s  %s\n' $$name $$(stat -c %s $$name) $$(sha256sum $$name | cut -c1-16) $${pair#*=}; \
 	done > files.txt
