@@ -209,16 +209,19 @@ $(SLICE_PARASITICS_FILES) &: $(BUILD)/$(SLICE)/parasitics.sha
 	  test -s $$file || { echo "FAIL: sign-off's extraction wrote no $$file"; exit 1; }; \
 	done
 
+# Write each corner's model in a session of its own
+# These recipes name their folders by the target alone, since a top stage that has the views rebuilt
+# hands them its own SLICE_VIEWS.
 $(SLICE_VIEWS)/model/$(SLICE)_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_PARASITICS)/parasitics/%.spef $(SLICE_SETUP) \
   flow/$(SLICE)/views.tcl scripts/view_timing.tcl
-	mkdir -p $(SLICE_VIEWS) $(BUILD)/$(SLICE)/logs
-	VIEW_CORNER=$* VIEWS_DIR=$(abspath $(SLICE_VIEWS)) SDC_FILE=$(abspath $(SLICE_SDC)) \
+	mkdir -p $(@D) $(BUILD)/$(SLICE)/logs
+	VIEW_CORNER=$* VIEWS_DIR=$(abspath $(@D)/..) SDC_FILE=$(abspath $(SLICE_SDC)) \
 	  VIEW_SPEF=$(abspath $(SLICE_PARASITICS)/parasitics/$*.spef) \
 	  $(call layout_check,$(SLICE),flow/$(SLICE)/views.tcl,6_final,) 2>&1 | tee $(BUILD)/$(SLICE)/logs/views_$*.log
 
 # Raise the written model's tables into the view, so that no arc of it is optimistic
 $(SLICE_VIEWS)/$(SLICE)_%.lib: $(SLICE_VIEWS)/model/$(SLICE)_%.lib scripts/pad_view.py
-	python3 scripts/pad_view.py --model $< --margins $(SLICE_VIEWS)/model/$(SLICE)_$*_margins.txt --out $@
+	python3 scripts/pad_view.py --model $< --margins $(<D)/$(SLICE)_$*_margins.txt --out $@
 
 # The folder model holds the views as written, which the top's layout stages read
 $(SLICE_VIEWS)/model/$(SLICE)_%_insertion.tcl: $(SLICE_VIEWS)/model/$(SLICE)_%.lib ;
