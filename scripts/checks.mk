@@ -159,14 +159,15 @@ test-clock-power:
 HOLD_VARIANTS ?= density_0.68 density_0.72
 RELEASE_TARGETS = python3 scripts/release_targets.py --slice-netlist $(SLICE_RESULTS)/6_final.v --flat $(FLAT) \
   --report $(SIGNOFF_RUNS)/$(TOP)/report.json --baseline runs/hold_buffers/release-1.0-baseline.csv \
+  --slice-report $(SIGNOFF_RUNS)/$(SLICE)/report.json --slice-baseline runs/hold_buffers/release-1.1-slice-baseline.csv \
   $(foreach variant,$(HOLD_VARIANTS),--hold $(variant)=runs/hold_buffers/$(variant)_6_final.txt)
 
 release-targets:
 	$(MAKE) --no-print-directory hold-buffers-top HOLD_STAGE=6_final > /dev/null
 	$(RELEASE_TARGETS) --hold build=$(CHECKS)/hold_buffers_6_final.txt 2>&1 | tee $(CHECKS)/release_targets.txt
 
-# Show that the target check fails on a build with one hold buffer too many, and on a slice port
-# with 19.9 ps of setup margin
+# Show that the target check fails on a build with one hold buffer too many, on a slice port with
+# 19.9 ps of setup margin, and on a slice whose hold at FF is 2.9 ps
 test-release-targets:
 	mkdir -p $(CHECKS)/bad/flat
 	sed 's/^all hold buffers *[0-9]*/all hold buffers 4001/' runs/hold_buffers/base_6_final.txt > $(CHECKS)/bad/hold_4001.txt
@@ -177,4 +178,9 @@ test-release-targets:
 	$(call bad_case,$(subst --flat $(FLAT),--flat $(CHECKS)/bad/flat,$(RELEASE_TARGETS)) \
 	  --hold build=runs/hold_buffers/base_6_final.txt,$(CHECKS)/bad/release_targets_flat.log,\
 	  "TARGET MISSED: func SS setup margin 19.9 ps at u_slice_2")
-	@echo "The target check caught the build with 4,001 hold buffers and the port 19.9 ps inside its budget"
+	sed 's/"hold_slack_func_FF_ns": *-\{0,1\}[0-9][0-9.e-]*/"hold_slack_func_FF_ns": 0.0029/' $(SIGNOFF_RUNS)/$(SLICE)/report.json \
+	  > $(CHECKS)/bad/slice_report.json
+	$(call bad_case,$(subst $(SIGNOFF_RUNS)/$(SLICE)/report.json,$(CHECKS)/bad/slice_report.json,$(RELEASE_TARGETS)) \
+	  --hold build=runs/hold_buffers/base_6_final.txt,$(CHECKS)/bad/release_targets_slice.log,\
+	  "TARGET MISSED: slice hold 2.9 ps in func at FF")
+	@echo "The target check caught the build with 4,001 hold buffers, the port 19.9 ps inside its budget and the slice's 2.9 ps of hold"

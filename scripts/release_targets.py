@@ -11,6 +11,12 @@ The targets are the project's, set for release 1.1 (hold recovery at the top):
   * the top's cell area, its clock network power and the sustained run's power: each no worse than
     the baseline release.
 
+Release 1.2 adds the slice's own targets, against the slice of release 1.1 when a slice report and
+baseline are given:
+  * hold at FF in both modes of at least 3 ps;
+  * worst setup at most 5 ps below the baseline's;
+  * cell area and sustained-run power at most 1% over the baseline's.
+
 Inputs are the text that `make hold-buffers-top` prints for each build, the port tables that
 `make flat-timing` writes, a sign-off report of the top, the slice's routed netlist and a baseline
 file. Any input that is missing or that can't be read fails the check.
@@ -28,6 +34,9 @@ SETUP_MARGIN = 20.0
 RUNS = [("func", "SS"), ("shift", "SS"), ("func", "FF"), ("shift", "FF")]
 FIGURES = ("cell_area_um2", "clock_power_mw", "power_mw")
 SLICES = {f"u_slice_{index}" for index in range(4)}
+SLICE_HOLD = 3.0
+SLICE_SETUP_FALL = 5.0
+SLICE_RISE = 1.01
 
 
 class Unreadable(Exception):
@@ -86,6 +95,8 @@ def main():
     parser.add_argument("--flat", required=True, help="folder of the flat timing port tables")
     parser.add_argument("--report", required=True, help="the top's sign-off report.json")
     parser.add_argument("--baseline", required=True, help="CSV of figure,value of the baseline release")
+    parser.add_argument("--slice-report", help="the slice's sign-off report.json")
+    parser.add_argument("--slice-baseline", help="CSV of figure,value of the slice's baseline release")
     args = parser.parse_args()
 
     missed = []
@@ -94,11 +105,15 @@ def main():
         print(f"TARGET MISSED: {text}")
         missed.append(text)
 
-    try:
-        baseline = {}
-        with open(args.baseline) as handle:
+    def read_baseline(path):
+        values = {}
+        with open(path) as handle:
             for row in csv.DictReader(row for row in handle if not row.startswith("#")):
-                baseline[row["figure"]] = float(row["value"])
+                values[row["figure"]] = float(row["value"])
+        return values
+
+    try:
+        baseline = read_baseline(args.baseline)
         for figure in FIGURES + ("slice_hold_cells",):
             if figure not in baseline:
                 raise Unreadable(f"{args.baseline}: no baseline for {figure}")
@@ -146,6 +161,35 @@ def main():
             print(f"{figure}: {value:.4f}, baseline {baseline[figure]:.4f}")
             if value > baseline[figure]:
                 miss(f"{figure} {value:.4f} over the baseline {baseline[figure]:.4f}")
+
+        # The slice's own hold, setup, area and power against its baseline release
+        if bool(args.slice_report) != bool(args.slice_baseline):
+            raise Unreadable("give both --slice-report and --slice-baseline, or neither")
+        if args.slice_report:
+            slice_baseline = read_baseline(args.slice_baseline)
+            slice_figures = json.loads(Path(args.slice_report).read_text()).get("figures", {})
+
+            def slice_figure(name, source, label):
+                if name not in source:
+                    raise Unreadable(f"{label}: no figure {name}")
+                return float(source[name])
+
+            for mode in ("func", "shift"):
+                hold = 1000.0 * slice_figure(f"hold_slack_{mode}_FF_ns", slice_figures, args.slice_report)
+                print(f"Slice hold, {mode} FF: {hold:.1f} ps, wanted at least {SLICE_HOLD:.0f} ps")
+                if hold < SLICE_HOLD:
+                    miss(f"slice hold {hold:.1f} ps in {mode} at FF")
+            setup = 1000.0 * slice_figure("setup_slack_ns", slice_figures, args.slice_report)
+            floor = 1000.0 * slice_figure("setup_slack_ns", slice_baseline, args.slice_baseline) - SLICE_SETUP_FALL
+            print(f"Slice setup: {setup:.1f} ps, wanted at least {floor:.1f} ps")
+            if setup < floor:
+                miss(f"slice setup {setup:.1f} ps under {floor:.1f} ps")
+            for figure in ("cell_area_um2", "power_mw"):
+                value = slice_figure(figure, slice_figures, args.slice_report)
+                limit = SLICE_RISE * slice_figure(figure, slice_baseline, args.slice_baseline)
+                print(f"Slice {figure}: {value:.4f}, at most {limit:.4f}")
+                if value > limit:
+                    miss(f"slice {figure} {value:.4f} over {limit:.4f}")
     except (OSError, Unreadable, KeyError, ValueError, json.JSONDecodeError) as error:
         print(f"TARGETS NOT CHECKED: {error}")
         return 1
