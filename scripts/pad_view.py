@@ -8,9 +8,11 @@ import sys
 from pathlib import Path
 
 # The model writer rounds every table value to the nearest 0.01 ps, which can leave a check or delay
-# up to 0.005 ps optimistic. Every setup and hold check and every clock-to-output delay is moved by one
-# step the safe way, which costs at most 0.015 ps of pessimism.
-ROUNDING_GUARD = 0.01
+# up to 0.005 ps optimistic, and interpolation in its tables at a port's load can read a delay a little
+# early too: written on sign-off's parasitics, the slice's FF model gave credit_return's falling edge
+# 0.018 ps early. Every setup and hold check and every clock-to-output delay is moved by three steps
+# the safe way, which costs at most 0.035 ps of pessimism.
+ROUNDING_GUARD = 0.03
 
 PIN = re.compile(r'\n    pin\("([^"]+)"\) \{')
 TIMING = re.compile(r"timing\(\) \{.*?\n      \}", re.S)
