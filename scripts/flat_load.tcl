@@ -22,9 +22,11 @@ if {[info exists ::env(SIGNOFF_RUNS)]} {
 set top_spef $signoff_runs/wbd/parasitics/$corner.spef
 set slice_spef $signoff_runs/wbd_slice/parasitics/$corner.spef
 
+set top_timing $signoff_runs/wbd/timing/$mode/$corner/sta.tsv
+
 # Check every input before reading any
 set inputs [list $top_results/6_final.v $top_spef $slice_results/6_final.v $slice_spef \
-  constraints/wbd/$mode.sdc constraints/wbd_slice/func.sdc]
+  constraints/wbd/$mode.sdc constraints/wbd_slice/func.sdc $top_timing]
 foreach file $inputs {
   if {![file readable $file]} {
     error "missing input $file"
@@ -76,9 +78,35 @@ if {[tcl::mathop::+ {*}[dict values $missing]]} {
   error "parasitics do not annotate every net"
 }
 
+# Count the die's port delays from the register that the top's sign-off counts them from
+# The constraints take the register nearest the mean clock arrival, and over both levels' registers
+# that mean lies some 9 ps later at FF than over the top's own, which the top's sign-off and its
+# hand-off constraints use. Left to pick its own, flat timing of release 1.1 read the die's outputs
+# 6.5 ps worse in hold than sign-off (stat_data[24], +2.0 against +8.5 ps at FF).
+set channel [open $top_timing]
+set reference ""
+foreach line [split [read $channel] \n] {
+  if {[regexp {^reference\tclk\t(\S+)\t} $line -> reference]} break
+}
+close $channel
+if {$reference eq ""} {
+  error "$top_timing names no reference register"
+}
+set channel [open constraints/wbd/$mode.sdc]
+set text [read $channel]
+close $channel
+set fixed "set outside \[list -clock clk -reference_pin \[get_pins {$reference}\]\]"
+if {![regsub {set outside \[at_mean_arrival clk\]} $text [string map {\\ \\\\ & \\&} $fixed] text]} {
+  error "constraints/wbd/$mode.sdc takes no reference from the helper"
+}
+set channel [open $out/${mode}_${corner}_reference.sdc w]
+puts -nonewline $channel $text
+close $channel
+puts "Die port delays count from sign-off's reference: $reference"
+
 # Constrain on the built clock tree
 set ::clock_tree_built 1
-read_sdc constraints/wbd/$mode.sdc
+read_sdc $out/${mode}_${corner}_reference.sdc
 set_propagated_clock [all_clocks]
 
 # Derate the slices' SRAMs by 10%, as the top's SDC names only its own banks
