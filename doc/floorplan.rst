@@ -311,7 +311,13 @@ tree. Its sinks are the top's 4,753 scan flip-flops, the clock gates in front
 of them and the clock pins of the four slices. The tree is built from
 ``BUFx4``, ``BUFx8`` and ``BUFx12f`` cells with a ``BUFx12f`` root, its skew
 is bounded to 30 ps, and the upper half of its levels is routed with a
-non-default rule. The builder leaves some ``BUFx4`` cells on branches that
+non-default rule. The builder aims the slew at register clock pins at 60 ps at
+SS. With the libraries' own aim it drew 403 to 427 cells in 11 to 13 levels on
+three placements of this floorplan, and the clock network took 2.0 to
+2.15 mW in the sustained run, over release 1.0's 1.88 mW. With the aim the
+same placements took 252 to 374 cells in 9 to 11 levels and 15 to 20% less
+power, while the mean slew at register clock pins stayed at 27 ps at TT
+against sign-off's limit of 60 ps. The builder leaves some ``BUFx4`` cells on branches that
 drive several loads, and one of them drove 25 fF with a 110 ps slew and put
 177 registers, 16 of them at ports, 60 ps after the mean arrival, past
 sign-off's 50 ps for port registers. Once the bank clocks hang on the tree
