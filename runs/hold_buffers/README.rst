@@ -1,15 +1,24 @@
-Hold buffer sorts of the release 1.1 builds
-===========================================
+Hold buffer sorts of the release builds
+=======================================
 
 Generated files. Each ``*_STAGE.txt`` is the output of ``make hold-buffers-top
 HOLD_STAGE=STAGE`` (``scripts/hold_buffers.tcl``) on one build of the top at
-six threads, with the tool's own lines left out. The run record *Release 1.1:
-hold recovery at the top* describes the builds:
+six threads, with the tool's own lines left out.
 
-* ``base``: the release 1.1 layout, commit ``0cb0098``.
+Release 1.2 (run record *Release 1.2: hand-off on sign-off's parasitics, the
+slice's hold and the top's clock power*):
+
+* ``base``: the release 1.2 layout, commit ``7532d1d``.
 * ``density_0.68`` and ``density_0.72``: the same commit with the one line
   ``set flow(density)`` of ``flow/wbd/setup.tcl`` set to 0.68 and to 0.72, built
   in a work tree of their own on the same synthesis and slice.
+
+Release 1.1 (run record *Release 1.1: hold recovery at the top*), with the
+prefix ``release_1.1_``:
+
+* ``release_1.1_base``: the release 1.1 layout, commit ``0cb0098``.
+* ``release_1.1_density_0.68`` and ``release_1.1_density_0.72``: the same
+  commit with the density set as above.
 * ``attempt_3_*``: the same three builds at commit ``535604c``, whose clock
   stage still gave every smallest clock branch buffer with several loads the
   strongest size.
@@ -22,4 +31,5 @@ hold recovery at the top* describes the builds:
 ``release-1.0-baseline.csv`` holds the figures of release 1.0 that ``make
 release-targets`` (``scripts/release_targets.py``) compares against. That
 target sorts this build's routed top itself and reads the two density builds'
-sorts from here.
+sorts from here. ``release-1.1-slice-baseline.csv`` holds the figures of
+release 1.1's slice that the slice's own targets compare against.
