@@ -129,6 +129,18 @@ test-hold-timing:
 	  || { echo "FAIL: the sign-off session stopped without naming the missing parasitics"; exit 1; }
 	@echo "The sign-off session stopped on the missing parasitics"
 
+# Reference register of each slice stage against sign-off's, at SS and FF on sign-off's parasitics
+.PHONY: reference-registers-slice
+reference-registers-slice:
+	mkdir -p $(CHECKS)
+	for corner in SS FF; do \
+	  REFERENCE_CORNER=$$corner REFERENCE_SPEF=$(abspath $(SLICE_PARASITICS))/parasitics/$$corner.spef \
+	  REFERENCE_TIMING=$(abspath $(SIGNOFF_RUNS))/$(SLICE)/timing/func/$$corner/sta.tsv \
+	  REPORTS_DIR=$(abspath $(BUILD)/$(SLICE)/reports) SDC_FILE=$(abspath $(SLICE_SDC)) \
+	  $(call layout_check,$(SLICE),scripts/reference_registers.tcl,6_final,) || exit 1; \
+	done 2>&1 | grep -v "^\[\|^read \|generated-by" | tee $(CHECKS)/reference_registers_slice.txt; \
+	test $${PIPESTATUS[0]} -eq 0
+
 # Clock network power of a top stage in the sustained run
 # The tree cells that a stage built anew take their branch's activity from the top's last sign-off run,
 # so candidate trees can be judged at the clock stage before routing.
