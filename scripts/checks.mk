@@ -157,6 +157,14 @@ clock-power-top:
 	  $(call layout_check,$(TOP),scripts/clock_power.tcl,$(CLOCK_STAGE),) 2>&1 | tee $(CHECKS)/clock_power_$(CLOCK_STAGE).log
 	@grep -q "^Clock network power" $(CHECKS)/clock_power_$(CLOCK_STAGE).log
 
+# Sort the routed top's clock tree by size and gating, with sign-off's power of each group
+.PHONY: clock-tree-top
+clock-tree-top:
+	$(MAKE) --no-print-directory clock-power-top CLOCK_STAGE=6_final > /dev/null
+	python3 scripts/clock_tree_table.py --tree $(CHECKS)/clock_power_6_final.tsv \
+	  --power $(SIGNOFF_RUNS)/$(TOP)/power/instances.tsv | tee $(CHECKS)/clock_tree_6_final.txt; \
+	test $${PIPESTATUS[0]} -eq 0
+
 # Show that the estimate stops on an activity file that gives the clock pin no activity
 test-clock-power:
 	mkdir -p $(CHECKS)/bad
