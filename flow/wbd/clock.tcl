@@ -50,6 +50,14 @@ release_scan_enable scan_en 5
 # The tree builder would put the banks on a macro tree of their own, clocked well before the registers.
 set bank_clocks [detach_macro_clocks clk fakeram7_256x256]
 
+# Choose the tree's cells, skew bound and slew aim
+# The three buffer sizes span a delay cell to the root's driver, which is the strongest. Without a
+# skew bound the builder spends skew on data paths, while the port registers must stay within
+# sign-off's 50 ps of the mean arrival, so it is bounded to 30 ps. The slew aim is explained below.
+set flow(clock_buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set flow(clock_skew) 30
+set flow(clock_slew) 60
+
 # Build one tree from the clock pin at the north edge centre, with bounded skew and a slew aim
 # The slices stay on the net as sinks. Their timing views carry the slice's own insertion delay as the
 # clock pin's clock tree path, so the builder reaches each slice pin early by about that delay.
@@ -64,7 +72,9 @@ set_propagated_clock [all_clocks]
 # Hang the bank clock pins on buffers of their own beside the banks, fed from above the nearest leaf
 # Each buffer is then fed from higher in the tree while that brings its bank nearer the registers'
 # mean arrival at SS. A bank clock on a plain leaf came 90 ps late, and some 1,100 bank inputs
-# then needed hold buffers for the bank's 50 ps hold time.
+# then needed hold buffers for the bank's 50 ps hold time. Each buffer stands 2 um outside the
+# bank's pin edge.
+set flow(bank_clock_gap) 2.0
 set bank_buffers [attach_macro_clocks $bank_clocks clk $flow(bank_clock_gap)]
 global_connect
 set ::clock_tree_built 1
@@ -115,7 +125,8 @@ report_reference
 # Trim each slice's clock pin with whole buffers towards the top's mean arrival
 # The builder balances at one corner on its own estimates, which leaves a slice's registers up to
 # some 30 ps off the top's mean. A buffer is kept while it brings the worst offset over both corners
-# closer to zero, and is held against later repair.
+# closer to zero, and is held against later repair. The smallest buffer gives the finest step.
+set flow(slice_clock_buffer) BUFx4_ASAP7_75t_R
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc worst_slice_offset {name} {

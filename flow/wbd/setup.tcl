@@ -63,13 +63,6 @@ set flow(scan_link_buffer) BUFx12f_ASAP7_75t_R
 set flow(scan_link_spacing) 42.0
 set flow(scan_link_rise) 2.0
 
-# Clock tree
-set flow(clock_buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set flow(clock_skew) 30
-set flow(clock_slew) 60
-set flow(slice_clock_buffer) BUFx4_ASAP7_75t_R
-set flow(bank_clock_gap) 2.0
-
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
 }
