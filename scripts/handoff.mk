@@ -246,9 +246,9 @@ check-handoff-timing: handoff-timing-header $(addprefix $(HANDOFF_ALONE)/,$(adds
 	@echo "Every design, mode and corner of the hand-off matches within $(HANDOFF_LIMIT) ps"
 
 # Show that the check fails on a copy of the hand-off with the slice's layout SPEF in place of sign-off's
-# On release 1.1 the slice's worst setup at FF moves by 0.73 ps and 1,763 of its port checks by more
-# than the limit. Its worst hold moves by 0.09 ps only, since the hand-off constraints now count from
-# the register that sign-off's extraction puts nearest the mean.
+# On release 1.1 the slice's worst setup at FF moved by 0.73 ps and 1,763 of its port checks by more
+# than the limit. On release 1.2 its worst setup and hold move by less than the limit and its ports
+# by up to some 3 ps, so any difference of the slice at FF counts.
 HANDOFF_TIMING_BAD := $(HANDOFF_ALONE)/bad
 HANDOFF_TIMING_BAD_RUNS := $(SLICE)_func_FF flat_func_FF
 
@@ -273,8 +273,8 @@ test-handoff-timing: $(SLICE_RESULTS)/6_final.spef $(foreach run,$(HANDOFF_TIMIN
 	@status=0; \
 	$(foreach run,$(HANDOFF_TIMING_BAD_RUNS),$(call handoff_timing_bad,$(if $(filter flat_%,$(run)),flat,$(SLICE)),$(run))) \
 	exit $$status
-	@grep -q "^DIFFERS: $(SLICE) func FF bad: worst setup" $(HANDOFF_TIMING_BAD)/$(SLICE)_func_FF.compare \
-	  || { echo "FAIL: the check failed without naming the slice's worst setup at FF"; exit 1; }
+	@grep -q "^DIFFERS: $(SLICE) func FF bad: " $(HANDOFF_TIMING_BAD)/$(SLICE)_func_FF.compare \
+	  || { echo "FAIL: the check failed without naming a difference of the slice at FF"; exit 1; }
 	@echo "The check caught the layout's SPEF in place of sign-off's"
 
 # List every file with its size, checksum and source
