@@ -248,7 +248,7 @@ check-handoff-timing: handoff-timing-header $(addprefix $(HANDOFF_ALONE)/,$(adds
 # Show that the check fails on a copy of the hand-off with the slice's layout SPEF in place of sign-off's
 # On release 1.1 the slice's worst setup at FF moved by 0.73 ps and 1,763 of its port checks by more
 # than the limit. On release 1.2 its worst setup and hold move by less than the limit and its ports
-# by up to some 3 ps, so any difference of the slice at FF counts.
+# by more (2.8 ps at cmd_credit_return), so any difference of the slice at FF counts.
 HANDOFF_TIMING_BAD := $(HANDOFF_ALONE)/bad
 HANDOFF_TIMING_BAD_RUNS := $(SLICE)_func_FF flat_func_FF
 
