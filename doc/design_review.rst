@@ -286,6 +286,50 @@ are the Murphi models that ``make model`` runs.
        ``mutants`` checks, and flat timing
      - closed: the slice draws 43.2 mW in its sign-off power check of the release run
 
+   * - R4-1
+     - The clock tree's slew aim was judged on estimates of one build for
+       each of three placements, and the builder's result moves between
+       placements: on release 1.1's slice the same aim gave 1.59 to 2.10 mW,
+       and the slice's rebuild alone moved the tree without the aim from 1.95
+       to 2.15 mW. An estimate some 0.1 mW under 1.882 mW is inside that
+       spread, so a later rebuild or ECO can miss again.
+     - medium
+     - The target is claimed only on sign-off's own clock network figure of
+       the release build, and the run record gives the estimate of all three
+       builds beside it.
+     - the release run's sign-off ``power`` check and ``make clock-tree-top``;
+       ``make clock-power-top`` on the three builds
+     - closed: sign-off gives 1.791 mW in the record and release runs; the
+       three builds estimate 1.83, 1.69 and 1.66 mW
+   * - R4-2
+     - The clock stage's slice offsets add one insertion delay written with an
+       ideal edge at the slice's clock pin, while the view's own clock tree
+       path rises with the pin's slew (242 to 256 ps at SS for 0 to 40 ps).
+       With larger leaf clusters a slice can sit later than the stage reports
+       and eat the hold side of its ports.
+     - medium
+     - None in the flow. The offsets are judged by flat timing, which times
+       the slices' own trees.
+     - ``make clock-levels`` at SS and FF in both modes, and the flat port
+       report's hold side
+     - closed: the slices lie within 16.0 ps of the top's mean and their port
+       registers within 16.5 ps, and every slice port holds by 12.9 ps or
+       more at FF
+   * - R4-3
+     - The slew aim was first explained as room under sign-off's 60 ps limit,
+       but no register slew had been measured with it. If the aim only
+       loosened edges, the resize rule for small branch buffers, which keys
+       on the slowest ``BUFx12f`` slew, would move with it.
+     - low
+     - The register clock slews were measured: the mean stays at 40 ps at SS
+       and 27 ps at TT with and without the aim, and the tree has fewer cells
+       and levels. The clock script and the floorplan say so. The resize
+       threshold rose from 51.8 to 59.5 ps and sized up no branch; it was
+       not capped.
+     - sign-off's ``clocks`` check (slew and port skew) of the release run
+     - closed: 39.9 ps of clock slew at TT (release 1.1: 32.6 ps) and 15.5 ps
+       of port skew at SS, against 60 ps and 50 ps
+
 The review also checked these and found them sound: the throughput at 30%
 density, 64 credits against a loop of about 12 cycles, the store address
 split, the clock-gate test enable, the reset skew

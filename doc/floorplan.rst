@@ -351,7 +351,7 @@ that path from the slice's latest clock sink, its SRAMs included, which at SS
 lies about 100 ps past the mean of the slice's registers. The clock stage
 therefore hands the builder copies of the slice's views in which both clock
 tree path tables are shifted to start at the mean insertion delay that the
-slice's views record, 260.5 ps at SS and 141.5 ps at FF in the release build. The data arcs of the
+slice's views record, 262.3 ps at SS and 143.2 ps at FF in the release build. The data arcs of the
 copies are unchanged.
 
 After the tree is built, each slice pin can take a few ``BUFx4`` cells in
@@ -375,20 +375,24 @@ are estimates.
      - ``u_slice_2`` pin, registers
      - ``u_slice_3`` pin, registers
    * - SS
-     - 465.0
-     - 203.1, -1.4
-     - 191.8, -12.8
-     - 208.7, +4.1
-     - 207.4, +2.9
+     - 483.0
+     - 215.0, -5.7
+     - 204.6, -16.1
+     - 203.2, -17.5
+     - 205.5, -15.2
    * - FF
-     - 246.9
-     - 112.9, +7.5
-     - 103.0, -2.4
-     - 109.9, +4.5
-     - 115.8, +10.4
+     - 260.6
+     - 129.4, +12.0
+     - 111.9, -5.4
+     - 113.2, -4.2
+     - 123.8, +6.4
 
 The offsets are against the top's mean. ``make clock-top`` and the later
-stages print the same figures in their reports.
+stages print the same figures in their reports. They add the insertion delay
+that the views record with an ideal edge at the slice's clock pin, while the
+slice's own tree takes longer behind a slower edge, so ``make clock-levels``,
+which times the slices' own trees, is the figure to judge them by (design
+review R4-2).
 
 Store banks
 ~~~~~~~~~~~
@@ -422,6 +426,13 @@ arrival; read before, it fell on one of the latest registers of the tree.
 And each hold repair of the top pads only the ends under its margin; the
 layout tool's default also pads ends that meet it. Builds with the placement
 density at 0.68 and 0.72 carry 1,893 and 2,578.
+
+Release 1.2 carries 3,202 with its smaller tree: 2,252 on input ports, 663
+between registers, 207 on leaf outputs, 72 on scan links and 8 on other slice
+outputs. Builds at 0.68 and 0.72 carry 3,694 and 3,042. The leaf outputs are
+padded at the global route stage, 1,206 of them on ``u_slice_2`` in the build
+at 0.68, although that stage's reference register lies within 0.1 ps of the
+mean there. The cause was not found (run record *Release 1.2*).
 
 Routing
 -------

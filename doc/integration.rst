@@ -115,7 +115,7 @@ The rows of cells start 0.27 um above the block's south edge and end 0.27 um
 below its north edge, so no rail, via stack or cell layout reaches past the
 outline, and the M9 straps run from 0.261 to 173.349 um. ``make
 check-outline`` lists any shape of the GDS or the LEF that reaches past it,
-and finds none in release 1.1. In releases 1.0 and 1.0.1 the lowest row
+and finds none in releases 1.1 and 1.2. In releases 1.0 and 1.0.1 the lowest row
 started on the south edge, and its rail, its via stacks and its cells' layouts
 reached up to 23 nm below the outline.
 
@@ -235,18 +235,18 @@ insertion delay, so the slices' registers share the top's mean arrival.
      - latency at ``clk``
      - slice registers against the top's mean
    * - SS
-     - 435.3 ps
-     - +6.0 to +15.8 ps
+     - 481.8 ps
+     - -8.0 to +1.9 ps
    * - TT
-     - 310.0 ps
+     - 341.6 ps
      - not measured
    * - FF
-     - 239.5 ps
-     - +6.3 to +14.0 ps
+     - 263.3 ps
+     - -2.9 to +16.0 ps
 
-The slice's own insertion delay is 260.5 ps at SS, 184.1 ps at TT and
-141.5 ps at FF. The figures come from the release build's views and from
-``make clock-levels`` in the release run.
+The slice's own insertion delay is 262.3 ps at SS, 186.0 ps at TT and
+143.2 ps at FF. The figures come from the release build's views and from
+``make clock-levels`` in the record run of release 1.2.
 
 Reset
 -----
@@ -396,8 +396,8 @@ The static IR drop inside the block is at most 3% per rail, counted from the
 bumps. It is shared as 2.0% in the top's grid and 1.0% in each slice's grid,
 because a slice's cells see both drops. The drop in the package and bumps
 comes on top of that and is the chip's. In the release run the top's grid
-drops 1.33% on VDD and 1.29% on VSS and each slice's 0.49% and 0.56%, 1.82%
-and 1.85% in all (run record *Release 1.1: hold recovery at the top*). The
+drops 1.33% on VDD and 1.29% on VSS and each slice's 0.48% and 0.54%, 1.81%
+and 1.82% in all (run record *Release 1.2*). The
 figures rest on the SRAMs'
 typical-only views and are estimates.
 
@@ -514,24 +514,26 @@ First functional budgets and Revision from the first flat run.
 Sign-off status
 ---------------
 
-Release 1.1 is commit ``bff3015``. Its top is release 1.0's design laid out
-again with far fewer hold buffers and with every shape inside the die, and its
-slice is release 1.0's layout byte for byte. You receive each level's final
-stage. In the release run the sign-off command gave ``SIGNOFF PASS`` for
-``wbd_slice`` and for ``wbd``, with the release bars. The run record *Release
-1.1: hold recovery at the top* gives the report lines, the figures and the
-project's own checks. Release 1.0.1 (commit ``4f13fec``) handed off a
-metal-only ECO stage of the top of release 1.0 instead.
+Release 1.2 is commit ``2417541``. Both levels were laid out again from
+release 1.1's RTL, constraints, budgets, outline and die: the slice with its
+constraints read on estimated wires and its hold padded only under the
+margin, the top with a slew aim for its clock tree. You receive each level's
+final stage and the parasitics that its sign-off run extracted. In the
+release run the sign-off command gave ``SIGNOFF PASS`` for ``wbd_slice`` and
+for ``wbd``, with the release bars. The run record *Release 1.2: hand-off on
+sign-off's parasitics, the slice's hold and the top's clock power* gives the
+report lines, the figures and the project's own checks. Releases 1.1
+(``bff3015``), 1.0.1 (``4f13fec``) and 1.0 (``b3e7b96``) are recorded in
+their own run records.
 
 One item stays open, on the pending list: a slice control mutant survives,
 because it differs only under a reset shorter than the specified minimum.
 
-The slice's hold margin at FF in its own sign-off is +0.3 ps, on its
-``scan_in`` inputs. Release 1.1 handed off the layout tool's own extraction,
-on which the same check read -0.30 ps in functional mode. The hand-off SPEF
-is now sign-off's own extraction, so you see sign-off's figure. This caveat
-is to be renewed by the next release run. Keep the small margin in mind if
-you time the slice under other constraints or parasitics.
+The slice's hold margin at FF in its own sign-off is +5.7 ps in both modes,
+at its reset input ``rst_n``, and the hand-off files give the same figure
+(``make check-handoff-timing``). In release 1.1 it was +0.3 ps at the
+``scan_in`` inputs, and -0.30 ps on the layout tool's extraction that was
+handed off then.
 
 Hand-off files
 --------------
@@ -583,8 +585,8 @@ the start of their SHA-256 and the build file each was copied from.
 The SPEF of each level is the one that its sign-off run extracted and timed.
 Sign-off extracts the routed layout again with the kit's via resistances. In
 release 1.1 the slice's worst hold at FF read -0.30 ps on the layout tool's
-own extraction and +0.3 ps on sign-off's, so the hand-off now carries
-sign-off's extraction and you time what was signed off. The kit gives one set of RC
+own extraction and +0.3 ps on sign-off's, so since release 1.2 the hand-off
+carries sign-off's extraction and you time what was signed off. The kit gives one set of RC
 rules, and sign-off writes one file for each of SS, TT and FF. ``make
 handoff`` compares the three files without their ``*DATE`` line and hands
 off one SPEF when they are equal, which they are at both levels. The
@@ -644,10 +646,10 @@ or where a port is missing. On the release build every comparison matched
 to 0.000 ps (commit ``671e8d1``, ``make check-handoff-constraints``).
 ``make test-handoff-constraints`` moves the delay of the slice's ``mirror``
 input by 1 ps in a copy and shows that the comparison then fails at that
-port. In that run the slice's worst hold slack at FF in ``func`` was
--0.30 ps on the layout tool's extraction, where sign-off found +0.3 ps (run
-record *Release 1.0*). The check now times sign-off's own extraction, and
-this figure is to be renewed by the next release run.
+port. In release 1.1 the check timed the layout tool's extraction, on which
+the slice's worst hold slack at FF in ``func`` was -0.30 ps where sign-off
+found +0.3 ps. It now times sign-off's own extraction, and in the release 1.2
+run the slice's worst hold at FF reads +5.7 ps in both modes, as in sign-off.
 
 Timing the hand-off files alone
 -------------------------------
@@ -711,8 +713,10 @@ and drive play no part. The rising input, whose worst path takes no such arc,
 matches. The model writer has no option to follow these arcs, so each views
 session also times every port without them, and the difference becomes a
 margin. make then raises the model's setup and hold tables and clock-to-output
-delays by that margin, and every table by one 0.01 ps step, because the writer
-rounds each value to the nearest step. The margin is added at every table
+delays by that margin, and every table by three 0.01 ps steps, because the
+writer rounds each value to the nearest step and interpolation in its tables
+can read a delay a little early (0.018 ps at the slice's ``credit_return`` at
+FF in release 1.2). The margin is added at every table
 index, since the adder lies four cells past the port and hardly depends on
 its slew.
 
@@ -721,53 +725,54 @@ its slew.
 
    * - level
      - corner
-     - optimism before
-     - pessimism before
-     - optimism after
-     - pessimism after
+     - optimism, release 1.0
+     - pessimism, release 1.0
+     - optimism, release 1.2
+     - pessimism, release 1.2
    * - ``wbd_slice``
      - SS
      - 0.01
      - 0.81
      - 0
-     - 0.82
+     - 0.80
    * - ``wbd_slice``
      - TT
      - 0.01
      - 0.46
      - 0
-     - 0.47
+     - 0.48
    * - ``wbd_slice``
      - FF
      - 0.01
      - 0.37
      - 0
-     - 0.38
+     - 0.45
    * - ``wbd``
      - SS
      - 7.85
      - 1.24
      - 0
-     - 1.38
+     - 1.08
    * - ``wbd``
      - TT
      - 5.06
      - 0.90
      - 0
-     - 0.66
+     - 0.67
    * - ``wbd``
      - FF
      - 3.29
      - 0.69
      - 0
-     - 0.63
+     - 0.67
 
 Shift mode gives the same figures as functional mode at every corner. The
 top's optimism lay at the falling ``desc_valid`` at every corner, the slice's
 at its inputs from the writer's rounding. The worst pessimism lies at outputs,
-from table interpolation. The figures before come from the views of release
-1.0, and those after from the release 1.1 run (``make compare-views`` in its
-clean clone). The slice's views are those of releases 1.0.1 and 1.1 alike.
+from table interpolation. The figures of release 1.0 come from its views, and
+those of release 1.2 from its record and release runs (``make compare-views``
+in clean clones of ``7532d1d`` and ``2417541``, with equal figures), with both
+sides on sign-off's parasitics.
 
 To time the block flat with the chip, read both netlists, link ``wbd``, read
 ``wbd.spef``, and read ``wbd_slice.spef`` once for each of the four slice

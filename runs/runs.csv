@@ -58,3 +58,15 @@ date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-26,wbd,final,0cb0098,56.3,0,6.9,,0,66468,extracted at SS and FF; reference read on the extracted wires
 2026-12-26,flat,final,0cb0098,56.3,0,2.0,,,,every slice port inside its budgets; worst setup margin 95.2 ps; worst hold side 10.9 ps
 2026-12-26,wbd,signoff,0cb0098,69.0,0,8.5,,0,4416,release 1.1 record run; SIGNOFF PASS 29; port skew 15.2 ps SS; IR 1.33% VDD 1.29% VSS; 253.4 mW; clock network 1.917 mW; 2839 hold buffers
+2026-12-26,wbd_slice,signoff,77a33d0,56.2,0,3.7,,,,release 1.2 trial slack check: constraints on estimated wires and margin-only hold repair; 3204 hold cells; worst setup at scan_in[6]
+2026-12-26,wbd_slice,signoff,77a33d0,60.9,0,6.6,,,,release 1.2 trial slack check: constraints on estimated wires and default hold repair; 3904 hold cells
+2026-12-26,wbd_slice,signoff,77a33d0,67.8,0,5.7,,,,release 1.2 trial slack check: setup repaired to 35 and 30 ps with margin-only hold repair; 3282 hold cells; kept
+2026-12-26,wbd_slice,clock,7532d1d,50.9,0,8.0,,,6906,release 1.2: constraints on estimated wires; reference u_aligner.slot_2[114]
+2026-12-26,wbd_slice,global_route,7532d1d,40.8,0,8.0,,,6924,after repair to 30 ps setup and the 8 ps hold margin only
+2026-12-26,wbd_slice,final,7532d1d,43.4,0,5.7,,0,6924,extracted at SS TT FF by the layout tool; 3282 hold cells
+2026-12-26,wbd,clock,7532d1d,37.7,0,8.1,,,66364,release 1.2: register clock slew aimed at 60 ps at SS; clock network estimate 1.82 mW
+2026-12-26,wbd,global_route,7532d1d,22.4,0,8.3,0,,66480,3201 hold buffers
+2026-12-26,wbd,final,7532d1d,17.7,0,8.0,,0,66480,extracted by the layout tool; 3202 hold buffers (207 on leaf outputs)
+2026-12-26,flat,final,7532d1d,24.8,0,6.0,,,,sign-off's parasitics and reference register; worst slice port setup margin 48.2 ps; hold side 12.9 ps
+2026-12-26,wbd_slice,signoff,7532d1d,67.8,0,5.7,,0,4383,release 1.2 record run (clean clone); SIGNOFF PASS 28; IR 0.48% VDD 0.54% VSS; 43.16 mW
+2026-12-26,wbd,signoff,7532d1d,25.4,0,8.6,,0,4429,release 1.2 record run (clean clone); SIGNOFF PASS 29; port skew 15.5 ps SS; IR 1.33% VDD 1.29% VSS; 253.2 mW; clock network 1.791 mW

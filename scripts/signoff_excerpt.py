@@ -21,15 +21,16 @@ def main():
     parser.add_argument("--title", required=True, help="first line: which run this is")
     args = parser.parse_args()
 
-    # Cut this level's run out of the log, from its first line to its verdict
+    # Cut this level's whole run out of the log, from its first line to its verdict
+    # A partial run of the same level, such as the slice's extraction for its views, is passed over.
     lines = open(args.log).read().splitlines()
-    start = next((n for n, line in enumerate(lines) if re.match(rf"signoff \S+: {args.level} \(", line)), None)
-    if start is None:
-        print(f"FAIL: {args.log} holds no sign-off run of {args.level}")
-        return 1
-    end = next((n for n in range(start, len(lines)) if re.match(rf"SIGNOFF \S+ {args.level}[: ]", lines[n])), None)
+    end = next((n for n, line in enumerate(lines) if re.match(rf"SIGNOFF (PASS|OPEN|FAIL) {args.level}[: ]", line)), None)
     if end is None:
-        print(f"FAIL: the run of {args.level} in {args.log} has no verdict")
+        print(f"FAIL: {args.log} holds no whole sign-off run of {args.level} with a verdict")
+        return 1
+    start = next((n for n in range(end, -1, -1) if re.match(rf"signoff \S+: {args.level} \(", lines[n])), None)
+    if start is None:
+        print(f"FAIL: the verdict of {args.level} in {args.log} has no run before it")
         return 1
     output = [args.title, ""] + [re.sub(r"logs in \S*/build/", "logs in build/", line) for line in lines[start:end + 1]]
 

@@ -10,14 +10,14 @@ top level `wbd` with four placements of one hardened partition `wbd_slice`
 
 ![routed top level: the store in the north band, the four slices in one row along the south edge](runs/wbd.png)
 
-The picture is the routed top of release 1.1, drawn without its supply mesh.
+The picture is the routed top of release 1.2, drawn without its supply mesh.
 `runs/wbd_slice.png` shows the routed slice partition.
 
 ## Results
 
-Every figure below comes from the release 1.1 run
-(`runs/2026-12-26-release-1.1.rst`): `make signoff SIGNOFF_FLAGS=--release`
-from a clean clone of commit `bff3015`, with an empty build folder, then
+Every figure below comes from the release 1.2 run
+(`runs/2026-12-26-release-1.2.rst`): `make signoff SIGNOFF_FLAGS=--release`
+from a clean clone of commit `2417541`, with an empty build folder, then
 `make handoff`, `make compare-views` and `make release-targets` in the same
 clone. Slack, power and IR figures that pass through the SRAM views rest on
 typical-only models and are estimates.
@@ -26,62 +26,69 @@ typical-only models and are estimates.
 |---|---|---|
 | slice sign-off | `SIGNOFF PASS` | PASS, 29 checks, with `--release` |
 | top sign-off | `SIGNOFF PASS` | PASS, 30 checks, with `--release` |
-| clock, func, SS | 1.0 GHz, 5% OCV, 30 ps setup uncertainty | slice +68.4 ps, top +69.0 ps (on the slice's views) |
-| hold, FF | 10 ps uncertainty | slice +0.3 ps, top +8.5 ps |
-| flat timing, top and four slices | met in both modes at SS and FF | met: func setup +56.3 ps at SS, hold +2.0 ps at FF; shift met |
-| slice ports against one budget set | every port of every instance inside it | all inside in both modes at SS and FF, worst setup margin 95.2 ps (`u_slice_3` `cmd_credit_return`, SS), worst hold side 10.9 ps (`u_slice_2` `fetch_data`, FF) |
+| clock, func, SS | 1.0 GHz, 5% OCV, 30 ps setup uncertainty | slice +67.8 ps, top +25.4 ps (on the slice's views) |
+| hold, FF | 10 ps uncertainty | slice +5.7 ps, top +8.6 ps |
+| flat timing, top and four slices | met in both modes at SS and FF | met: func setup +24.8 ps at SS, hold +6.0 ps at FF; shift met |
+| slice ports against one budget set | every port of every instance inside it | all inside in both modes at SS and FF, worst setup margin 48.2 ps (`u_slice_3` `scan_out`, SS), worst hold side 12.9 ps (`u_slice_0` `scan_in`, FF) |
 | budget revision | exactly one, after the first flat run | one, both sets and the reason in the slice port budgets |
 | sustained rate, 30% density, each tile decoded four times | at least 124 weights a cycle | 128 |
 | latency, descriptor to first strobe | at most 20 cycles | 16 |
-| clock across the levels | slices and their port registers within 30 ps of the shared mean | slices within 15.8 ps, port registers within 12.1 ps |
-| static IR drop, slice | 1.0% per rail | 0.49% VDD, 0.56% VSS |
+| clock across the levels | slices and their port registers within 30 ps of the shared mean | slices within 16.0 ps, port registers within 16.5 ps |
+| static IR drop, slice | 1.0% per rail | 0.48% VDD, 0.54% VSS |
 | static IR drop, top | 2.0% per rail | 1.33% VDD, 1.29% VSS, at the slices' supply pins |
-| IR drop of both levels | 3% per rail | 1.82% VDD, 1.85% VSS |
+| IR drop of both levels | 3% per rail | 1.81% VDD, 1.82% VSS |
 | SLVT share | at most 28% at each level | 0% at both levels |
-| partition utilization | 52% at the floorplan, outline fixed at RTL freeze | 52.1% at the floorplan, 57.4% routed (at most 60%) |
+| partition utilization | 52% at the floorplan, outline fixed at RTL freeze | 52.1% at the floorplan, 56.9% routed (at most 60%) |
 | die | strip about 5:1 | 833.814 x 173.61 um (4.80:1), 144,758 um2 |
 | channels between slices | at most 12 um | 4.32 to 4.54 um, no rows |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% |
 | mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 |
-| cells | slice about 22,000, top about 14,000 of its own | slice 20,296, top 15,148 of its own, buffers and ties aside, and 2,839 hold buffers |
-| power in the sustained run | no target | slice 43.2 mW, top with its slices 253.4 mW (release 1.0: 254.4 mW) |
-| hold buffers in the routed top, release 1.1's own target | at most 4,000 in the worst of three builds | 2,839, 1,893 and 2,578 (release 1.0: 11,316) |
-| top cell area and clock network power, release 1.1's own targets | no worse than release 1.0 | 4,416.0 um2 (5,161.8); clock 1.917 mW against 1.882 mW, missed |
+| cells | slice about 22,000, top about 14,000 of its own | slice 20,306, top 15,170 of its own after synthesis (sign-off's count), and 3,202 hold buffers in the routed top |
+| power in the sustained run | no target | slice 43.2 mW, top with its slices 253.2 mW |
+| hand-off timed alone | every level and the flat design match sign-off within 0.5 ps | both levels and the flat design at SS, TT and FF in both modes match to 0.000 ps, every port included |
+| release 1.2: slice hold at FF | at least +3 ps in both modes, in sign-off and on the hand-off files | +5.7 ps in both modes, +5.7 ps on the hand-off files (release 1.1: +0.3 and -0.30 ps) |
+| release 1.2: slice setup, cell area and power | setup at most 5 ps below 68.4 ps, area and power at most 1% over release 1.1 | +67.8 ps, 4,382.8 um2 (4,443.3), 43.16 mW (43.25) |
+| release 1.2: top clock network in the sustained run | at most release 1.0's 1.882 mW | 1.791 mW (release 1.1: 1.917 mW) |
+| hold buffers in the routed top, release 1.1's target | at most 4,000 in the worst of three builds | 3,202, 3,694 and 3,042 (release 1.1: 2,839, 1,893 and 2,578) |
+| top cell area, release 1.1's target | no worse than release 1.0's 5,161.8 um2 | 4,428.6 um2 |
 
 ## Releases
 
-Release 1.1 is commit `bff3015`, where the release run was made, and it is
-the current release. The commits after it add only the run's record and
-documents. It is
-release 1.0's design laid out again at the top with 2,839 hold buffers in
-place of 11,316, and with every row, rail and strap of the top inside the
-die. The RTL, both levels' constraints, the limits, the slice's budgets and
-outline, the die and the testbench are unchanged, and the slice's layout is
-release 1.0's byte for byte.
+Release 1.2 is commit `2417541`, where the release run was made, and it
+is the current release. The commits after it add the run's record and
+documents, and correct the expectation of one bad case (`make
+test-handoff-timing`). Both levels were laid out again from release 1.1's RTL,
+constraints, limits, budgets, outline and die.
 
-- The top's clock and routing stages read the constraints once the wires are
-  estimated, so the register that the port delays count from lies near the
-  registers' mean arrival, as in sign-off.
-- Each of the top's hold repairs pads only the ends under its margin. The
-  layout tool's default also padded ends that met it, which put 8,032 hold
-  buffers on the slices' leaf outputs in 1.0.
-- The top's rows start one row height inside the die, and the grid script
-  stops on any supply shape past it. The strap-end ECO of release 1.0.1 is no
-  longer needed, and `make check-outline` passes on both levels.
+- The hand-off carries the parasitics that sign-off extracted and timed, one
+  SPEF a level, since the three corners' files are equal. The slice's timing
+  views are written on the same extraction. `make check-handoff-timing` times
+  each level and the flat design from the hand-off folder alone and matches
+  sign-off within 0.5 ps at every port.
+- The slice's stages read the constraints once the wires are estimated, name
+  their reference register, pad hold only under its margin and repair setup
+  to 35 and 30 ps. Its hold at FF went from +0.3 to +5.7 ps with 647 fewer
+  hold cells.
+- The top's tree builder aims the register clock slew at 60 ps at SS. The
+  tree holds 123 cells of the strongest size where release 1.1's held 191,
+  and draws 1.791 mW in place of 1.917 mW. It is later at the clock pin:
+  481.8 ps at SS from an ideal edge, against 435.3 ps, so the chip's tree
+  must reach the pin earlier by the difference (integration notes, Clock).
+- Flat timing counts the die's port delays from sign-off's reference
+  register, as the hand-off constraints do. Its worst hold, +6.0 ps, now
+  lies inside the slices; release 1.1's +2.0 ps at the die's `stat_data[24]`
+  came from a reference register taken over both levels, 9.1 ps late.
 
-`make release-targets` measures the release's own targets: at most 4,000 hold
-buffers in the worst of three builds (2,839, 1,893 and 2,578 with the
-placement density at 0.70, 0.68 and 0.72), every slice port at least 20 ps
-inside its setup budget and inside its hold budget in flat timing, and the
-top's cell area, clock power and sustained power no worse than release 1.0's.
-All are met but the clock network's power, which is open below.
+`make release-targets` measures the targets of releases 1.1 and 1.2 together,
+and every one is met.
 
-Release 1.0.1 is commit `4f13fec` (`runs/2026-12-26-release-1.0.1.rst`). It
-is release 1.0 with a metal-only ECO that cut the top's M9 strap ends back to
-the die, judged by its own configuration `signoff/wbd-1.0.1.toml`. That stage
-and that configuration exist only at `4f13fec` and earlier, so build 1.0.1
-from that commit. Release 1.0 is commit `b3e7b96`
-(`runs/2026-12-25-release.rst`).
+Release 1.1 is commit `bff3015` (`runs/2026-12-26-release-1.1.rst`), release
+1.0.1 is commit `4f13fec` (`runs/2026-12-26-release-1.0.1.rst`) and release
+1.0 is commit `b3e7b96` (`runs/2026-12-25-release.rst`). Release 1.0.1 is
+release 1.0 with a metal-only ECO that cut the top's M9 strap ends back to the
+die, judged by its own configuration `signoff/wbd-1.0.1.toml`. That stage and
+that configuration exist only at `4f13fec` and earlier, so build 1.0.1 from
+that commit.
 
 ## Closed and open
 
@@ -92,37 +99,38 @@ pass on the RTL and both levels' netlists; both levels through GDS with
 the one budget set; the one budget revision; the clock across the levels;
 utilization; the SLVT share; the scan shift of every chain through the
 routed netlists and the four-state reset check; the summed IR drop; RTL
-freeze with the outline; the hand-off views of both levels, their
-comparison with the layouts at every corner and mode, the stand-alone
-hand-off constraints and the outline check; the top's hold recovery and all
-its targets but the clock network's power.
+freeze with the outline; the hand-off views of both levels on sign-off's
+parasitics, their comparison with the layouts at every corner and mode, the
+stand-alone hand-off constraints, the hand-off timed alone and the outline
+check; the targets of releases 1.1 and 1.2.
 
 Open, in `signoff/pending` with its figure:
 
-- The top's clock network draws 1.917 mW in the sustained run against
-  release 1.0's 1.882 mW, 1.9% over release 1.1's own target, so `make
-  release-targets` fails on it and `make signoff` ends with an error. Three
-  attempts: every smallest clock branch buffer with several loads sized up
-  (2.260 mW), only those slower than the strongest buffers (1.917 mW, the
-  release), and clock wires estimated on M5 (no change). The limit is the
-  tree that the builder draws on this placement, whose ungated part holds 176
-  buffers against 122 in release 1.0.
 - One slice control mutant survives (a lost reset of the expansion stage's
   `prefix_valid`). It differs only under a reset of one cycle, below the
   specified minimum of four, so no legal test catches it. The bars are met.
 
 Weaknesses seen and left:
 
-- The slice's hold margin at FF is +0.3 ps, on its `scan_in` inputs, which
-  count from the register that the constraints take as the mean arrival.
-  Timed on the hand-off SPEF, the layout's own extraction, the same check
-  reads -0.30 ps, where sign-off's own extraction gives +0.3 ps.
-- The top's hold margin at FF is +8.5 ps, against +11.0 ps in release 1.0,
-  and flat timing's worst hold is +2.0 ps at the top's `stat_data[24]`. The
-  repairs keep margins of 8, 8 and 5 ps and now pad only the ends under them.
-- The top's input ports keep 2,521 hold buffers, which sign-off needs. A
-  planned early clock at the input registers would remove most of them and
-  was not tried.
+- The top's setup at SS fell from +69.0 ps in release 1.1 to +25.4 ps.
+  The new tree spreads its branches wider: the worst path launches 50 ps
+  after the mean arrival and captures 43 ps before it.
+- The builder's tree moves between placements. With the same settings the
+  three builds estimate 1.83, 1.69 and 1.66 mW, and release 1.1's slice gave
+  1.59 to 2.10 mW. The target is met on sign-off's figure of the release
+  build (design review R4-1).
+- The top's hold buffers rose from 2,839 to 3,202, with 663 between
+  registers (221) and 207 on the slices' leaf outputs (none). The build at
+  density 0.68 pads 1,206 leaf outputs of `u_slice_2` at the global route
+  stage, whose reference register lies at the mean; the cause was not found.
+- The clock stage's slice offsets add an insertion delay written with an
+  ideal edge at the slice's clock pin, so they read a slice earlier than it
+  is. `make clock-levels` times the slices' own trees and is the figure that
+  counts (design review R4-2).
+- The slice's scan inputs hold by 9.4 to 19.2 ps at FF, more than their
+  margin asks, since each hold buffer adds some 13 ps there.
+- The top's input ports keep 2,252 hold buffers. A planned early clock at the
+  input registers would remove most of them and was not tried.
 - The timing views' margin for the missing arcs is measured at zero input
   slew and added across each whole table. Shift mode is compared on the
   views written in functional mode with `scan_en` left free.
@@ -160,10 +168,13 @@ routed slice and top and each rail's drop map, and fails if any check fails.
 figures with that record, so record in a run of its own first.
 
 `make handoff` builds every hand-off view of both levels (GDS, LEF, Liberty
-at SS, TT and FF, netlist, SPEF, and the constraints of both modes at each
-corner) into `build/handoff/` with a file list. It then checks that the
-hand-off constraints give the project's slack at every port, and that no
-LEF or GDS shape lies outside its level's outline. `make compare-views`
+at SS, TT and FF, netlist, sign-off's SPEF, and the constraints of both modes
+at each corner) into `build/handoff/` with a file list. It then checks that
+the hand-off constraints give the project's slack at every port, that the
+hand-off folder timed alone, each level and the flat design, matches
+sign-off within 0.5 ps, and that no LEF or GDS shape lies outside its level's
+outline. Its timing sessions are independent, and `make -j2 handoff` took
+16 minutes in the record run's clone against 36 for `make handoff`. `make compare-views`
 checks every view of both levels at SS, TT and FF in both modes against its
 own routed timing. Each of these checks has a `test-` target that shows it
 failing on a bad input. The integration notes list every file. The handover
