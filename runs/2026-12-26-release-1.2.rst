@@ -516,8 +516,9 @@ release-targets``, ``make clock-tree-top``, ``make
 reference-registers-slice``, ``make test-compare-views``, ``make
 test-handoff-constraints``, ``make test-release-targets``, ``make
 test-clock-power``, ``make test-check-outline``, ``make test-top-flow-checks``
-and ``make check-power-sources``, each with the figures given above. ``make
-test-handoff-timing`` was run after a pull of the corrected expectation.
+``make check-power-sources`` and ``make hold-timing-top``, each with the
+figures given above. ``make test-handoff-timing`` passed after a pull to
+``cee7b0a``, which holds the corrected expectation.
 
 Not run or not judged
 ---------------------
