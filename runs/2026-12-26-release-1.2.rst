@@ -515,7 +515,7 @@ optimism at every corner and mode, at most 1.08 ps of pessimism), ``make
 release-targets``, ``make clock-tree-top``, ``make
 reference-registers-slice``, ``make test-compare-views``, ``make
 test-handoff-constraints``, ``make test-release-targets``, ``make
-test-clock-power``, ``make test-check-outline``, ``make test-top-flow-checks``
+test-clock-power``, ``make test-check-outline``, ``make test-top-flow-checks``,
 ``make check-power-sources`` and ``make hold-timing-top``, each with the
 figures given above. ``make test-handoff-timing`` passed after a pull to
 ``cee7b0a``, which holds the corrected expectation.
