@@ -24,3 +24,14 @@ proc build_clock_tree {max_skew max_slew args} {
 proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Make wire estimates foretell extraction from the kit's extraction rules
+# laypnr's estimates otherwise go by the layers' resistance and capacitance alone. OpenROAD has no
+# such command, so a session in it, which reads extracted wires anyway, keeps the estimates as they are.
+proc foretell_extraction {rules} {
+  if {[info commands set_extraction_rules_file] eq ""} {
+    puts "Estimates keep the layers' own values: this tool reads no extraction rules for them"
+    return
+  }
+  set_extraction_rules_file -flow $rules
+}
