@@ -56,15 +56,16 @@ set bank_clocks [detach_macro_clocks clk fakeram7_256x256]
 # sign-off's 50 ps of the mean arrival, so it is bounded to 30 ps. The slew aim is explained below.
 set flow(clock_buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set flow(clock_skew) 30
-set flow(clock_slew) 60
+set flow(clock_slew) 50
 
 # Build one tree from the clock pin at the north edge centre, with bounded skew and a slew aim
 # The slices stay on the net as sinks. Their timing views carry the slice's own insertion delay as the
 # clock pin's clock tree path, so the builder reaches each slice pin early by about that delay.
 # With the libraries' slew aim the builder drew 403 to 427 cells in 11 to 13 levels on three
-# placements of this floorplan, and 2.0 to 2.15 mW in the sustained run. Aimed at 60 ps at SS, the
-# same placements took 252 to 374 cells in 9 to 11 levels and 15 to 20% less power, with the same
-# mean slew at register clock pins (40 ps at SS, 27 ps at TT against sign-off's 60 ps).
+# placements of this floorplan, and 2.0 to 2.15 mW in the sustained run. An aim at SS trades the
+# tree's latency against its power. On wire estimates that foretell extraction, aims of 60, 55, 50, 45
+# and 40 ps put the registers' mean at 507, 471, 453, 492 and 442 ps at SS, for 1.73, 1.74, 1.71,
+# 1.88 and 1.91 mW, so the tree aims at 50 ps.
 build_clock_tree $flow(clock_skew) $flow(clock_slew) -buf_list $flow(clock_buffers) -root_buf [lindex $flow(clock_buffers) end] \
   -apply_ndr half
 set_propagated_clock [all_clocks]
@@ -88,7 +89,8 @@ balance_macro_clocks $bank_buffers clk SS
 # the branches over that slew at SS are sized up. A buffer that drives one load stays as it is, since
 # the builder uses those as delays. The bank clocks are fed from higher in the tree first, since that
 # gave one BUFx4 three loads after it had been passed over, with a 102 ps slew and four fill-port
-# registers 54.6 ps late.
+# registers 54.6 ps late. The strongest buffers' slowest slew rose to 90 ps on one tree, which would
+# let any branch through, so the threshold is capped at a fifth over the slew aim.
 set block [ord::get_db_block]
 set smallest [lindex $flow(clock_buffers) 0]
 set strongest [lindex $flow(clock_buffers) end]
@@ -99,6 +101,7 @@ foreach inst [$block getInsts] {
     set slew_limit [expr {max($slew_limit, [get_property [get_pins [$inst getName]/Y] slew_max])}]
   }
 }
+set slew_limit [expr {min($slew_limit, 1.2 * $flow(clock_slew))}]
 set resized 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]] || [[$inst getMaster] getName] ne $smallest} {
@@ -110,7 +113,7 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-puts [format "Slowest slew of the strongest clock buffers at SS: %.1f ps" $slew_limit]
+puts [format "Resize threshold for branch buffers at SS: %.1f ps" $slew_limit]
 puts "Clock branch buffers resized: $resized"
 
 # Read the constraints again on the built tree, with its wires estimated
@@ -180,10 +183,9 @@ restitch_by_clock_leaf $flow(scan_chains) [lindex [instances_of wbd_slice] end]
 estimate_parasitics -placement
 
 # Repair setup at the slow corner, then hold at both
-set flow(setup_margin) 10
 set flow(hold_margin) 8
 repair_timing -setup -setup_margin $flow(setup_margin)
-repair_hold $flow(hold_margin)
+repair_hold_with_delay_cells $flow(hold_margin)
 detailed_placement
 check_placement -verbose
 

@@ -26,16 +26,16 @@ if {$step eq "global"} {
     report_check_types -max_slew -max_capacitance -violators
   }
 
-  # Repair setup and hold on the global routes, then route the changed nets again
-  # Slew and load are repaired only where a limit is broken. Run on routes that broke none, the repair
+  # Repair setup on the global routes, then route the changed nets again
+  # Hold is repaired at the clock stage and on the extracted routes, not here. Slew and load are
+  # repaired only where a limit is broken. Run on routes that broke none, the repair
   # buffered 14,000 nets that met their limits narrowly and lost 280 ps of setup in the crossbar band.
   global_route -start_incremental
   with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
   if {[string trim $limits] ne ""} {
     repair_design
   }
-  repair_timing -setup -setup_margin 5
-  repair_hold 8
+  repair_timing -setup -setup_margin $flow(setup_margin)
   detailed_placement
   with_output_to_variable route_messages {
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
@@ -99,7 +99,7 @@ foreach corner $flow(corners) {
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin $flow(routed_setup_margin)
-repair_hold $flow(routed_hold_margin)
+repair_hold_with_delay_cells $flow(routed_hold_margin)
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -verbose 1

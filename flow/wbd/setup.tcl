@@ -24,6 +24,17 @@ proc read_platform {} {
   }
 }
 
+# Estimate wires as extraction will read them
+# On the layers' own resistance and capacitance, the global routes put the top's registers 70 ps later
+# at SS than extraction did, while the slices' insertion delay stands fixed in their views. The
+# routing stage then padded up to 1,200 of the slices' leaf outputs against a reference register that
+# it read too late, and the repair kept some 16 ps of extra hold at the fill port's inputs.
+rename set_layout_rules set_kit_layout_rules
+proc set_layout_rules {} {
+  set_kit_layout_rules
+  foretell_extraction $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
+
 # Floorplan
 set flow(leaf_rows) 20
 set flow(crossbar_band) 20.0
@@ -53,7 +64,11 @@ set flow(signal_layers) M2-M7
 set flow(clock_layers) M4-M7
 set flow(route_adjustment) 0.25
 set flow(route_setup_floor) -20
-set flow(routed_setup_margin) 5
+
+# Repair setup to the release's 60 ps before routing and to 50 ps on the router's own extraction
+# The stages' estimates read setup a few ps worse than sign-off on the release 1.2 layout.
+set flow(setup_margin) 60
+set flow(routed_setup_margin) 50
 set flow(routed_hold_margin) 5
 
 # Placement
@@ -63,13 +78,73 @@ set flow(scan_link_buffer) BUFx12f_ASAP7_75t_R
 set flow(scan_link_spacing) 42.0
 set flow(scan_link_rise) 2.0
 
+# Repair hold with the kit's delay cells free for it
+# HB1xp67 to HB4xp67 give two to three times a BUFx2's delay in one cell of about the same area. They
+# drive weakly, so every other repair keeps them barred.
+set flow(hold_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc repair_hold_with_delay_cells {margin} {
+  global flow
+  set cells [get_lib_cells -quiet $flow(hold_cells)]
+  if {[llength $cells] != [llength $flow(hold_cells)] * [llength $flow(corners)]} {
+    error "found [llength $cells] delay cells for [llength $flow(hold_cells)] names at [llength $flow(corners)] corners"
+  }
+  unset_dont_use $cells
+  repair_hold $margin
+  set_dont_use $cells
+}
+
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
 }
 
+# Return how much later the slice's registers are clocked at a clock pin slew than at an ideal edge
+# The views' clock tree path tables rise with the pin's slew (about 14 ps at SS for 40 ps), while
+# the recorded insertion delay was measured with an ideal edge. The rise tables' mean rise is taken.
+proc slice_insertion_shift {corner slew} {
+  global flow slice_tree_tables
+  if {![info exists slice_tree_tables($corner)]} {
+    set channel [open $flow(slice_views)/wbd_slice_$corner.lib]
+    set text [read $channel]
+    close $channel
+    set start [string first {pin("clk")} $text]
+    set end [string first "    pin(" $text [expr {$start + 1}]]
+    set clock_pin [string range $text $start $end]
+    set tables {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+      set pattern [format {timing_type : %s;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"\)} $kind]
+      if {![regexp $pattern $clock_pin -> template values]} {
+        error "the $corner view of the slice has no $kind rise table on its clock pin"
+      }
+      set pattern [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]*)"\)} $template]
+      if {![regexp $pattern $text -> index]} {
+        error "the $corner view of the slice has no index for template $template"
+      }
+      lappend tables [list [split $index ,] [split $values ,]]
+    }
+    set slice_tree_tables($corner) $tables
+  }
+  set shifts {}
+  foreach table $slice_tree_tables($corner) {
+    lassign $table index values
+    set at [lindex $values end]
+    for {set point 1} {$point < [llength $index]} {incr point} {
+      if {$slew <= [lindex $index $point]} {
+        set low [lindex $index [expr {$point - 1}]]
+        set high [lindex $index $point]
+        set share [expr {($slew - $low) / ($high - $low)}]
+        set at [expr {[lindex $values [expr {$point - 1}]] + $share * ([lindex $values $point] - [lindex $values [expr {$point - 1}]])}]
+        break
+      }
+    }
+    lappend shifts [expr {$at - [lindex $values 0]}]
+  }
+  return [expr {([lindex $shifts 0] + [lindex $shifts 1]) / 2.0}]
+}
+
 # Measure the clock arrival at each slice's registers against the mean of the top's own registers
-# A slice's registers are reached at its clock pin's arrival plus the insertion delay from its views.
-# Returns the top's mean and, for each slice, its pin arrival and the offset of its registers.
+# A slice's registers are reached at its clock pin's arrival plus the insertion delay from its views,
+# taken at the pin's slew. Returns the top's mean and, for each slice, its pin arrival and the offset
+# of its registers.
 proc slice_clock_offsets {corner} {
   global flow
   source $flow(slice_views)/wbd_slice_${corner}_insertion.tcl
@@ -81,8 +156,13 @@ proc slice_clock_offsets {corner} {
     if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
       error "no rising clock arrival at $name/clk at $corner"
     }
+    with_output_to_variable text { report_slews -scene $corner [get_pins $name/clk] }
+    if {![regexp {\^ ([-\d.]+):([-\d.]+)} $text -> fast slow]} {
+      error "no rising slew at $name/clk at $corner"
+    }
     set pin [expr {($early + $late) / 2}]
-    dict set offsets $name [list $pin [expr {$pin + $slice_clock_insertion($corner) - $top}]]
+    set insertion [expr {$slice_clock_insertion($corner) + [slice_insertion_shift $corner $slow]}]
+    dict set offsets $name [list $pin [expr {$pin + $insertion - $top}]]
   }
   return [list $top $offsets]
 }
