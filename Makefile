@@ -77,6 +77,7 @@ help:
 	@echo "flat-timing          time the top and its four slices flat, with the per-instance port report"
 	@echo "vt-share             SLVT share of each level against the 28% limit"
 	@echo "clock-levels         clock insertion, skew and slew across the top and its slices"
+	@echo "clock-arrivals-top   clock arrival at every clock pin of the top at SS and FF, and the registers' spread"
 	@echo "utilization-slice    the slice's utilization at the floorplan and after routing"
 	@echo "ir-total             the slice's and the top's IR drop added per rail"
 	@echo "ir-layers-top        the top's worst IR drop with each layer made ideal in turn"
@@ -87,7 +88,7 @@ help:
 	@echo "check-handoff-constraints  each level's slack under the hand-off constraints against the project's"
 	@echo "test-handoff-constraints   show that the comparison fails on a changed port delay"
 	@echo "check-outline        every hand-off abstract and layout shape inside its level's outline"
-	@echo "release-targets      the top's hold buffers, slice port margins, area and power against release 1.0"
+	@echo "release-targets      the top's hold buffers, clock, setup, slice port margins, area and power against earlier releases"
 	@echo "test-release-targets show that the target check fails on a build with 4,001 hold buffers"
 	@echo "test-check-outline   show that the outline check fails on a pin outside the slice"
 	@echo "signoff              every level to GDS, whole sign-off of each, and the project's own checks"
@@ -330,7 +331,7 @@ handoff-top: $(TOP_HANDOFF)
 # Each step runs even when one before it fails, and the target fails at the end if any did.
 SIGNOFF_RUNS := $(BUILD)/signoff
 SIGNOFF_CHECKS := equiv-top test-equiv-top flat-timing test-flat-timing clock-levels test-clock-levels utilization-slice test-utilization vt-share \
-  scan-sim-slice scan-sim-top x-sim release-targets test-release-targets
+  scan-sim-slice scan-sim-top x-sim test-clock-arrivals release-targets test-release-targets
 
 # SIGNOFF_FLAGS=--record adds both runs to runs/signoff.csv
 SIGNOFF_FLAGS ?=

@@ -157,6 +157,30 @@ clock-power-top:
 	  $(call layout_check,$(TOP),scripts/clock_power.tcl,$(CLOCK_STAGE),) 2>&1 | tee $(CHECKS)/clock_power_$(CLOCK_STAGE).log
 	@grep -q "^Clock network power" $(CHECKS)/clock_power_$(CLOCK_STAGE).log
 
+# Clock arrivals at every clock pin of the routed top on sign-off's parasitics, at SS and FF
+# The top's registers must lie within ARRIVAL_SPREAD_LIMIT ps of each other at each corner.
+ARRIVALS := $(BUILD)/clock_arrivals
+ARRIVAL_SPREAD_LIMIT ?= 60
+ARRIVAL_ENV = SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) ARRIVAL_SPREAD_LIMIT=$(ARRIVAL_SPREAD_LIMIT)
+.PHONY: clock-arrivals-top test-clock-arrivals
+
+clock-arrivals-top test-clock-arrivals: THREADS := $(HOLD_THREADS)
+
+clock-arrivals-top:
+	mkdir -p $(ARRIVALS)
+	status=0; for corner in SS FF; do \
+	  $(ARRIVAL_ENV) ARRIVAL_CORNER=$$corner ARRIVAL_SPEF=$(abspath $(SIGNOFF_RUNS))/$(TOP)/parasitics/$$corner.spef \
+	  ARRIVAL_OUT=$(abspath $(ARRIVALS)) $(call layout_check,$(TOP),scripts/clock_arrivals.tcl,6_final,) \
+	  2>&1 | tee $(ARRIVALS)/$$corner.log || status=1; \
+	done; \
+	grep -h "^registers\|^banks\|^slices\|^target met\|^TARGET MISSED" $(ARRIVALS)/SS.log $(ARRIVALS)/FF.log; exit $$status
+
+# Show that the arrival check fails on a register clocked 100 ps late
+test-clock-arrivals:
+	$(call bad_case,$(ARRIVAL_ENV) ARRIVAL_CORNER=SS ARRIVAL_SPEF=$(abspath $(SIGNOFF_RUNS))/$(TOP)/parasitics/SS.spef \
+	  ARRIVAL_OUT=$(abspath $(ARRIVALS))/bad $(call layout_check,$(TOP),scripts/clock_arrivals.tcl,6_final,$(abspath tests/cases/clock_late_register.tcl)),\
+	  $(ARRIVALS)/bad/SS.log,"TARGET MISSED: the top's registers spread over")
+
 # Sort the routed top's clock tree by size and gating, with sign-off's power of each group
 .PHONY: clock-tree-top
 clock-tree-top:
@@ -180,20 +204,24 @@ HOLD_VARIANTS ?= density_0.68 density_0.72
 RELEASE_TARGETS = python3 scripts/release_targets.py --slice-netlist $(SLICE_RESULTS)/6_final.v --flat $(FLAT) \
   --report $(SIGNOFF_RUNS)/$(TOP)/report.json --baseline runs/hold_buffers/release-1.0-baseline.csv \
   --slice-report $(SIGNOFF_RUNS)/$(SLICE)/report.json --slice-baseline runs/hold_buffers/release-1.1-slice-baseline.csv \
-  $(foreach variant,$(HOLD_VARIANTS),--hold $(variant)=runs/hold_buffers/$(variant)_6_final.txt)
+  $(foreach variant,$(HOLD_VARIANTS),--hold $(variant)=runs/hold_buffers/$(variant)_6_final.txt) \
+  --top-baseline runs/hold_buffers/release-1.2-top-baseline.csv --arrivals $(ARRIVALS) \
+  --insertion $(TOP_VIEWS)/$(TOP)_SS_insertion.tcl
 
-release-targets:
+release-targets: $(TOP_VIEWS)/$(TOP)_SS_insertion.tcl
 	$(MAKE) --no-print-directory hold-buffers-top HOLD_STAGE=6_final > /dev/null
+	$(MAKE) --no-print-directory clock-arrivals-top > /dev/null
 	$(RELEASE_TARGETS) --hold build=$(CHECKS)/hold_buffers_6_final.txt 2>&1 | tee $(CHECKS)/release_targets.txt
 
 # Show that the target check fails on a build with one hold buffer too many, on a slice port with
-# 19.9 ps of setup margin, and on a slice whose hold at FF is 2.9 ps
+# 19.9 ps of setup margin, on a slice whose hold at FF is 2.9 ps, and on a build with one die-input
+# hold buffer too many
 test-release-targets:
 	mkdir -p $(CHECKS)/bad/flat
 	sed 's/^all hold buffers *[0-9]*/all hold buffers 4001/' runs/hold_buffers/base_6_final.txt > $(CHECKS)/bad/hold_4001.txt
 	$(call bad_case,$(RELEASE_TARGETS) --hold bad=$(CHECKS)/bad/hold_4001.txt,$(CHECKS)/bad/release_targets.log,\
 	  "TARGET MISSED: hold buffers 4001 over 4000")
-	cp $(FLAT)/ports_*.txt $(CHECKS)/bad/flat/
+	cp $(FLAT)/ports_*.txt $(FLAT)/summary.txt $(CHECKS)/bad/flat/
 	awk '!done && $$1 == "u_slice_2" { $$7 = "19.9"; done = 1 } { print }' $(FLAT)/ports_func_SS.txt > $(CHECKS)/bad/flat/ports_func_SS.txt
 	$(call bad_case,$(subst --flat $(FLAT),--flat $(CHECKS)/bad/flat,$(RELEASE_TARGETS)) \
 	  --hold build=runs/hold_buffers/base_6_final.txt,$(CHECKS)/bad/release_targets_flat.log,\
@@ -203,4 +231,7 @@ test-release-targets:
 	$(call bad_case,$(subst $(SIGNOFF_RUNS)/$(SLICE)/report.json,$(CHECKS)/bad/slice_report.json,$(RELEASE_TARGETS)) \
 	  --hold build=runs/hold_buffers/base_6_final.txt,$(CHECKS)/bad/release_targets_slice.log,\
 	  "TARGET MISSED: slice hold 2.9 ps in func at FF")
-	@echo "The target check caught the build with 4,001 hold buffers, the port 19.9 ps inside its budget and the slice's 2.9 ps of hold"
+	sed 's/^\(die inputs to top registers and banks *\)[0-9]*/\11201/' runs/hold_buffers/base_6_final.txt > $(CHECKS)/bad/hold_die_1201.txt
+	$(call bad_case,$(RELEASE_TARGETS) --hold bad=$(CHECKS)/bad/hold_die_1201.txt,$(CHECKS)/bad/release_targets_die.log,\
+	  "TARGET MISSED: build bad: die inputs to top registers and banks 1201 over 1200")
+	@echo "The target check caught the build with 4,001 hold buffers, the port 19.9 ps inside its budget, the slice's 2.9 ps of hold and the 1,201 die-input hold buffers"

@@ -17,6 +17,15 @@ baseline are given:
   * worst setup at most 5 ps below the baseline's;
   * cell area and sustained-run power at most 1% over the baseline's.
 
+Release 1.3 adds the top's clock and hold targets, against release 1.2 when its baseline is given:
+  * hold buffers in the routed top: at most 2,000 in the worst of the builds, of which at most
+    1,200 at die inputs and at most 100 on the slices' leaf outputs in each build;
+  * functional setup at SS: at least 60 ps in the top's sign-off and at least 55 ps in flat timing;
+  * the top's registers: a spread of at most 60 ps at SS and FF on sign-off's parasitics, and a mean
+    arrival at SS from an ideal clock edge (the top's timing view) no later than release 1.2's;
+  * the clock network: at most 1.882 mW in the sustained run;
+  * the top's cell area and power: at most 1% over release 1.2's.
+
 Inputs are the text that `make hold-buffers-top` prints for each build, the port tables that
 `make flat-timing` writes, a sign-off report of the top, the slice's routed netlist and a baseline
 file. Any input that is missing or that can't be read fails the check.
@@ -37,6 +46,16 @@ SLICES = {f"u_slice_{index}" for index in range(4)}
 SLICE_HOLD = 3.0
 SLICE_SETUP_FALL = 5.0
 SLICE_RISE = 1.01
+HOLD_LIMIT_13 = 2000
+DIE_INPUT_LIMIT = 1200
+LEAF_OUTPUT_LIMIT = 100
+DIE_INPUT_CLASS = "die inputs to top registers and banks"
+LEAF_OUTPUT_CLASS = "slice leaf outputs to die ports"
+TOP_SETUP = 60.0
+FLAT_SETUP = 55.0
+SPREAD_LIMIT = 60.0
+CLOCK_POWER_LIMIT = 1.882
+TOP_RISE = 1.01
 
 
 class Unreadable(Exception):
@@ -97,6 +116,9 @@ def main():
     parser.add_argument("--baseline", required=True, help="CSV of figure,value of the baseline release")
     parser.add_argument("--slice-report", help="the slice's sign-off report.json")
     parser.add_argument("--slice-baseline", help="CSV of figure,value of the slice's baseline release")
+    parser.add_argument("--arrivals", help="folder of the clock arrival reports at SS and FF")
+    parser.add_argument("--top-baseline", help="CSV of figure,value of the top's release 1.2")
+    parser.add_argument("--insertion", help="the top's insertion delay file of its SS view")
     args = parser.parse_args()
 
     missed = []
@@ -133,9 +155,20 @@ def main():
             worst = counted if worst is None else max(worst, counted)
             parts = ", ".join(f"{key} {value}" for key, value in classes.items() if value)
             print(f"Hold buffers of build {name}: {counted} ({parts})")
+            if args.top_baseline:
+                for label, limit in ((DIE_INPUT_CLASS, DIE_INPUT_LIMIT), (LEAF_OUTPUT_CLASS, LEAF_OUTPUT_LIMIT)):
+                    if label not in classes:
+                        raise Unreadable(f"{path}: no class '{label}'")
+                    print(f"Hold buffers of build {name}, {label}: {classes[label]}, wanted at most {limit}")
+                    if classes[label] > limit:
+                        miss(f"build {name}: {label} {classes[label]} over {limit}")
         print(f"Hold buffers, worst build: {worst}, wanted at most {HOLD_LIMIT}")
         if worst > HOLD_LIMIT:
             miss(f"hold buffers {worst} over {HOLD_LIMIT}")
+        if args.top_baseline:
+            print(f"Hold buffers, worst build: {worst}, wanted at most {HOLD_LIMIT_13} for release 1.3")
+            if worst > HOLD_LIMIT_13:
+                miss(f"hold buffers {worst} over {HOLD_LIMIT_13}")
 
         # Slice ports in flat timing
         for mode, corner in RUNS:
@@ -161,6 +194,58 @@ def main():
             print(f"{figure}: {value:.4f}, baseline {baseline[figure]:.4f}")
             if value > baseline[figure]:
                 miss(f"{figure} {value:.4f} over the baseline {baseline[figure]:.4f}")
+
+        # The top's clock, setup, area and power against release 1.2
+        if not (bool(args.top_baseline) == bool(args.arrivals) == bool(args.insertion)):
+            raise Unreadable("give --top-baseline, --arrivals and --insertion together, or none of them")
+        if args.top_baseline:
+            top_baseline = read_baseline(args.top_baseline)
+            for figure in ("cell_area_um2", "power_mw", "mean_arrival_SS_ps"):
+                if figure not in top_baseline:
+                    raise Unreadable(f"{args.top_baseline}: no baseline for {figure}")
+            setup = 1000.0 * float(figures.get("setup_slack_func_SS_ns", "nan"))
+            if setup != setup:
+                raise Unreadable(f"{args.report}: no figure setup_slack_func_SS_ns")
+            print(f"Top setup, func SS: {setup:.1f} ps, wanted at least {TOP_SETUP:.0f} ps")
+            if setup < TOP_SETUP:
+                miss(f"top setup {setup:.1f} ps in func at SS")
+            summary = (Path(args.flat) / "summary.txt").read_text()
+            match = re.search(r"^func\s+SS\s+setup\s+(-?[\d.]+) ps", summary, re.M)
+            if not match:
+                raise Unreadable(f"{args.flat}/summary.txt: no func SS setup line")
+            flat_setup = float(match.group(1))
+            print(f"Flat setup, func SS: {flat_setup:.1f} ps, wanted at least {FLAT_SETUP:.0f} ps")
+            if flat_setup < FLAT_SETUP:
+                miss(f"flat setup {flat_setup:.1f} ps in func at SS")
+            for corner in ("SS", "FF"):
+                text = (Path(args.arrivals) / f"arrivals_{corner}.txt").read_text()
+                match = re.search(rf"^registers\s+{corner}:\s+\d+ pins, mean ([\d.]+) ps, earliest ([\d.]+), "
+                                  rf"latest ([\d.]+), spread ([\d.]+) ps", text, re.M)
+                if not match:
+                    raise Unreadable(f"{args.arrivals}/arrivals_{corner}.txt: no registers line")
+                mean, spread = float(match.group(1)), float(match.group(4))
+                print(f"Top registers at {corner}: mean {mean:.1f} ps, spread {spread:.1f} ps, "
+                      f"wanted at most {SPREAD_LIMIT:.0f} ps")
+                if spread > SPREAD_LIMIT:
+                    miss(f"top registers spread {spread:.1f} ps at {corner}")
+            match = re.search(r"^set wbd_clock_insertion\(SS\) ([\d.]+)$", Path(args.insertion).read_text(), re.M)
+            if not match:
+                raise Unreadable(f"{args.insertion}: no insertion delay at SS")
+            mean = float(match.group(1))
+            limit = top_baseline["mean_arrival_SS_ps"]
+            print(f"Top registers' mean at SS from an ideal edge: {mean:.1f} ps, wanted no later than {limit:.1f} ps")
+            if mean > limit:
+                miss(f"mean clock arrival {mean:.1f} ps at SS after {limit:.1f} ps")
+            clock_power = float(figures["clock_power_mw"])
+            print(f"Clock network power: {clock_power:.3f} mW, wanted at most {CLOCK_POWER_LIMIT} mW")
+            if clock_power > CLOCK_POWER_LIMIT:
+                miss(f"clock power {clock_power:.3f} mW over {CLOCK_POWER_LIMIT} mW")
+            for figure in ("cell_area_um2", "power_mw"):
+                value = float(figures[figure])
+                limit = TOP_RISE * top_baseline[figure]
+                print(f"Top {figure}: {value:.4f}, at most {limit:.4f}")
+                if value > limit:
+                    miss(f"top {figure} {value:.4f} over {limit:.4f}")
 
         # The slice's own hold, setup, area and power against its baseline release
         if bool(args.slice_report) != bool(args.slice_baseline):
