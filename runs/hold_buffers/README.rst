@@ -5,13 +5,20 @@ Generated files. Each ``*_STAGE.txt`` is the output of ``make hold-buffers-top
 HOLD_STAGE=STAGE`` (``scripts/hold_buffers.tcl``) on one build of the top at
 six threads, with the tool's own lines left out.
 
-Release 1.2 (run record *Release 1.2: hand-off on sign-off's parasitics, the
-slice's hold and the top's clock power*):
+Release 1.3 (run record *Release 1.3: the top's clock tree, setup margin and
+hold buffers*):
 
-* ``base``: the release 1.2 layout, commit ``7532d1d``.
+* ``base``: the release 1.3 layout, built from the flow of commit ``5e9f6ec``.
 * ``density_0.68`` and ``density_0.72``: the same commit with the one line
   ``set flow(density)`` of ``flow/wbd/setup.tcl`` set to 0.68 and to 0.72, built
   in a work tree of their own on the same synthesis and slice.
+
+Release 1.2 (run record *Release 1.2: hand-off on sign-off's parasitics, the
+slice's hold and the top's clock power*), with the prefix ``release_1.2_``:
+
+* ``release_1.2_base``: the release 1.2 layout, commit ``7532d1d``.
+* ``release_1.2_density_0.68`` and ``release_1.2_density_0.72``: the same
+  commit with the density set as above.
 
 Release 1.1 (run record *Release 1.1: hold recovery at the top*), with the
 prefix ``release_1.1_``:
@@ -28,7 +35,8 @@ prefix ``release_1.1_``:
   constraints on estimated wires and kept the layout tool's default hold
   repair. Its floorplan placed the macros one row higher than the later builds.
 
-``release-1.0-baseline.csv`` holds the figures of release 1.0 that ``make
+``release-1.2-top-baseline.csv`` holds the figures of release 1.2's top that
+the release 1.3 targets compare against. ``release-1.0-baseline.csv`` holds the figures of release 1.0 that ``make
 release-targets`` (``scripts/release_targets.py``) compares against. That
 target sorts this build's routed top itself and reads the two density builds'
 sorts from here. ``release-1.1-slice-baseline.csv`` holds the figures of
