@@ -81,6 +81,93 @@ global_connect
 set ::clock_tree_built 1
 balance_macro_clocks $bank_buffers clk SS
 
+# Tune each bank clock with a delay buffer, or from one level higher, towards the registers' mean
+# The banks are fed one after another, so a later bank on the same net slowed an earlier one: two
+# banks stood 34 ps late at SS after the step above, and a bank's 50 ps hold time then left 0.7 ps of
+# hold at FF on its write data. Each bank takes the choice nearest the mean over SS and FF, in two
+# passes, since each choice loads the net of the others again. The delay buffers are held against
+# later repair, as are the banks' own clock buffers.
+proc bank_offset {sink} {
+  set offset 0.0
+  foreach corner {SS FF} {
+    set offset [expr {$offset + abs([clock_arrival_at $sink $corner] - [mean_clock_arrival clk $corner])}]
+  }
+  return $offset
+}
+proc try_bank_feed {buffer sink net size} {
+  global flow
+  set block [ord::get_db_block]
+  set input [clock_input $buffer]
+  $input disconnect
+  $input connect $net
+  set delay ""
+  if {$size ne ""} {
+    set location [lmap value [$buffer getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+    set delay [$block findInst [get_full_name [insert_buffer -buffer_cell $size -load_pins [get_pins [$buffer getName]/A] \
+      -location $location -buffer_name [$buffer getName]_delay]]]
+  }
+  estimate_parasitics -placement
+  return [list [bank_offset $sink] $delay]
+}
+proc undo_bank_feed {buffer delay net} {
+  if {$delay ne ""} {
+    set output [[$delay findITerm Y] getNet]
+    set input [clock_input $buffer]
+    $input disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output
+  }
+  set input [clock_input $buffer]
+  $input disconnect
+  $input connect $net
+}
+set flow(bank_clock_passes) 2
+for {set pass 1} {$pass <= $flow(bank_clock_passes)} {incr pass} {
+  foreach triple $bank_buffers {
+    lassign $triple buffer inst pin
+    set sink [$inst getName]/$pin
+    set net [[clock_input $buffer] getNet]
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal] && [string match "[$buffer getName]_delay*" [[$candidate getInst] getName]]} {
+        undo_bank_feed $buffer [$candidate getInst] [[clock_input [$candidate getInst]] getNet]
+        set net [[clock_input $buffer] getNet]
+        break
+      }
+    }
+    set higher ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal] && [drives_clock [$candidate getInst]]} {
+        set higher [[clock_input [$candidate getInst]] getNet]
+      }
+    }
+    estimate_parasitics -placement
+    set best [list [bank_offset $sink] $net ""]
+    foreach feed [concat [list $net] [expr {$higher eq "" || [$higher getSigType] ne "CLOCK" ? {} : [list $higher]}]] {
+      foreach size [concat [list ""] $flow(clock_buffers)] {
+        if {$feed eq $net && $size eq ""} continue
+        lassign [try_bank_feed $buffer $sink $feed $size] trial delay
+        if {$trial < [lindex $best 0]} {
+          set best [list $trial $feed $size]
+        }
+        undo_bank_feed $buffer $delay $net
+      }
+    }
+    lassign $best trial feed size
+    lassign [try_bank_feed $buffer $sink $feed $size] trial delay
+    puts [format "Clock of %s, pass %d: %.1f ps off the mean over SS and FF, fed from %s%s" [$inst getName] $pass $trial \
+      [$feed getName] [expr {$size eq "" ? "" : " through a $size"}]]
+  }
+}
+foreach triple $bank_buffers {
+  set buffer [lindex $triple 0]
+  set_dont_touch [get_cells [$buffer getName]]
+  foreach candidate [[[clock_input $buffer] getNet] getITerms] {
+    if {[$candidate isOutputSignal] && [string match "[$buffer getName]_delay*" [[$candidate getInst] getName]]} {
+      set_dont_touch [get_cells [[$candidate getInst] getName]]
+    }
+  }
+}
+
 # Give a branch buffer of the smallest size the strongest size where it slews slower than the strongest
 # The builder leaves its smallest buffer on some branches that drive several buffers or registers. One
 # such BUFx4 drove 25 fF with a 110 ps slew and put 177 registers, 16 of them at ports, 60 ps after the
