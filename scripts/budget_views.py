@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Slice timing views with each input's setup check raised to its port budget."""
+"""Slice timing views with each input's setup and hold checks raised to its port budgets."""
 
 import argparse
 import re
@@ -17,6 +17,9 @@ INPUT_BUDGETS = [
 PERIOD = 1000.0
 SETUP_UNCERTAINTY = 30.0
 
+# Minimum delay of every budgeted input, in ps after the registers' mean clock arrival
+MINIMUM_DELAY = 0.0
+
 
 def budget_of(pin):
     for pattern, budget in INPUT_BUDGETS:
@@ -25,8 +28,8 @@ def budget_of(pin):
     return None
 
 
-def raise_setup(text, insertion):
-    """Raise every setup table of a budgeted input pin to the value that its budget implies."""
+def raise_checks(text, insertion):
+    """Raise every setup and hold table of a budgeted input pin to the values that its budgets imply."""
     raised = 0
     output = []
     position = 0
@@ -42,12 +45,17 @@ def raise_setup(text, insertion):
             output.append(block)
             continue
         # The check holds data to the clock pin's edge, and the registers lie one insertion delay later
-        floor = PERIOD - SETUP_UNCERTAINTY - insertion - budget
+        # An input's earliest arrival must also come no sooner than its minimum delay after the
+        # registers' mean, so each hold check is raised to the insertion delay plus that delay.
+        floors = {"setup_rising": PERIOD - SETUP_UNCERTAINTY - insertion - budget,
+                  "hold_rising": insertion + MINIMUM_DELAY}
 
         def raise_timing(timing):
             nonlocal raised
-            if "timing_type : setup_rising;" not in timing.group(0):
+            kind = re.search(r"timing_type : (\w+);", timing.group(0))
+            if not kind or kind.group(1) not in floors:
                 return timing.group(0)
+            floor = floors[kind.group(1)]
 
             def raise_values(values):
                 numbers = [float(value) for value in re.findall(r"-?[\d.]+(?:e-?\d+)?", values.group(1))]
@@ -82,11 +90,11 @@ def main():
         match = re.search(r"slice_clock_insertion\(\w+\) ([\d.]+)", insertion_file.read_text())
         if not match:
             sys.exit(f"no insertion delay in {insertion_file}")
-        text, raised = raise_setup((views / f"wbd_slice_{corner}.lib").read_text(), float(match.group(1)))
+        text, raised = raise_checks((views / f"wbd_slice_{corner}.lib").read_text(), float(match.group(1)))
         if raised == 0:
-            sys.exit(f"no setup check raised in the {corner} view")
+            sys.exit(f"no check raised in the {corner} view")
         (out / f"wbd_slice_{corner}.lib").write_text(text)
-        print(f"{corner}: {raised} setup checks held to the input budgets, insertion {match.group(1)} ps")
+        print(f"{corner}: {raised} setup and hold checks held to the input budgets, insertion {match.group(1)} ps")
 
 
 if __name__ == "__main__":

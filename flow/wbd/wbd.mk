@@ -29,9 +29,11 @@ TOP_SLICE_FILES := $(call TOP_VIEW_FILES,$(TOP_FLOW_VIEWS))
 TOP_SIGNOFF_SLICE_FILES := $(call TOP_VIEW_FILES,$(TOP_SLICE_VIEWS))
 
 # Budget views for the top's own stages
-# Each slice input's setup check is raised to what its port budget implies, so that repair holds
-# the top's part of every path into a slice to the budget, and not only the whole path to the
-# clock. Sign-off and flat timing read the slice's own views.
+# Each slice input's setup and hold checks are raised to what its port budgets imply, so that
+# repair holds the top's part of every path into a slice to the budget, and not only the whole path
+# to the clock. A setup repair to 60 ps on the global routes sped the paths into the slices' scan_in
+# up to 10.9 ps ahead of their minimum delay at FF, where the slice's own hold check still passed.
+# Sign-off and flat timing read the slice's own views.
 TOP_BUDGET_VIEWS := $(BUILD)/$(TOP)/budget_views
 TOP_BUDGET_FILES := $(call TOP_VIEW_FILES,$(TOP_BUDGET_VIEWS))
 
