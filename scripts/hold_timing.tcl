@@ -131,8 +131,9 @@ puts "Endpoint slacks: $count, in $out/$name.tsv"
 
 # Take each named path apart: slack as timed, without derates and without uncertainty
 # OpenROAD's report goes past with_output_to_variable, so there the timer's own redirect takes it.
-proc path_slack {to} {
-  set command [list report_checks -path_delay min {*}$::option -to $to -format full_clock_expanded -digits 2]
+proc path_slack {to {from ""}} {
+  set start [expr {$from eq "" ? {} : [list -from $from]}]
+  set command [list report_checks -path_delay min {*}$::option {*}$start -to $to -format full_clock_expanded -digits 2]
   if {[info commands ::clock_arrival::at_vertex] ne ""} {
     sta::redirect_string_begin
     {*}$command
@@ -144,6 +145,38 @@ proc path_slack {to} {
     error "no hold path to $to"
   }
   return [list $slack $text]
+}
+proc hold_parts {text} {
+  set launch ""
+  set capture ""
+  set hold 0.0
+  set arrival ""
+  set section arrival
+  set clock 0.0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*[-\d.]+\s+([-\d.]+)\s+[\^v]\s+\S+/(CLK|clk) \(} $line -> time]} {
+      set clock $time
+    }
+    if {$section eq "arrival" && $launch eq "" && [regexp {^\s*[-\d.]+\s+([-\d.]+)\s+[\^v]\s+\S+/(CLK|clk) \(} $line -> time]} {
+      set launch $time
+    }
+    if {$section eq "arrival" && [regexp {input external delay} $line]} {
+      set launch $clock
+    }
+    if {$arrival eq "" && [regexp {^\s*([-\d.]+)\s+data arrival time} $line -> time]} {
+      set arrival $time
+      set section required
+      set clock 0.0
+    }
+    if {$section eq "required" && [regexp {^\s*([-\d.]+)\s+[-\d.]+\s+(library hold time|output external delay)} $line -> increment]} {
+      set hold $increment
+      set capture $clock
+    }
+  }
+  if {$launch eq "" || $capture eq "" || $arrival eq ""} {
+    error "unparsed hold path: launch '$launch', capture '$capture', arrival '$arrival'"
+  }
+  return [list $launch $capture $hold $arrival]
 }
 foreach to $paths {
   set pin [expr {[llength [get_ports -quiet $to]] ? [get_ports $to] : [get_pins $to]}]
@@ -160,21 +193,33 @@ foreach to $paths {
     }
   }
 
-  # Time the path again without derates, then without uncertainty
+  # Time the same path again without derates, then without uncertainty
+  if {![regexp {Startpoint: (\S+)} $text -> startpoint]} {
+    error "no startpoint in the hold path to $to"
+  }
+  set from [expr {[llength [get_ports -quiet $startpoint]] ? [get_ports $startpoint] : [get_cells $startpoint]}]
   foreach {side factor} {early 1.0 late 1.0} {
     set_timing_derate -$side $factor -cell_delay
     set_timing_derate -$side $factor -net_delay
   }
-  lassign [path_slack $pin] underated
+  lassign [path_slack $pin $from] underated underated_text
   foreach {side factor} {early 0.95 late 1.05} {
     set_timing_derate -$side $factor -cell_delay
     set_timing_derate -$side $factor -net_delay
   }
   set_clock_uncertainty -hold 0 [get_clocks clk]
-  lassign [path_slack $pin] uncertain
+  lassign [path_slack $pin $from] uncertain
   set_clock_uncertainty -hold 10 [get_clocks clk]
   puts [format "Terms of %s: slack %.2f ps, %d hold buffers %.2f ps, derates %.2f ps, uncertainty %.2f ps" \
     $to $slack $buffers $delay [expr {$underated - $slack}] [expr {$uncertain - $slack}]]
+
+  # Break the requirement into its parts on the path without derates
+  # The launch is the input delay's reference register or the start register, the capture the end's
+  # clock pin (the reference register again at an output port).
+  lassign [hold_parts $underated_text] launch capture hold arrival
+  puts [format "Parts of %s: launch clock %.2f ps, capture clock %.2f ps (%+.2f ps), derates %.2f ps, uncertainty %.2f ps, hold time %.2f ps, own path %.2f ps, hold buffers %.2f ps, slack %.2f ps" \
+    $to $launch $capture [expr {$capture - $launch}] [expr {$underated - $slack}] [expr {$uncertain - $slack}] \
+    $hold [expr {$arrival - $launch - $delay}] $delay $slack]
 }
 
 # Compare the endpoint slacks with another session's, own or sign-off's (in ns)
