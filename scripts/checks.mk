@@ -93,7 +93,8 @@ test-hold-buffers:
 # so the sign-off session names it.
 HOLD := $(BUILD)/hold
 HOLD_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
-HOLD_PATHS ?= leaf5_data[108] u_fill.head_data[86]$$_DFF_P_/D u_crossbar.g_slice[0].stationed_data[75]$$_DFF_P_/SI \
+HOLD_PATHS ?= leaf5_data[108] u_fill.head_data[86]$$_DFF_P_/D u_fill.back_data[86]$$_DFF_P_/D u_desc.start[6]$$_DFF_P_/D \
+  u_crossbar.g_slice[0].stationed_data[75]$$_DFF_P_/SI \
   u_crossbar.g_slice[2].stationed_data[195]$$_DFF_P_/D u_status.entry_code[5][0]$$_DFFE_PP_/SI
 HOLD_FLOW_ENV = HOLD_OUT=$(abspath $(HOLD)) HOLD_SESSION=flow SLICE_VIEWS=$(abspath $(TOP_BUDGET_VIEWS))
 HOLD_SIGNOFF_ENV = HOLD_OUT=$(abspath $(HOLD)) HOLD_SESSION=signoff SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \

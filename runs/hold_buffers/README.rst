@@ -8,7 +8,7 @@ six threads, with the tool's own lines left out.
 Release 1.3 (run record *Release 1.3: the top's clock tree, setup margin and
 hold buffers*):
 
-* ``base``: the release 1.3 layout, built from the flow of commit ``5e9f6ec``.
+* ``base``: the release 1.3 layout, built from the flow of commit ``21acffb``.
 * ``density_0.68`` and ``density_0.72``: the same commit with the one line
   ``set flow(density)`` of ``flow/wbd/setup.tcl`` set to 0.68 and to 0.72, built
   in a work tree of their own on the same synthesis and slice.
