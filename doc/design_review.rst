@@ -314,7 +314,10 @@ are the Murphi models that ``make model`` runs.
        report's hold side
      - closed: the slices lie within 16.0 ps of the top's mean and their port
        registers within 16.5 ps, and every slice port holds by 12.9 ps or
-       more at FF
+       more at FF. In release 1.3 the clock stage takes the insertion delay
+       at the pin's slew, and its offsets match flat timing within 0.1 ps at
+       FF on sign-off's parasitics. The trim still only adds delay, so a
+       slice that the builder leaves late stays late (R5-1).
    * - R4-3
      - The slew aim was first explained as room under sign-off's 60 ps limit,
        but no register slew had been measured with it. If the aim only
@@ -328,7 +331,125 @@ are the Murphi models that ``make model`` runs.
        not capped.
      - sign-off's ``clocks`` check (slew and port skew) of the release run
      - closed: 39.9 ps of clock slew at TT (release 1.1: 32.6 ps) and 15.5 ps
-       of port skew at SS, against 60 ps and 50 ps
+       of port skew at SS, against 60 ps and 50 ps. In release 1.3 the
+       threshold is capped at a fifth over the slew aim, and a smallest
+       buffer that drives two or more tree cells is sized up whatever its
+       slew on the estimates (R5-2).
+   * - R5-1
+     - In flat timing of the release 1.3 candidate on sign-off's parasitics,
+       ``u_slice_0`` ``scan_in[0]`` arrives 10.9 ps before its budget's
+       minimum delay at FF and 8.1 ps before it at SS. Release 1.2 read
+       +12.9 and +40.1 ps on the same inputs, and the slice port target asks
+       for at least 0 ps. The global route stage's setup repair, now run to
+       60 ps and no longer followed by a hold repair, rebuilt each
+       ``scan_in`` path from two or three BUFx2 into one BUFx6f
+       (``rebuffer591`` on bit 0). The top's own timing still shows 8.8 ps of
+       hold at the pin against the slice's view, which is above the routed
+       stage's 5 ps margin, so no stage pads the path again. The budget counts
+       from the die's mean, and the later slices put that mean 9.6 ps after
+       the top's own at FF, against 5.3 ps in release 1.2. Hold at the slice
+       register itself is met by 7.6 ps.
+     - high
+     - The budget views raise the hold check of each budgeted slice input to
+       the slice's insertion delay plus the input's minimum delay, as they
+       already raise the setup check. The routed stage's hold repair then
+       pads these paths (commit ``eacccce``).
+     - ``make flat-timing`` (the hold side of every slice port at SS and FF
+       in both modes) and ``make release-targets``
+     - open
+   * - R5-2
+     - The branch buffer ``clkbuf_6_1_0_clk`` is a BUFx4 that drives
+       ``clkbuf_7_2__f_clk`` and the clock buffers of ``u_store.u_bank_1``
+       and ``u_store.u_bank_2``. On the clock stage's placement estimates it
+       slews 48.1 ps at SS into 9.8 fF, which is under the aim itself, so the
+       resize rule passes it by at any threshold near the aim. The global
+       routes read 59.6 ps into 13.2 fF and a stage delay of 90 ps, and
+       extraction reads 62.9 ps. The five latest leaves of the top hang below
+       it. On sign-off's parasitics ``u_reset.port_enable`` and
+       ``u_reset.reset_n`` sit 41.2 ps after the mean at SS, where sign-off
+       allows 50 ps for port registers and release 1.2 read 15.5 ps. The
+       registers spread over 52.1 ps against the 60 ps target, and sign-off's
+       worst hold at FF is 0.7 ps at ``u_store.u_bank_1/wd_in[81]``, against
+       8.6 ps in release 1.2 and 5.4 ps on the flow's own extraction. With
+       the buffer at BUFx12f on the same extraction, the spread falls to
+       29.3 ps, ``u_reset.port_enable`` comes to +4.1 ps, and banks 1 and 2
+       move from +37 ps to -4 ps.
+     - high
+     - The bank clocks are tuned one by one towards the mean, with a delay
+       buffer or a higher feed, and no longer load that branch (commit
+       ``9b1fc1d``). On the flow's extraction the registers then spread over
+       25.6 ps at SS. Sizing up every smallest buffer that drives two or more
+       tree cells, as proposed, sized two and widened the spread to 44.3 ps,
+       because the builder balances with those buffers, so the resize rule
+       keeps to the slew threshold.
+     - ``make clock-arrivals-top`` at SS and FF, sign-off's ``clocks`` check
+       (port skew) and its hold at FF
+     - open
+   * - R5-3
+     - The slew aim of 50 ps was chosen from one clock stage build per aim on
+       one placement. Aims of 60, 55, 50, 45 and 40 ps gave means of 507, 471,
+       453, 492 and 442 ps at SS with trees of 11, 10, 10, 12 and 12 levels,
+       so the mean follows the builder's topology more than the aim. The power
+       estimates of 60, 55 and 50 ps differ by 0.03 mW, well inside the
+       builder's spread of R4-1. The sweep recorded neither the registers'
+       spread nor the hold cells, and 50 ps gave the most hold cells of the
+       five at the clock stage (1,300 against 1,115 to 1,186). With the same
+       aim the 0.72 density build put the mean at 486.8 ps at the clock stage
+       and 495.3 ps on its extraction. That is later than release 1.2's
+       492.7 ps in sign-off, from which the 481.8 ps target was taken, so
+       that build would likely miss a target that is judged on one build
+       only. The 0.68 build read 461.2 ps.
+     - medium
+     - The aim is judged on the clock stage of all three placements, with the
+       mean, the spread, the latest port register, the hold cells and the
+       clock power of each, and the worst build decides. The mean target
+       binds the worst of the three builds, as the hold buffer targets do.
+     - ``make clock-power-top`` and ``make clock-arrivals-top`` on the three
+       builds, with their table in the release 1.3 run record
+     - open
+   * - R5-4
+     - The top's estimates come near extraction only through the layout hook
+       that reads the kit's extraction rules for them. A tool without that
+       command prints one line and goes on, and no check compares the
+       stages' estimates with extraction. On the candidate's global routes
+       without the rules, the registers' mean at SS reads 506.9 ps, against
+       463.2 ps with them and 463.7 ps on extraction. Worst setup then reads
+       39.7 ps instead of 78.8 ps, so the stage's repair to 60 ps would work
+       on a shortfall that extraction does not show, and worst hold reads
+       -3.5 ps. ``u_slice_2`` reads -26.4 ps from the top's mean at SS
+       instead of -8.5 ps. On the clock stage's placement estimates the mean
+       moves from 457.8 to 470.0 ps and ``u_slice_3`` reads +30.5 ps at FF
+       instead of +17.6 ps, so the trim ahead of each slice and the reference
+       register are chosen on other figures.
+     - medium
+     - The routed stage compares the global route stage's mean arrival at SS
+       with its own extraction and stops when they differ by more than
+       10 ps. The top's settings carry layer values fitted to the kit's
+       extraction rules, in commands that both tools read, so that a tool
+       without the rules starts near extraction and the hook only refines
+       the estimates.
+     - the routed stage's comparison in its report, and a global route run
+       without the hook, in which the comparison must fail
+     - open
+   * - R5-5
+     - Hold repair with the kit's delay cells overshoots its margin by about
+       one cell. Of the candidate's 1,319 hold cells, 1,310 stand in 769
+       chains, and 871 are HB3xp67 with a median delay of 28.4 ps at FF. On
+       extraction 717 of them lie on paths with 30 to 40 ps of hold at FF and
+       443 on paths with 20 to 30 ps, against repair margins of 8 and 5 ps.
+       The clock stage's own estimates already put the same paths at 20 to
+       40 ps, so the repair's step causes this and routing does not. About
+       289 cells could be removed with every path keeping 8 ps. Setup does
+       not suffer, since no hold cell lies on a path with less than 60 ps at
+       SS, but the die input class holds 1,067 cells against its limit of
+       1,200.
+     - low
+     - After each hold repair, a pass replaces the largest delay cell of a
+       chain by a smaller one, or removes it, wherever the path keeps the
+       margin at FF.
+     - ``make hold-buffers-top`` on the three builds, with the die input
+       class against 1,200
+     - open
 
 The review also checked these and found them sound: the throughput at 30%
 density, 64 credits against a loop of about 12 cycles, the store address
