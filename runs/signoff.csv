@@ -4,18 +4,18 @@ wbd,bench_latency_cycles,16
 wbd,bench_steady_end_ns,2944
 wbd,bench_steady_start_ns,466
 wbd,bench_weights_per_cycle,128
-wbd,cell_area_um2,4428.63
+wbd,cell_area_um2,4018.15
 wbd,core_area_um2,143858
 wbd,die_area_um2,144758
 wbd,excepted_endpoints,0
 wbd,exceptions,2
-wbd,hold_slack_ns,0.00858
+wbd,hold_slack_ns,0.001446
 wbd,period_ns,1
-wbd,power_mw,253.189
-wbd,setup_slack_ns,0.025437
+wbd,power_mw,251.896
+wbd,setup_slack_ns,0.084562
 wbd,synth_cells,15170
 wbd,timed_endpoints,32976
-wbd,wire_length_um,533925
+wbd,wire_length_um,556577
 wbd_slice,bench_cycles,3255
 wbd_slice,bench_latency_cycles,16
 wbd_slice,bench_steady_end_ns,2944
