@@ -207,9 +207,12 @@ RELEASE_TARGETS = python3 scripts/release_targets.py --slice-netlist $(SLICE_RES
   --slice-report $(SIGNOFF_RUNS)/$(SLICE)/report.json --slice-baseline runs/hold_buffers/release-1.1-slice-baseline.csv \
   $(foreach variant,$(HOLD_VARIANTS),--hold $(variant)=runs/hold_buffers/$(variant)_6_final.txt) \
   --top-baseline runs/hold_buffers/release-1.2-top-baseline.csv --arrivals $(ARRIVALS) \
-  --insertion $(TOP_VIEWS)/$(TOP)_SS_insertion.tcl
+  --insertion $(RELEASE_INSERTION)
 
-release-targets: $(TOP_VIEWS)/$(TOP)_SS_insertion.tcl
+# The top's views are defined with the hand-off, which make reads after this file
+RELEASE_INSERTION := $(BUILD)/$(TOP)/top_views/$(TOP)_SS_insertion.tcl
+
+release-targets: $(RELEASE_INSERTION)
 	$(MAKE) --no-print-directory hold-buffers-top HOLD_STAGE=6_final > /dev/null
 	$(MAKE) --no-print-directory clock-arrivals-top > /dev/null
 	$(RELEASE_TARGETS) --hold build=$(CHECKS)/hold_buffers_6_final.txt 2>&1 | tee $(CHECKS)/release_targets.txt

@@ -195,6 +195,34 @@ def main():
             if value > baseline[figure]:
                 miss(f"{figure} {value:.4f} over the baseline {baseline[figure]:.4f}")
 
+        # The slice's own hold, setup, area and power against its baseline release
+        if bool(args.slice_report) != bool(args.slice_baseline):
+            raise Unreadable("give both --slice-report and --slice-baseline, or neither")
+        if args.slice_report:
+            slice_baseline = read_baseline(args.slice_baseline)
+            slice_figures = json.loads(Path(args.slice_report).read_text()).get("figures", {})
+
+            def slice_figure(name, source, label):
+                if name not in source:
+                    raise Unreadable(f"{label}: no figure {name}")
+                return float(source[name])
+
+            for mode in ("func", "shift"):
+                hold = 1000.0 * slice_figure(f"hold_slack_{mode}_FF_ns", slice_figures, args.slice_report)
+                print(f"Slice hold, {mode} FF: {hold:.1f} ps, wanted at least {SLICE_HOLD:.0f} ps")
+                if hold < SLICE_HOLD:
+                    miss(f"slice hold {hold:.1f} ps in {mode} at FF")
+            setup = 1000.0 * slice_figure("setup_slack_ns", slice_figures, args.slice_report)
+            floor = 1000.0 * slice_figure("setup_slack_ns", slice_baseline, args.slice_baseline) - SLICE_SETUP_FALL
+            print(f"Slice setup: {setup:.1f} ps, wanted at least {floor:.1f} ps")
+            if setup < floor:
+                miss(f"slice setup {setup:.1f} ps under {floor:.1f} ps")
+            for figure in ("cell_area_um2", "power_mw"):
+                value = slice_figure(figure, slice_figures, args.slice_report)
+                limit = SLICE_RISE * slice_figure(figure, slice_baseline, args.slice_baseline)
+                print(f"Slice {figure}: {value:.4f}, at most {limit:.4f}")
+                if value > limit:
+                    miss(f"slice {figure} {value:.4f} over {limit:.4f}")
         # The top's clock, setup, area and power against release 1.2
         if not (bool(args.top_baseline) == bool(args.arrivals) == bool(args.insertion)):
             raise Unreadable("give --top-baseline, --arrivals and --insertion together, or none of them")
@@ -247,34 +275,6 @@ def main():
                 if value > limit:
                     miss(f"top {figure} {value:.4f} over {limit:.4f}")
 
-        # The slice's own hold, setup, area and power against its baseline release
-        if bool(args.slice_report) != bool(args.slice_baseline):
-            raise Unreadable("give both --slice-report and --slice-baseline, or neither")
-        if args.slice_report:
-            slice_baseline = read_baseline(args.slice_baseline)
-            slice_figures = json.loads(Path(args.slice_report).read_text()).get("figures", {})
-
-            def slice_figure(name, source, label):
-                if name not in source:
-                    raise Unreadable(f"{label}: no figure {name}")
-                return float(source[name])
-
-            for mode in ("func", "shift"):
-                hold = 1000.0 * slice_figure(f"hold_slack_{mode}_FF_ns", slice_figures, args.slice_report)
-                print(f"Slice hold, {mode} FF: {hold:.1f} ps, wanted at least {SLICE_HOLD:.0f} ps")
-                if hold < SLICE_HOLD:
-                    miss(f"slice hold {hold:.1f} ps in {mode} at FF")
-            setup = 1000.0 * slice_figure("setup_slack_ns", slice_figures, args.slice_report)
-            floor = 1000.0 * slice_figure("setup_slack_ns", slice_baseline, args.slice_baseline) - SLICE_SETUP_FALL
-            print(f"Slice setup: {setup:.1f} ps, wanted at least {floor:.1f} ps")
-            if setup < floor:
-                miss(f"slice setup {setup:.1f} ps under {floor:.1f} ps")
-            for figure in ("cell_area_um2", "power_mw"):
-                value = slice_figure(figure, slice_figures, args.slice_report)
-                limit = SLICE_RISE * slice_figure(figure, slice_baseline, args.slice_baseline)
-                print(f"Slice {figure}: {value:.4f}, at most {limit:.4f}")
-                if value > limit:
-                    miss(f"slice {figure} {value:.4f} over {limit:.4f}")
     except (OSError, Unreadable, KeyError, ValueError, json.JSONDecodeError) as error:
         print(f"TARGETS NOT CHECKED: {error}")
         return 1
