@@ -311,13 +311,21 @@ tree. Its sinks are the top's 4,753 scan flip-flops, the clock gates in front
 of them and the clock pins of the four slices. The tree is built from
 ``BUFx4``, ``BUFx8`` and ``BUFx12f`` cells with a ``BUFx12f`` root, its skew
 is bounded to 30 ps, and the upper half of its levels is routed with a
-non-default rule. The builder aims the slew at register clock pins at 60 ps at
+non-default rule. The builder aims the slew at register clock pins at 50 ps at
 SS. With the libraries' own aim it drew 403 to 427 cells in 11 to 13 levels on
 three placements of this floorplan, and the clock network took 2.0 to
-2.15 mW in the sustained run, over release 1.0's 1.88 mW. With the aim the
-same placements took 252 to 374 cells in 9 to 11 levels and 15 to 20% less
-power, while the mean slew at register clock pins stayed at 27 ps at TT
-against sign-off's limit of 60 ps. The builder leaves some ``BUFx4`` cells on branches that
+2.15 mW in the sustained run, over release 1.0's 1.88 mW. An aim trades the
+tree's depth, and with it the registers' mean arrival, against its power.
+At the clock stage of the release 1.3 build, aims of 60, 55, 50, 45 and 40 ps
+put the mean at 507, 471, 453, 492 and 442 ps at SS for 1.73, 1.74, 1.71,
+1.88 and 1.91 mW in the estimate, so the tree aims at 50 ps (release 1.2
+aimed at 60 ps).
+
+Every stage of the top estimates its wires with the kit's extraction rules
+behind the estimates, so that they foretell the router's extraction. On the
+layers' own values the global routes of release 1.2 read the registers' mean
+some 60 ps later at SS than extraction did, and the routing stage padded the
+slices' leaf outputs against a reference register that it read too late. The builder leaves some ``BUFx4`` cells on branches that
 drive several loads, and one of them drove 25 fF with a 110 ps slew and put
 177 registers, 16 of them at ports, 60 ps after the mean arrival, past
 sign-off's 50 ps for port registers. Once the bank clocks hang on the tree
@@ -327,10 +335,12 @@ tree's ``BUFx12f`` cells. Those that drive one load stay, since the builder
 uses them as delays. Up to release 1.0.1 every such ``BUFx4`` was sized up. On
 the placement of release 1.1 that sized up 98 of them, none slower than the
 ``BUFx12f`` cells, and put the tree's power a fifth over release 1.0's, so
-release 1.1 sizes up only the slow ones (none in its build). Setup is then
-repaired at SS and hold at FF, with 10 ps and 8 ps in hand, and each hold
-repair pads only the ends under that margin. Scan enable keeps the buffer tree
-that placement gave it.
+release 1.1 sizes up only the slow ones (none in its build). The threshold is
+capped at a fifth over the slew aim, since on one tree the slowest
+``BUFx12f`` slewed 90 ps. Setup is then repaired at SS to 60 ps and hold at
+FF to 8 ps, and each hold repair pads only the ends under that margin, with
+the kit's delay cells (``HB1xp67`` to ``HB4xp67``) free for it alone. Scan
+enable keeps the buffer tree that placement gave it.
 
 In the closure run the buffers were resized before the bank clocks were hung.
 Two bank clock buffers then landed on a ``BUFx4`` that had been passed over
@@ -357,13 +367,14 @@ copies are unchanged.
 After the tree is built, each slice pin can take a few ``BUFx4`` cells in
 front of it, one at a time. A cell is kept only while it brings the slice's
 registers closer to the top's mean at both corners, and the kept cells are
-held against later repair.
+held against later repair. The slice's insertion delay is taken at the pin's
+slew, from the rise of the views' clock tree path tables over that of an
+ideal edge (about 7 ps at SS for a 28 ps edge).
 
-The figures below come from the release build's final database with its
+The figures below come from the release 1.3 build's final database with its
 extracted wires, with each slice's registers taken at its pin arrival plus
-its insertion delay. They
-rest on the slice's timing views and on the typical-only SRAM views, so they
-are estimates.
+its insertion delay at the pin's slew. They rest on the slice's timing views
+and on the typical-only SRAM views, so they are estimates.
 
 .. list-table:: Clock arrival at the final stage (ps)
    :header-rows: 1
@@ -375,24 +386,23 @@ are estimates.
      - ``u_slice_2`` pin, registers
      - ``u_slice_3`` pin, registers
    * - SS
-     - 483.0
-     - 215.0, -5.7
-     - 204.6, -16.1
-     - 203.2, -17.5
-     - 205.5, -15.2
+     - 464.5
+     - 198.3, +7.4
+     - 193.2, +0.0
+     - 187.3, -9.2
+     - 200.6, +8.9
    * - FF
-     - 260.6
-     - 129.4, +12.0
-     - 111.9, -5.4
-     - 113.2, -4.2
-     - 123.8, +6.4
+     - 246.8
+     - 112.3, +14.5
+     - 104.0, +4.4
+     - 103.1, +2.2
+     - 113.7, +15.6
 
 The offsets are against the top's mean. ``make clock-top`` and the later
-stages print the same figures in their reports. They add the insertion delay
-that the views record with an ideal edge at the slice's clock pin, while the
-slice's own tree takes longer behind a slower edge, so ``make clock-levels``,
-which times the slices' own trees, is the figure to judge them by (design
-review R4-2).
+stages print the same figures in their reports. On sign-off's parasitics they
+match ``make clock-levels``, which times the slices' own trees, within 0.1 ps
+at FF (design review R4-2). The trim only adds delay, so a slice that the
+builder leaves late stays late.
 
 Store banks
 ~~~~~~~~~~~
@@ -404,6 +414,17 @@ nearest leaf net. The buffer is then fed from higher in the tree while that
 brings the bank nearer the registers' mean arrival at SS. A bank hung straight
 on a leaf net came 90 ps late, and some 1,100 bank inputs then needed hold
 buffers for the bank's 50 ps hold time.
+
+The banks are fed one after another, so a later bank on the same net slowed
+an earlier one. On one release 1.3 candidate two banks joined a ``BUFx4``
+that also fed five leaves, which slewed 63 ps on extraction, put those leaves
+41 ps after the mean and left 0.7 ps of hold at FF on the banks' write data.
+Each bank clock is therefore tuned once more, in two passes, towards the mean
+over SS and FF. It takes the best of its own net and the net one level up,
+each with or without a delay buffer of one of the tree's sizes, and the
+chosen buffers are held against repair. On sign-off's parasitics of the
+release build the banks then lie 8.3 to 13.8 ps before the registers' mean
+at SS.
 
 Hold
 ~~~~
@@ -432,15 +453,26 @@ between registers, 207 on leaf outputs, 72 on scan links and 8 on other slice
 outputs. Builds at 0.68 and 0.72 carry 3,694 and 3,042. The leaf outputs are
 padded at the global route stage, 1,206 of them on ``u_slice_2`` in the build
 at 0.68, although that stage's reference register lies within 0.1 ps of the
-mean there. The cause was not found (run record *Release 1.2*).
+mean there. The cause was found in release 1.3: the global routes read the
+top's tree some 60 ps late at SS, while the slices' insertion delay stands
+fixed in their views.
+
+Release 1.3 carries 1,239: 1,077 on input ports, 112 between
+registers, 50 on scan links and none on leaf outputs. Builds at 0.68
+and 0.72 carry 1,028 and 1,078. The estimates foretell extraction, the hold
+repairs may use the kit's delay cells, and the global route stage repairs
+setup alone (run record *Release 1.3*). The input ports' requirement is
+broken into its parts in that record. Its largest part is the 5% derate on
+the reference register's clock and the capture register's clock, some 29 ps
+at FF, which scales with the tree's insertion delay.
 
 Routing
 -------
 
 Signals use M2 to M7 and the clock M4 to M7. The global route keeps 25% of
 every layer free for the detailed router, and is repaired once more for
-setup and hold on its own wires. Slew and load are repaired there only where
-a limit is broken. On routes that broke none, that repair once buffered
+setup, to 60 ps, on its own wires. Slew and load are repaired there only
+where a limit is broken. On routes that broke none, that repair once buffered
 14,000 nets that met their limits narrowly and lost 280 ps of setup in the
 crossbar band.
 
@@ -448,8 +480,10 @@ The router counts overflow against the capacity left after that reserve, and
 states for every over-full gcell edge whether tracks are still free on it. The
 detailed route starts only when no edge is short of tracks and setup on the
 global routes misses by no more than 20 ps. After the detailed route, the
-wires are extracted, setup and hold are repaired once more with 5 ps in hand,
-and the changed nets are routed again. The route ends with no violation and no
+wires are extracted, setup is repaired once more to 50 ps and hold to 5 ps,
+and the changed nets are routed again. The routing stages read the slice
+through budget views, in which each input's setup and hold checks are raised
+to what its port budgets imply. The route ends with no violation and no
 antenna fault.
 
 The final stage fills every row gap with the R and L filler cells next to

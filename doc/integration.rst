@@ -235,18 +235,20 @@ insertion delay, so the slices' registers share the top's mean arrival.
      - latency at ``clk``
      - slice registers against the top's mean
    * - SS
-     - 481.8 ps
-     - -8.0 to +1.9 ps
+     - 428.2 ps
+     - -5.3 to +18.4 ps
    * - TT
-     - 341.6 ps
+     - 305.0 ps
      - not measured
    * - FF
-     - 263.3 ps
-     - -2.9 to +16.0 ps
+     - 235.9 ps
+     - +3.8 to +21.5 ps
 
 The slice's own insertion delay is 262.3 ps at SS, 186.0 ps at TT and
 143.2 ps at FF. The figures come from the release build's views and from
-``make clock-levels`` in the record run of release 1.2.
+``make clock-levels`` in the record run of release 1.3. Release 1.2 needed
+481.8, 341.6 and 263.3 ps, so a tree balanced for it must reach the pin
+later by the difference.
 
 Reset
 -----
