@@ -356,7 +356,9 @@ are the Murphi models that ``make model`` runs.
        pads these paths (commit ``eacccce``).
      - ``make flat-timing`` (the hold side of every slice port at SS and FF
        in both modes) and ``make release-targets``
-     - open
+     - closed: in the release 1.3 record run every slice port holds by
+       13.7 ps or more at FF (``u_slice_1`` ``fetch_data``), and the
+       ``scan_in`` ports by 15.7 ps
    * - R5-2
      - The branch buffer ``clkbuf_6_1_0_clk`` is a BUFx4 that drives
        ``clkbuf_7_2__f_clk`` and the clock buffers of ``u_store.u_bank_1``
@@ -384,7 +386,10 @@ are the Murphi models that ``make model`` runs.
        keeps to the slew threshold.
      - ``make clock-arrivals-top`` at SS and FF, sign-off's ``clocks`` check
        (port skew) and its hold at FF
-     - open
+     - closed: on sign-off's parasitics of the release 1.3 record run the
+       registers spread over 31.0 ps at SS, the banks lie 8.3 to 13.8 ps
+       before the mean and the port skew is 18.2 ps. The worst hold at FF is
+       +1.4 ps, on a register path, not at a bank
    * - R5-3
      - The slew aim of 50 ps was chosen from one clock stage build per aim on
        one placement. Aims of 60, 55, 50, 45 and 40 ps gave means of 507, 471,
@@ -406,7 +411,9 @@ are the Murphi models that ``make model`` runs.
        binds the worst of the three builds, as the hold buffer targets do.
      - ``make clock-power-top`` and ``make clock-arrivals-top`` on the three
        builds, with their table in the release 1.3 run record
-     - open
+     - open: the three release 1.3 builds put the registers' mean at 464.5,
+       460.9 and 497.6 ps at SS on their own extraction (this measure read
+       493.0 ps on release 1.2), and the aim was not judged on all three
    * - R5-4
      - The top's estimates come near extraction only through the layout hook
        that reads the kit's extraction rules for them. A tool without that
@@ -430,7 +437,9 @@ are the Murphi models that ``make model`` runs.
        the estimates.
      - the routed stage's comparison in its report, and a global route run
        without the hook, in which the comparison must fail
-     - open
+     - open: the estimates are compared with extraction only in the run
+       record (462.7 ps on the global routes against 464.8 ps on sign-off's
+       parasitics); no stage stops on a gap
    * - R5-5
      - Hold repair with the kit's delay cells overshoots its margin by about
        one cell. Of the candidate's 1,319 hold cells, 1,310 stand in 769
@@ -449,7 +458,8 @@ are the Murphi models that ``make model`` runs.
        margin at FF.
      - ``make hold-buffers-top`` on the three builds, with the die input
        class against 1,200
-     - open
+     - open: no pass trims the chains; the target of 1,200 die-input cells
+       is met with 1,077, 923 and 980 in the three builds
 
 The review also checked these and found them sound: the throughput at 30%
 density, 64 credits against a loop of about 12 cycles, the store address

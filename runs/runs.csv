@@ -70,3 +70,7 @@ date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-26,flat,final,7532d1d,24.8,0,6.0,,,,sign-off's parasitics and reference register; worst slice port setup margin 48.2 ps; hold side 12.9 ps
 2026-12-26,wbd_slice,signoff,7532d1d,67.8,0,5.7,,0,4383,release 1.2 record run (clean clone); SIGNOFF PASS 28; IR 0.48% VDD 0.54% VSS; 43.16 mW
 2026-12-26,wbd,signoff,7532d1d,25.4,0,8.6,,0,4429,release 1.2 record run (clean clone); SIGNOFF PASS 29; port skew 15.5 ps SS; IR 1.33% VDD 1.29% VSS; 253.2 mW; clock network 1.791 mW
+2026-12-26,wbd,final,c0f6499,69.6,0,5.4,,0,66070,release 1.3 record run; extracted by the layout tool; 1239 hold cells (none on leaf outputs); estimates foretell extraction
+2026-12-26,flat,final,c0f6499,67.7,0,1.3,,,,release 1.3 record run; sign-off's parasitics; worst slice port setup margin 94.5 ps; hold side 13.7 ps
+2026-12-26,wbd_slice,signoff,c0f6499,67.8,0,5.7,,0,4383,release 1.3 record run (clean clone); SIGNOFF PASS 28; slice DEF byte-equal to release 1.2
+2026-12-26,wbd,signoff,c0f6499,84.6,0,1.4,,0,4018,release 1.3 record run (clean clone); SIGNOFF PASS 29; port skew 18.2 ps SS; IR 1.33% VDD 1.29% VSS; 251.9 mW; clock network 1.684 mW

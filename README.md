@@ -10,14 +10,14 @@ top level `wbd` with four placements of one hardened partition `wbd_slice`
 
 ![routed top level: the store in the north band, the four slices in one row along the south edge](runs/wbd.png)
 
-The picture is the routed top of release 1.2, drawn without its supply mesh.
+The picture is the routed top of release 1.3, drawn without its supply mesh.
 `runs/wbd_slice.png` shows the routed slice partition.
 
 ## Results
 
-Every figure below comes from the release 1.2 run
-(`runs/2026-12-26-release-1.2.rst`): `make signoff SIGNOFF_FLAGS=--release`
-from a clean clone of commit `2417541`, with an empty build folder, then
+Every figure below comes from the release 1.3 run
+(`runs/2026-12-26-release-1.3.rst`): `make signoff SIGNOFF_FLAGS=--release`
+from a clean clone of commit `c1c7052`, with an empty build folder, then
 `make handoff`, `make compare-views` and `make release-targets` in the same
 clone. Slack, power and IR figures that pass through the SRAM views rest on
 typical-only models and are estimates.
@@ -26,14 +26,14 @@ typical-only models and are estimates.
 |---|---|---|
 | slice sign-off | `SIGNOFF PASS` | PASS, 29 checks, with `--release` |
 | top sign-off | `SIGNOFF PASS` | PASS, 30 checks, with `--release` |
-| clock, func, SS | 1.0 GHz, 5% OCV, 30 ps setup uncertainty | slice +67.8 ps, top +25.4 ps (on the slice's views) |
-| hold, FF | 10 ps uncertainty | slice +5.7 ps, top +8.6 ps |
-| flat timing, top and four slices | met in both modes at SS and FF | met: func setup +24.8 ps at SS, hold +6.0 ps at FF; shift met |
-| slice ports against one budget set | every port of every instance inside it | all inside in both modes at SS and FF, worst setup margin 48.2 ps (`u_slice_3` `scan_out`, SS), worst hold side 12.9 ps (`u_slice_0` `scan_in`, FF) |
+| clock, func, SS | 1.0 GHz, 5% OCV, 30 ps setup uncertainty | slice +67.8 ps, top +84.6 ps (on the slice's views) |
+| hold, FF | 10 ps uncertainty | slice +5.7 ps, top +1.4 ps |
+| flat timing, top and four slices | met in both modes at SS and FF | met: func setup +67.7 ps at SS, hold +1.3 ps at FF; shift met |
+| slice ports against one budget set | every port of every instance inside it | all inside in both modes at SS and FF, worst setup margin 94.5 ps (`u_slice_0` `scan_in`, SS), worst hold side 13.7 ps (`u_slice_1` `fetch_data`, FF) |
 | budget revision | exactly one, after the first flat run | one, both sets and the reason in the slice port budgets |
 | sustained rate, 30% density, each tile decoded four times | at least 124 weights a cycle | 128 |
 | latency, descriptor to first strobe | at most 20 cycles | 16 |
-| clock across the levels | slices and their port registers within 30 ps of the shared mean | slices within 16.0 ps, port registers within 16.5 ps |
+| clock across the levels | slices and their port registers within 30 ps of the shared mean | slices within 21.5 ps, port registers within 20.9 ps |
 | static IR drop, slice | 1.0% per rail | 0.48% VDD, 0.54% VSS |
 | static IR drop, top | 2.0% per rail | 1.33% VDD, 1.29% VSS, at the slices' supply pins |
 | IR drop of both levels | 3% per rail | 1.81% VDD, 1.82% VSS |
@@ -43,52 +43,58 @@ typical-only models and are estimates.
 | channels between slices | at most 12 um | 4.32 to 4.54 um, no rows |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% |
 | mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 |
-| cells | slice about 22,000, top about 14,000 of its own | slice 20,306, top 15,170 of its own after synthesis (sign-off's count), and 3,202 hold buffers in the routed top |
-| power in the sustained run | no target | slice 43.2 mW, top with its slices 253.2 mW |
+| cells | slice about 22,000, top about 14,000 of its own | slice 20,306, top 15,170 of its own after synthesis (sign-off's count), and 1,239 hold cells in the routed top |
+| power in the sustained run | no target | slice 43.2 mW, top with its slices 251.9 mW |
 | hand-off timed alone | every level and the flat design match sign-off within 0.5 ps | both levels and the flat design at SS, TT and FF in both modes match to 0.000 ps, every port included |
-| release 1.2: slice hold at FF | at least +3 ps in both modes, in sign-off and on the hand-off files | +5.7 ps in both modes, +5.7 ps on the hand-off files (release 1.1: +0.3 and -0.30 ps) |
+| release 1.3: top setup at SS | at least +60 ps in sign-off, +55 ps in flat timing | +84.6 ps and +67.7 ps (release 1.2: +25.4 and +24.8 ps) |
+| release 1.3: the top's registers on sign-off's parasitics | spread at most 60 ps at SS | 31.0 ps at SS and 22.8 ps at FF (51.7 and 25.3 ps) |
+| release 1.3: mean clock arrival at the top's registers, SS, ideal edge | no later than 481.8 ps | 428.2 ps |
+| release 1.3: hold cells in the routed top, three builds | at most 2,000 each, at most 1,200 at die inputs and 100 on leaf outputs | 1,239, 1,028 and 1,078; 1,077, 923 and 980 at die inputs; none on leaf outputs (release 1.2: 3,202, 3,694 and 3,042) |
+| release 1.3: clock network in the sustained run | at most 1.882 mW | 1.684 mW (release 1.2: 1.791 mW) |
+| release 1.3: top cell area and power | at most 1% over release 1.2's 4,428.6 um2 and 253.2 mW | 4,018.1 um2 and 251.9 mW |
+| release 1.2: slice hold at FF | at least +3 ps in both modes, in sign-off and on the hand-off files | +5.7 ps in both modes |
 | release 1.2: slice setup, cell area and power | setup at most 5 ps below 68.4 ps, area and power at most 1% over release 1.1 | +67.8 ps, 4,382.8 um2 (4,443.3), 43.16 mW (43.25) |
-| release 1.2: top clock network in the sustained run | at most release 1.0's 1.882 mW | 1.791 mW (release 1.1: 1.917 mW) |
-| hold buffers in the routed top, release 1.1's target | at most 4,000 in the worst of three builds | 3,202, 3,694 and 3,042 (release 1.1: 2,839, 1,893 and 2,578) |
-| top cell area, release 1.1's target | no worse than release 1.0's 5,161.8 um2 | 4,428.6 um2 |
+| hold buffers in the routed top, release 1.1's target | at most 4,000 in the worst of three builds | 1,239, 1,028 and 1,078 |
+| top cell area, release 1.1's target | no worse than release 1.0's 5,161.8 um2 | 4,018.1 um2 |
 
 ## Releases
 
-Release 1.2 is commit `2417541`, where the release run was made, and it
-is the current release. The commits after it add the run's record and
-documents, and correct the expectation of one bad case (`make
-test-handoff-timing`). Both levels were laid out again from release 1.1's RTL,
-constraints, limits, budgets, outline and die.
+Release 1.3 is commit `c1c7052`, where the release run was made, and it is
+the current release. The commits after it add the run's record and documents.
+The top was laid out again on release 1.2's slice, whose layout is byte-equal
+to release 1.2's, and on the same RTL, constraints, limits, budgets, outline
+and die.
 
-- The hand-off carries the parasitics that sign-off extracted and timed, one
-  SPEF a level, since the three corners' files are equal. The slice's timing
-  views are written on the same extraction. `make check-handoff-timing` times
-  each level and the flat design from the hand-off folder alone and matches
-  sign-off within 0.5 ps at every port.
-- The slice's stages read the constraints once the wires are estimated, name
-  their reference register, pad hold only under its margin and repair setup
-  to 35 and 30 ps. Its hold at FF went from +0.3 to +5.7 ps with 647 fewer
-  hold cells.
-- The top's tree builder aims the register clock slew at 60 ps at SS. The
-  tree holds 123 cells of the strongest size where release 1.1's held 191,
-  and draws 1.791 mW in place of 1.917 mW. It is later at the clock pin:
-  481.8 ps at SS from an ideal edge, against 435.3 ps, so the chip's tree
-  must reach the pin earlier by the difference (integration notes, Clock).
-- Flat timing counts the die's port delays from sign-off's reference
-  register, as the hand-off constraints do. Its worst hold, +6.0 ps, now
-  lies inside the slices; release 1.1's +2.0 ps at the die's `stat_data[24]`
-  came from a reference register taken over both levels, 9.1 ps late.
+- Every stage of the top estimates its wires with the kit's extraction rules
+  behind them, so that the estimates foretell the router's extraction. On the
+  layers' own values the global routes had read the top's tree some 60 ps
+  late at SS, and padded the slices' leaf outputs against a reference
+  register read too late. No build now pads a leaf output.
+- Hold repair may use the kit's delay cells, which give two to three times a
+  BUFx2's delay in one cell, and the global route stage repairs setup alone.
+  The routed top carries 1,239 hold cells in place of 3,202.
+- Setup is repaired to 60 ps before routing and 50 ps after it. Sign-off
+  reads +84.6 ps at SS, against +25.4 ps.
+- The tree aims at 50 ps at SS, and the bank clocks are tuned towards the
+  mean with a delay buffer or a higher feed. The registers spread over
+  31.0 ps at SS on sign-off's parasitics, against 51.7 ps, and their mean
+  from an ideal edge is 428.2 ps, against 481.8 ps, so the chip's tree
+  may reach the pin later than for release 1.2 (integration notes, Clock).
+- The budget views of the routing stages hold each slice input to its
+  minimum delay as well as its setup budget, and the slices' offsets at the
+  clock stage take the insertion delay at the pin's slew.
 
-`make release-targets` measures the targets of releases 1.1 and 1.2 together,
-and every one is met.
+`make release-targets` measures the targets of releases 1.1, 1.2 and 1.3
+together, and every one is met.
 
-Release 1.1 is commit `bff3015` (`runs/2026-12-26-release-1.1.rst`), release
-1.0.1 is commit `4f13fec` (`runs/2026-12-26-release-1.0.1.rst`) and release
-1.0 is commit `b3e7b96` (`runs/2026-12-25-release.rst`). Release 1.0.1 is
-release 1.0 with a metal-only ECO that cut the top's M9 strap ends back to the
-die, judged by its own configuration `signoff/wbd-1.0.1.toml`. That stage and
-that configuration exist only at `4f13fec` and earlier, so build 1.0.1 from
-that commit.
+Release 1.2 is commit `2417541` (`runs/2026-12-26-release-1.2.rst`), release
+1.1 is commit `bff3015` (`runs/2026-12-26-release-1.1.rst`), release 1.0.1 is
+commit `4f13fec` (`runs/2026-12-26-release-1.0.1.rst`) and release 1.0 is
+commit `b3e7b96` (`runs/2026-12-25-release.rst`). Release 1.0.1 is release
+1.0 with a metal-only ECO that cut the top's M9 strap ends back to the die,
+judged by its own configuration `signoff/wbd-1.0.1.toml`. That stage and that
+configuration exist only at `4f13fec` and earlier, so build 1.0.1 from that
+commit.
 
 ## Closed and open
 
@@ -102,7 +108,7 @@ routed netlists and the four-state reset check; the summed IR drop; RTL
 freeze with the outline; the hand-off views of both levels on sign-off's
 parasitics, their comparison with the layouts at every corner and mode, the
 stand-alone hand-off constraints, the hand-off timed alone and the outline
-check; the targets of releases 1.1 and 1.2.
+check; the targets of releases 1.1, 1.2 and 1.3.
 
 Open, in `signoff/pending` with its figure:
 
@@ -112,25 +118,25 @@ Open, in `signoff/pending` with its figure:
 
 Weaknesses seen and left:
 
-- The top's setup at SS fell from +69.0 ps in release 1.1 to +25.4 ps.
-  The new tree spreads its branches wider: the worst path launches 50 ps
-  after the mean arrival and captures 43 ps before it.
-- The builder's tree moves between placements. With the same settings the
-  three builds estimate 1.83, 1.69 and 1.66 mW, and release 1.1's slice gave
-  1.59 to 2.10 mW. The target is met on sign-off's figure of the release
-  build (design review R4-1).
-- The top's hold buffers rose from 2,839 to 3,202, with 663 between
-  registers (221) and 207 on the slices' leaf outputs (none). The build at
-  density 0.68 pads 1,206 leaf outputs of `u_slice_2` at the global route
-  stage, whose reference register lies at the mean; the cause was not found.
-- The clock stage's slice offsets add an insertion delay written with an
-  ideal edge at the slice's clock pin, so they read a slice earlier than it
-  is. `make clock-levels` times the slices' own trees and is the figure that
-  counts (design review R4-2).
-- The slice's scan inputs hold by 9.4 to 19.2 ps at FF, more than their
-  margin asks, since each hold buffer adds some 13 ps there.
-- The top's input ports keep 2,252 hold buffers. A planned early clock at the
-  input registers would remove most of them and was not tried.
+- The top's hold at FF is +1.4 ps in sign-off (release 1.2: +8.6 ps). The
+  routed stage repairs hold to 5 ps on the router's own extraction, which
+  reads a few ps more than sign-off's on these paths.
+- The slew aim of 50 ps rests on one build for each aim, and the builder's
+  result moves with the aim and the placement. The build at density 0.72
+  puts the registers' mean at 497.6 ps at SS on its own extraction, against
+  464.5 ps for the release build by the same measure (design review R5-3).
+- The estimates foretell extraction only through a layout hook that OpenROAD
+  lacks, and no check compares a stage's estimates with extraction (design
+  review R5-4).
+- The delay cells overshoot the hold margin by about one cell: a typical fill
+  port bit holds by 29 ps at FF with two cells (design review R5-5).
+- The largest part of a die input's hold requirement is the 5% derate on the
+  reference register's clock and the capture register's clock, some 29 ps at
+  FF. Clocking the input registers early by plan was tried and not kept.
+- The slices stand up to 21.5 ps after the top's mean at FF, since the
+  trim in front of a slice can only add delay.
+- The builder's tree moves between placements. The three builds estimate
+  1.73, 1.86 and 1.84 mW (design review R4-1).
 - The timing views' margin for the missing arcs is measured at zero input
   slew and added across each whole table. Shift mode is compared on the
   views written in functional mode with `scan_en` left free.
