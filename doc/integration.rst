@@ -729,8 +729,8 @@ its slew.
      - corner
      - optimism, release 1.0
      - pessimism, release 1.0
-     - optimism, release 1.2
-     - pessimism, release 1.2
+     - optimism, release 1.3
+     - pessimism, release 1.3
    * - ``wbd_slice``
      - SS
      - 0.01
@@ -754,27 +754,27 @@ its slew.
      - 7.85
      - 1.24
      - 0
-     - 1.08
+     - 1.21
    * - ``wbd``
      - TT
      - 5.06
      - 0.90
      - 0
-     - 0.67
+     - 0.91
    * - ``wbd``
      - FF
      - 3.29
      - 0.69
      - 0
-     - 0.67
+     - 0.66
 
 Shift mode gives the same figures as functional mode at every corner. The
 top's optimism lay at the falling ``desc_valid`` at every corner, the slice's
 at its inputs from the writer's rounding. The worst pessimism lies at outputs,
 from table interpolation. The figures of release 1.0 come from its views, and
-those of release 1.2 from its record and release runs (``make compare-views``
-in clean clones of ``7532d1d`` and ``2417541``, with equal figures), with both
-sides on sign-off's parasitics.
+those of release 1.3 from its release run (``make compare-views`` in a clean
+clone of ``c1c7052``), with both sides on sign-off's parasitics. The slice's
+figures equal release 1.2's, whose slice is the same.
 
 To time the block flat with the chip, read both netlists, link ``wbd``, read
 ``wbd.spef``, and read ``wbd_slice.spef`` once for each of the four slice
