@@ -305,7 +305,10 @@ The block has eight scan chains. Chain i runs from ``scan_in[i]`` through
 ``u_slice_0``, ``u_slice_1``, ``u_slice_2`` and ``u_slice_3`` in that order,
 and then through the top's own segment to ``scan_out[i]``. Shift runs at
 200 MHz with ``scan_en`` at 1, and the clock gates pass the clock while
-``scan_en`` is 1. The chains are stitched in the layout, so take their
+``scan_en`` is 1. Change ``scan_en`` only while the clock runs at the shift
+rate, at least one shift period (5 ns) before the next clock edge: the
+``shift`` constraints time its tree as data over that period, and the ``func``
+constraints hold it at 0. The chains are stitched in the layout, so take their
 lengths and order from the hand-off netlist, not from the RTL, in which
 ``scan_out`` is tied to 0. The lengths below were traced in the hand-off
 netlists by the scan shift check's tracer.

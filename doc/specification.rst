@@ -70,20 +70,24 @@ names are the same at both levels.
    * - mode
      - SDC clock
      - period
-     - held by case analysis
+     - ``scan_en``
    * - ``func``
      - ``clk`` on port ``clk``
      - 1.0 ns
-     - ``scan_en`` = 0
+     - held at 0 by case analysis
    * - ``shift``
      - ``clk`` on port ``clk``
      - 5.0 ns
-     - ``scan_en`` = 1
+     - 1 while shifting, timed as data
 
 Setup uncertainty is 30 ps and hold uncertainty 10 ps in both modes. Setup is
 timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and
 nets and 10% on the SRAMs, whose views are typical only. Every figure that
 rests on those SRAM views is an estimate and is marked so in the run records.
+
+The tester changes ``scan_en`` only while the clock runs at the shift rate,
+so the ``shift`` mode times its tree as data over one 5 ns period, from the
+die's pin to every scan flop and clock gate at both levels.
 
 Ports
 -----

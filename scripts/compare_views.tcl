@@ -34,8 +34,8 @@ if {$side eq "layout"} {
 }
 
 # Constrain as the views were written, from constraints without the ports' driving cell
-# In functional mode the scan enable is timed as data, as in the view sessions. Shift mode keeps
-# it held by case analysis on both sides.
+# In functional mode the scan enable is released as in the view sessions. Shift mode's own
+# constraints leave it free on both sides.
 set ::clock_tree_built 1
 set ::timing_view 1
 read_constraints $::env(SDC_FILE)

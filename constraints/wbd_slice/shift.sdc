@@ -7,8 +7,10 @@ create_clock -name clk -period 5000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# Hold the scan enable high so that shift paths are timed
-set_case_analysis 1 [get_ports scan_en]
+# Leave the scan enable free, so that its tree is timed as data here
+# The tester changes scan_en only while the clock runs at the shift rate, so its paths have one
+# shift period, as long as the five functional cycles that the layout gives them. Shift paths
+# are timed with it, since the scan flops then time both inputs.
 
 # Derate cells and nets by 5% for OCV
 set_timing_derate -early 0.95 -cell_delay
