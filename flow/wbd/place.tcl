@@ -54,8 +54,8 @@ for {set chain 0} {$chain < $flow(scan_chains)} {incr chain} {
 # u_slice_1, and from u_slice_2 to u_slice_3 under mirroring, runs some 208 um along the
 # crossbar band. Left to repair it became a chain of 14 small buffers (420 ps at SS), and the
 # link from u_slice_2 missed the 560 ps scan_out budget by 19.7 ps in flat timing. Repeaters
-# of BUFx8 every 35 um still took 280 ps, so strong repeaters stand about 52 um apart, and the
-# links are held against later repair.
+# of BUFx8 every 35 um still took 280 ps, so strong repeaters stand about 42 um apart (four on
+# the 208 um link), and the links are held against later repair.
 set dbu [$block getDbUnitsPerMicron]
 set repeaters {}
 set links {}
