@@ -243,7 +243,7 @@ route-slice: $(SLICE_RESULTS)/5_2_route.odb
 final-slice: $(SLICE_RESULTS)/6_final.odb
 gds-slice: $(SLICE_RESULTS)/6_final.gds
 
-handoff-slice: $(SLICE_HANDOFF)
+handoff-slice: $(SLICE_HANDOFF) $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/$(SLICE)_$(corner)_insertion.tcl)
 	@echo "Slice hand-off: $(SLICE_HANDOFF) $(SLICE_SDC)"
 	@cat $(SLICE_VIEWS)/$(SLICE)_*_insertion.tcl
 
