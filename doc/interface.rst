@@ -374,10 +374,12 @@ word is only written into an open half, a tile never reads a mix of two
 epochs.
 
 A waiting descriptor holds every later descriptor behind it, and a waiting
-fill word holds every later fill beat. To avoid a deadlock, the host must send
-the descriptor that releases an epoch before the first fill word that refills
-its half, and must keep taking status records. A descriptor may be sent before
-the fill words that it waits for.
+fill word holds every later fill beat. To avoid a deadlock, the host must keep
+taking status records, and must see the descriptor that releases an epoch
+transferred before it offers the first fill word that refills its half. A
+descriptor may be offered before the fill words that it waits for. Those fill
+words must then come before any refill whose releasing descriptor stands
+behind it on the descriptor port.
 
 An accepted descriptor also waits for room in the command queue of each
 selected slice. This wait never changes its outcome.

@@ -99,10 +99,12 @@ property but deadlock.
 
 **Host rule.** The host sends the descriptor that releases an epoch before
 the first fill word that refills its half, and it keeps taking status
-records. A descriptor may be sent before the fill that it waits for.
-Because the descriptor holding register holds one descriptor, nothing can
-be captured behind a waiting descriptor, and this rule is enough. When the
-host breaks it, the model gives this deadlock: two fill words for half 1
+records. A descriptor may be sent before the fill that it waits for. The
+model's host sends a beat when its port transfers it, so a release that is
+offered but not yet captured does not yet allow the refill. Because the
+descriptor holding register holds one descriptor, nothing can be captured
+behind a waiting descriptor, and this rule is enough. When the host breaks
+it, the model gives this deadlock: two fill words for half 1
 (the second publishes), then a third fill word for half 1 without its
 release, then a tile descriptor for half 0 at epoch 1. The third fill word
 waits for a release that can only arrive behind the descriptor, and the
