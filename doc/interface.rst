@@ -164,7 +164,8 @@ field selects one of four beats.
      - one mask-table entry (see `Mask table`_)
 
 Fill beats are processed one at a time in port order. A beat that must wait
-holds every later fill beat behind it.
+holds every later fill beat behind it. The holding register takes two beats,
+so one more beat can be transferred behind a beat that waits.
 
 Weight words and the store
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -195,10 +196,13 @@ Register writes and readback
 
 A register write takes effect when the beat reaches the head of the fill
 holding register. A readback request places one readback record in the
-status queue, and waits while the queue has no room. A write to a read-only
-or unknown register, a readback of an unknown register and a mask-table write
-with an empty slice mask each place a configuration error record in the
-status queue instead, and change nothing.
+status queue, and waits while the queue has no room. A readback returns the
+register's value in the cycle in which its record is placed. A completion is
+counted in ``DONE_COUNT`` or ``ERROR_COUNT`` from the second cycle after its
+record is placed, so a readback placed in the next cycle does not count it.
+A write to a read-only or unknown register, a readback of an unknown register
+and a mask-table write with an empty slice mask each place a configuration
+error record in the status queue instead, and change nothing.
 
 .. list-table:: Registers (32 bits)
    :header-rows: 1
@@ -244,6 +248,8 @@ status queue instead, and change nothing.
      - 0x4040_4040
      - word credits that the top holds for slice s in bits ``8*s+6 : 8*s``
 
+Bits that the table does not name read as 0.
+
 Mask-table writes
 ~~~~~~~~~~~~~~~~~
 
@@ -278,7 +284,7 @@ Descriptor port
      - 0 for INT8 and 1 for FP8, with 2 and 3 reserved
    * - 44
      - ``epoch``
-     - epoch of the half that the tile was filled in
+     - the half's epoch after the publishing word of the tile's fill
    * - 45
      - ``release``
      - the last descriptor of this epoch
@@ -297,7 +303,8 @@ Descriptor port
 
 Every selected slice decodes the whole tile, so one tile is decoded up to
 four times from one read of each word. Each descriptor gets exactly one
-completion record.
+completion record. ``desc_ready`` is 0 in the cycle after every capture, so
+the port takes at most one descriptor every two cycles.
 
 Field checks
 ~~~~~~~~~~~~
@@ -534,7 +541,9 @@ is raw or a bitmask record with more. ``EXTRACT_WIDTH`` is read from the
 
 A tile ends when its ``vectors`` records have been decoded. The rest of its
 words are dropped, and the next tile's first record starts at byte 0 of its
-own first word, with no empty cycle between the two tiles.
+own first word, with no empty cycle between the two tiles. A 33-byte first
+record can start one cycle later when the tile before it took its words as
+fast as they arrived.
 
 Format errors
 ~~~~~~~~~~~~~
@@ -547,7 +556,8 @@ Each of these is a format error in the record where it is found:
 * a bitmask count that differs from the number of set bits in its lane mask,
 * a run-length record in which the sum of (zero run + 1) over its pairs is
   above 32, computed at full width, so that a weight would fall past lane 31,
-* a record that extends past the tile's last word.
+* a record that extends past the tile's last word, or would start past it
+  because the words end before the tile's ``vectors`` records.
 
 On a format error the slice delivers the vectors of the records before it,
 delivers nothing for the failing record and the tile's later records, drops
@@ -560,9 +570,10 @@ Latency
 Latency is counted in clock edges. The edge at which a descriptor is captured
 is edge 0, and the latency is the number of the first edge after which the
 tile's first vector shows a strobe on its leaf ports. Without contention it is
-14 for a first record of one cycle and 16 for a first record of two cycles
-(a raw record, or a bitmask record with more nonzeros than
-``EXTRACT_WIDTH``). It must not exceed 20 for any first record or slice.
+14 for a first record of one cycle, 16 for a first record of 33 bytes (a raw
+record, or a bitmask record of 28 nonzeros), and 15 for a two-cycle bitmask
+record of at most 27 nonzeros, which exists only with an ``EXTRACT_WIDTH``
+below 27. It must not exceed 20 for any first record or slice.
 
 Mask table
 ----------
@@ -596,10 +607,12 @@ the mask tables as they were.
 
 ``fill_ready`` and ``desc_ready`` are 0 from the second cycle in which
 ``rst_n`` is 0 until the third cycle after it returns to 1, and 1 in that
-third cycle. A beat captured in the first cycle of reset is lost. No status
-record is offered from the third cycle of reset, and no leaf port strobes from
-the fourth, because the slices see the reset one register later than the top
-and their outputs are registered. Both stay quiet until new work is accepted.
+third cycle. If edge R is the first edge that samples ``rst_n`` at 1, the
+first beat can be transferred at edge R+3. A beat captured in the first cycle
+of reset is lost. No status record is offered from the third cycle of reset,
+and no leaf port strobes from the fourth, because the slices see the reset one
+register later than the top and their outputs are registered. Both stay quiet
+until new work is accepted.
 
 Scan
 ----
@@ -676,6 +689,10 @@ Slice partition ports
      - in, in, out
      - 1, 8, 8
      - scan
+
+Because the slice registers its ``rst_n`` once more, its outputs are 0 from
+the third cycle in which its ``rst_n`` is 0, and they stay 0 until new work
+arrives. The minimum length of its reset is the top's (see `Reset`_).
 
 Every output of the slice comes straight from a register. The top keeps 64
 word credits and 4 command credits for each slice. It sends a word only with a

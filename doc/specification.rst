@@ -233,7 +233,8 @@ window advance and its hold term (a two-cycle record, or a window that lacks
 the record's bytes). The header's type and count are range-checked beside the
 loop. The aligner counts each tile's words and never takes a word beyond
 them. When a tile reaches its vector count, the aligner drops the rest of its
-words and the next tile's first record follows with no empty cycle.
+words and the next tile's first record follows with no empty cycle once the
+words that it needs have arrived.
 
 The back contains:
 
@@ -389,11 +390,11 @@ one edge, so the first record leaves the front at edge 8 and the first vector
 is loaded into the leaf output registers at edge 14. Latency is counted as the
 interface specification states (the capture edge is edge 0).
 
-A two-cycle first record costs two more edges, one for the tile's second word,
-which a 33-byte record needs, and one for the second expansion pass. The
-testbench's latency run times each slice alone and all four together with
-every type of first record. Its worst case in the closure run is 16 edges,
-against the limit of 20.
+A two-cycle first record costs one more edge for the second expansion pass.
+A 33-byte first record also waits one edge for the tile's second word, so it
+costs two more edges in all. The testbench's latency run times each slice
+alone and all four together with every type of first record. Its worst case
+in the closure run is 16 edges, against the limit of 20.
 
 Timing inside a stage
 ~~~~~~~~~~~~~~~~~~~~~
