@@ -77,8 +77,8 @@ channel apart. ``u_slice_0`` and ``u_slice_1`` are placed R0 and
 the store in the middle. Each slice is then moved east by whole sites, at
 most 15 of them (0.81 um), until its first leaf pin lies on an M5 track of
 the top. A mirrored copy meets the track grid only at some offsets, and a
-leaf wire is straight only on a track. The channels come out 4.00 to
-4.70 um wide, inside the limit of 12 um. No signal needs them, because
+leaf wire is straight only on a track. The channels come out 4.32 to
+4.54 um wide, inside the limit of 12 um. No signal needs them, because
 every slice pin is on the north or south edge, and their rows are removed,
 since a row under 14 um beside a macro gets no tap cell.
 
