@@ -55,7 +55,12 @@ bench.
        ``stat_ready``
    * - ``tables``
      - mask-table writes during traffic, in the same cycle as a descriptor,
-       and after a tile has started
+       and after a tile has started, then the command path order while a
+       slice's command queue is full: a descriptor accepted before a table
+       write on each slice, a table write that waits for room in one slice
+       while the other slices it names go on, a descriptor taken one edge
+       before, together with and one edge after a table write, and a
+       descriptor decided between two table writes that wait in turn
    * - ``lanes``
      - every lane singled out at every die leaf port, with body and tail
        masks, in both slice orientations, and run-length records of 1 to 14

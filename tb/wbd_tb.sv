@@ -2155,6 +2155,152 @@ module wbd_tb;
     $display("[%0d] tables: started and queued tiles kept their masks", cycle);
   endtask
 
+  // Command path order. A slice's path is full while it decodes the long tile, with two one-word tiles queued
+  // behind it, so the descriptor or table write that comes next must wait for room.
+  task automatic fill_path(tile_t long_tile, tile_t short_tile, int slice, int layer);
+    longint descs;
+    descs = desc_captures;
+    send_desc(tile_desc(long_tile, 1 << slice, 0, 1'b0));
+    repeat (2) send_desc(tile_desc(short_tile, 1 << slice, layer, 1'b0));
+    wait_captured(fill_captures, descs + 3);
+  endtask
+
+  function automatic void expect_path_full(int id, int slice, string name);
+    if (vectors_left[id * 4 + slice] < 100)
+      fail($sformatf("bench: %s needs slice %0d's path full, but its long tile has %0d vectors left", name, slice,
+                     vectors_left[id * 4 + slice]));
+  endfunction
+
+  // A descriptor accepted while it waits for room keeps the old masks against a table write that comes later
+  task automatic accepted_before_table(tile_t long_tile, tile_t short_tile, int slice);
+    int id;
+    longint descs;
+    id = next_desc_id();
+    fill_path(long_tile, short_tile, slice, 1);
+    descs = desc_captures;
+    send_desc(tile_desc(short_tile, 1 << slice, 1, 1'b0));
+    wait_captured(fill_captures, descs + 1);
+    wait_cycles(30);
+    if (desc_ready)
+      fail("bench: the accepted descriptor must still wait for room when the table write comes");
+    expect_path_full(id, slice, "a table write behind an accepted descriptor");
+    send_table(1, 1 << slice, ~table_entry[slice][1]);
+    send_desc(tile_desc(short_tile, 1 << slice, 1, 1'b0));
+    wait_idle();
+    $display("[%0d] tables: slice %0d, a descriptor accepted before the table write kept the old masks", cycle,
+             slice);
+  endtask
+
+  // A table write that waits at the fill head for room in slice 0 goes first in the other slices it names
+  task automatic table_waits_for_one_slice(tile_t long_tile, tile_t short_tile);
+    int id;
+    id = next_desc_id();
+    fill_path(long_tile, short_tile, 0, 0);
+    wait_cycles(30);
+    send_table(1, 4'hF, ~table_entry[1][1]);
+    send_readback(REG_ID, CHECK_EXACT);
+    wait_cycles(40);
+    expect_path_full(id, 0, "a table write that waits for slice 0");
+    send_desc(tile_desc(short_tile, 4'h2, 1, 1'b0));
+    send_desc(tile_desc(short_tile, 4'hC, 1, 1'b0));
+    send_desc(tile_desc(short_tile, 4'h1, 1, 1'b0));
+    wait_idle();
+    $display("[%0d] tables: descriptors behind a table write that waited for slice 0 used the new masks", cycle);
+  endtask
+
+  // A descriptor and a table write for a full path, captured `offset` edges apart with the descriptor first when
+  // the offset is negative. The table write goes first when both are captured together.
+  task automatic table_and_descriptor(tile_t long_tile, tile_t short_tile, int slice, int offset);
+    longint fills;
+    longint descs;
+    logic [63:0] descriptor;
+    logic [255:0] entry;
+    string when;
+    int id;
+    id = next_desc_id();
+    fill_path(long_tile, short_tile, slice, 1);
+    wait_cycles(10);
+    fills = fill_captures;
+    descs = desc_captures;
+    descriptor = tile_desc(short_tile, 1 << slice, 1, 1'b0);
+    entry = ~table_entry[slice][1];
+    if (offset < 0) begin
+      send_desc(descriptor);
+      wait_cycles(-offset);
+      send_table(1, 1 << slice, entry);
+    end else begin
+      send_table(1, 1 << slice, entry);
+      wait_cycles(offset);
+      send_desc(descriptor);
+    end
+    wait_captured(fills + 1, descs + 1);
+    if (last_desc_capture - last_fill_capture != offset)
+      fail($sformatf("bench: descriptor taken %0d edges after the table write, the case needs %0d",
+                     last_desc_capture - last_fill_capture, offset));
+    expect_path_full(id, slice, "a descriptor and a table write that wait for room");
+    wait_idle();
+    when = "together with";
+    if (offset != 0)
+      when = offset < 0 ? "one edge before" : "one edge after";
+    $display("[%0d] tables: slice %0d, a descriptor taken %s the table write used the %s masks", cycle, slice, when,
+             offset < 0 ? "old" : "new");
+  endtask
+
+  // A descriptor decided between two table writes that wait at the fill head in turn uses the first one's masks,
+  // and one decided after both uses the second one's
+  task automatic between_table_writes(tile_t long_tile, tile_t short_tile, int slice);
+    longint fills;
+    longint descs;
+    logic [255:0] first_entry;
+    logic [255:0] second_entry;
+    int id;
+    id = next_desc_id();
+    fill_path(long_tile, short_tile, slice, 0);
+    wait_cycles(10);
+    first_entry = ~table_entry[slice][1];
+    second_entry = first_entry ^ {8{32'h5555_5555}};
+    fills = fill_captures;
+    descs = desc_captures;
+    send_table(1, 1 << slice, first_entry);
+    wait_captured(fills + 1, descs);
+    send_desc(tile_desc(short_tile, 1 << slice, 1, 1'b0));
+    wait_captured(fills + 1, descs + 1);
+    send_table(1, 1 << slice, second_entry);
+    send_desc(tile_desc(short_tile, 1 << slice, 1, 1'b0));
+    wait_captured(fills + 2, descs + 1);
+    expect_path_full(id, slice, "two table writes that wait in turn");
+    wait_idle();
+    $display("[%0d] tables: slice %0d, a descriptor decided between two waiting table writes used the first", cycle,
+             slice);
+  endtask
+
+  task automatic run_table_order();
+    tile_t long_tile;
+    tile_t short_tile;
+
+    wait_idle();
+    reset_dut();
+    send_table(0, 4'hF, random_entry());
+    send_table(1, 4'hF, random_entry());
+    start_tile();
+    repeat (290) encode_vector(vector_with_count(32), RAW);
+    long_tile = place_tile(0, 1'b0);
+    start_tile();
+    encode_vector(vector_with_count(20), SHORTEST);
+    short_tile = place_tile(int'(long_tile.length), 1'b1);
+    if (long_tile.length != 300 || short_tile.length != 1)
+      fail("bench: the order cases need a tile of 300 words and one of one word");
+    wait_idle();
+    $display("[%0d] tables: order cases, a 300-word tile of raw records and a one-word tile placed", cycle);
+
+    for (int slice = 0; slice < SLICES; slice++)
+      accepted_before_table(long_tile, short_tile, slice);
+    table_waits_for_one_slice(long_tile, short_tile);
+    for (int offset = -1; offset <= 1; offset++)
+      table_and_descriptor(long_tile, short_tile, offset + 2, offset);
+    between_table_writes(long_tile, short_tile, 1);
+  endtask
+
   // Lane order at every die leaf port
   task automatic run_lanes();
     tile_t lane_tile;
@@ -2663,6 +2809,7 @@ module wbd_tb;
     wait (started);
     if (test_index == 9) begin
       run_tables();
+      run_table_order();
       wait_idle();
       wait_cycles(16);
       finish_run();
