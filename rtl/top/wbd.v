@@ -129,6 +129,9 @@ module wbd (
   wire [31:0]   error_count;
   wire [31:0]   credits;
 
+  wire [3:0]    tile_ahead;
+  wire [3:0]    table_waiting;
+  wire          table_entering;
   wire [3:0]    table_push;
   wire [3:0]    table_finished;
   wire [255:0]  table_data;
@@ -229,7 +232,10 @@ module wbd (
     .record_data   (record_data),
     .record_taken  (record_taken),
     .queue_room    (queue_room),
+    .tile_ahead    (tile_ahead),
     .table_finished(table_finished),
+    .table_waiting (table_waiting),
+    .table_entering(table_entering),
     .table_push    (table_push),
     .table_data    (table_data),
     .table_layer   (table_layer)
@@ -249,7 +255,9 @@ module wbd (
     .half_epoch    (half_epoch),
     .half_published(half_published),
     .queue_room    (queue_room),
-    .table_push    (table_push),
+    .table_waiting (table_waiting),
+    .table_entering(table_entering),
+    .tile_ahead    (tile_ahead),
     .accept        (accept),
     .reject        (reject),
     .reject_code   (reject_code),

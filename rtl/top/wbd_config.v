@@ -20,7 +20,10 @@ module wbd_config (
   input              record_taken,
 
   input      [3:0]   queue_room,
+  input      [3:0]   tile_ahead,
   input      [3:0]   table_finished,
+  output     [3:0]   table_waiting,
+  output             table_entering,
   output     [3:0]   table_push,
   output reg [255:0] table_data,
   output reg [5:0]   table_layer
@@ -41,6 +44,7 @@ module wbd_config (
   reg  [31:0] scratch;
   reg  [31:0] read_value;
   reg  [3:0]  table_pending;
+  reg  [3:0]  table_entered;
 
   wire [7:0]  address = head_field[7:0];
   wire [3:0]  slices = head_field[11:8];
@@ -51,8 +55,11 @@ module wbd_config (
   wire        scratch_write = is_write & (address == 8'd2);
   wire        read_back = is_read & known;
   wire        table_error = is_table & (slices == 4'd0);
+  wire        table_head = is_table & ~table_error;
   wire        table_free = table_pending == 4'd0;
-  wire        table_enter = is_table & ~table_error & table_free & (&(queue_room | ~slices));
+  wire        table_owner = table_free | (table_entered != 4'd0);
+  wire [3:0]  table_open = queue_room & ~tile_ahead;
+  wire        table_load = table_head & table_free & (table_entered == 4'd0);
   wire        table_clk;
 
   // Register file
@@ -96,19 +103,31 @@ module wbd_config (
     end
   end
 
-  // Mask-table buffer, held until every selected slice has sent its eight beats
+  // Enter each named slice's queue as soon as it has room and no tile command decided earlier waits for it
+  assign table_waiting = table_head ? (slices & ~table_entered) : 4'd0;
+  assign table_push = table_owner ? (table_waiting & table_open) : 4'd0;
+  assign table_entering = table_head & table_owner & ((table_waiting & ~table_open) == 4'd0);
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      table_entered <= 4'd0;
+    else if (table_entering)
+      table_entered <= 4'd0;
+    else
+      table_entered <= table_entered | table_push;
+  end
+
+  // Mask-table buffer, held until every named slice has sent its eight beats
   always @(posedge clk) begin
     if (!reset_n)
       table_pending <= 4'd0;
-    else if (table_enter)
-      table_pending <= slices;
     else
-      table_pending <= table_pending & ~table_finished;
+      table_pending <= (table_pending & ~table_finished) | table_push;
   end
 
   wbd_clock_gate u_gate_table (
     .clk        (clk),
-    .enable     (table_enter),
+    .enable     (table_load),
     .test_enable(scan_en),
     .gated_clk  (table_clk)
   );
@@ -118,9 +137,7 @@ module wbd_config (
     table_layer <= head_field[5:0];
   end
 
-  assign table_push = table_enter ? slices : 4'd0;
-
   // Beat done
-  assign config_done = scratch_write | (record_valid & record_taken) | table_enter;
+  assign config_done = scratch_write | (record_valid & record_taken) | table_entering;
 
 endmodule

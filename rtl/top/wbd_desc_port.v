@@ -16,7 +16,9 @@ module wbd_desc_port (
   input  [1:0]  half_epoch,
   input  [1:0]  half_published,
   input  [3:0]  queue_room,
-  input  [3:0]  table_push,
+  input  [3:0]  table_waiting,
+  input         table_entering,
+  output [3:0]  tile_ahead,
 
   output        accept,
   output        reject,
@@ -44,13 +46,18 @@ module wbd_desc_port (
   reg  [3:0]  slices;
   reg         release_only;
   reg  [7:0]  descriptor_tag;
+  reg         decided;
+  reg         before_table;
 
   wire        hold_clk;
   wire [10:0] end_word;
   wire        field_error;
   wire        published;
   wire        epoch_match;
+  wire        table_first;
+  wire [3:0]  blocked;
   wire        room;
+  wire        push;
 
   // Holding register
   assign desc_ready = port_enable & ~held & status_room;
@@ -60,7 +67,7 @@ module wbd_desc_port (
     if (!reset_n)
       held <= 1'b0;
     else
-      held <= capture | (held & ~accept & ~reject);
+      held <= capture | (held & ~push & ~reject);
   end
 
   wbd_clock_gate u_gate_hold (
@@ -87,18 +94,39 @@ module wbd_desc_port (
   assign end_word = {2'b00, start[8:0]} + {1'b0, length};
   assign field_error = ~release_only & ((slices == 4'd0) | (length == 10'd0) | (end_word > 11'd512) | (vectors == 16'd0) | reserved_format);
 
-  // Epoch rule, then room in the command queue of every selected slice
+  // Epoch rule, decided once
   assign published = half_published[start[9]];
   assign epoch_match = descriptor_epoch == half_epoch[start[9]];
-  assign room = release_only | (&((queue_room & ~table_push) | ~slices));
 
-  assign accept = held & ~field_error & published & epoch_match & room;
-  assign reject = held & (field_error | (published ^ epoch_match));
+  assign accept = held & ~decided & ~field_error & published & epoch_match;
+  assign reject = held & ~decided & (field_error | (published ^ epoch_match));
   assign reject_code = field_error ? 2'd1 : 2'd2;
+
+  // Remember an accepted descriptor until its tile command is pushed
+  always @(posedge clk) begin
+    if (!reset_n)
+      decided <= 1'b0;
+    else
+      decided <= (accept | decided) & ~push;
+  end
+
+  // Order a waiting descriptor against the table write at the fill head. A table write that reaches the head
+  // in the decision's cycle goes first.
+  always @(posedge clk) begin
+    before_table <= (table_waiting == 4'd0) | table_entering | (before_table & ~accept);
+  end
+
+  assign table_first = ~(decided & before_table);
+  assign blocked = table_first ? table_waiting : 4'd0;
+  assign tile_ahead = (decided & before_table) ? readers : 4'd0;
+
+  // Push into the command queue of every selected slice at once
+  assign room = release_only | (&((queue_room & ~blocked) | ~slices));
+  assign push = (accept | decided) & room;
 
   // Accepted descriptor
   assign readers = release_only ? 4'd0 : slices;
-  assign queue_push = accept ? readers : 4'd0;
+  assign queue_push = push ? readers : 4'd0;
   assign release_half = release_flag | release_only;
   assign half = start[9];
   assign epoch = descriptor_epoch;
