@@ -179,8 +179,8 @@ module wbd_status (
   assign completion = {2'd1, 23'd0, |(oldest & entry_release), |(oldest & entry_epoch), |(oldest & entry_half),
                        head_errors, complete_code, head_tag};
 
-  // Count a completion one cycle after its record, which no readback can observe because the host sees the
-  // record first
+  // Count a completion from the second cycle after its record. A DONE_COUNT or ERROR_COUNT readback placed in
+  // the cycle right after the record leaves the status port behind it without counting it.
   always @(posedge clk) begin
     if (!reset_n) begin
       counted_done <= 1'b0;
