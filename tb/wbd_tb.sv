@@ -1123,51 +1123,49 @@ module wbd_tb;
           vectors++;
   endfunction
 
-  // Workload: 30% density, every tile decoded by all four slices, the other half refilled throughout
-  task automatic run_workload();
+  // Sustained decode: 30% density, every tile decoded by all four slices, the other half refilled throughout
+  task automatic sustain(string name, int shortest, int longest, int tiles_per_round, int rounds,
+                         output longint window_start, output longint window_end, output real weights_per_cycle);
     tile_t tiles [$];
-    tile_t tile;
-    int rounds;
     int address;
     int half;
     int first_id [$];
     int last_id [$];
     int id;
-    longint window_start;
-    longint window_end;
+    longint completions_before;
     longint window_vectors;
-    real weights_per_cycle;
 
-    bring_up();
-    write_tables(0, 8);
-    wait_idle();
+    completions_before = completions_seen;
+    for (int slice = 0; slice < SLICES; slice++)
+      strobe_log[slice].delete();
     strobe_logging = 1'b1;
-    rounds = 14;
     id = next_desc_id();
     for (int round = 0; round < rounds; round++) begin
       half = round % 2;
       address = half * HALF_WORDS + random_below(8);
       tiles.delete();
-      for (int index = 0; index < 8; index++) begin
-        build_random_tile(random_range(12, 40), 30);
-        tiles.push_back(place_tile(address, index == 7));
+      for (int index = 0; index < tiles_per_round; index++) begin
+        build_random_tile(random_range(shortest, longest), 30);
+        tiles.push_back(place_tile(address, index == tiles_per_round - 1));
         address += int'(tiles[index].length);
       end
       first_id.push_back(id);
       foreach (tiles[index]) begin
-        send_desc(tile_desc(tiles[index], 4'hF, random_below(8), index == 7));
+        send_desc(tile_desc(tiles[index], 4'hF, random_below(8), index == tiles_per_round - 1));
         id++;
       end
       last_id.push_back(id - 1);
     end
-    $display("[%0d] workload: %0d rounds of 8 tiles, 12 to 40 vectors each, queued", cycle, rounds);
+    $display("[%0d] %s: %0d rounds of %0d tiles, %0d to %0d vectors each, queued", cycle, name, rounds,
+             tiles_per_round, shortest, longest);
 
     for (int round = 0; round < rounds; round++) begin
-      while (completions_seen < longint'(last_id[round]) - first_id[0] + 1 && errors == 0)
+      while (completions_seen - completions_before < longint'(last_id[round]) - first_id[0] + 1 && errors == 0)
         @(negedge clk);
-      $display("[%0d] workload: round %0d done, vectors per slice %0d", cycle, round, slice_vectors[0]);
+      $display("[%0d] %s: round %0d done, vectors per slice %0d", cycle, name, round, slice_vectors[0]);
     end
     wait_idle();
+    strobe_logging = 1'b0;
 
     // The window runs from the first vector of the second round to the last vector of the second-to-last round,
     // so that it leaves out the first fill and the last round, which has no fill beside it.
@@ -1181,8 +1179,20 @@ module wbd_tb;
     end
     count_strobes(window_start, window_end, window_vectors);
     weights_per_cycle = 32.0 * real'(window_vectors) / real'(window_end - window_start + 1);
-    $display("[%0d] workload: steady window edges %0d to %0d, %0d slice vectors in %0d cycles", cycle,
-             window_start, window_end, window_vectors, window_end - window_start + 1);
+    $display("[%0d] %s: steady window edges %0d to %0d, %0d slice vectors in %0d cycles, %0.2f weights a cycle",
+             cycle, name, window_start, window_end, window_vectors, window_end - window_start + 1,
+             weights_per_cycle);
+  endtask
+
+  task automatic run_workload();
+    longint window_start;
+    longint window_end;
+    real weights_per_cycle;
+
+    bring_up();
+    write_tables(0, 8);
+    wait_idle();
+    sustain("workload", 12, 40, 8, 14, window_start, window_end, weights_per_cycle);
     $display("FIGURE steady_start_ns %0.1f", real'(window_start) * period_ns);
     $display("FIGURE steady_end_ns %0.1f", real'(window_end) * period_ns);
     $display("FIGURE weights_per_cycle %0.2f", weights_per_cycle);
@@ -1441,6 +1451,166 @@ module wbd_tb;
       measure_rate(over_width, slice_sets[set], $sformatf("%0d nonzeros", extract_width + 1), 1'b1);
       measure_rate(window_ends, slice_sets[set], "tile ends at byte 63 and past byte 32", 1'b0);
     end
+  endtask
+
+  // Tile boundaries: a long tile, then twelve tiles of `records` one-cycle records, sent back to back
+  // A boundary counts once the next descriptor was captured 16 or more cycles before the tile's last vector, which
+  // covers the 14 edges of latency, and then it must have no empty cycle. A one-word tile is padded to two words
+  // and no tile further, because a word that lies past the window when its tile ends takes a cycle to drop.
+  task automatic check_boundaries(int records, int half);
+    tile_t tiles [$];
+    int address;
+    int first_id;
+    int counted;
+    int empty;
+    int slice_empty;
+    int ending;
+    int starting;
+
+    address = half * HALF_WORDS;
+    build_random_tile(24, 30);
+    tiles.push_back(place_tile(address, 1'b0));
+    address += int'(tiles[0].length);
+    for (int index = 1; index <= 12; index++) begin
+      start_tile();
+      repeat (records) encode_vector(vector_with_count(random_range(1, 8)), BITMASK);
+      tiles.push_back(prepare_tile(address, build_bytes.size() <= 32 ? 1 : 0));
+      push_tile(tiles[index], index == 12);
+      address += int'(tiles[index].length);
+    end
+    wait_idle();
+
+    first_id = next_desc_id();
+    foreach (tiles[index])
+      send_desc(tile_desc(tiles[index], 4'hF, index % 8, index == 12));
+    wait_idle();
+
+    counted = 0;
+    empty = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slice_empty = 0;
+      for (int index = 0; index < 12; index++) begin
+        ending = (first_id + index) * 4 + slice;
+        starting = (first_id + index + 1) * 4 + slice;
+        if (last_strobe[ending] - desc_capture_cycle[first_id + index + 1] < 16)
+          continue;
+        counted++;
+        slice_empty += int'(first_strobe[starting] - last_strobe[ending]) - 1;
+      end
+      if (slice_empty != 0)
+        $display("    slice %0d: %0d empty cycles between its tiles", slice, slice_empty);
+      empty += slice_empty;
+    end
+    if (empty != 0)
+      fail($sformatf("short tiles: tiles of %0d one-cycle records leave %0d empty cycles over %0d boundaries",
+                     records, empty, counted));
+    if (counted < 16)
+      fail($sformatf("bench: only %0d of 48 boundaries had their next descriptor 16 cycles ahead", counted));
+    $display("[%0d] short tiles: %0d one-cycle records a tile, %0d empty cycles over %0d boundaries", cycle,
+             records, empty, counted);
+  endtask
+
+  // Tiles of one to three records, some of two cycles, each on another layer than the tile before
+  // An empty cycle may follow a one-record tile, a wrong mask may not.
+  task automatic check_mixed_tiles(int half);
+    tile_t tiles [$];
+    int address;
+
+    address = half * HALF_WORDS;
+    build_random_tile(24, 30);
+    tiles.push_back(place_tile(address, 1'b0));
+    address += int'(tiles[0].length);
+    for (int index = 1; index <= 24; index++) begin
+      start_tile();
+      repeat (random_range(1, 3)) begin
+        if (chance(15))
+          encode_vector(random_vector(50), RAW);
+        else
+          encode_vector(random_vector(30), SHORTEST);
+      end
+      tiles.push_back(place_tile(address, index == 24));
+      address += int'(tiles[index].length);
+    end
+    wait_idle();
+
+    foreach (tiles[index])
+      send_desc(tile_desc(tiles[index], 4'hF, index % 8, index == 24));
+    wait_idle();
+    $display("[%0d] short tiles: 24 tiles of one to three records, masks checked", cycle);
+  endtask
+
+  // Table write behind short tiles that wait for a long tile
+  // The tiles ahead of the write keep the layer's old masks and the tiles behind it take the new ones.
+  task automatic check_write_behind(int half, int ahead);
+    tile_t tiles [$];
+    int address;
+    int first_id;
+    longint fills;
+    longint descs;
+
+    address = half * HALF_WORDS;
+    build_random_tile(30, 30);
+    tiles.push_back(place_tile(address, 1'b0));
+    address += int'(tiles[0].length);
+    for (int index = 1; index <= ahead + 2; index++) begin
+      start_tile();
+      repeat (random_range(1, 2)) encode_vector(vector_with_count(random_range(1, 8)), BITMASK);
+      tiles.push_back(place_tile(address, index == ahead + 2));
+      address += int'(tiles[index].length);
+    end
+    wait_idle();
+
+    fills = fill_captures;
+    descs = desc_captures;
+    first_id = next_desc_id();
+    send_desc(tile_desc(tiles[0], 4'hF, 1, 1'b0));
+    for (int index = 1; index <= ahead; index++)
+      send_desc(tile_desc(tiles[index], 4'hF, 3, 1'b0));
+    wait_captured(fills, descs + ahead + 1);
+    wait_cycles(4);
+    send_table(3, 4'hF, random_entry());
+    wait_captured(fills + 1, descs + ahead + 1);
+    wait_cycles(4);
+    send_desc(tile_desc(tiles[ahead + 1], 4'hF, 3, 1'b0));
+    send_desc(tile_desc(tiles[ahead + 2], 4'hF, 3, 1'b1));
+    wait_idle();
+    if (first_strobe[(first_id + 1) * 4] - last_fill_capture < 16)
+      fail($sformatf("bench: table write taken at edge %0d, less than 16 cycles before the first short tile at %0d",
+                     last_fill_capture, first_strobe[(first_id + 1) * 4]));
+    $display("[%0d] short tiles: table write behind %0d short tiles, old masks ahead of it and new behind", cycle,
+             ahead);
+  endtask
+
+  // Short tiles: boundaries, masks, table writes, then the sustained rate at 12, 8 and 4 vectors a tile
+  task automatic run_short_tiles();
+    int records [5] = '{2, 3, 4, 6, 8};
+    int lengths [3] = '{12, 8, 4};
+    longint window_start;
+    longint window_end;
+    real weights_per_cycle;
+    real lowest;
+
+    bring_up();
+    write_tables(0, 8);
+    wait_idle();
+    foreach (records[index])
+      check_boundaries(records[index], index % 2);
+    check_mixed_tiles(1);
+    for (int trial = 0; trial < 4; trial++)
+      check_write_behind(trial % 2, 1 + trial % 2);
+
+    lowest = 128.0;
+    foreach (lengths[index]) begin
+      sustain($sformatf("short tiles of %0d vectors", lengths[index]), lengths[index], lengths[index],
+              208 / lengths[index], 6, window_start, window_end, weights_per_cycle);
+      $display("FIGURE weights_per_cycle_%0d_vectors %0.2f", lengths[index], weights_per_cycle);
+      if (weights_per_cycle < 124.0)
+        fail($sformatf("short tiles: %0d-vector tiles give %0.2f weights a cycle, below 124", lengths[index],
+                       weights_per_cycle));
+      if (weights_per_cycle < lowest)
+        lowest = weights_per_cycle;
+    end
+    $display("FIGURE weights_per_cycle %0.2f", lowest);
   endtask
 
   // Reset: minimum length in mid-traffic, accesses as soon as the readies allow, random start state
@@ -2562,6 +2732,8 @@ module wbd_tb;
       test_index = 11;
     if (test_name == "golden")
       test_index = 12;
+    if (test_name == "short_tiles")
+      test_index = 13;
     if (test_index == 0) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
@@ -2597,6 +2769,8 @@ module wbd_tb;
     wait (started);
     if (test_index == 3) begin
       run_extract();
+      wait_idle();
+      run_short_tiles();
       wait_idle();
       wait_cycles(16);
       finish_run();
@@ -2696,6 +2870,17 @@ module wbd_tb;
     wait (started);
     if (test_index == 12) begin
       run_golden();
+      wait_idle();
+      wait_cycles(16);
+      finish_run();
+    end
+  end
+
+  // Run short tiles
+  initial begin
+    wait (started);
+    if (test_index == 13) begin
+      run_short_tiles();
       wait_idle();
       wait_cycles(16);
       finish_run();
