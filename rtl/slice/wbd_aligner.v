@@ -10,6 +10,7 @@ module wbd_aligner #(
   input              tile_load_set,
   input      [9:0]   tile_words,
   input      [15:0]  tile_vectors,
+  output     [1:0]   slot_busy,
 
   output             word_take,
   input              word_issue,
@@ -25,7 +26,7 @@ module wbd_aligner #(
   output reg         rec_set
 );
 
-  // Tile parameters by mask set
+  // Tile parameters by slot, one slot a mask set
   reg  [9:0]  words_0;
   reg  [9:0]  words_1;
   reg  [15:0] vectors_0;
@@ -82,6 +83,9 @@ module wbd_aligner #(
         in_pending[tile_load_set] <= 1'b1;
     end
   end
+
+  // Free a slot once both sides have started its tile
+  assign slot_busy = in_pending | window_pending;
 
   // Ring of four words: the window and two words read ahead
   reg  [1:0]   head_word;

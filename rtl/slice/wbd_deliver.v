@@ -10,8 +10,6 @@ module wbd_deliver (
   input              expand_error,
   input              expand_set,
   input      [511:0] mask_sets,
-  output reg         set_release,
-  output reg         set_release_index,
   output reg         done_valid,
   output reg         done_error,
   output     [255:0] leaf0_data,
@@ -31,6 +29,7 @@ module wbd_deliver (
   reg         squash;
   reg         gating_valid;
   reg         gating_done_error;
+  reg         gating_last;
   reg [255:0] gating_vector;
   reg [127:0] gating_lane;
   reg         tree_done;
@@ -68,22 +67,20 @@ module wbd_deliver (
     gating_lane <= port_masks;
   end
 
-  // Release the mask set once the tile's last record has its masks
+  // Mark the tile's last record in the gating stage
   always @(posedge clk) begin
     if (!rst_n) begin
       gating_valid <= 1'b0;
       gating_done_error <= 1'b0;
-      set_release <= 1'b0;
-      set_release_index <= 1'b0;
+      gating_last <= 1'b0;
     end else begin
       gating_valid <= deliver;
       gating_done_error <= tile_error;
-      set_release <= expand_valid & expand_last;
-      set_release_index <= expand_set;
+      gating_last <= expand_valid & expand_last;
     end
   end
 
-  // Carry the tile end beside the vectors, marked by the release pulse
+  // Carry the tile end beside the vectors
   always @(posedge clk) begin
     if (!rst_n) begin
       tree_done <= 1'b0;
@@ -91,7 +88,7 @@ module wbd_deliver (
       done_valid <= 1'b0;
       done_error <= 1'b0;
     end else begin
-      tree_done <= set_release;
+      tree_done <= gating_last;
       tree_done_error <= gating_done_error;
       done_valid <= tree_done;
       done_error <= tree_done & tree_done_error;

@@ -83,6 +83,7 @@ module wbd_slice #(
   wire         tile_load_set;
   wire [9:0]   tile_words;
   wire [15:0]  tile_vectors;
+  wire [1:0]   slot_busy;
 
   wbd_slice_cmd u_cmd (
     .clk              (clk),
@@ -98,6 +99,7 @@ module wbd_slice #(
     .table_read_data  (table_read_data),
     .set_release      (set_release),
     .set_release_index(set_release_index),
+    .slot_busy        (slot_busy),
     .mask_sets        (mask_sets),
     .tile_load        (tile_load),
     .tile_load_set    (tile_load_set),
@@ -133,6 +135,7 @@ module wbd_slice #(
     .tile_load_set(tile_load_set),
     .tile_words   (tile_words),
     .tile_vectors (tile_vectors),
+    .slot_busy    (slot_busy),
     .word_take    (word_take),
     .word_issue   (word_issue),
     .word_read    (word_read),

@@ -117,6 +117,10 @@ module wbd_slice_back #(
     .expand_set       (expand_set)
   );
 
+  // Release a mask set as its tile's last vector leaves the expansion stage
+  assign set_release       = expand_valid & expand_last;
+  assign set_release_index = expand_set;
+
   wbd_deliver u_deliver (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -128,8 +132,6 @@ module wbd_slice_back #(
     .expand_error     (expand_error),
     .expand_set       (expand_set),
     .mask_sets        (mask_sets),
-    .set_release      (set_release),
-    .set_release_index(set_release_index),
     .done_valid       (done_valid),
     .done_error       (done_error),
     .leaf0_data       (leaf0_data),

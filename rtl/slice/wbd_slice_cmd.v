@@ -18,6 +18,7 @@ module wbd_slice_cmd (
 
   input              set_release,
   input              set_release_index,
+  input      [1:0]   slot_busy,
   output     [511:0] mask_sets,
 
   output reg         tile_load,
@@ -93,14 +94,22 @@ module wbd_slice_cmd (
     endcase
   end
 
-  // Let a tile leave only when its mask set is free
+  // Let a tile leave once the aligner's slot of its parity is free
+  // Tile k takes slot and mask set k modulo 2, so its masks may still be on
+  // their way when the aligner starts it. They arrive in time, because the
+  // read below waits at most for the last vector of tile k-2 to leave the
+  // expansion stage, at least two cycles before tile k's first vector.
   reg  [1:0] set_busy;
   reg        next_set;
+  reg        read_set;
+  reg  [2:0] waiting;
 
   wire       head_valid = (queued != 3'd0);
   wire       head_table = head[41];
   wire [2:0] head_index = head[40:38];
-  wire       pop        = head_valid && (head_table || !set_busy[next_set]);
+  wire       reads_wait = (waiting != 3'd0);
+  wire       wait_full  = waiting[2];
+  wire       pop        = head_valid && (head_table ? !reads_wait : (!slot_busy[next_set] && !wait_full));
   wire       pop_tile   = pop && !head_table;
   wire       pop_table  = pop && head_table;
 
@@ -121,17 +130,78 @@ module wbd_slice_cmd (
   end
 
   always @(posedge clk) begin
+    if (!rst_n)
+      next_set <= 1'b0;
+    else if (pop_tile)
+      next_set <= !next_set;
+  end
+
+  // Read each tile's masks in tile order as soon as its set is free
+  // The release comes from the expansion stage's output, one cycle ahead of
+  // the gating register that uses the set, so that a one-record tile between
+  // two others still leaves time for the read. Releases come in tile order,
+  // so one that arrives while a tile waits always frees that tile's set.
+  wire set_free     = !set_busy[read_set];
+  wire read_waiting = reads_wait && (set_free || set_release);
+  wire read_at_pop  = pop_tile && !reads_wait && set_free;
+  wire read         = read_waiting || read_at_pop;
+  wire wait_push    = pop_tile && !read_at_pop;
+
+  always @(posedge clk) begin
     if (!rst_n) begin
       set_busy <= 2'b00;
-      next_set <= 1'b0;
+      read_set <= 1'b0;
     end else begin
       if (set_release)
         set_busy[set_release_index] <= 1'b0;
-      if (pop_tile) begin
-        set_busy[next_set] <= 1'b1;
-        next_set           <= !next_set;
+      if (read) begin
+        set_busy[read_set] <= 1'b1;
+        read_set           <= !read_set;
       end
     end
+  end
+
+  // Hold the layers of tiles that wait for their read
+  reg  [5:0] wait_layer_0;
+  reg  [5:0] wait_layer_1;
+  reg  [5:0] wait_layer_2;
+  reg  [5:0] wait_layer_3;
+  reg  [1:0] wait_in;
+  reg  [1:0] wait_out;
+  reg  [5:0] wait_head;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      wait_in  <= 2'd0;
+      wait_out <= 2'd0;
+      waiting  <= 3'd0;
+    end else begin
+      if (wait_push)
+        wait_in <= wait_in + 2'd1;
+      if (read_waiting)
+        wait_out <= wait_out + 2'd1;
+      waiting <= waiting + {2'b00, wait_push} - {2'b00, read_waiting};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (wait_push && wait_in == 2'd0)
+      wait_layer_0 <= head[31:26];
+    if (wait_push && wait_in == 2'd1)
+      wait_layer_1 <= head[31:26];
+    if (wait_push && wait_in == 2'd2)
+      wait_layer_2 <= head[31:26];
+    if (wait_push && wait_in == 2'd3)
+      wait_layer_3 <= head[31:26];
+  end
+
+  always @(*) begin
+    case (wait_out)
+      2'd0:    wait_head = wait_layer_0;
+      2'd1:    wait_head = wait_layer_1;
+      2'd2:    wait_head = wait_layer_2;
+      default: wait_head = wait_layer_3;
+    endcase
   end
 
   // Stage the first seven masks of a table write
@@ -157,13 +227,15 @@ module wbd_slice_cmd (
   endgenerate
 
   // Write the row on the last mask, or read it for a tile
+  // A write leaves the queue only while no tile waits for its read, so the
+  // tiles ahead of it read the old masks and never share a cycle with it.
   assign table_write      = pop_table && (head_index == 3'd7);
-  assign table_read       = pop_tile;
-  assign table_address    = head_table ? head[37:32] : head[31:26];
+  assign table_read       = read;
+  assign table_address    = reads_wait ? wait_head : head_table ? head[37:32] : head[31:26];
   assign table_write_data = {head[31:0], g_stage[6].value, g_stage[5].value, g_stage[4].value,
                              g_stage[3].value, g_stage[2].value, g_stage[1].value, g_stage[0].value};
 
-  // Hand the tile to the aligner as its masks reach the set
+  // Hand the tile to the aligner
   always @(posedge clk) begin
     if (!rst_n)
       tile_load <= 1'b0;
@@ -177,6 +249,21 @@ module wbd_slice_cmd (
     tile_vectors  <= head[25:10];
   end
 
+  // Load the set from the table in the cycle after its read
+  reg read_done;
+  reg read_done_set;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      read_done <= 1'b0;
+    else
+      read_done <= read;
+  end
+
+  always @(posedge clk) begin
+    read_done_set <= read_set;
+  end
+
   reg [255:0] set_0;
   reg [255:0] set_1;
   wire        set_0_clk;
@@ -184,14 +271,14 @@ module wbd_slice_cmd (
 
   wbd_clock_gate u_set_0_gate (
     .clk        (clk),
-    .enable     (tile_load && !tile_load_set),
+    .enable     (read_done && !read_done_set),
     .test_enable(scan_en),
     .gated_clk  (set_0_clk)
   );
 
   wbd_clock_gate u_set_1_gate (
     .clk        (clk),
-    .enable     (tile_load && tile_load_set),
+    .enable     (read_done && read_done_set),
     .test_enable(scan_en),
     .gated_clk  (set_1_clk)
   );
