@@ -52,9 +52,12 @@ are the Murphi models that ``make model`` runs.
      - medium
      - Two words are read ahead behind the window, which can advance two
        words in one cycle.
-     - ``test=extract`` (a tile whose last record ends at byte 63),
-       ``test=workload`` with 12-vector tiles (``FIGURE weights_per_cycle``)
-     - closed: extract run, workload 128.0
+     - ``test=extract`` (a tile whose last record ends at byte 63, and the
+       workload with tiles of 12, 8 and 4 vectors,
+       ``FIGURE weights_per_cycle_12_vectors`` and the 8 and 4 figures),
+       ``test=workload`` (tiles of 12 to 40 vectors)
+     - closed: extract run, 128.00 weights per cycle with tiles of 12, 8 and
+       4 vectors, workload run 128.00
    * - DR-4
      - A bitmask record of n nonzeros is 5 + n bytes against 32 bytes of
        supply per cycle, so a width of 28 or more cannot deliver every vector

@@ -27,8 +27,9 @@ bench.
    * - run
      - what it shows
    * - ``workload``
-     - 30% weight density, every tile decoded by all four slices while the
-       other half is refilled, with ``FIGURE weights_per_cycle``
+     - 30% weight density, tiles of 12 to 40 vectors, every tile decoded by
+       all four slices while the other half is refilled, with
+       ``FIGURE weights_per_cycle``
    * - ``latency``
      - no contention, each slice alone and all four together, each
        first-record type, with ``FIGURE latency_cycles`` for the worst case,
@@ -36,7 +37,8 @@ bench.
        each contending slice's first strobe
    * - ``extract``
      - vectors of exactly ``EXTRACT_WIDTH`` nonzeros at one a cycle, one more
-       at two cycles, and tiles whose last record ends late in the window
+       at two cycles, and tiles whose last record ends late in the window,
+       then the short-tile cases below
    * - ``reset``
      - the minimum reset from a random start state, in mid-traffic and while
        a descriptor waits, and the first accesses as soon as the readies allow
@@ -64,6 +66,26 @@ bench.
      - random gaps, stalls, table rewrites and resets (seed 7)
    * - ``golden``
      - the reference model's case, matched record for record
+
+The sign-off command takes twelve runs at most, so the short-tile cases run
+inside ``extract``. You can also run them alone with ``+test=short_tiles``.
+They are:
+
+* for 2, 3, 4, 6 and 8 one-cycle records a tile, twelve such tiles behind a
+  long tile, sent back to back to all four slices. A boundary counts when
+  the next descriptor was captured at least 16 cycles before the tile's last
+  vector, which covers the latency, and a counted boundary must have no
+  empty cycle,
+* tiles of one to three records, some of two cycles, each on another layer
+  than the tile before, whose masks are checked while empty cycles are
+  allowed,
+* a table write taken while short tiles of its layer wait behind a long
+  tile, after which the tiles ahead of it must show the layer's old masks
+  and the tiles behind it the new ones,
+* the workload with tiles of 12, 8 and 4 vectors, each held to the
+  specification's sustained rate. Each prints
+  ``FIGURE weights_per_cycle_N_vectors``, and the run prints the lowest as
+  ``FIGURE weights_per_cycle``.
 
 Reference and protocol models
 -----------------------------
