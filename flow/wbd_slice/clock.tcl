@@ -29,10 +29,11 @@ balance_macro_clocks [macro_clock_gates] clk SS
 read_estimated_constraints placement
 
 # Repair setup at the slow corner, then hold at both
-# The placement's estimates read setup some 20 ps worse than sign-off, so the repair aims at 35 ps to
-# keep sign-off's worst setup near 68 ps. At 10 ps it left the aligner's head paths and the padded
-# scan inputs at 50 to 56 ps. Hold is padded only where it is under its margin.
-set flow(setup_margin) 35
+# The placement's estimates read setup some 20 to 30 ps worse than sign-off, so the repair aims at
+# 45 ps to keep sign-off's worst setup near 68 ps. At 35 ps it left the decoder's run-length sums at
+# 61.7 ps, and at 10 ps the aligner's head paths and the padded scan inputs at 50 to 56 ps. Hold is
+# padded only where it is under its margin.
+set flow(setup_margin) 45
 set flow(hold_margin) 8
 repair_timing -setup -setup_margin $flow(setup_margin)
 repair_hold $flow(hold_margin)

@@ -28,10 +28,10 @@ if {$step eq "global"} {
   }
 
   # Repair setup and hold on the global routes, then route the changed nets again
-  # Setup aims at 30 ps for the reason given at the clock stage.
+  # Setup aims at 40 ps for the reason given at the clock stage.
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 30
+  repair_timing -setup -setup_margin 40
   repair_hold 8
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
