@@ -489,8 +489,8 @@ Each slice has one ordered command path from the top. Tile commands enter it
 when their descriptor is accepted. Mask-table writes enter it when their fill
 beat reaches the head of the fill holding register. When both enter in one
 cycle, the table write goes first. The path keeps its order up to the slice,
-which reads a tile's masks from its table when the tile's command leaves the
-slice's command queue, so:
+which reads the masks of every tile ahead of a table write before it writes
+the table, so:
 
 * a descriptor accepted after a table write uses the new masks,
 * a table write never changes the masks of a tile whose command has left the
@@ -543,7 +543,8 @@ A tile ends when its ``vectors`` records have been decoded. The rest of its
 words are dropped, and the next tile's first record starts at byte 0 of its
 own first word, with no empty cycle between the two tiles. A 33-byte first
 record can start one cycle later when the tile before it took its words as
-fast as they arrived.
+fast as they arrived, and so can any first record when the tile before it
+leaves unused words after its last record.
 
 Format errors
 ~~~~~~~~~~~~~

@@ -222,8 +222,9 @@ which turns records into vectors at the leaf ports.
 The front contains:
 
 * the input register, which takes a fetched word from the top's station,
-* the command queue of four beats, with the mask table and two mask register
-  sets, so the next tile's masks are ready at the tile boundary,
+* the command queue of four beats, with the mask table, two mask register
+  sets and the layers of up to four tiles that wait for their read, so the
+  next tile's masks are ready at the tile boundary,
 * the FIFO of four 64 x 64 two-port macros side by side, with a bypass for a
   word that arrives at an empty FIFO and a credit returned for every word,
 * the aligner, which holds a 64-byte window of two words and a byte pointer,
@@ -311,10 +312,19 @@ Masks
 A mask-table entry is one layer and holds eight 32-bit masks, a body mask and
 a tail mask for each leaf port, addressed by die leaf port in every slice. A
 table write reaches the slice as eight command beats and is written on the
-last. The slice reads a tile's entry when the tile's command leaves its
-command queue and keeps it in one of the two mask register sets. A table
-write therefore never changes the masks of a tile whose command has left the
-queue. The table is not cleared by reset.
+last. The table is not cleared by reset.
+
+Tiles take the two mask register sets in turn, and the aligner has one slot
+for each set. A tile's command leaves the slice's command queue once the
+aligner has started the tile two ahead of it on both its sides. The slice
+reads each tile's entry in tile order as soon as the tile's set is free: at
+the command's exit if no earlier tile waits and the set is free, or else in
+the cycle in which the last vector of the tile two ahead leaves the
+expansion stage. That is at least two cycles before the tile's first vector
+reaches the lane-mask gating. Up to four tiles wait for their read, and no
+tile command leaves while four wait. A table write leaves the queue only when
+no tile waits for its read, so it never changes the masks of a tile whose
+command has left the queue.
 
 Pipeline and latency
 --------------------
@@ -642,9 +652,11 @@ a bitmask record is 5 + 9.6 = 14.6 bytes, which is 0.46 words per vector.
   is about 10 to 12 cycles, so 12 credits would cover one word per cycle. The
   64 credits leave about 52 words to absorb bank conflicts and fill writes.
 
-The sustained run (30% density, every tile decoded four times, fills running)
-must reach at least 124 weights per cycle and reports it as
-``FIGURE weights_per_cycle``.
+The sustained runs (30% density, every tile decoded four times, fills running)
+must reach at least 124 weights per cycle, with tiles of 12 to 40 vectors in
+the workload run and with tiles of 12, 8 and 4 vectors in the extract run.
+They report ``FIGURE weights_per_cycle``, and the extract run each tile
+length's rate as ``FIGURE weights_per_cycle_N_vectors``.
 
 Budgets and sign-off levels
 ---------------------------
