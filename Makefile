@@ -338,10 +338,13 @@ SIGNOFF_FLAGS ?=
 TOP_SIGNOFF := signoff/$(TOP).toml
 SIGNOFF_PICTURES := picture-slice picture-top ir-map-top
 
+# The sign-off runs may take more jobs than the layout, whose results depend on its thread count
+SIGNOFF_JOBS ?= $(THREADS)
+
 signoff: $(SLICE_HANDOFF) $(TOP_HANDOFF)
 	status=0; \
-	signoff run signoff/$(SLICE).toml --out $(SIGNOFF_RUNS)/$(SLICE) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(TOP_SIGNOFF) --out $(SIGNOFF_RUNS)/$(TOP) -D slice_views=$(TOP_SLICE_VIEWS) -j $(THREADS) \
+	signoff run signoff/$(SLICE).toml --out $(SIGNOFF_RUNS)/$(SLICE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(TOP_SIGNOFF) --out $(SIGNOFF_RUNS)/$(TOP) -D slice_views=$(TOP_SLICE_VIEWS) -j $(SIGNOFF_JOBS) \
 	  $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory ir-total IR_SLICE_REPORT=$(SIGNOFF_RUNS)/$(SLICE)/report.json \
