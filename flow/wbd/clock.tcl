@@ -273,6 +273,7 @@ estimate_parasitics -placement
 set flow(hold_margin) 8
 repair_timing -setup -setup_margin $flow(setup_margin)
 repair_hold_with_delay_cells $flow(hold_margin)
+buffer_bare_inputs
 detailed_placement
 check_placement -verbose
 

@@ -174,6 +174,7 @@ set_case_analysis 0 [get_ports scan_en]
 # The reset register alone feeds every top flop and the four slices' reset pins, hundreds of
 # microns apart, and a tree built only for slew and load puts the far slices a cycle away.
 repair_timing -setup
+buffer_bare_inputs
 detailed_placement
 check_placement -verbose
 

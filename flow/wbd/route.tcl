@@ -36,6 +36,7 @@ if {$step eq "global"} {
     repair_design
   }
   repair_timing -setup -setup_margin $flow(setup_margin)
+  buffer_bare_inputs
   detailed_placement
   with_output_to_variable route_messages {
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
@@ -100,6 +101,7 @@ foreach corner $flow(corners) {
 global_route -start_incremental
 repair_timing -setup -setup_margin $flow(routed_setup_margin)
 repair_hold_with_delay_cells $flow(routed_hold_margin)
+buffer_bare_inputs
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -verbose 1

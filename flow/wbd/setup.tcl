@@ -93,6 +93,32 @@ proc repair_hold_with_delay_cells {margin} {
   set_dont_use $cells
 }
 
+# Buffer each input port that drives logic directly
+# Setup repair can take out a port's buffer where the buffer costs setup, as it did at desc_valid
+# on placement, and sign-off wants a buffer at every port that switches.
+proc buffer_bare_inputs {} {
+  set count 0
+  set clock_ports [lmap port [get_property [all_clocks] sources] {get_full_name $port}]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set loads [$net getITerms]
+    set first [[[[lindex $loads 0] getInst] getMaster] getName]
+    if {[llength $loads] == 1 && ([string match BUF* $first] || [string match HB* $first])} {
+      continue
+    }
+    set name port_[regsub -all {[][]} [$bterm getName] _]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name $name -net_name ${name}_out
+    incr count
+  }
+  puts "Input ports buffered again: $count"
+}
+
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
 }
