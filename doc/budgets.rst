@@ -235,8 +235,16 @@ outcome.
      - none
      - 35.9 ps (leaf outputs of ``u_slice_2``)
 
-The first run's reports are in ``runs/flat/first/``, and those of the closure
-run in ``runs/flat/``.
+The first run's reports are in ``runs/flat/first/``. ``runs/flat/`` holds
+those of the current release's run.
+
+Scan enable
+-----------
+
+The ``func`` constraints hold ``scan_en`` at 0, so its 640 ps budget there
+times nothing. The ``shift`` constraints leave it free, and its tree is timed
+as data over the 5 ns shift period against the 2640 ps budget, because the
+tester changes ``scan_en`` only while the clock runs at the shift rate.
 
 Hold
 ----

@@ -463,6 +463,53 @@ are the Murphi models that ``make model`` runs.
        class against 1,200
      - open: no pass trims the chains; the target of 1,200 die-input cells
        is met with 1,077, 923 and 980 in the three builds
+   * - R6-1
+     - With slice 0's command queue full, a descriptor accepted about 30
+       cycles before a mask-table write for its layer reached the fill head
+       decoded with the new masks, because the write was pushed first once
+       room freed. A table write that waited at the head for slice 0 let a
+       later descriptor for slice 1 decode with the old masks. The RTL took
+       entry to the command path to be the push into the top's queue.
+     - high
+     - A descriptor is accepted at its decision and then waits for room,
+       holding the holding register. One register orders a waiting
+       descriptor against the table write at the fill head, and a table
+       write enters each named slice's queue once that queue has room and no
+       earlier descriptor waits for it.
+     - ``test=tables`` (both cases on every slice, a descriptor one edge
+       before, with and after a table write, and one decided between two
+       waiting writes)
+     - closed: tables run on the RTL and both levels' netlists
+   * - R6-2
+     - Twelve tiles of two one-cycle bitmask records for all four slices
+       left the slice in pairs with 7 empty cycles between pairs: a tile
+       command left the slice's queue only when its mask set was free, about
+       ten cycles after the aligner began the tile two ahead. Tiles of about
+       4 vectors gave 121.5 weights a cycle at 30% density.
+     - medium
+     - A tile command leaves for the aligner's slot. Masks are read in tile
+       order once the tile's set is free, at the latest as the last vector
+       of the tile two ahead leaves the expansion stage, and a table write
+       waits for the reads ahead of it.
+     - ``test=extract`` (empty cycles between tiles of 2 to 8 one-cycle
+       records, a mix of one-record tiles, a table write behind short tiles,
+       and the sustained rate with 12, 8 and 4-vector tiles)
+     - closed: no empty cycle at any counted boundary, 128.00 weights a
+       cycle at each tile length. A tile with unused words after its last
+       record can still cost a cycle at its end (interface specification,
+       Records).
+   * - R6-3
+     - Both modes held ``scan_en`` by case analysis, so no sign-off or flat
+       run timed the path from the die's ``scan_en`` through its buffer tree
+       to the scan flops' and clock gates' test enables, and the slice port
+       ``scan_en`` was never held to a budget.
+     - medium
+     - The ``shift`` constraints leave ``scan_en`` free. Its tree is timed
+       as data over the 5 ns shift period, and the integration notes ask
+       the tester to change it only at the shift rate.
+     - sign-off's ``shift`` timing at both levels, and the flat per-instance
+       port report in ``shift``
+     - closed: see the release 1.4 run record
 
 The review also checked these and found them sound: the throughput at 30%
 density, 64 credits against a loop of about 12 cycles, the store address

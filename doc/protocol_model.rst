@@ -300,7 +300,8 @@ What the models leave out
 The interlock model leaves out format errors and code 3, mask-table writes
 and the command path order, configuration error records (which take the
 queue like readback records), register contents, reset and the fetch
-timing. Field errors are one flag, not the separate field checks. The fetch
+timing. Field errors are one flag, not the separate field checks, and the
+fill holding register holds one beat, where the design's takes two. The fetch
 model leaves out rejections and the status queue, several descriptors on one
 epoch, stalls of the second aligner, record decoding (the aligner takes
 whole words), and the FIFO macro's one-cycle read latency, which is folded

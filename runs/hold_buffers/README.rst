@@ -5,13 +5,21 @@ Generated files. Each ``*_STAGE.txt`` is the output of ``make hold-buffers-top
 HOLD_STAGE=STAGE`` (``scripts/hold_buffers.tcl``) on one build of the top at
 six threads, with the tool's own lines left out.
 
-Release 1.3 (run record *Release 1.3: the top's clock tree, setup margin and
-hold buffers*):
+Release 1.4 (run record *Release 1.4: command path order, tile boundaries
+and the scan enable timed*):
 
-* ``base``: the release 1.3 layout, built from the flow of commit ``21acffb``.
+* ``base``: the release 1.4 layout, from the record run of commit ``8a9053d``.
 * ``density_0.68`` and ``density_0.72``: the same commit with the one line
   ``set flow(density)`` of ``flow/wbd/setup.tcl`` set to 0.68 and to 0.72, built
   in a work tree of their own on the same synthesis and slice.
+
+Release 1.3 (run record *Release 1.3: the top's clock tree, setup margin and
+hold buffers*), with the prefix ``release_1.3_``:
+
+* ``release_1.3_base``: the release 1.3 layout, built from the flow of commit
+  ``21acffb``.
+* ``release_1.3_density_0.68`` and ``release_1.3_density_0.72``: the same
+  commit with the density set as above.
 
 Release 1.2 (run record *Release 1.2: hand-off on sign-off's parasitics, the
 slice's hold and the top's clock power*), with the prefix ``release_1.2_``:
