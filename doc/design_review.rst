@@ -495,7 +495,7 @@ are the Murphi models that ``make model`` runs.
        records, a mix of one-record tiles, a table write behind short tiles,
        and the sustained rate with 12, 8 and 4-vector tiles)
      - closed: no empty cycle at any counted boundary, 128.00 weights a
-       cycle at each tile length. A tile with unused words after its last
+       cycle at each tile length (release 1.4 record run). A tile with unused words after its last
        record can still cost a cycle at its end (interface specification,
        Records).
    * - R6-3
@@ -509,7 +509,9 @@ are the Murphi models that ``make model`` runs.
        the tester to change it only at the shift rate.
      - sign-off's ``shift`` timing at both levels, and the flat per-instance
        port report in ``shift``
-     - closed: see the release 1.4 run record
+     - closed: in the release 1.4 record run both levels' sign-off time
+       ``shift`` with ``scan_en`` free, and flat timing puts the slice pin
+       ``scan_en`` 156.6 ps inside its budget at SS and 388.0 ps at FF
 
 The review also checked these and found them sound: the throughput at 30%
 density, 64 credits against a loop of about 12 cycles, the store address

@@ -74,3 +74,11 @@ date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-26,flat,final,c0f6499,67.7,0,1.3,,,,release 1.3 record run; sign-off's parasitics; worst slice port setup margin 94.5 ps; hold side 13.7 ps
 2026-12-26,wbd_slice,signoff,c0f6499,67.8,0,5.7,,0,4383,release 1.3 record run (clean clone); SIGNOFF PASS 28; slice DEF byte-equal to release 1.2
 2026-12-26,wbd,signoff,c0f6499,84.6,0,1.4,,0,4018,release 1.3 record run (clean clone); SIGNOFF PASS 29; port skew 18.2 ps SS; IR 1.33% VDD 1.29% VSS; 251.9 mW; clock network 1.684 mW
+2026-12-27,wbd_slice,signoff-timing,569a207,61.7,0,5.4,,,,trial merge of both RTL changes (not on main); signoff --only timing; setup under the release target of 63.4 ps at the repair margins 35 and 30 ps
+2026-12-27,wbd_slice,signoff-timing,569a207,70.4,0,3.6,,,,the same trial merge with the repair margins 45 and 40 ps of 04acf55; signoff --only timing
+2026-12-27,wbd,signoff-timing,8a9053d,102.0,0,4.8,,,,signoff --only timing on the development build; electrical failed: desc_valid meets logic with no buffer (removed by the placement's setup repair)
+2026-12-27,wbd_slice,signoff,86d18ed,70.4,0,3.6,,0,4457,first record attempt (clean clone); SIGNOFF PASS 28; the top's run stopped on a build folder that a stopped earlier attempt still wrote to
+2026-12-27,wbd,final,2c596d5,64.5,0,5.2,,0,66082,release 1.4 record run; extracted by the layout tool; 1027 hold cells (none on leaf outputs); input ports buffered again at placement: 3
+2026-12-27,flat,final,2c596d5,86.7,0,1.5,,,,release 1.4 record run; sign-off's parasitics; worst slice port setup margin 105.1 ps; hold side 3.1 ps; scan_en timed in shift (156.6 ps)
+2026-12-27,wbd_slice,signoff,2c596d5,70.4,0,3.6,,0,4457,release 1.4 record run (clean clone); SIGNOFF PASS 28
+2026-12-27,wbd,signoff,2c596d5,94.5,0,1.5,,0,4031,release 1.4 record run (clean clone); SIGNOFF PASS 29; port skew 28.6 ps SS; IR 1.34% VDD 1.30% VSS; 253.9 mW; clock network 1.767 mW; clock-levels and the 1.3 mean arrival target missed

@@ -10,84 +10,80 @@ top level `wbd` with four placements of one hardened partition `wbd_slice`
 
 ![routed top level: the store in the north band, the four slices in one row along the south edge](runs/wbd.png)
 
-The picture is the routed top of release 1.3, drawn without its supply mesh.
+The picture is the routed top of release 1.4, drawn without its supply mesh.
 `runs/wbd_slice.png` shows the routed slice partition.
 
 ## Results
 
-Every figure below comes from the release 1.3 run
-(`runs/2026-12-26-release-1.3.rst`): `make signoff SIGNOFF_FLAGS=--release`
-from a clean clone of commit `c1c7052`, with an empty build folder, then
-`make handoff`, `make compare-views` and `make release-targets` in the same
-clone. Slack, power and IR figures that pass through the SRAM views rest on
+Every figure below comes from the release 1.4 record run
+(`runs/2026-12-27-release-1.4.rst`): `make signoff SIGNOFF_FLAGS=--record`
+from a clean clone of commit `2c596d5`, with an empty build folder, and the
+runs named in that record in the same clone. Slack, power and IR figures that pass through the SRAM views rest on
 typical-only models and are estimates.
 
 | target | specification | measured |
 |---|---|---|
-| slice sign-off | `SIGNOFF PASS` | PASS, 29 checks, with `--release` |
-| top sign-off | `SIGNOFF PASS` | PASS, 30 checks, with `--release` |
-| clock, func, SS | 1.0 GHz, 5% OCV, 30 ps setup uncertainty | slice +67.8 ps, top +84.6 ps (on the slice's views) |
-| hold, FF | 10 ps uncertainty | slice +5.7 ps, top +1.4 ps |
+| slice sign-off | `SIGNOFF PASS` | PASS, 28 checks, with `--record` |
+| top sign-off | `SIGNOFF PASS` | PASS, 29 checks, with `--record` |
+| clock, func, SS | 1.0 GHz, 5% OCV, 30 ps setup uncertainty | slice +70.4 ps, top +94.5 ps (on the slice's views) |
+| hold, FF | 10 ps uncertainty | slice +3.6 ps, top +1.5 ps |
 | flat timing, top and four slices | met in both modes at SS and FF | met: func setup +67.7 ps at SS, hold +1.3 ps at FF; shift met |
-| slice ports against one budget set | every port of every instance inside it | all inside in both modes at SS and FF, worst setup margin 94.5 ps (`u_slice_0` `scan_in`, SS), worst hold side 13.7 ps (`u_slice_1` `fetch_data`, FF) |
+| slice ports against one budget set | every port of every instance inside it | all inside in both modes at SS and FF, worst setup margin 105.1 ps (`u_slice_0` `scan_in`, func, SS), worst hold side 3.1 ps (`u_slice_1` `fetch_data`, FF); `scan_en`, timed in shift, 156.6 ps inside its budget (`u_slice_0`, SS) |
 | budget revision | exactly one, after the first flat run | one, both sets and the reason in the slice port budgets |
-| sustained rate, 30% density, each tile decoded four times | at least 124 weights a cycle | 128 |
+| sustained rate, 30% density, each tile decoded four times | at least 124 weights a cycle | 128 with tiles of 12 to 40 vectors (`workload`), and 128 with tiles of 12, 8 and 4 vectors (`extract`) |
 | latency, descriptor to first strobe | at most 20 cycles | 16 |
-| clock across the levels | slices and their port registers within 30 ps of the shared mean | slices within 21.5 ps, port registers within 20.9 ps |
-| static IR drop, slice | 1.0% per rail | 0.48% VDD, 0.54% VSS |
-| static IR drop, top | 2.0% per rail | 1.33% VDD, 1.29% VSS, at the slices' supply pins |
-| IR drop of both levels | 3% per rail | 1.81% VDD, 1.82% VSS |
+| clock across the levels | slices and their port registers within 30 ps of the shared mean | missed: `u_slice_3` +41.9 ps at FF and +36.8 ps at SS, `u_slice_2` +36.4 ps at SS; port registers within 25.8 ps (open, see below) |
+| static IR drop, slice | 1.0% per rail | 0.41% VDD, 0.39% VSS |
+| static IR drop, top | 2.0% per rail | 1.34% VDD, 1.30% VSS, at the slices' supply pins |
+| IR drop of both levels | 3% per rail | 1.75% VDD, 1.68% VSS |
 | SLVT share | at most 28% at each level | 0% at both levels |
-| partition utilization | 52% at the floorplan, outline fixed at RTL freeze | 52.1% at the floorplan, 56.9% routed (at most 60%) |
+| partition utilization | 52% at the floorplan, outline fixed at RTL freeze | 52.2% at the floorplan, 57.5% routed (at most 60%) |
 | die | strip about 5:1 | 833.814 x 173.61 um (4.80:1), 144,758 um2 |
 | channels between slices | at most 12 um | 4.32 to 4.54 um, no rows |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% |
 | mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 |
-| cells | slice about 22,000, top about 14,000 of its own | slice 20,306, top 15,170 of its own after synthesis (sign-off's count), and 1,239 hold cells in the routed top |
-| power in the sustained run | no target | slice 43.2 mW, top with its slices 251.9 mW |
+| cells | slice about 22,000, top about 14,000 of its own | slice 20,343, top 15,411 of its own after synthesis (sign-off's count), and 1,027 hold cells in the routed top |
+| power in the sustained run | no target | slice 43.5 mW, top with its slices 253.9 mW |
 | hand-off timed alone | every level and the flat design match sign-off within 0.5 ps | both levels and the flat design at SS, TT and FF in both modes match to 0.000 ps, every port included |
-| release 1.3: top setup at SS | at least +60 ps in sign-off, +55 ps in flat timing | +84.6 ps and +67.7 ps (release 1.2: +25.4 and +24.8 ps) |
-| release 1.3: the top's registers on sign-off's parasitics | spread at most 60 ps at SS | 31.0 ps at SS and 22.8 ps at FF (51.7 and 25.3 ps) |
-| release 1.3: mean clock arrival at the top's registers, SS, ideal edge | no later than 481.8 ps | 428.2 ps |
-| release 1.3: hold cells in the routed top, three builds | at most 2,000 each, at most 1,200 at die inputs and 100 on leaf outputs | 1,239, 1,028 and 1,078; 1,077, 923 and 980 at die inputs; none on leaf outputs (release 1.2: 3,202, 3,694 and 3,042) |
-| release 1.3: clock network in the sustained run | at most 1.882 mW | 1.684 mW (release 1.2: 1.791 mW) |
-| release 1.3: top cell area and power | at most 1% over release 1.2's 4,428.6 um2 and 253.2 mW | 4,018.1 um2 and 251.9 mW |
-| release 1.2: slice hold at FF | at least +3 ps in both modes, in sign-off and on the hand-off files | +5.7 ps in both modes |
-| release 1.2: slice setup, cell area and power | setup at most 5 ps below 68.4 ps, area and power at most 1% over release 1.1 | +67.8 ps, 4,382.8 um2 (4,443.3), 43.16 mW (43.25) |
-| hold buffers in the routed top, release 1.1's target | at most 4,000 in the worst of three builds | 1,239, 1,028 and 1,078 |
-| top cell area, release 1.1's target | no worse than release 1.0's 5,161.8 um2 | 4,018.1 um2 |
+| release 1.3: top setup at SS | at least +60 ps in sign-off, +55 ps in flat timing | +94.5 ps and +86.7 ps (release 1.3: +84.6 and +67.7 ps) |
+| release 1.3: the top's registers on sign-off's parasitics | spread at most 60 ps at SS | 36.0 ps at SS and 36.1 ps at FF (release 1.3: 31.0 and 22.8 ps) |
+| release 1.3: mean clock arrival at the top's registers, SS, ideal edge | no later than 481.8 ps | missed: 484.9 ps (release 1.3: 428.2 ps; open, see below) |
+| release 1.3: hold cells in the routed top, three builds | at most 2,000 each, at most 1,200 at die inputs and 100 on leaf outputs | 1,027, 1,270 and 1,099; 890, 1,052 and 835 at die inputs; none on leaf outputs (release 1.3: 1,239, 1,028 and 1,078) |
+| release 1.3: clock network in the sustained run | at most 1.882 mW | 1.767 mW (release 1.3: 1.684 mW) |
+| release 1.3: top cell area and power | at most 1% over release 1.2's 4,428.6 um2 and 253.2 mW | 4,030.5 um2 and 253.9 mW |
+| release 1.2: slice hold at FF | at least +3 ps in both modes, in sign-off and on the hand-off files | +3.6 ps in both modes, in sign-off and on the hand-off files |
+| release 1.2: slice setup, cell area and power | setup at most 5 ps below 68.4 ps, area and power at most 1% over release 1.1 | +70.4 ps, 4,457.2 um2 (4,443.3), 43.47 mW (43.25) |
+| hold buffers in the routed top, release 1.1's target | at most 4,000 in the worst of three builds | 1,027, 1,270 and 1,099 |
+| top cell area, release 1.1's target | no worse than release 1.0's 5,161.8 um2 | 4,030.5 um2 |
 
 ## Releases
 
-Release 1.3 is commit `c1c7052`, where the release run was made, and it is
+Release 1.4 is commit `2c596d5`, where the record run was made, and it is
 the current release. The commits after it add the run's record and documents.
-The top was laid out again on release 1.2's slice, whose layout is byte-equal
-to release 1.2's, and on the same RTL, constraints, limits, budgets, outline
-and die.
+Both levels were laid out again from synthesis on release 1.3's flow,
+limits, budgets, outline and die (`runs/2026-12-27-release-1.4.rst`).
 
-- Every stage of the top estimates its wires with the kit's extraction rules
-  behind them, so that the estimates foretell the router's extraction. On the
-  layers' own values the global routes had read the top's tree some 60 ps
-  late at SS, and padded the slices' leaf outputs against a reference
-  register read too late. No build now pads a leaf output.
-- Hold repair may use the kit's delay cells, which give two to three times a
-  BUFx2's delay in one cell, and the global route stage repairs setup alone.
-  The routed top carries 1,239 hold cells in place of 3,202.
-- Setup is repaired to 60 ps before routing and 50 ps after it. Sign-off
-  reads +84.6 ps at SS, against +25.4 ps.
-- The tree aims at 50 ps at SS, and the bank clocks are tuned towards the
-  mean with a delay buffer or a higher feed. The registers spread over
-  31.0 ps at SS on sign-off's parasitics, against 51.7 ps, and their mean
-  from an ideal edge is 428.2 ps, against 481.8 ps, so the chip's tree
-  may reach the pin later than for release 1.2 (integration notes, Clock).
-- The budget views of the routing stages hold each slice input to its
-  minimum delay as well as its setup budget, and the slices' offsets at the
-  clock stage take the insertion delay at the pin's slew.
+- The top accepts a descriptor at its decision and keeps tile commands and
+  mask-table writes for each slice in the order in which they entered the
+  command path (interface specification, Command path and ordering), also
+  while a slice's command queue is full.
+- The slice leaves no empty cycle between tiles of two or more one-cycle
+  records: a tile command leaves for the aligner's slot, and the masks are
+  read in tile order once the tile's set is free. The sustained rate is
+  128 weights a cycle with tiles of 12, 8 and 4 vectors as well as 12 to 40.
+- The `shift` constraints leave `scan_en` free, so sign-off and flat timing
+  time its tree as data over the 5 ns shift period, and the slice port
+  `scan_en` is held to its 2640 ps shift budget.
+- The slice's setup repair aims 10 ps higher, and the top's flow buffers
+  again any input port whose buffer the setup repair took out.
 
 `make release-targets` measures the targets of releases 1.1, 1.2 and 1.3
-together, and every one is met.
+together. Every one is met but the mean clock arrival at the top's registers
+at SS from an ideal edge, 484.9 ps against 481.8 ps, which is open (see
+Closed and open).
 
-Release 1.2 is commit `2417541` (`runs/2026-12-26-release-1.2.rst`), release
+Release 1.3 is commit `c1c7052` (`runs/2026-12-26-release-1.3.rst`),
+release 1.2 is commit `2417541` (`runs/2026-12-26-release-1.2.rst`), release
 1.1 is commit `bff3015` (`runs/2026-12-26-release-1.1.rst`), release 1.0.1 is
 commit `4f13fec` (`runs/2026-12-26-release-1.0.1.rst`) and release 1.0 is
 commit `b3e7b96` (`runs/2026-12-25-release.rst`). Release 1.0.1 is release
@@ -102,25 +98,65 @@ Closed: the specification, the interface specification and the design review
 table; the protocol models; the reference model and the testbench, whose runs
 pass on the RTL and both levels' netlists; both levels through GDS with
 `SIGNOFF PASS`; flat timing across both levels with every slice port inside
-the one budget set; the one budget revision; the clock across the levels;
-utilization; the SLVT share; the scan shift of every chain through the
-routed netlists and the four-state reset check; the summed IR drop; RTL
+the one budget set, `scan_en` in shift mode included; the one budget
+revision; utilization; the SLVT share; the scan shift of every chain through
+the routed netlists and the four-state reset check; the summed IR drop; RTL
 freeze with the outline; the hand-off views of both levels on sign-off's
 parasitics, their comparison with the layouts at every corner and mode, the
 stand-alone hand-off constraints, the hand-off timed alone and the outline
-check; the targets of releases 1.1, 1.2 and 1.3.
+check; the targets of releases 1.1, 1.2 and 1.3 but the one below.
 
 Open, in `signoff/pending` with its figure:
 
+- The clock across the levels: the registers of `u_slice_3` sit +41.9 ps
+  after the top's mean at FF and +36.8 ps at SS, and those of `u_slice_2`
+  +36.4 ps at SS, against 30 ps (`make clock-levels`). The slice's own tree
+  reaches its registers 42 ps later than in release 1.3 (304.3 against
+  262.3 ps at SS from its clock pin), and the top's trim ahead of a slice can
+  only add delay. Every slice's port registers stay within 25.8 ps of the
+  top's mean, and flat timing meets every port budget.
+- Release 1.3's target for the mean clock arrival at the top's registers at
+  SS from an ideal edge: 484.9 ps against at most 481.8 ps (`make
+  release-targets`). It has the same cause: the top's tree must reach each
+  slice's clock pin earlier than its own registers by the slice's insertion
+  delay, which rose by 42 ps, so the top's registers are reached later
+  (428.2 ps in release 1.3), and the slices still end up late.
+- Both misses make `make signoff` end with an error. The cause is the
+  slice's clock tree, whose deeper insertion came with the new slice
+  netlist. It was found in the record run and no attempt at it has been
+  made yet.
 - One slice control mutant survives (a lost reset of the expansion stage's
   `prefix_valid`). It differs only under a reset of one cycle, below the
   specified minimum of four, so no legal test catches it. The bars are met.
 
 Weaknesses seen and left:
 
-- The top's hold at FF is +1.4 ps in sign-off (release 1.2: +8.6 ps). The
-  routed stage repairs hold to 5 ps on the router's own extraction, which
-  reads a few ps more than sign-off's on these paths.
+- The top's hold at FF is +1.5 ps in sign-off. The routed stage repairs
+  hold to 5 ps on the router's own extraction, which reads a few ps more
+  than sign-off's on these paths.
+- The slice keeps +3.6 ps of hold at FF against its release target of 3 ps
+  (release 1.3: +5.7 ps), and its sustained-run power of 43.47 mW lies
+  0.21 mW under its target of 1% over release 1.1.
+- A tile that leaves unused words after its last record can still cost a
+  cycle before the next tile's first record, because the aligner advances at
+  most two words at a tile end. With one padding word a tile, the boundaries
+  of tiles of 3 to 8 records showed 4 to 28 empty cycles over 48.
+- A mask-table write stays at the fill head until it has entered the command
+  queue of every slice that it names, so a readback or any other fill beat
+  behind it waits while one of those queues is full.
+- `scan_en` is timed only as data at the shift clock. A tester that changes
+  it within 5 ns of a capture edge, as an at-speed capture would, is outside
+  what sign-off checked (integration notes, Scan).
+- The testbench's reference model orders a mask-table write by its capture
+  on the fill port, not by its arrival at the fill head. That is exact only
+  while the fill port is idle before the write, so the ordering cases keep
+  it idle. The protocol models leave out the command path order.
+- The boundary check of the `extract` run counts only boundaries whose next
+  descriptor was accepted 16 cycles before the tile ended: 28 of 48 for
+  tiles of two records, against a floor of 16 that the testbench sets. The
+  latency run holds only its worst case to 20 edges, and the 15-edge case of
+  a two-cycle bitmask record of at most 27 nonzeros cannot occur at the
+  width of 27.
 - The slew aim of 50 ps rests on one build for each aim, and the builder's
   result moves with the aim and the placement. The build at density 0.72
   puts the registers' mean at 497.6 ps at SS on its own extraction, against
@@ -145,9 +181,19 @@ Weaknesses seen and left:
 
 The RTL was frozen at commit `5f09b90`, after the budget revision, with the
 slice outline that 52% utilization gave. Later RTL changes need a reason from
-a report, a review or a failing test. One was made: the slice's SRAM clock
-gates, from the slice's power report (`runs/2026-12-25-slice-sram-clock-gates.rst`),
-which took the slice from 58.2 mW to 43.2 mW. The outline stayed as frozen.
+a report, a review or a failing test. Three were made, and the outline
+stayed as frozen:
+
+- the slice's SRAM clock gates, from the slice's power report
+  (`runs/2026-12-25-slice-sram-clock-gates.rst`), which took the slice from
+  58.2 mW to 43.2 mW;
+- in release 1.4, the top's command path order, from the failing `tables`
+  run (design review R6-1): a descriptor is accepted at its decision and
+  waits for room afterwards, and tile commands and mask-table writes keep the
+  order in which they entered the command path;
+- in release 1.4, the slice's tile boundary, from the failing `extract` run
+  (design review R6-2): a tile command leaves for the aligner's slot, and
+  masks are read in tile order once the tile's set is free.
 
 ## Test command
 
@@ -170,6 +216,8 @@ the four-state reset check, the release targets and the summed IR drop, each
 with the bad case that must make it fail where CI does not run it already. It then draws the
 routed slice and top and each rail's drop map, and fails if any check fails.
 `SIGNOFF_FLAGS=--record` adds both sign-off runs to `runs/signoff.csv`.
+`SIGNOFF_JOBS` sets the sign-off runs' job count; the layout keeps
+`THREADS` (6), on which its results depend.
 `SIGNOFF_FLAGS=--release` holds them to the release bars, which compare the
 figures with that record, so record in a run of its own first.
 
