@@ -18,8 +18,9 @@ The picture is the routed top of release 1.4, drawn without its supply mesh.
 Every figure below comes from the release 1.4 record run
 (`runs/2026-12-27-release-1.4.rst`): `make signoff SIGNOFF_FLAGS=--record`
 from a clean clone of commit `2c596d5`, with an empty build folder, and the
-runs named in that record in the same clone. Slack, power and IR figures that pass through the SRAM views rest on
-typical-only models and are estimates.
+runs named in that record in the same clone. Slack, power and IR figures
+that pass through the SRAM views rest on typical-only models and are
+estimates.
 
 | target | specification | measured |
 |---|---|---|
@@ -27,7 +28,7 @@ typical-only models and are estimates.
 | top sign-off | `SIGNOFF PASS` | PASS, 29 checks, with `--record` |
 | clock, func, SS | 1.0 GHz, 5% OCV, 30 ps setup uncertainty | slice +70.4 ps, top +94.5 ps (on the slice's views) |
 | hold, FF | 10 ps uncertainty | slice +3.6 ps, top +1.5 ps |
-| flat timing, top and four slices | met in both modes at SS and FF | met: func setup +67.7 ps at SS, hold +1.3 ps at FF; shift met |
+| flat timing, top and four slices | met in both modes at SS and FF | met: func setup +86.7 ps at SS, hold +1.5 ps at FF; shift met, `scan_en` tree included |
 | slice ports against one budget set | every port of every instance inside it | all inside in both modes at SS and FF, worst setup margin 105.1 ps (`u_slice_0` `scan_in`, func, SS), worst hold side 3.1 ps (`u_slice_1` `fetch_data`, FF); `scan_en`, timed in shift, 156.6 ps inside its budget (`u_slice_0`, SS) |
 | budget revision | exactly one, after the first flat run | one, both sets and the reason in the slice port budgets |
 | sustained rate, 30% density, each tile decoded four times | at least 124 weights a cycle | 128 with tiles of 12 to 40 vectors (`workload`), and 128 with tiles of 12, 8 and 4 vectors (`extract`) |
@@ -158,21 +159,22 @@ Weaknesses seen and left:
   a two-cycle bitmask record of at most 27 nonzeros cannot occur at the
   width of 27.
 - The slew aim of 50 ps rests on one build for each aim, and the builder's
-  result moves with the aim and the placement. The build at density 0.72
-  puts the registers' mean at 497.6 ps at SS on its own extraction, against
-  464.5 ps for the release build by the same measure (design review R5-3).
+  result moves with the aim and the placement. In release 1.3 the build at
+  density 0.72 put the registers' mean at 497.6 ps at SS on its own
+  extraction, against 464.5 ps for the release build (design review R5-3).
+  The release 1.4 builds were not measured so.
 - The estimates foretell extraction only through a layout hook that OpenROAD
   lacks, and no check compares a stage's estimates with extraction (design
   review R5-4).
-- The delay cells overshoot the hold margin by about one cell: a typical fill
-  port bit holds by 29 ps at FF with two cells (design review R5-5).
+- The delay cells overshoot the hold margin by about one cell: in release
+  1.3 a typical fill port bit held by 29 ps at FF with two cells (design
+  review R5-5).
 - The largest part of a die input's hold requirement is the 5% derate on the
   reference register's clock and the capture register's clock, some 29 ps at
   FF. Clocking the input registers early by plan was tried and not kept.
-- The slices stand up to 21.5 ps after the top's mean at FF, since the
-  trim in front of a slice can only add delay.
-- The builder's tree moves between placements. The three builds estimate
-  1.73, 1.86 and 1.84 mW (design review R4-1).
+- The builder's tree moves between placements. Release 1.3's three builds
+  estimated 1.73, 1.86 and 1.84 mW of clock network (design review R4-1);
+  the release 1.4 builds were not measured so.
 - The timing views' margin for the missing arcs is measured at zero input
   slew and added across each whole table. Shift mode is compared on the
   views written in functional mode with `scan_en` left free.
