@@ -48,3 +48,22 @@ proc read_estimated_constraints {parasitics} {
   release_scan_enable scan_en 5
   report_reference
 }
+
+# Tighten the input ports' hold by a guard while hold is repaired
+# With several corners loaded, the constraints count port delays from one register, the one nearest
+# the registers' mean arrival over all of them. Sign-off times each corner alone, and at FF its register
+# can be a few picoseconds earlier than the session's, which leaves an input port's hold that much
+# tighter at sign-off than in the repair. The guard is taken off again when the constraints are read.
+proc guard_input_hold {guard} {
+  if {![info exists ::outside] || [llength $::outside] != 4} {
+    error "the constraints named no reference register"
+  }
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "scan_en"} {
+      lappend inputs $port
+    }
+  }
+  set_input_delay {*}$::outside -min [expr {-$guard}] $inputs
+  puts "Input hold guard of $guard ps on [llength $inputs] ports"
+}

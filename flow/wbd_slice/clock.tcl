@@ -11,10 +11,16 @@ release_scan_enable scan_en 5
 # The platform's clock value of 51 ohm/um would overstate the insertion delay, as M5 has 19.
 set_wire_rc -clock -layer M5
 
-# Build the tree with bounded skew
+# Build the tree with bounded skew, and sink clusters of up to 40 registers
 # Unbounded, the tree builder spends skew on data paths, and the port registers must stay near the mean arrival.
+# At the builder's own cluster size the tree had 332 leaf buffers and an extra branching level between
+# the root and the clock gates, and reached the registers 42 ps later than on release 1.3's netlist. The
+# top's tree must reach the slice's clock pin early by that insertion delay. Clusters of up to 40 take
+# the tree back to one branching level above the gates' leaf buffers, with the same slew at the registers.
 set flow(clock_skew) 30
-build_clock_tree $flow(clock_skew) {} -buf_list $flow(clock_buffers) -root_buf [lindex $flow(clock_buffers) end]
+set flow(clock_cluster) 40
+build_clock_tree $flow(clock_skew) {} -buf_list $flow(clock_buffers) -root_buf [lindex $flow(clock_buffers) end] \
+  -sink_clustering_size $flow(clock_cluster)
 set_propagated_clock [all_clocks]
 
 # Bring the SRAM clocks near the registers' mean arrival

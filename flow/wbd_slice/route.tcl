@@ -28,18 +28,22 @@ if {$step eq "global"} {
   }
 
   # Repair setup and hold on the global routes, then route the changed nets again
-  # Setup aims at 40 ps for the reason given at the clock stage.
+  # Setup aims at 40 ps for the reason given at the clock stage. Input ports' hold is repaired 6 ps
+  # past the margin: at FF sign-off counts their delays from a register about 5 ps earlier than this
+  # session's, and a scan input missed hold by 0.8 ps at sign-off with 8 ps here.
+  set flow(input_hold_guard) 6
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 40
+  guard_input_hold $flow(input_hold_guard)
   repair_hold 8
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
   check_placement -verbose
 
-  # Report functional timing with the scan enable held at 0, as sign-off times it
+  # Report functional timing with the scan enable held at 0, as sign-off times it, without the guard
+  read_estimated_constraints global_routing
   set_case_analysis 0 [get_ports scan_en]
-  estimate_parasitics -global_routing
   stage_report global_route {
     report_reference
     report_design_area
