@@ -56,16 +56,19 @@ set bank_clocks [detach_macro_clocks clk fakeram7_256x256]
 # sign-off's 50 ps of the mean arrival, so it is bounded to 30 ps. The slew aim is explained below.
 set flow(clock_buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set flow(clock_skew) 30
-set flow(clock_slew) 50
+set flow(clock_slew) 55
 
 # Build one tree from the clock pin at the north edge centre, with bounded skew and a slew aim
 # The slices stay on the net as sinks. Their timing views carry the slice's own insertion delay as the
 # clock pin's clock tree path, so the builder reaches each slice pin early by about that delay.
 # With the libraries' slew aim the builder drew 403 to 427 cells in 11 to 13 levels on three
 # placements of this floorplan, and 2.0 to 2.15 mW in the sustained run. An aim at SS trades the
-# tree's latency against its power. On wire estimates that foretell extraction, aims of 60, 55, 50, 45
-# and 40 ps put the registers' mean at 507, 471, 453, 492 and 442 ps at SS, for 1.73, 1.74, 1.71,
-# 1.88 and 1.91 mW, so the tree aims at 50 ps.
+# tree's latency against its power, and the latency moves by tens of picoseconds between placements.
+# On this placement, with wire estimates that foretell extraction, aims of 45, 50, 55 and 60 ps put
+# the registers' mean at 482.8, 481.2, 472.6 and 464.9 ps at SS, with the registers' clock slewing at
+# up to 44.1, 47.6, 45.3 and 58.6 ps. The mean must stay at 481.8 ps or less after extraction, which
+# reads about 4.5 ps later than these estimates, and 60 ps leaves little of sign-off's 60 ps limit on
+# the registers' clock slew, so the tree aims at 55 ps.
 build_clock_tree $flow(clock_skew) $flow(clock_slew) -buf_list $flow(clock_buffers) -root_buf [lindex $flow(clock_buffers) end] \
   -apply_ndr half
 set_propagated_clock [all_clocks]
