@@ -82,3 +82,16 @@ date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-27,flat,final,2c596d5,86.7,0,1.5,,,,release 1.4 record run; sign-off's parasitics; worst slice port setup margin 105.1 ps; hold side 3.1 ps; scan_en timed in shift (156.6 ps)
 2026-12-27,wbd_slice,signoff,2c596d5,70.4,0,3.6,,0,4457,release 1.4 record run (clean clone); SIGNOFF PASS 28
 2026-12-27,wbd,signoff,2c596d5,94.5,0,1.5,,0,4031,release 1.4 record run (clean clone); SIGNOFF PASS 29; port skew 28.6 ps SS; IR 1.34% VDD 1.30% VSS; 253.9 mW; clock network 1.767 mW; clock-levels and the 1.3 mean arrival target missed
+2026-12-27,wbd_slice,signoff-timing,3718403+clusters40,78.0,0,-0.8,,,,slice tree in clusters of 40 before the input hold guard (development build); signoff --only timing; hold misses at scan_in[3] at FF; insertion 282.5 ps SS
+2026-12-27,wbd_slice,signoff-timing,78ebe2e,64.1,0,4.2,,,,slice tree in clusters of 40 with the input hold guard of 6 ps (development build); signoff --only timing; 4461 um2 and 43.31 mW by signoff --only placement,power
+2026-12-27,wbd,signoff-timing,78ebe2e,96.2,0,2.6,,,,top on the slice of 78ebe2e (development build); signoff --only timing; clock-levels met; top mean at SS from an ideal edge 485.7 ps (view)
+2026-12-27,wbd_slice,signoff-timing,78ebe2e+icg4,47.2,0,5.0,,,,trial (not kept): every slice clock gate ICGx4 before the tree; insertion 288.3 ps SS at the clock stage; setup misses the release target at scan_in[7] (five hold buffers)
+2026-12-27,wbd_slice,signoff-timing,78ebe2e+icg4,70.0,0,0.6,,,,trial (not kept): ICGx4 gates and hold repaired at global route only; hold misses the release target at g_port[1].data[200] to tree_data[192]/SI
+2026-12-27,wbd_slice,signoff-timing,78ebe2e+icg4,51.7,0,4.9,,,,trial (not kept): ICGx4 gates and only the input ports' hold left to global route; setup misses the release target at scan_in[7]
+2026-12-27,wbd_slice,signoff,78ebe2e,64.1,0,4.2,,0,4461,record attempt of 78ebe2e (clean clone); SIGNOFF PASS 28; stopped after the top's run
+2026-12-27,wbd,signoff,78ebe2e,,,,,,,record attempt of 78ebe2e (clean clone); clocks failed: port skew 51.5 ps at u_fill.back_valid at SS (at most 50); stopped before the project checks
+2026-12-27,wbd_slice,final,f04b31d,40.9,0,4.7,,0,7002,release 1.4.1 record run; extracted by the layout tool; area is cells taps and macros as the flow reports it
+2026-12-27,wbd,final,f04b31d,75.4,0,5.0,,0,66012,release 1.4.1 record run; extracted by the layout tool; 1156 hold cells (none on leaf outputs); clock stage mean at SS 472.6 ps (slew aim 55)
+2026-12-27,flat,final,f04b31d,76.9,0,1.1,,,,release 1.4.1 record run; sign-off's parasitics; worst slice port setup margin 92.7 ps; hold side 6.8 ps; scan_en in shift 113.4 ps
+2026-12-27,wbd_slice,signoff,f04b31d,64.1,0,4.2,,0,4461,release 1.4.1 record run (clean clone); SIGNOFF PASS 28; insertion 282.5 ps SS; IR 0.51% VDD 0.61% VSS; 43.31 mW
+2026-12-27,wbd,signoff,f04b31d,105.4,0,1.1,,0,3960,release 1.4.1 record run (clean clone); SIGNOFF PASS 29; port skew 38.0 ps SS; IR 1.33% VDD 1.29% VSS; 253.1 mW; clock network 1.689 mW; clock-levels met; the 1.3 mean arrival target missed at 487.6 ps

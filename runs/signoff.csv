@@ -7,18 +7,18 @@ wbd,bench_weights_per_cycle,128
 wbd,bench_weights_per_cycle_12_vectors,128
 wbd,bench_weights_per_cycle_4_vectors,128
 wbd,bench_weights_per_cycle_8_vectors,128
-wbd,cell_area_um2,4030.51
+wbd,cell_area_um2,3960.22
 wbd,core_area_um2,143858
 wbd,die_area_um2,144758
 wbd,excepted_endpoints,0
 wbd,exceptions,1
-wbd,hold_slack_ns,0.001537
+wbd,hold_slack_ns,0.001082
 wbd,period_ns,1
-wbd,power_mw,253.927
-wbd,setup_slack_ns,0.094483
+wbd,power_mw,253.078
+wbd,setup_slack_ns,0.105364
 wbd,synth_cells,15411
 wbd,timed_endpoints,37789
-wbd,wire_length_um,519360
+wbd,wire_length_um,514014
 wbd_slice,bench_cycles,3255
 wbd_slice,bench_latency_cycles,16
 wbd_slice,bench_steady_end_ns,2944
@@ -27,15 +27,15 @@ wbd_slice,bench_weights_per_cycle,128
 wbd_slice,bench_weights_per_cycle_12_vectors,128
 wbd_slice,bench_weights_per_cycle_4_vectors,128
 wbd_slice,bench_weights_per_cycle_8_vectors,128
-wbd_slice,cell_area_um2,4457.18
+wbd_slice,cell_area_um2,4461.17
 wbd_slice,core_area_um2,12092.5
 wbd_slice,die_area_um2,12662.4
 wbd_slice,excepted_endpoints,0
 wbd_slice,exceptions,1
-wbd_slice,hold_slack_ns,0.003608
+wbd_slice,hold_slack_ns,0.004238
 wbd_slice,period_ns,1
-wbd_slice,power_mw,43.466
-wbd_slice,setup_slack_ns,0.070443
+wbd_slice,power_mw,43.3118
+wbd_slice,setup_slack_ns,0.064126
 wbd_slice,synth_cells,20343
 wbd_slice,timed_endpoints,36390
-wbd_slice,wire_length_um,225698
+wbd_slice,wire_length_um,225552

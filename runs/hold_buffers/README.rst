@@ -5,13 +5,22 @@ Generated files. Each ``*_STAGE.txt`` is the output of ``make hold-buffers-top
 HOLD_STAGE=STAGE`` (``scripts/hold_buffers.tcl``) on one build of the top at
 six threads, with the tool's own lines left out.
 
-Release 1.4 (run record *Release 1.4: command path order, tile boundaries
-and the scan enable timed*):
+Release 1.4.1 (run record *Release 1.4.1: the slice's clock tree and the
+top's clock latency*):
 
-* ``base``: the release 1.4 layout, from the record run of commit ``8a9053d``.
+* ``base``: the release 1.4.1 layout, from the record run of commit
+  ``f04b31d``.
 * ``density_0.68`` and ``density_0.72``: the same commit with the one line
   ``set flow(density)`` of ``flow/wbd/setup.tcl`` set to 0.68 and to 0.72, built
-  in a work tree of their own on the same synthesis and slice.
+  in a work tree of their own on the record run's synthesis and slice.
+
+Release 1.4 (run record *Release 1.4: command path order, tile boundaries
+and the scan enable timed*), with the prefix ``release_1.4_``:
+
+* ``release_1.4_base``: the release 1.4 layout, built from commit
+  ``8a9053d``.
+* ``release_1.4_density_0.68`` and ``release_1.4_density_0.72``: commit
+  ``86d18ed`` with the density set as above.
 
 Release 1.3 (run record *Release 1.3: the top's clock tree, setup margin and
 hold buffers*), with the prefix ``release_1.3_``:
