@@ -251,7 +251,11 @@ Hold
 
 Every minimum delay is 0 ps, as at the die's ports. The slice therefore repairs
 hold against an input that changes right at the mean arrival, which also covers
-the fastest top register at FF.
+the fastest top register at FF. Its global route repairs the inputs' hold 6 ps
+past the margin, because sign-off at FF counts the delays from the register
+nearest that corner's mean, a few picoseconds earlier than the register that
+the layout's sessions, with SS and FF loaded together, count from (design
+review R6-5).
 
 Drivers and loads
 -----------------

@@ -495,7 +495,7 @@ are the Murphi models that ``make model`` runs.
        records, a mix of one-record tiles, a table write behind short tiles,
        and the sustained rate with 12, 8 and 4-vector tiles)
      - closed: no empty cycle at any counted boundary, 128.00 weights a
-       cycle at each tile length (release 1.4 record run). A tile with unused words after its last
+       cycle at each tile length (release 1.4 and 1.4.1 record runs). A tile with unused words after its last
        record can still cost a cycle at its end (interface specification,
        Records).
    * - R6-3
@@ -509,9 +509,41 @@ are the Murphi models that ``make model`` runs.
        the tester to change it only at the shift rate.
      - sign-off's ``shift`` timing at both levels, and the flat per-instance
        port report in ``shift``
-     - closed: in the release 1.4 record run both levels' sign-off time
+     - closed: in the release 1.4.1 record run both levels' sign-off time
        ``shift`` with ``scan_en`` free, and flat timing puts the slice pin
-       ``scan_en`` 156.6 ps inside its budget at SS and 388.0 ps at FF
+       ``scan_en`` at least 113.4 ps inside its budget at SS and 353.1 ps at
+       FF on every instance
+   * - R6-4
+     - The release 1.4 slice netlist's clock tree reached its registers
+       304.3 ps after its clock pin at SS, against 262.3 ps in release 1.3,
+       with the same clock gates: the builder drew one more branching level
+       between the root and the gates' leaf buffers. The top's tree reaches
+       each slice pin early by that delay, and ``u_slice_3`` sat 41.9 ps
+       after the top's mean at FF.
+     - medium
+     - The slice's tree is built in sink clusters of up to 40, which takes
+       out the extra level (insertion 282.5 ps at SS, 155.3 ps at FF). The
+       top's tree aims at a 55 ps slew.
+     - ``make clock-levels`` at SS and FF in both modes, ``make
+       release-targets``
+     - open: the slices lie within 16.6 ps of the top's mean at SS and
+       24.9 ps at FF (release 1.4.1 record run), but the top's registers'
+       mean at SS from an ideal edge is 487.6 ps against 481.8 ps; the
+       slice's clock gates at four-fold drive were tried and not kept
+   * - R6-5
+     - Sign-off times each corner alone and counts port delays from the
+       register nearest that corner's mean arrival; the layout loads SS and
+       FF together and takes the register nearest the mean over both. On
+       the slice of release 1.4.1 sign-off's register at FF came 4.8 ps
+       earlier, and ``scan_in[3]`` missed hold by 0.8 ps at FF in sign-off
+       while the layout's repair had held it to 8 ps.
+     - medium
+     - The slice's global route repairs the input ports' hold with their
+       minimum delays 6 ps lower, and reads the constraints again after.
+     - the slice's sign-off hold at FF, and ``make release-targets``
+       (at least 3 ps)
+     - closed: +4.2 ps in both modes (release 1.4.1 record run); the top
+       and the output ports keep no such guard
 
 The review also checked these and found them sound: the throughput at 30%
 density, 64 credits against a loop of about 12 cycles, the store address

@@ -311,15 +311,18 @@ tree. Its sinks are the top's 4,753 scan flip-flops, the clock gates in front
 of them and the clock pins of the four slices. The tree is built from
 ``BUFx4``, ``BUFx8`` and ``BUFx12f`` cells with a ``BUFx12f`` root, its skew
 is bounded to 30 ps, and the upper half of its levels is routed with a
-non-default rule. The builder aims the slew at register clock pins at 50 ps at
+non-default rule. The builder aims the slew at register clock pins at 55 ps at
 SS. With the libraries' own aim it drew 403 to 427 cells in 11 to 13 levels on
 three placements of this floorplan, and the clock network took 2.0 to
 2.15 mW in the sustained run, over release 1.0's 1.88 mW. An aim trades the
 tree's depth, and with it the registers' mean arrival, against its power.
-At the clock stage of the release 1.3 build, aims of 60, 55, 50, 45 and 40 ps
-put the mean at 507, 471, 453, 492 and 442 ps at SS for 1.73, 1.74, 1.71,
-1.88 and 1.91 mW in the estimate, so the tree aims at 50 ps (release 1.2
-aimed at 60 ps).
+The result moves by tens of picoseconds with the aim and the placement. At
+the clock stage of the release 1.4.1 build, aims of 45, 50, 55 and 60 ps put
+the mean at 482.8, 481.2, 472.6 and 464.9 ps at SS, the registers' clock
+slewing at up to 44.1, 47.6, 45.3 and 58.6 ps, so the tree aims at 55 ps;
+its timing view then read 487.6 ps on sign-off's parasitics, against release
+1.3's target of 481.8 ps, which stays open. Releases 1.3 and 1.4 aimed at 50 ps, and
+release 1.2 at 60 ps.
 
 Every stage of the top estimates its wires with the kit's extraction rules
 behind the estimates, so that they foretell the router's extraction. On the
@@ -361,7 +364,7 @@ that path from the slice's latest clock sink, its SRAMs included, which at SS
 lies about 100 ps past the mean of the slice's registers. The clock stage
 therefore hands the builder copies of the slice's views in which both clock
 tree path tables are shifted to start at the mean insertion delay that the
-slice's views record, 262.3 ps at SS and 143.2 ps at FF in the release build. The data arcs of the
+slice's views record, 282.5 ps at SS and 155.3 ps at FF in the release 1.4.1 build. The data arcs of the
 copies are unchanged.
 
 After the tree is built, each slice pin can take a few ``BUFx4`` cells in
@@ -459,7 +462,10 @@ fixed in their views.
 
 Release 1.3 carries 1,239: 1,077 on input ports, 112 between
 registers, 50 on scan links and none on leaf outputs. Builds at 0.68
-and 0.72 carry 1,028 and 1,078. The estimates foretell extraction, the hold
+and 0.72 carry 1,028 and 1,078. Release 1.4.1 carries 1,156: 929 on input
+ports, 180 between registers, 47 on scan links and none on leaf outputs;
+its builds at 0.68 and 0.72 carry 1,214 and 967, the first with 88 on
+``u_slice_3``'s leaf outputs. The estimates foretell extraction, the hold
 repairs may use the kit's delay cells, and the global route stage repairs
 setup alone (run record *Release 1.3*). The input ports' requirement is
 broken into its parts in that record. Its largest part is the 5% derate on

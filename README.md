@@ -10,14 +10,14 @@ top level `wbd` with four placements of one hardened partition `wbd_slice`
 
 ![routed top level: the store in the north band, the four slices in one row along the south edge](runs/wbd.png)
 
-The picture is the routed top of release 1.4, drawn without its supply mesh.
+The picture is the routed top of release 1.4.1, drawn without its supply mesh.
 `runs/wbd_slice.png` shows the routed slice partition.
 
 ## Results
 
-Every figure below comes from the release 1.4 record run
-(`runs/2026-12-27-release-1.4.rst`): `make signoff SIGNOFF_FLAGS=--record`
-from a clean clone of commit `2c596d5`, with an empty build folder, and the
+Every figure below comes from the release 1.4.1 record run
+(`runs/2026-12-27-release-1.4.1.rst`): `make signoff SIGNOFF_FLAGS=--record`
+from a clean clone of commit `f04b31d`, with an empty build folder, and the
 runs named in that record in the same clone. Slack, power and IR figures
 that pass through the SRAM views rest on typical-only models and are
 estimates.
@@ -26,62 +26,65 @@ estimates.
 |---|---|---|
 | slice sign-off | `SIGNOFF PASS` | PASS, 28 checks, with `--record` |
 | top sign-off | `SIGNOFF PASS` | PASS, 29 checks, with `--record` |
-| clock, func, SS | 1.0 GHz, 5% OCV, 30 ps setup uncertainty | slice +70.4 ps, top +94.5 ps (on the slice's views) |
-| hold, FF | 10 ps uncertainty | slice +3.6 ps, top +1.5 ps |
-| flat timing, top and four slices | met in both modes at SS and FF | met: func setup +86.7 ps at SS, hold +1.5 ps at FF; shift met, `scan_en` tree included |
-| slice ports against one budget set | every port of every instance inside it | all inside in both modes at SS and FF, worst setup margin 105.1 ps (`u_slice_0` `scan_in`, func, SS), worst hold side 3.1 ps (`u_slice_1` `fetch_data`, FF); `scan_en`, timed in shift, 156.6 ps inside its budget (`u_slice_0`, SS) |
+| clock, func, SS | 1.0 GHz, 5% OCV, 30 ps setup uncertainty | slice +64.1 ps, top +105.4 ps (on the slice's views) |
+| hold, FF | 10 ps uncertainty | slice +4.2 ps, top +1.1 ps |
+| flat timing, top and four slices | met in both modes at SS and FF | met: func setup +76.9 ps at SS, hold +1.1 ps at FF; shift met, `scan_en` tree included |
+| slice ports against one budget set | every port of every instance inside it | all inside in both modes at SS and FF, worst setup margin 92.7 ps (`u_slice_0` `scan_in`, func, SS), worst hold side 6.8 ps (`u_slice_2` `fetch_data`, FF); `scan_en`, timed in shift, 113.4 ps inside its budget (`u_slice_3`, SS) |
 | budget revision | exactly one, after the first flat run | one, both sets and the reason in the slice port budgets |
 | sustained rate, 30% density, each tile decoded four times | at least 124 weights a cycle | 128 with tiles of 12 to 40 vectors (`workload`), and 128 with tiles of 12, 8 and 4 vectors (`extract`) |
 | latency, descriptor to first strobe | at most 20 cycles | 16 |
-| clock across the levels | slices and their port registers within 30 ps of the shared mean | missed: `u_slice_3` +41.9 ps at FF and +36.8 ps at SS, `u_slice_2` +36.4 ps at SS; port registers within 25.8 ps (open, see below) |
-| static IR drop, slice | 1.0% per rail | 0.41% VDD, 0.39% VSS |
-| static IR drop, top | 2.0% per rail | 1.34% VDD, 1.30% VSS, at the slices' supply pins |
-| IR drop of both levels | 3% per rail | 1.75% VDD, 1.68% VSS |
+| clock across the levels | slices and their port registers within 30 ps of the shared mean | met: slices +7.8 to +16.6 ps at SS and +10.9 to +24.9 ps at FF, port registers within 16.9 ps |
+| static IR drop, slice | 1.0% per rail | 0.51% VDD, 0.61% VSS |
+| static IR drop, top | 2.0% per rail | 1.33% VDD, 1.29% VSS, at the slices' supply pins |
+| IR drop of both levels | 3% per rail | 1.85% VDD, 1.90% VSS |
 | SLVT share | at most 28% at each level | 0% at both levels |
 | partition utilization | 52% at the floorplan, outline fixed at RTL freeze | 52.2% at the floorplan, 57.5% routed (at most 60%) |
 | die | strip about 5:1 | 833.814 x 173.61 um (4.80:1), 144,758 um2 |
 | channels between slices | at most 12 um | 4.32 to 4.54 um, no rows |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% |
 | mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 |
-| cells | slice about 22,000, top about 14,000 of its own | slice 20,343, top 15,411 of its own after synthesis (sign-off's count), and 1,027 hold cells in the routed top |
-| power in the sustained run | no target | slice 43.5 mW, top with its slices 253.9 mW |
+| cells | slice about 22,000, top about 14,000 of its own | slice 20,343, top 15,411 of its own after synthesis (sign-off's count), and 1,156 hold cells in the routed top |
+| power in the sustained run | no target | slice 43.3 mW, top with its slices 253.1 mW |
 | hand-off timed alone | every level and the flat design match sign-off within 0.5 ps | both levels and the flat design at SS, TT and FF in both modes match to 0.000 ps, every port included |
-| release 1.3: top setup at SS | at least +60 ps in sign-off, +55 ps in flat timing | +94.5 ps and +86.7 ps (release 1.3: +84.6 and +67.7 ps) |
-| release 1.3: the top's registers on sign-off's parasitics | spread at most 60 ps at SS | 36.0 ps at SS and 36.1 ps at FF (release 1.3: 31.0 and 22.8 ps) |
-| release 1.3: mean clock arrival at the top's registers, SS, ideal edge | no later than 481.8 ps | missed: 484.9 ps (release 1.3: 428.2 ps; open, see below) |
-| release 1.3: hold cells in the routed top, three builds | at most 2,000 each, at most 1,200 at die inputs and 100 on leaf outputs | 1,027, 1,270 and 1,099; 890, 1,052 and 835 at die inputs; none on leaf outputs (release 1.3: 1,239, 1,028 and 1,078) |
-| release 1.3: clock network in the sustained run | at most 1.882 mW | 1.767 mW (release 1.3: 1.684 mW) |
-| release 1.3: top cell area and power | at most 1% over release 1.2's 4,428.6 um2 and 253.2 mW | 4,030.5 um2 and 253.9 mW |
-| release 1.2: slice hold at FF | at least +3 ps in both modes, in sign-off and on the hand-off files | +3.6 ps in both modes, in sign-off and on the hand-off files |
-| release 1.2: slice setup, cell area and power | setup at most 5 ps below 68.4 ps, area and power at most 1% over release 1.1 | +70.4 ps, 4,457.2 um2 (4,443.3), 43.47 mW (43.25) |
-| hold buffers in the routed top, release 1.1's target | at most 4,000 in the worst of three builds | 1,027, 1,270 and 1,099 |
-| top cell area, release 1.1's target | no worse than release 1.0's 5,161.8 um2 | 4,030.5 um2 |
+| release 1.3: top setup at SS | at least +60 ps in sign-off, +55 ps in flat timing | +105.4 ps and +76.9 ps (release 1.3: +84.6 and +67.7 ps) |
+| release 1.3: the top's registers on sign-off's parasitics | spread at most 60 ps at SS | 49.3 ps at SS and 23.7 ps at FF (release 1.3: 31.0 and 22.8 ps) |
+| release 1.3: mean clock arrival at the top's registers, SS, ideal edge | no later than 481.8 ps | missed: 487.6 ps (release 1.3: 428.2 ps; open, see below) |
+| release 1.3: hold cells in the routed top, three builds | at most 2,000 each, at most 1,200 at die inputs and 100 on leaf outputs | 1,156, 1,214 and 967; 929, 1,023 and 905 at die inputs; 0, 88 and 0 on leaf outputs (release 1.3: 1,239, 1,028 and 1,078) |
+| release 1.3: clock network in the sustained run | at most 1.882 mW | 1.689 mW (release 1.3: 1.684 mW) |
+| release 1.3: top cell area and power | at most 1% over release 1.2's 4,428.6 um2 and 253.2 mW | 3,960.2 um2 and 253.1 mW |
+| release 1.2: slice hold at FF | at least +3 ps in both modes, in sign-off and on the hand-off files | +4.2 ps in both modes, in sign-off and on the hand-off files |
+| release 1.2: slice setup, cell area and power | setup at most 5 ps below 68.4 ps, area and power at most 1% over release 1.1 | +64.1 ps, 4,461.2 um2 (4,443.3), 43.31 mW (43.25) |
+| hold buffers in the routed top, release 1.1's target | at most 4,000 in the worst of three builds | 1,156, 1,214 and 967 |
+| top cell area, release 1.1's target | no worse than release 1.0's 5,161.8 um2 | 3,960.2 um2 |
 
 ## Releases
 
-Release 1.4 is commit `2c596d5`, where the record run was made, and it is
+Release 1.4.1 is commit `f04b31d`, where the record run was made, and it is
 the current release. The commits after it add the run's record and documents.
-Both levels were laid out again from synthesis on release 1.3's flow,
-limits, budgets, outline and die (`runs/2026-12-27-release-1.4.rst`).
+It keeps release 1.4's RTL, limits, budgets, outline and die, and lays both
+levels out again with three flow changes (`runs/2026-12-27-release-1.4.1.rst`):
 
-- The top accepts a descriptor at its decision and keeps tile commands and
-  mask-table writes for each slice in the order in which they entered the
-  command path (interface specification, Command path and ordering), also
-  while a slice's command queue is full.
-- The slice leaves no empty cycle between tiles of two or more one-cycle
-  records: a tile command leaves for the aligner's slot, and the masks are
-  read in tile order once the tile's set is free. The sustained rate is
-  128 weights a cycle with tiles of 12, 8 and 4 vectors as well as 12 to 40.
-- The `shift` constraints leave `scan_en` free, so sign-off and flat timing
-  time its tree as data over the 5 ns shift period, and the slice port
-  `scan_en` is held to its 2640 ps shift budget.
-- The slice's setup repair aims 10 ps higher, and the top's flow buffers
-  again any input port whose buffer the setup repair took out.
+- The slice's clock tree is built in sink clusters of up to 40. The builder
+  had drawn one more branching level above the clock gates for release 1.4's
+  netlist; the slice's insertion delay falls from 304.3 to 282.5 ps at SS,
+  and every slice now lies within 30 ps of the top's mean.
+- The slice's global route repairs the input ports' hold 6 ps past its
+  margin, since sign-off counts their delays at FF from a register a few
+  picoseconds earlier than the layout's two-corner sessions do.
+- The top's clock tree aims at a 55 ps slew.
 
 `make release-targets` measures the targets of releases 1.1, 1.2 and 1.3
 together. Every one is met but the mean clock arrival at the top's registers
-at SS from an ideal edge, 484.9 ps against 481.8 ps, which is open (see
+at SS from an ideal edge, 487.6 ps against 481.8 ps, which is open (see
 Closed and open).
+
+Release 1.4 is commit `2c596d5` (`runs/2026-12-27-release-1.4.rst`): the
+top keeps tile commands and mask-table writes in the order in which they
+entered the command path, also while a slice's command queue is full; the
+slice leaves no empty cycle between tiles of two or more one-cycle records,
+so the sustained rate is 128 weights a cycle with tiles of 12, 8 and 4
+vectors as well as 12 to 40; and the `shift` constraints leave `scan_en`
+free, so sign-off and flat timing time its tree over the 5 ns shift period.
 
 Release 1.3 is commit `c1c7052` (`runs/2026-12-26-release-1.3.rst`),
 release 1.2 is commit `2417541` (`runs/2026-12-26-release-1.2.rst`), release
@@ -100,7 +103,7 @@ table; the protocol models; the reference model and the testbench, whose runs
 pass on the RTL and both levels' netlists; both levels through GDS with
 `SIGNOFF PASS`; flat timing across both levels with every slice port inside
 the one budget set, `scan_en` in shift mode included; the one budget
-revision; utilization; the SLVT share; the scan shift of every chain through
+revision; the clock across the levels; utilization; the SLVT share; the scan shift of every chain through
 the routed netlists and the four-state reset check; the summed IR drop; RTL
 freeze with the outline; the hand-off views of both levels on sign-off's
 parasitics, their comparison with the layouts at every corner and mode, the
@@ -109,35 +112,36 @@ check; the targets of releases 1.1, 1.2 and 1.3 but the one below.
 
 Open, in `signoff/pending` with its figure:
 
-- The clock across the levels: the registers of `u_slice_3` sit +41.9 ps
-  after the top's mean at FF and +36.8 ps at SS, and those of `u_slice_2`
-  +36.4 ps at SS, against 30 ps (`make clock-levels`). The slice's own tree
-  reaches its registers 42 ps later than in release 1.3 (304.3 against
-  262.3 ps at SS from its clock pin), and the top's trim ahead of a slice can
-  only add delay. Every slice's port registers stay within 25.8 ps of the
-  top's mean, and flat timing meets every port budget.
 - Release 1.3's target for the mean clock arrival at the top's registers at
-  SS from an ideal edge: 484.9 ps against at most 481.8 ps (`make
-  release-targets`). It has the same cause: the top's tree must reach each
-  slice's clock pin earlier than its own registers by the slice's insertion
-  delay, which rose by 42 ps, so the top's registers are reached later
-  (428.2 ps in release 1.3), and the slices still end up late.
-- Both misses make `make signoff` end with an error. The cause is the
-  slice's clock tree, whose deeper insertion came with the new slice
-  netlist. It was found in the record run and no attempt at it has been
-  made yet.
+  SS from an ideal edge: 487.6 ps against at most 481.8 ps (`make
+  release-targets`; release 1.3 read 428.2 ps, release 1.4 484.9 ps). Three
+  attempts missed it. The slice's tree in clusters of 40 cut the slice's
+  insertion delay by 21.8 ps at SS but left the mean at 485.7 ps in a
+  development build whose top then failed sign-off's port skew (51.5 ps
+  against 50); the slice's clock gates at four-fold drive cut its insertion
+  further but cost its scan inputs' setup (47.2 ps against 63.4) or its hold
+  (0.6 ps against 3); the top's tree aimed at a 55 ps slew gave 487.6 ps,
+  though the clock stage had estimated 472.6 ps. The top's tree is balanced
+  to the slices, whose clock pins it reaches 190 to 200 ps after the die's
+  clock pin, and the builder's result moves by tens of picoseconds between
+  placements. This miss makes `make signoff` end with an error.
 - One slice control mutant survives (a lost reset of the expansion stage's
   `prefix_valid`). It differs only under a reset of one cycle, below the
   specified minimum of four, so no legal test catches it. The bars are met.
 
 Weaknesses seen and left:
 
-- The top's hold at FF is +1.5 ps in sign-off. The routed stage repairs
+- The top's hold at FF is +1.1 ps in sign-off. The routed stage repairs
   hold to 5 ps on the router's own extraction, which reads a few ps more
   than sign-off's on these paths.
-- The slice keeps +3.6 ps of hold at FF against its release target of 3 ps
-  (release 1.3: +5.7 ps), and its sustained-run power of 43.47 mW lies
-  0.21 mW under its target of 1% over release 1.1.
+- The slice keeps +4.2 ps of hold at FF against its release target of 3 ps
+  and +64.1 ps of setup against 63.4 ps: both bind at the scan inputs, whose
+  paths lie between the 680 ps setup budget and the hold repair. Its
+  sustained-run power of 43.31 mW lies 0.37 mW under its target of 1% over
+  release 1.1.
+- The slice's input ports are repaired for hold 6 ps past the margin to
+  cover sign-off's choice of reference register at FF; output ports and the
+  top have no such guard.
 - A tile that leaves unused words after its last record can still cost a
   cycle before the next tile's first record, because the aligner advances at
   most two words at a tile end. With one padding word a tile, the boundaries
@@ -158,11 +162,17 @@ Weaknesses seen and left:
   latency run holds only its worst case to 20 edges, and the 15-edge case of
   a two-cycle bitmask record of at most 27 nonzeros cannot occur at the
   width of 27.
-- The slew aim of 50 ps rests on one build for each aim, and the builder's
-  result moves with the aim and the placement. In release 1.3 the build at
-  density 0.72 put the registers' mean at 497.6 ps at SS on its own
-  extraction, against 464.5 ps for the release build (design review R5-3).
-  The release 1.4 builds were not measured so.
+- The slew aim of 55 ps rests on one placement's clock stage estimates, and
+  the builder's result moves with the aim and the placement: the release
+  build's estimate of 472.6 ps became 487.6 ps in its timing view. In
+  release 1.3 the build at density 0.72 put the registers' mean at 497.6 ps
+  at SS on its own extraction, against 464.5 ps for the release build
+  (design review R5-3). The release 1.4.1 density builds were not measured
+  so.
+- The slice's tree builder moves by tens of picoseconds with its cluster
+  size (288 to 351 ps at the clock stage in the trials of the run record), so
+  the cluster size of 40 is where the extra branching level went away on
+  this placement, not a setting shown to hold on others.
 - The estimates foretell extraction only through a layout hook that OpenROAD
   lacks, and no check compares a stage's estimates with extraction (design
   review R5-4).
@@ -174,7 +184,7 @@ Weaknesses seen and left:
   FF. Clocking the input registers early by plan was tried and not kept.
 - The builder's tree moves between placements. Release 1.3's three builds
   estimated 1.73, 1.86 and 1.84 mW of clock network (design review R4-1);
-  the release 1.4 builds were not measured so.
+  the release 1.4.1 builds were not measured so.
 - The timing views' margin for the missing arcs is measured at zero input
   slew and added across each whole table. Shift mode is compared on the
   views written in functional mode with `scan_en` left free.
@@ -229,8 +239,9 @@ at each corner) into `build/handoff/` with a file list. It then checks that
 the hand-off constraints give the project's slack at every port, that the
 hand-off folder timed alone, each level and the flat design, matches
 sign-off within 0.5 ps, and that no LEF or GDS shape lies outside its level's
-outline. Its timing sessions are independent, and `make -j2 handoff` took
-16 minutes in the record run's clone against 36 for `make handoff`. `make compare-views`
+outline. Its timing sessions are independent: `make -j2 handoff` took 21
+minutes in the release 1.4.1 record run's clone, and `make handoff` took 36
+in an earlier release's. `make compare-views`
 checks every view of both levels at SS, TT and FF in both modes against its
 own routed timing. Each of these checks has a `test-` target that shows it
 failing on a bad input. The integration notes list every file. The handover
