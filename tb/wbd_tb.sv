@@ -502,6 +502,32 @@ module wbd_tb;
     return tile;
   endfunction
 
+  // Pack the tile just built with `unused` whole words after its records, which no decoded record reads
+  // Half of such tiles carry random bytes there and half carry more records past `vectors`.
+  function automatic tile_t prepare_unused_tile(int start, int unused);
+    tile_t tile;
+    int records;
+    int cycles;
+    int used_words;
+    records = build_records;
+    cycles = build_cycles;
+    used_words = (build_bytes.size() + 31) / 32;
+    if (unused > 0 && chance(50)) begin
+      while (build_bytes.size() < 32 * (used_words + unused))
+        encode_vector(vector_with_count(random_range(0, 8)), BITMASK);
+      tile = prepare_tile(start, 0);
+      tile.length = used_words + unused;
+      build_words = build_words[0:used_words + unused - 1];
+    end else begin
+      tile = prepare_tile(start, unused);
+      for (int index = used_words; index < used_words + unused; index++)
+        build_words[index] = {8{random32()}};
+    end
+    tile.vectors = records;
+    tile.cycles = cycles;
+    return tile;
+  endfunction
+
   // Send words first to first + count - 1 of the tile just packed
   function automatic void push_tile_words(tile_t tile, int first, int count, bit publish_last);
     for (int index = first; index < first + count; index++)
@@ -1124,8 +1150,10 @@ module wbd_tb;
   endfunction
 
   // Sustained decode: 30% density, every tile decoded by all four slices, the other half refilled throughout
+  // Each tile may be followed by `unused` whole words that no decoded record reads.
   task automatic sustain(string name, int shortest, int longest, int tiles_per_round, int rounds,
-                         output longint window_start, output longint window_end, output real weights_per_cycle);
+                         output longint window_start, output longint window_end, output real weights_per_cycle,
+                         input int unused = 0);
     tile_t tiles [$];
     int address;
     int half;
@@ -1146,9 +1174,16 @@ module wbd_tb;
       tiles.delete();
       for (int index = 0; index < tiles_per_round; index++) begin
         build_random_tile(random_range(shortest, longest), 30);
-        tiles.push_back(place_tile(address, index == tiles_per_round - 1));
+        if (unused == 0) begin
+          tiles.push_back(place_tile(address, index == tiles_per_round - 1));
+        end else begin
+          tiles.push_back(prepare_unused_tile(address, unused));
+          push_tile(tiles[index], index == tiles_per_round - 1);
+        end
         address += int'(tiles[index].length);
       end
+      if (address > (half + 1) * HALF_WORDS)
+        fail($sformatf("bench: %s rounds do not fit their half", name));
       first_id.push_back(id);
       foreach (tiles[index]) begin
         send_desc(tile_desc(tiles[index], 4'hF, random_below(8), index == tiles_per_round - 1));
@@ -1455,8 +1490,7 @@ module wbd_tb;
 
   // Tile boundaries: a long tile, then twelve tiles of `records` one-cycle records, sent back to back
   // A boundary counts once the next descriptor was captured 16 or more cycles before the tile's last vector, which
-  // covers the 14 edges of latency, and then it must have no empty cycle. A one-word tile is padded to two words
-  // and no tile further, because a word that lies past the window when its tile ends takes a cycle to drop.
+  // covers the 14 edges of latency, and then it must have no empty cycle. A one-word tile is padded to two words.
   task automatic check_boundaries(int records, int half);
     tile_t tiles [$];
     int address;
@@ -1508,6 +1542,67 @@ module wbd_tb;
       fail($sformatf("bench: only %0d of 48 boundaries had their next descriptor 16 cycles ahead", counted));
     $display("[%0d] short tiles: %0d one-cycle records a tile, %0d empty cycles over %0d boundaries", cycle,
              records, empty, counted);
+  endtask
+
+  // Tile boundaries after unused words: twelve tiles of `records` one-cycle records, each followed by `unused`
+  // whole words that no decoded record reads, one descriptor a tile for all four slices on layers 0 and 1 in turn
+  // Boundaries count as in check_boundaries, and none may have an empty cycle.
+  task automatic check_unused_words(int records, int unused, int half);
+    tile_t tiles [$];
+    int address;
+    int first_id;
+    int counted;
+    int empty;
+    int worst;
+    int gap;
+    int ending;
+    int starting;
+
+    address = half * HALF_WORDS;
+    for (int index = 0; index < 12; index++) begin
+      start_tile();
+      repeat (records) encode_vector(vector_with_count(random_range(0, 8)), BITMASK);
+      tiles.push_back(prepare_unused_tile(address, unused));
+      if (int'(tiles[index].length) >= records)
+        fail($sformatf("bench: a tile of %0d records and %0d unused words has %0d words", records, unused,
+                       tiles[index].length));
+      push_tile(tiles[index], index == 11);
+      address += int'(tiles[index].length);
+    end
+    if (address > (half + 1) * HALF_WORDS)
+      fail("bench: unused-word tiles do not fit their half");
+    send_readback(REG_ID, CHECK_EXACT);
+    wait_idle();
+
+    first_id = next_desc_id();
+    foreach (tiles[index])
+      send_desc(tile_desc(tiles[index], 4'hF, index % 2, index == 11));
+    wait_idle();
+
+    counted = 0;
+    empty = 0;
+    worst = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int index = 0; index < 11; index++) begin
+        ending = (first_id + index) * 4 + slice;
+        starting = (first_id + index + 1) * 4 + slice;
+        if (last_strobe[ending] - desc_capture_cycle[first_id + index + 1] < 16)
+          continue;
+        counted++;
+        gap = int'(first_strobe[starting] - last_strobe[ending]) - 1;
+        empty += gap;
+        if (gap > worst)
+          worst = gap;
+      end
+    end
+    if (empty != 0)
+      fail($sformatf("unused words: tiles of %0d records and %0d unused words leave %0d empty cycles over %0d boundaries, %0d at the worst",
+                     records, unused, empty, counted, worst));
+    if (counted < 16)
+      fail($sformatf("bench: only %0d of 44 boundaries after unused words had their next descriptor 16 cycles ahead",
+                     counted));
+    $display("[%0d] unused words: %0d records and %0d unused words a tile, %0d empty cycles over %0d boundaries",
+             cycle, records, unused, empty, counted);
   endtask
 
   // Tiles of one to three records, some of two cycles, each on another layer than the tile before
@@ -1585,6 +1680,9 @@ module wbd_tb;
   task automatic run_short_tiles();
     int records [5] = '{2, 3, 4, 6, 8};
     int lengths [3] = '{12, 8, 4};
+    int unused_cases [6][2] = '{'{4, 1}, '{8, 2}, '{12, 3}, '{24, 4}, '{48, 8}, '{64, 16}};
+    int unused_vectors [2][3] = '{'{33, 36, 2}, '{24, 27, 3}};
+    real unused_lowest;
     longint window_start;
     longint window_end;
     real weights_per_cycle;
@@ -1599,6 +1697,10 @@ module wbd_tb;
     for (int trial = 0; trial < 4; trial++)
       check_write_behind(trial % 2, 1 + trial % 2);
 
+    for (int trial = 0; trial < 2; trial++)
+      foreach (unused_cases[index])
+        check_unused_words(unused_cases[index][0], unused_cases[index][1], (trial + index) % 2);
+
     lowest = 128.0;
     foreach (lengths[index]) begin
       sustain($sformatf("short tiles of %0d vectors", lengths[index]), lengths[index], lengths[index],
@@ -1611,6 +1713,22 @@ module wbd_tb;
         lowest = weights_per_cycle;
     end
     $display("FIGURE weights_per_cycle %0.2f", lowest);
+
+    // Sustained rate with unused words: tiles of about 16 words and then 2 unused, of about 12 and then 3
+    unused_lowest = 128.0;
+    foreach (unused_vectors[index]) begin
+      sustain($sformatf("tiles of %0d to %0d vectors and %0d unused words", unused_vectors[index][0],
+                        unused_vectors[index][1], unused_vectors[index][2]),
+              unused_vectors[index][0], unused_vectors[index][1], 8, 6, window_start, window_end, weights_per_cycle,
+              unused_vectors[index][2]);
+      if (weights_per_cycle < 124.0)
+        fail($sformatf("unused words: tiles of %0d to %0d vectors with %0d unused words give %0.2f weights a cycle, below 124",
+                       unused_vectors[index][0], unused_vectors[index][1], unused_vectors[index][2],
+                       weights_per_cycle));
+      if (weights_per_cycle < unused_lowest)
+        unused_lowest = weights_per_cycle;
+    end
+    $display("FIGURE weights_per_cycle_unused_words %0.2f", unused_lowest);
   endtask
 
   // Reset: minimum length in mid-traffic, accesses as soon as the readies allow, random start state

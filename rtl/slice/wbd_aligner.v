@@ -13,6 +13,10 @@ module wbd_aligner #(
   output     [1:0]   slot_busy,
 
   output             word_take,
+  output             word_skip,
+  output     [6:0]   skip_words,
+  input      [6:0]   stored_words,
+  input              word_waiting,
   input              word_issue,
   input              word_read,
   input              word_valid,
@@ -46,14 +50,20 @@ module wbd_aligner #(
   end
 
   // Input side: tag every word that leaves the FIFO stage
+  // A skip (below) drops the rest of the window's tile in the FIFO, and the word issued in the same cycle is the
+  // next tile's first.
   reg        in_set;
   reg        in_active;
   reg  [9:0] in_left;
   reg        issue_last_held;
+  wire       trim;
+  wire       skip;
 
-  wire [9:0] start_words = in_set ? words_1 : words_0;
-  wire       in_known    = in_active | in_pending[in_set];
-  wire       issue_last  = in_active ? (in_left == 10'd1) : (start_words == 10'd1);
+  wire       set_now     = in_set ^ skip;
+  wire       active_now  = in_active && !skip;
+  wire [9:0] start_words = set_now ? words_1 : words_0;
+  wire       in_known    = active_now | in_pending[set_now];
+  wire       issue_last  = active_now ? (in_left == 10'd1) : (start_words == 10'd1);
   wire       word_last   = word_read ? issue_last_held : issue_last;
 
   always @(posedge clk) begin
@@ -61,14 +71,17 @@ module wbd_aligner #(
       in_set    <= 1'b0;
       in_active <= 1'b0;
     end else if (word_issue) begin
-      in_set    <= in_set ^ issue_last;
+      in_set    <= set_now ^ issue_last;
       in_active <= !issue_last;
+    end else if (skip) begin
+      in_set    <= set_now;
+      in_active <= 1'b0;
     end
   end
 
   always @(posedge clk) begin
     if (word_issue) begin
-      in_left         <= (in_active ? in_left : start_words) - 10'd1;
+      in_left         <= (active_now ? in_left : start_words) - 10'd1;
       issue_last_held <= issue_last;
     end
   end
@@ -77,8 +90,8 @@ module wbd_aligner #(
     if (!rst_n) begin
       in_pending <= 2'b00;
     end else begin
-      if (word_issue && !in_active)
-        in_pending[in_set] <= 1'b0;
+      if (word_issue && !active_now)
+        in_pending[set_now] <= 1'b0;
       if (tile_load)
         in_pending[tile_load_set] <= 1'b1;
     end
@@ -104,7 +117,10 @@ module wbd_aligner #(
   wire [3:0] slot_load = {4{word_valid}} & (4'b0001 << fill_slot);
   wire [3:0] slot_clk;
 
-  assign word_take = in_known && (word_count + {2'b00, word_read} <= 3'd3);
+  wire [2:0] count_read = word_count + {2'b00, word_read};
+
+  // A trim keeps at most three words, so the word issued with it has a slot in the next cycle
+  assign word_take = in_known && (trim || (count_read <= 3'd3));
 
   genvar slot;
   generate
@@ -120,22 +136,28 @@ module wbd_aligner #(
 
   always @(posedge slot_clk[0]) begin
     slot_0 <= word_data;
-    last_0 <= word_last;
   end
 
   always @(posedge slot_clk[1]) begin
     slot_1 <= word_data;
-    last_1 <= word_last;
   end
 
   always @(posedge slot_clk[2]) begin
     slot_2 <= word_data;
-    last_2 <= word_last;
   end
 
   always @(posedge slot_clk[3]) begin
     slot_3 <= word_data;
-    last_3 <= word_last;
+  end
+
+  // Mark each slot's word as its tile's last, as tagged or where a trim ends the tile
+  wire [3:0] trim_mark;
+
+  always @(posedge clk) begin
+    last_0 <= (slot_load[0] ? word_last : last_0) | trim_mark[0];
+    last_1 <= (slot_load[1] ? word_last : last_1) | trim_mark[1];
+    last_2 <= (slot_load[2] ? word_last : last_2) | trim_mark[2];
+    last_3 <= (slot_load[3] ? word_last : last_3) | trim_mark[3];
   end
 
   wire [1023:0] ring    = {slot_3, slot_2, slot_1, slot_0};
@@ -228,41 +250,89 @@ module wbd_aligner #(
   wire record_last = issue && (last_vector || record_error);
   wire tile_done   = (issue && last_vector) || gone_report || error_end;
 
-  // Skip to the word after the tile's last word
-  wire       jump_first  = first_valid && first_last;
-  wire       jump_second = second_valid && second_last;
-  wire [1:0] jump_advance = jump_first ? 2'd1 : second_valid ? 2'd2 : {1'b0, first_valid};
-  wire       jump_drop    = !jump_first && !jump_second;
+  // Trim the tile at its end
+  // No record is longer than 33 bytes, so with k vectors left and the head at byte b the tile's records end by
+  // byte b + 33k - 1 from the head word: in the word after the head for k = 1, and for k = 2 in the one after
+  // that, or in the fourth word of the ring when b is 31. Once the ring holds those words, it keeps them and drops
+  // the tile's later words, and the next tile's first word is issued in the same cycle. Only registers decide a
+  // trim. With four words kept, the record at the head must leave in the same cycle: at byte 31 it advances the
+  // head by a word at least, and it leaves for certain when the window is ready and holds a second word.
+  // - A skip: the input side is still on the window's tile, so no word of the ring ends a tile. The FIFO holds the
+  //   tile's unissued words and drops them.
+  // - The ring's newest word is the last of the window's tile and lies past the words kept, and no word of the next
+  //   tile has been issued or can pass the FIFO's macros in this cycle.
+  wire       late_head  = (head_byte == 5'd31);
+  wire [1:0] trim_bound = (vectors_left != 16'd2) ? 2'd1 : late_head ? 2'd3 : 2'd2;
+  wire       trim_near  = (vectors_left == 16'd1) || ((vectors_left == 16'd2) && (!late_head || (ready && second_valid)));
+  wire [3:0] held_last  = {(word_count >= 3'd4) && slot_last[head_word + 2'd3],
+                           (word_count >= 3'd3) && slot_last[head_word + 2'd2],
+                           second_valid && second_last,
+                           first_valid && first_last};
+  wire [3:0] read_last  = held_last | ({3'b000, word_read && issue_last_held} << word_count[1:0]);
+  wire [2:0] newest     = count_read - 3'd1;
+  wire       trim_state = window_active && !dropping && !error_end && !tile_gone && trim_near
+                       && (count_read > {1'b0, trim_bound});
+
+  assign skip = trim_state && in_active && (in_set == window_set) && (read_last == 4'b0000)
+              && (in_left[9:7] == 3'd0) && (stored_words >= in_left[6:0]);
+  assign trim = skip || (trim_state && (read_last == (4'b0001 << newest[1:0])) && (newest[1:0] != trim_bound)
+                       && !word_waiting);
+
+  assign word_skip  = skip;
+  assign skip_words = in_left[6:0];
+  assign trim_mark  = trim ? (4'b0001 << (head_word + trim_bound)) : 4'b0000;
+
+  // Skip to the word after the tile's last word, all held words if none of them is the last
+  wire [2:0] count_in   = word_count + {2'b00, word_valid};
+  wire [2:0] count_kept = trim ? ({1'b0, trim_bound} + 3'd1) : count_in;
+  wire [2:0] jump_held  = trim ? count_kept : word_count;
+  wire [3:0] jump_valid = {jump_held >= 3'd4, jump_held >= 3'd3, jump_held >= 3'd2, jump_held >= 3'd1};
+  wire [3:0] end_mark   = held_last | (trim ? (4'b0001 << trim_bound) : 4'b0000);
+  wire [3:0] end_seen   = end_mark & jump_valid;
+
+  wire [2:0] jump_advance = end_seen[0] ? 3'd1
+                          : end_seen[1] ? 3'd2
+                          : end_seen[2] ? 3'd3
+                          : end_seen[3] ? 3'd4
+                          : jump_held;
+  wire       jump_drop    = (end_seen == 4'b0000);
 
   wire passes_last = ((advance != 2'd0) && first_last) || ((advance == 2'd2) && second_last);
 
-  wire [1:0] step = issue ? (last_vector ? jump_advance : advance)
+  wire [2:0] step = issue ? (last_vector ? jump_advance : {1'b0, advance})
                   : jump ? jump_advance
-                  : 2'd0;
+                  : 3'd0;
 
   // Advance the pointer
   reg  [1:0] head_word_next;
   reg  [2:0] word_count_next;
 
-  wire [1:0] word_plus_1  = head_word + 2'd1;
-  wire [1:0] word_plus_2  = head_word + 2'd2;
-  wire [2:0] count_in     = word_count + {2'b00, word_valid};
-  wire [2:0] count_less_1 = count_in - 3'd1;
-  wire [2:0] count_less_2 = count_in - 3'd2;
+  wire [2:0] count_less_1 = count_kept - 3'd1;
+  wire [2:0] count_less_2 = count_kept - 3'd2;
+  wire [2:0] count_less_3 = count_kept - 3'd3;
+  wire [2:0] count_less_4 = count_kept - 3'd4;
 
   always @(*) begin
     case (step)
-      2'd1: begin
-        head_word_next  = word_plus_1;
+      3'd1: begin
+        head_word_next  = head_word + 2'd1;
         word_count_next = count_less_1;
       end
-      2'd2: begin
-        head_word_next  = word_plus_2;
+      3'd2: begin
+        head_word_next  = head_word + 2'd2;
         word_count_next = count_less_2;
+      end
+      3'd3: begin
+        head_word_next  = head_word + 2'd3;
+        word_count_next = count_less_3;
+      end
+      3'd4: begin
+        head_word_next  = head_word;
+        word_count_next = count_less_4;
       end
       default: begin
         head_word_next  = head_word;
-        word_count_next = count_in;
+        word_count_next = count_kept;
       end
     endcase
   end

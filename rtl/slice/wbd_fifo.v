@@ -8,6 +8,10 @@ module wbd_fifo (
   input  [255:0] fetch_data,
 
   input          word_take,
+  input          word_skip,
+  input  [6:0]   skip_words,
+  output [6:0]   stored_words,
+  output         word_waiting,
   output         word_issue,
   output         word_read,
   output         word_valid,
@@ -38,18 +42,27 @@ module wbd_fifo (
   reg          read_valid;
   wire [255:0] read_data;
 
-  wire [6:0] stored_more = stored + 7'd1;
-  wire [6:0] stored_less = stored - 7'd1;
+  // Skip a tile's unused words at its end
+  // The aligner skips only words that are stored, so the pop below reads the word after them.
+  wire [6:0] skipped      = word_skip ? skip_words : 7'd0;
+  wire [6:0] stored_left  = stored - skipped;
+  wire [5:0] pop_address  = read_address + skipped[5:0];
 
   wire empty  = (stored == 7'd0);
-  wire bypass = in_valid && empty && !read_valid && word_take;
-  wire pop    = !empty && word_take;
+  wire bypass = word_waiting && word_take;
+  wire pop    = (stored_left != 7'd0) && word_take;
   wire push   = in_valid && !bypass;
 
-  assign word_issue = bypass || pop;
-  assign word_read  = read_valid;
-  assign word_valid = read_valid || bypass;
-  assign word_data  = read_valid ? read_data : in_data;
+  assign word_issue   = bypass || pop;
+  assign word_read    = read_valid;
+  assign word_valid   = read_valid || bypass;
+  assign word_data    = read_valid ? read_data : in_data;
+  assign stored_words = stored;
+  assign word_waiting = in_valid && empty && !read_valid;
+
+  // Return one credit a cycle, those of skipped words as soon as the issued ones allow
+  reg  [6:0] credits_owed;
+  wire [7:0] credits_due = {1'b0, credits_owed} + {1'b0, skipped} + {7'd0, word_issue};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -58,17 +71,15 @@ module wbd_fifo (
       stored        <= 7'd0;
       read_valid    <= 1'b0;
       credit_return <= 1'b0;
+      credits_owed  <= 7'd0;
     end else begin
       if (push)
         write_address <= write_address + 6'd1;
-      if (pop)
-        read_address <= read_address + 6'd1;
-      if (push && !pop)
-        stored <= stored_more;
-      else if (pop && !push)
-        stored <= stored_less;
+      read_address  <= pop_address + {5'd0, pop};
+      stored        <= stored_left + {6'd0, push} - {6'd0, pop};
       read_valid    <= pop;
-      credit_return <= word_issue;
+      credit_return <= (credits_due != 8'd0);
+      credits_owed  <= (credits_due != 8'd0) ? credits_due[6:0] - 7'd1 : 7'd0;
     end
   end
 
@@ -151,7 +162,7 @@ module wbd_fifo (
     .wmask_in ({64{1'b1}}),
     .rclk     (read_clk_0),
     .ren_in   (pop),
-    .raddr_in (read_address),
+    .raddr_in (pop_address),
     .rdata_out(read_data[63:0])
   );
 
@@ -163,7 +174,7 @@ module wbd_fifo (
     .wmask_in ({64{1'b1}}),
     .rclk     (read_clk_1),
     .ren_in   (pop),
-    .raddr_in (read_address),
+    .raddr_in (pop_address),
     .rdata_out(read_data[127:64])
   );
 
@@ -175,7 +186,7 @@ module wbd_fifo (
     .wmask_in ({64{1'b1}}),
     .rclk     (read_clk_2),
     .ren_in   (pop),
-    .raddr_in (read_address),
+    .raddr_in (pop_address),
     .rdata_out(read_data[191:128])
   );
 
@@ -187,7 +198,7 @@ module wbd_fifo (
     .wmask_in ({64{1'b1}}),
     .rclk     (read_clk_3),
     .ren_in   (pop),
-    .raddr_in (read_address),
+    .raddr_in (pop_address),
     .rdata_out(read_data[255:192])
   );
 

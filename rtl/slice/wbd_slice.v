@@ -51,6 +51,10 @@ module wbd_slice #(
 
   // Fetched words
   wire         word_take;
+  wire         word_skip;
+  wire [6:0]   skip_words;
+  wire [6:0]   stored_words;
+  wire         word_waiting;
   wire         word_issue;
   wire         word_read;
   wire         word_valid;
@@ -63,6 +67,10 @@ module wbd_slice #(
     .fetch_valid  (fetch_valid),
     .fetch_data   (fetch_data),
     .word_take    (word_take),
+    .word_skip    (word_skip),
+    .skip_words   (skip_words),
+    .stored_words (stored_words),
+    .word_waiting (word_waiting),
     .word_issue   (word_issue),
     .word_read    (word_read),
     .word_valid   (word_valid),
@@ -137,6 +145,10 @@ module wbd_slice #(
     .tile_vectors (tile_vectors),
     .slot_busy    (slot_busy),
     .word_take    (word_take),
+    .word_skip    (word_skip),
+    .skip_words   (skip_words),
+    .stored_words (stored_words),
+    .word_waiting (word_waiting),
     .word_issue   (word_issue),
     .word_read    (word_read),
     .word_valid   (word_valid),
