@@ -67,3 +67,72 @@ proc guard_input_hold {guard} {
   set_input_delay {*}$::outside -min [expr {-$guard}] $inputs
   puts "Input hold guard of $guard ps on [llength $inputs] ports"
 }
+
+# Take out delay cells that the hold repair put on an input port's path beyond its need
+# The repair's delay cells add 12 to 17 ps each at FF, and it reaches its margin in whole cells, partly on the
+# placement's estimates at the clock stage, so a port can end a cell past the margin. On a port whose setup
+# slack lies under the aim, each delay cell of the port's hold path that drives one pin is tried, the largest
+# delay first: it is taken out, and put back where it stood if the port's hold falls under the floor or its
+# setup gains under 2 ps, as where the cell also carried a long wire; a cell put back is named kept_ and not
+# tried again.
+proc port_slack {port kind} {
+  set ends [find_timing_paths -from $port -path_delay $kind]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+proc trim_input_hold {floor setup_aim} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set removed {}
+  set restored 0
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] eq "scan_en"} continue
+    set setup [port_slack $port max]
+    if {$setup eq "" || $setup >= $setup_aim} continue
+    set tried {}
+    while 1 {
+      set early [lindex [find_timing_paths -from $port -path_delay min] 0]
+      set hold [get_property $early slack]
+      set candidates {}
+      set input_arrival ""
+      foreach point [get_property $early points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[get_property $pin is_port]} continue
+        set cell [get_property $pin instance]
+        set name [get_full_name $cell]
+        if {![string match hold* $name] || ![string match BUF* [get_property $cell ref_name]] || $name in $tried} continue
+        if {[get_property $pin direction] eq "input"} {
+          set input_arrival $arrival
+          continue
+        }
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        if {$input_arrival eq "" || [llength $loads] != 1} continue
+        set delay [expr {$arrival - $input_arrival}]
+        if {$hold - $delay >= $floor} {
+          lappend candidates [list $name $delay [get_full_name [lindex $loads 0]] [get_property $cell ref_name]]
+        }
+      }
+      if {[llength $candidates] == 0} break
+      lassign [lindex [lsort -real -decreasing -index 1 $candidates] 0] name delay load master
+      lappend tried $name
+      lassign [[$block findInst $name] getLocation] x y
+      remove_buffers [list $name]
+      set new_hold [port_slack $port min]
+      set new_setup [port_slack $port max]
+      if {$new_hold >= $floor && $new_setup >= $setup + 2} {
+        lappend removed $name
+        set setup $new_setup
+        continue
+      }
+      insert_buffer -buffer_cell $master -load_pins [get_pins $load] -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name kept_${name} -net_name kept_${name}
+      incr restored
+    }
+  }
+  puts "Input hold trim: [llength $removed] delay cells taken out ($removed), $restored put back"
+  return [llength $removed]
+}

@@ -28,15 +28,28 @@ if {$step eq "global"} {
   }
 
   # Repair setup and hold on the global routes, then route the changed nets again
-  # Setup aims at 40 ps for the reason given at the clock stage. Input ports' hold is repaired 6 ps
-  # past the margin: at FF sign-off counts their delays from a register about 5 ps earlier than this
-  # session's, and a scan input missed hold by 0.8 ps at sign-off with 8 ps here.
+  # Setup aims at 40 ps for the reason given at the clock stage. Hold aims at 10 ps: the detailed
+  # route took up to 4.2 ps from the global routes' hold, and sign-off 1 ps more (2.85 ps at FF
+  # between two registers of the delivery tree with 8 ps here). Input ports' hold is repaired 6 ps past
+  # the margin: at FF sign-off counts their delays from a register about 5 ps earlier than this
+  # session's, and a scan input missed hold by 0.8 ps at sign-off with 8 ps here. The scan inputs'
+  # setup lies between their 680 ps budget and that repair, and one of them kept 26 ps of hold at FF
+  # with four delay cells and 45.5 ps of setup at sign-off: on ports with under 75 ps of setup, delay
+  # cells are taken out where 6 ps past the guard remain. Setup is repaired once more after hold, keeping
+  # every buffer, since the hold repair had left a scan input's weak input buffer on a long wire at 11 ps
+  # of setup here.
+  set flow(route_hold_margin) 10
   set flow(input_hold_guard) 6
+  set flow(input_hold_floor) 6
+  set flow(input_setup_aim) 75
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 40
   guard_input_hold $flow(input_hold_guard)
-  repair_hold 8
+  repair_hold $flow(route_hold_margin)
+  trim_input_hold $flow(input_hold_floor) $flow(input_setup_aim)
+  repair_timing -setup -setup_margin 40 -skip_buffer_removal
+  repair_hold $flow(input_hold_floor)
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
   check_placement -verbose
