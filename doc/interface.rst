@@ -543,8 +543,7 @@ A tile ends when its ``vectors`` records have been decoded. The rest of its
 words are dropped, and the next tile's first record starts at byte 0 of its
 own first word, with no empty cycle between the two tiles. A 33-byte first
 record can start one cycle later when the tile before it took its words as
-fast as they arrived, and so can any first record when the tile before it
-leaves unused words after its last record.
+fast as they arrived.
 
 Format errors
 ~~~~~~~~~~~~~
@@ -669,7 +668,8 @@ Slice partition ports
    * - ``credit_return``
      - out
      - 1
-     - one word left the FIFO stage, popped or bypassed
+     - one word credit back: a word left the FIFO stage, popped, bypassed
+       or dropped at its tile's end (those dropped come back one a cycle)
    * - ``cmd_credit_return``
      - out
      - 1

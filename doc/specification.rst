@@ -227,6 +227,7 @@ The front contains:
   next tile's masks are ready at the tile boundary,
 * the FIFO of four 64 x 64 two-port macros side by side, with a bypass for a
   word that arrives at an empty FIFO and a credit returned for every word,
+  also for each word that it drops at a tile's end,
 * the aligner, which holds a 64-byte window of two words and a byte pointer,
   with two more words read ahead behind it, so the window can advance by two
   words in one cycle.
@@ -237,8 +238,13 @@ recurrence that sets the record rate. The loop holds only the length add, the
 window advance and its hold term (a two-cycle record, or a window that lacks
 the record's bytes). The header's type and count are range-checked beside the
 loop. The aligner counts each tile's words and never takes a word beyond
-them. When a tile reaches its vector count, the aligner drops the rest of its
-words and the next tile's first record follows with no empty cycle once the
+them. No record is longer than 33 bytes, so a tile's last two records end
+within four words of the pointer, and its last record within two. Once the
+aligner holds those words, it keeps them and drops the tile's later words:
+those that it holds at once, and those still in the FIFO by a skip of the
+FIFO's read address, whose credits go back one a cycle. The next tile's
+first word is read in the same cycle, so its first record follows the tile's
+last with no empty cycle, however many unused words the tile has, once the
 words that it needs have arrived.
 
 The back contains:

@@ -142,10 +142,6 @@ Weaknesses seen and left:
 - The slice's input ports are repaired for hold 6 ps past the margin to
   cover sign-off's choice of reference register at FF; output ports and the
   top have no such guard.
-- A tile that leaves unused words after its last record can still cost a
-  cycle before the next tile's first record, because the aligner advances at
-  most two words at a tile end. With one padding word a tile, the boundaries
-  of tiles of 3 to 8 records showed 4 to 28 empty cycles over 48.
 - A mask-table write stays at the fill head until it has entered the command
   queue of every slice that it names, so a readback or any other fill beat
   behind it waits while one of those queues is full.
