@@ -541,9 +541,11 @@ is raw or a bitmask record with more. ``EXTRACT_WIDTH`` is read from the
 
 A tile ends when its ``vectors`` records have been decoded. The rest of its
 words are dropped, and the next tile's first record starts at byte 0 of its
-own first word, with no empty cycle between the two tiles. A 33-byte first
-record can start one cycle later when the tile before it took its words as
-fast as they arrived.
+own first word, with no empty cycle between the two tiles. A first record
+can start one cycle later when the tile before it took its words as fast as
+they arrived, so that the slice held none of them ahead of its records at
+that tile's end: a 33-byte first record, and any first record when that
+tile left unused words after its last record.
 
 Format errors
 ~~~~~~~~~~~~~

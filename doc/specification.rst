@@ -245,7 +245,9 @@ those that it holds at once, and those still in the FIFO by a skip of the
 FIFO's read address, whose credits go back one a cycle. The next tile's
 first word is read in the same cycle, so its first record follows the tile's
 last with no empty cycle, however many unused words the tile has, once the
-words that it needs have arrived.
+words that it needs have arrived. A tile whose last records take a word a
+cycle leaves the aligner too few words to end it early, and then the next
+first record starts a cycle late (interface specification, Records).
 
 The back contains:
 

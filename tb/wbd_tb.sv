@@ -1605,6 +1605,59 @@ module wbd_tb;
              cycle, records, unused, empty, counted);
   endtask
 
+  // Unused words behind records that take a word each: a long tile of one-nonzero records, during which the
+  // FIFO takes the words of `count` tiles of `records` records at the extraction width, each record a whole
+  // word, each tile followed by `unused` words of random bytes
+  // The aligner then holds too few words to end such a tile before its last vector, and ends it at the last;
+  // the next tile's first word comes a cycle late, so each boundary may have one empty cycle and no more.
+  task automatic check_dense_unused(int records, int unused, int count, int half);
+    tile_t tiles [$];
+    int address;
+    int first_id;
+    int gap;
+    int worst;
+    int ending;
+    int starting;
+
+    address = half * HALF_WORDS;
+    start_tile();
+    repeat (40) encode_vector(vector_with_count(1), BITMASK);
+    tiles.push_back(prepare_tile(address, 0));
+    push_tile(tiles[0], 1'b0);
+    address += int'(tiles[0].length);
+    for (int index = 1; index <= count; index++) begin
+      start_tile();
+      repeat (records) encode_vector(vector_with_count(extract_width), BITMASK);
+      tiles.push_back(prepare_unused_tile(address, unused));
+      push_tile(tiles[index], index == count);
+      address += int'(tiles[index].length);
+    end
+    send_readback(REG_ID, CHECK_EXACT);
+    wait_idle();
+
+    first_id = next_desc_id();
+    foreach (tiles[index])
+      send_desc(tile_desc(tiles[index], 4'hF, index % 2, index == count));
+    wait_idle();
+
+    worst = 0;
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int index = 1; index < count; index++) begin
+        ending = (first_id + index) * 4 + slice;
+        starting = (first_id + index + 1) * 4 + slice;
+        if (last_strobe[ending] - desc_capture_cycle[first_id + index + 1] < 16)
+          fail("bench: a dense tile's next descriptor came less than 16 cycles before its end");
+        gap = int'(first_strobe[starting] - last_strobe[ending]) - 1;
+        if (gap > worst)
+          worst = gap;
+      end
+    if (worst > 1)
+      fail($sformatf("unused words: tiles of %0d one-word records and %0d unused words leave up to %0d empty cycles at a boundary",
+                     records, unused, worst));
+    $display("[%0d] unused words: %0d one-word records and %0d unused words a tile, at most %0d empty cycle at a boundary",
+             cycle, records, unused, worst);
+  endtask
+
   // Tiles of one to three records, some of two cycles, each on another layer than the tile before
   // An empty cycle may follow a one-record tile, a wrong mask may not.
   task automatic check_mixed_tiles(int half);
@@ -1700,6 +1753,8 @@ module wbd_tb;
     for (int trial = 0; trial < 2; trial++)
       foreach (unused_cases[index])
         check_unused_words(unused_cases[index][0], unused_cases[index][1], (trial + index) % 2);
+    check_dense_unused(3, 3, 4, 0);
+    check_dense_unused(4, 5, 4, 1);
 
     lowest = 128.0;
     foreach (lengths[index]) begin

@@ -142,6 +142,12 @@ Weaknesses seen and left:
 - The slice's input ports are repaired for hold 6 ps past the margin to
   cover sign-off's choice of reference register at FF; output ports and the
   top have no such guard.
+- A tile whose last records take a word a cycle and which leaves unused words
+  after its last record costs the next tile's first record one cycle: the
+  aligner's ring of four words then holds none ahead of the records, so the
+  tile is ended at its last vector and the next tile's first word is read a
+  cycle late. The interface specification's Records section allows that
+  cycle, and the `extract` run holds such boundaries to one empty cycle.
 - A mask-table write stays at the fill head until it has entered the command
   queue of every slice that it names, so a readback or any other fill beat
   behind it waits while one of those queues is full.
