@@ -136,3 +136,33 @@ proc trim_input_hold {floor setup_aim} {
   puts "Input hold trim: [llength $removed] delay cells taken out ($removed), $restored put back"
   return [llength $removed]
 }
+
+# Give a slow input port a stronger input buffer
+# On a port whose setup slack lies under the aim, a two-fold input buffer is swapped for the four-fold
+# one of its threshold, and swapped back if the port's setup gains under 2 ps or its hold falls under the
+# floor. The delay cells that the hold repair puts near the registers can leave the input buffer alone on a
+# long wire.
+proc strengthen_input_buffers {floor setup_aim} {
+  set swapped {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] eq "scan_en"} continue
+    set setup [port_slack $port max]
+    if {$setup eq "" || $setup >= $setup_aim} continue
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+      set cell [get_property $pin instance]
+      set master [get_property $cell ref_name]
+      if {![regexp {^BUFx2_ASAP7_75t_([RL])$} $master -> vt]} continue
+      replace_cell $cell BUFx4_ASAP7_75t_$vt
+      set new_setup [port_slack $port max]
+      set new_hold [port_slack $port min]
+      if {$new_setup >= $setup + 2 && $new_hold >= $floor} {
+        lappend swapped [get_full_name $cell]
+        set setup $new_setup
+      } else {
+        replace_cell $cell $master
+      }
+    }
+  }
+  puts "Input buffers made stronger: [llength $swapped], $swapped"
+  return [llength $swapped]
+}

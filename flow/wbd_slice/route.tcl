@@ -35,9 +35,10 @@ if {$step eq "global"} {
   # session's, and a scan input missed hold by 0.8 ps at sign-off with 8 ps here. The scan inputs'
   # setup lies between their 680 ps budget and that repair, and one of them kept 26 ps of hold at FF
   # with four delay cells and 45.5 ps of setup at sign-off: on ports with under 75 ps of setup, delay
-  # cells are taken out where 6 ps past the guard remain. Setup is repaired once more after hold, keeping
-  # every buffer, since the hold repair had left a scan input's weak input buffer on a long wire at 11 ps
-  # of setup here.
+  # cells are taken out where 6 ps past the guard remain. The hold repair had also left a scan input's
+  # two-fold input buffer alone on a long wire, at 11 ps of setup here: such ports get a four-fold one.
+  # A second setup repair of the whole slice mended that too, but changed far more: the slice read
+  # +66.5 ps against +68.9 ps of setup at sign-off this way.
   set flow(route_hold_margin) 10
   set flow(input_hold_guard) 6
   set flow(input_hold_floor) 6
@@ -48,7 +49,7 @@ if {$step eq "global"} {
   guard_input_hold $flow(input_hold_guard)
   repair_hold $flow(route_hold_margin)
   trim_input_hold $flow(input_hold_floor) $flow(input_setup_aim)
-  repair_timing -setup -setup_margin 40 -skip_buffer_removal
+  strengthen_input_buffers $flow(input_hold_floor) $flow(input_setup_aim)
   repair_hold $flow(input_hold_floor)
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
