@@ -87,10 +87,23 @@ They are:
 * a table write taken while short tiles of its layer wait behind a long
   tile, after which the tiles ahead of it must show the layer's old masks
   and the tiles behind it the new ones,
+* twelve tiles of n one-cycle bitmask records of 0 to 8 nonzeros, each
+  followed by P whole words that no decoded record reads (random bytes or
+  more records past the vector count), for (n, P) = (4, 1), (8, 2),
+  (12, 3), (24, 4), (48, 8) and (64, 16), twice each, one descriptor a tile
+  for all four slices on layers 0 and 1 in turn. Boundaries count as above,
+  and a counted boundary must have no empty cycle,
+* four tiles of three or four records of ``EXTRACT_WIDTH`` nonzeros, one
+  word each, with three or five unused words, whose words wait in the FIFO
+  behind a long tile of one-nonzero records. Each boundary may have one
+  empty cycle and no more (interface specification, Records),
 * the workload with tiles of 12, 8 and 4 vectors, each held to the
   specification's sustained rate. Each prints
   ``FIGURE weights_per_cycle_N_vectors``, and the run prints the lowest as
-  ``FIGURE weights_per_cycle``.
+  ``FIGURE weights_per_cycle``,
+* the workload with tiles of 33 to 36 vectors followed by 2 unused words and
+  of 24 to 27 vectors followed by 3, each held to the sustained rate, with
+  the lower printed as ``FIGURE weights_per_cycle_unused_words``.
 
 Reference and protocol models
 -----------------------------
