@@ -213,6 +213,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints $::env(SDC_FILE)
 release_scan_enable scan_en 5
+bound_slice_scan_enable
 report_reference
 
 # Trim each slice's clock pin with whole buffers towards the top's mean arrival

@@ -17,6 +17,7 @@ if {$step eq "global"} {
   # Route globally and time on the routes
   # The constraints are read on the placement's estimates, since the router weighs each net by its slack.
   read_estimated_constraints placement
+  bound_slice_scan_enable
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -allow_congestion -verbose
   estimate_parasitics -global_routing
   stage_report global_route_before_repair {
@@ -86,6 +87,7 @@ if {$worst < $flow(route_setup_floor)} {
 }
 puts "Global route: no gcell edge short of tracks, worst setup slack $worst ps"
 release_scan_enable scan_en 5
+bound_slice_scan_enable
 
 # Route in detail
 detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -verbose 1

@@ -226,3 +226,26 @@ proc check_supplies_in_die {} {
   }
   puts "Every supply shape lies inside the die"
 }
+
+# Bound the scan enable's way from the die's pin to each slice's pin
+# The layout times scan_en over five cycles, but each slice's shift budget leaves the top 640 ps from
+# the die's pin (2640 ps against the die's 2000 ps), and a tree built for slew and load alone took
+# 759 ps to u_slice_3 in a development build of release 1.5. Each slice pin gets a maximum delay,
+# without clock latency, of the port's input delay, the aim, and the setup uncertainty and the slice's
+# own setup time at the pin, which a first bound of 2000 ps measures.
+set flow(scan_enable_aim) 560
+proc bound_slice_scan_enable {} {
+  global flow
+  set port [get_ports scan_en]
+  foreach inst [instances_of wbd_slice] {
+    set pin [get_pins [$inst getName]/scan_en]
+    set_max_delay 2000 -ignore_clock_latency -from $port -to $pin
+    set end [lindex [find_timing_paths -from $port -to $pin -path_delay max] 0]
+    set start [get_property [lindex [get_property $end points] 0] arrival]
+    set margin [expr {2000 - [get_property $end arrival] - [get_property $end slack]}]
+    set bound [expr {$start + $flow(scan_enable_aim) + $margin}]
+    set_max_delay $bound -ignore_clock_latency -from $port -to $pin
+    puts [format "Scan enable to %s: %.1f ps from the die's pin, bound %.1f ps" [$inst getName] \
+      [expr {[get_property $end arrival] - $start}] $bound]
+  }
+}
