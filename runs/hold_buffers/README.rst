@@ -5,14 +5,23 @@ Generated files. Each ``*_STAGE.txt`` is the output of ``make hold-buffers-top
 HOLD_STAGE=STAGE`` (``scripts/hold_buffers.tcl``) on one build of the top at
 six threads, with the tool's own lines left out.
 
-Release 1.4.1 (run record *Release 1.4.1: the slice's clock tree and the
-top's clock latency*):
+Release 1.5 (run record *Release 1.5: a tile's unused words*):
 
-* ``base``: the release 1.4.1 layout, from the record run of commit
-  ``f04b31d``.
+* ``base``: the release 1.5 layout, from the record run of commit
+  ``1abfcb1``.
 * ``density_0.68`` and ``density_0.72``: the same commit with the one line
-  ``set flow(density)`` of ``flow/wbd/setup.tcl`` set to 0.68 and to 0.72, built
-  in a work tree of their own on the record run's synthesis and slice.
+  ``set flow(density)`` of ``flow/wbd/setup.tcl`` set to 0.68 and to 0.72,
+  built in a work tree of their own on a development build's synthesis and
+  slice, whose slice DEF equals the record run's.
+
+Release 1.4.1 (run record *Release 1.4.1: the slice's clock tree and the
+top's clock latency*), with the prefix ``release_1.4.1_``:
+
+* ``release_1.4.1_base``: the release 1.4.1 layout, from the record run of
+  commit ``f04b31d``.
+* ``release_1.4.1_density_0.68`` and ``release_1.4.1_density_0.72``: the same
+  commit with the density set as above, built on the record run's synthesis
+  and slice.
 
 Release 1.4 (run record *Release 1.4: command path order, tile boundaries
 and the scan enable timed*), with the prefix ``release_1.4_``:
