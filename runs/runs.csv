@@ -95,3 +95,19 @@ date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-27,flat,final,f04b31d,76.9,0,1.1,,,,release 1.4.1 record run; sign-off's parasitics; worst slice port setup margin 92.7 ps; hold side 6.8 ps; scan_en in shift 113.4 ps
 2026-12-27,wbd_slice,signoff,f04b31d,64.1,0,4.2,,0,4461,release 1.4.1 record run (clean clone); SIGNOFF PASS 28; insertion 282.5 ps SS; IR 0.51% VDD 0.61% VSS; 43.31 mW
 2026-12-27,wbd,signoff,f04b31d,105.4,0,1.1,,0,3960,release 1.4.1 record run (clean clone); SIGNOFF PASS 29; port skew 38.0 ps SS; IR 1.33% VDD 1.29% VSS; 253.1 mW; clock network 1.689 mW; clock-levels met; the 1.3 mean arrival target missed at 487.6 ps
+2026-12-27,wbd_slice,signoff,810f674,45.5,0,3.7,,0,,release 1.5 dev build a (new RTL on release 1.4.1's flow); sign-off slack check only; scan_in[7] kept 26.0 ps of hold at FF with four delay cells
+2026-12-27,wbd_slice,signoff,uncommitted,44.4,0,2.85,,0,,release 1.5 dev build, flow between 810f674 and 841b7bb, b (slow ports' surplus delay cells taken out; hold repaired again to 8 ps); sign-off slack check only; hold at the delivery tree
+2026-12-27,wbd_slice,signoff,uncommitted,56.4,0,3.8,,0,,release 1.5 dev build, flow between 810f674 and 841b7bb, c (global route hold to 10 ps; second hold repair to the 6 ps floor); sign-off slack check only; scan_in[2] input buffer on a long wire
+2026-12-27,wbd_slice,signoff,uncommitted,56.5,0,3.8,,0,,release 1.5 dev build, flow between 810f674 and 841b7bb, d (as c; a delay cell put back where setup gains under 2 ps); sign-off slack check only
+2026-12-27,wbd_slice,signoff,841b7bb,66.5,0,3.5,,0,,release 1.5 dev build e (as d; second setup repair of the whole slice); sign-off slack check only; layout of the stopped record attempt of 0485f05
+2026-12-27,wbd_slice,signoff,0588b2d,68.9,0,4.25,,0,,release 1.5 dev build f (as d; four-fold input buffer on slow ports); sign-off slack check only; equals the record layout
+2026-12-27,wbd_slice,signoff,uncommitted,72.1,0,4.6,,0,,release 1.5 dev build g, 0588b2d with one more proc, (as f; leaf output buffers swapped to the slower threshold where setup allowed); sign-off slack check only; not kept
+2026-12-27,wbd,final,0485f05,,,,,,,release 1.5 density build at 0.72 on the slice of dev build e; 2010 hold cells of which 826 on u_slice_2 and u_slice_3 leaf outputs; top mean 572.2 ps at SS; not kept
+2026-12-27,wbd_slice,signoff,e10c136,68.9,0,4.25,,0,4454,release 1.5 second record attempt (clean clone); SIGNOFF PASS 28; 43.30 mW; IR 0.51% VDD 0.52% VSS
+2026-12-27,wbd,signoff,e10c136,100.7,0,5.0,,0,3961,release 1.5 second record attempt (clean clone); SIGNOFF PASS 29; flat timing failed u_slice_3 scan_en in shift at SS (margin -113.5 ps); release 1.3 mean arrival met at 428.5 ps; stopped
+2026-12-27,wbd_slice,final,767075c,57.4,0,5.8,,0,6995,release 1.5 record run; extracted by the layout tool; area is cells taps and macros as the flow reports it
+2026-12-27,wbd,final,767075c,66.5,0,7.2,,0,65958,release 1.5 record run; extracted by the layout tool; 967 hold cells (none on leaf outputs); clock stage mean at SS 457.5 ps; scan_en to the slice pins 283 to 377 ps on the layout's extraction
+2026-12-27,flat,final,767075c,92.4,0,4.3,,,,release 1.5 record run; sign-off's parasitics; worst slice port setup margin 86.3 ps; hold side 9.4 ps; scan_en in shift 236.8 ps
+2026-12-27,wbd_slice,signoff,767075c,68.9,0,4.25,,0,4454,release 1.5 record run (clean clone); SIGNOFF PASS 28; insertion 277.2 ps SS; IR 0.51% VDD 0.52% VSS; 43.30 mW
+2026-12-27,wbd,signoff,767075c,103.4,0,4.4,,0,3906,release 1.5 record run (clean clone); SIGNOFF PASS 29; port skew 29.4 ps SS; IR 1.33% VDD 1.29% VSS; 252.9 mW; clock network 1.831 mW; clock-levels met; release 1.3 mean arrival met at 429.1 ps; make signoff exit 0
+2026-12-27,wbd,final,767075c,,,,,,,release 1.5 density builds at 0.68 and 0.72 (flow of 1abfcb1): 1069 and 990 hold cells, none on leaf outputs; clock stage mean at SS 460.6 and 473.1 ps

@@ -8,8 +8,8 @@ six threads, with the tool's own lines left out.
 Release 1.5 (run record *Release 1.5: a tile's unused words*):
 
 * ``base``: the release 1.5 layout, from the record run of commit
-  ``1abfcb1``.
-* ``density_0.68`` and ``density_0.72``: the same commit with the one line
+  ``767075c``, whose flow is that of ``1abfcb1``.
+* ``density_0.68`` and ``density_0.72``: commit ``1abfcb1`` with the one line
   ``set flow(density)`` of ``flow/wbd/setup.tcl`` set to 0.68 and to 0.72,
   built in a work tree of their own on a development build's synthesis and
   slice, whose slice DEF equals the record run's.
