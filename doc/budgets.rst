@@ -244,7 +244,12 @@ Scan enable
 The ``func`` constraints hold ``scan_en`` at 0, so its 640 ps budget there
 times nothing. The ``shift`` constraints leave it free, and its tree is timed
 as data over the 5 ns shift period against the 2640 ps budget, because the
-tester changes ``scan_en`` only while the clock runs at the shift rate.
+tester changes ``scan_en`` only while the clock runs at the shift rate. The
+die gives ``scan_en`` 2000 ps in ``shift``, which leaves the top 640 ps from
+the die's pin to each slice pin. The layout times ``scan_en`` over five
+cycles, so its clock and routing stages bound that way at 560 ps: a tree
+built for slew and load alone took 757.6 ps to one slice (design review
+R6-3).
 
 Hold
 ----
@@ -255,7 +260,10 @@ the fastest top register at FF. Its global route repairs the inputs' hold 6 ps
 past the margin, because sign-off at FF counts the delays from the register
 nearest that corner's mean, a few picoseconds earlier than the register that
 the layout's sessions, with SS and FF loaded together, count from (design
-review R6-5).
+review R6-5). On an input whose setup lies under 75 ps there, such as the
+scan inputs between their 680 ps budget and that repair, the stage then
+takes out the delay cells that the port carries past 6 ps beyond the guard,
+and gives a two-fold input buffer a four-fold one.
 
 Drivers and loads
 -----------------

@@ -495,9 +495,8 @@ are the Murphi models that ``make model`` runs.
        records, a mix of one-record tiles, a table write behind short tiles,
        and the sustained rate with 12, 8 and 4-vector tiles)
      - closed: no empty cycle at any counted boundary, 128.00 weights a
-       cycle at each tile length (release 1.4 and 1.4.1 record runs). A tile with unused words after its last
-       record can still cost a cycle at its end (interface specification,
-       Records).
+       cycle at each tile length (release 1.4 and 1.4.1 record runs); tiles
+       with unused words are R6-6
    * - R6-3
      - Both modes held ``scan_en`` by case analysis, so no sign-off or flat
        run timed the path from the die's ``scan_en`` through its buffer tree
@@ -506,12 +505,16 @@ are the Murphi models that ``make model`` runs.
      - medium
      - The ``shift`` constraints leave ``scan_en`` free. Its tree is timed
        as data over the 5 ns shift period, and the integration notes ask
-       the tester to change it only at the shift rate.
+       the tester to change it only at the shift rate. Since the layout
+       times ``scan_en`` over five cycles, a tree built for slew and load
+       alone reached one slice pin 113.5 ps past its shift budget in a
+       record attempt of release 1.5, so the top's clock and routing stages
+       bound the way from the die's pin to each slice pin at 560 ps.
      - sign-off's ``shift`` timing at both levels, and the flat per-instance
        port report in ``shift``
-     - closed: in the release 1.4.1 record run both levels' sign-off time
+     - closed: in the release 1.5 record run both levels' sign-off time
        ``shift`` with ``scan_en`` free, and flat timing puts the slice pin
-       ``scan_en`` at least 113.4 ps inside its budget at SS and 353.1 ps at
+       ``scan_en`` at least 236.8 ps inside its budget at SS and 419.6 ps at
        FF on every instance
    * - R6-4
      - The release 1.4 slice netlist's clock tree reached its registers
@@ -526,10 +529,11 @@ are the Murphi models that ``make model`` runs.
        top's tree aims at a 55 ps slew.
      - ``make clock-levels`` at SS and FF in both modes, ``make
        release-targets``
-     - open: the slices lie within 16.6 ps of the top's mean at SS and
-       24.9 ps at FF (release 1.4.1 record run), but the top's registers'
-       mean at SS from an ideal edge is 487.6 ps against 481.8 ps; the
-       slice's clock gates at four-fold drive were tried and not kept
+     - closed: the slices lie within 22.1 ps of the top's mean at SS and
+       24.8 ps at FF, and the top's registers' mean at SS from an ideal edge
+       is 429.1 ps against 481.8 ps (release 1.5 record run); release 1.4.1
+       read 487.6 ps, and the slice's clock gates at four-fold drive were
+       tried there and not kept
    * - R6-5
      - Sign-off times each corner alone and counts port delays from the
        register nearest that corner's mean arrival; the layout loads SS and
@@ -542,8 +546,33 @@ are the Murphi models that ``make model`` runs.
        minimum delays 6 ps lower, and reads the constraints again after.
      - the slice's sign-off hold at FF, and ``make release-targets``
        (at least 3 ps)
-     - closed: +4.2 ps in both modes (release 1.4.1 record run); the top
-       and the output ports keep no such guard
+     - closed: +4.3 ps in both modes (release 1.5 record run), where the
+       global route also takes out the delay cells that a slow input port
+       carries past 6 ps beyond the guard; the top and the output ports keep
+       no such guard
+   * - R6-6
+     - Twelve tiles of n one-cycle bitmask records, each followed by P
+       whole words that no decoded record reads, for all four slices: every
+       boundary left about P empty cycles (664 over 44 boundaries with
+       n = 64 and P = 16), because every word of a tile entered the
+       aligner's ring, which refills at one word a cycle, and the aligner
+       dropped the unused ones there. Tiles of about 26 vectors with 3
+       unused words gave 116.6 weights a cycle at 30% density.
+     - medium
+     - Once a tile's last one or two records are known to end within the
+       words that the aligner holds, it keeps those, drops its later words
+       at once and has the FIFO skip the tile's stored words, returning
+       their credits one a cycle; the next tile's first word is read in
+       the same cycle.
+     - ``test=extract`` (empty cycles after 1 to 16 unused words of random
+       bytes or further records, tiles of 4 to 64 records, at most one after
+       tiles of one-word records, and the sustained rate with 2 and 3 unused
+       words a tile)
+     - closed: no empty cycle at any counted boundary after unused words,
+       one at most after one-word records (interface specification,
+       Records), 127.42 weights a cycle with unused words (release 1.5
+       record run); release 1.4.1's RTL leaves 16 to 664 empty cycles a case
+       and 116.58 weights a cycle
 
 The review also checked these and found them sound: the throughput at 30%
 density, 64 credits against a loop of about 12 cycles, the store address

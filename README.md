@@ -10,73 +10,84 @@ top level `wbd` with four placements of one hardened partition `wbd_slice`
 
 ![routed top level: the store in the north band, the four slices in one row along the south edge](runs/wbd.png)
 
-The picture is the routed top of release 1.4.1, drawn without its supply mesh.
+The picture is the routed top of release 1.5, drawn without its supply mesh.
 `runs/wbd_slice.png` shows the routed slice partition.
 
 ## Results
 
-Every figure below comes from the release 1.4.1 record run
-(`runs/2026-12-27-release-1.4.1.rst`): `make signoff SIGNOFF_FLAGS=--record`
-from a clean clone of commit `f04b31d`, with an empty build folder, and the
-runs named in that record in the same clone. Slack, power and IR figures
-that pass through the SRAM views rest on typical-only models and are
-estimates.
+Every figure below comes from the release 1.5 record run
+(`runs/2026-12-27-release-1.5.rst`): `make signoff SIGNOFF_FLAGS=--record`
+from a clean clone of commit `767075c`, with an empty build folder, and the
+runs named in that record in the same clone. `make signoff` exited 0: both
+levels gave `SIGNOFF PASS` and every project check and release target was
+met. Slack, power and IR figures that pass through the SRAM views rest on
+typical-only models and are estimates.
 
 | target | specification | measured |
 |---|---|---|
 | slice sign-off | `SIGNOFF PASS` | PASS, 28 checks, with `--record` |
 | top sign-off | `SIGNOFF PASS` | PASS, 29 checks, with `--record` |
-| clock, func, SS | 1.0 GHz, 5% OCV, 30 ps setup uncertainty | slice +64.1 ps, top +105.4 ps (on the slice's views) |
-| hold, FF | 10 ps uncertainty | slice +4.2 ps, top +1.1 ps |
-| flat timing, top and four slices | met in both modes at SS and FF | met: func setup +76.9 ps at SS, hold +1.1 ps at FF; shift met, `scan_en` tree included |
-| slice ports against one budget set | every port of every instance inside it | all inside in both modes at SS and FF, worst setup margin 92.7 ps (`u_slice_0` `scan_in`, func, SS), worst hold side 6.8 ps (`u_slice_2` `fetch_data`, FF); `scan_en`, timed in shift, 113.4 ps inside its budget (`u_slice_3`, SS) |
+| clock, func, SS | 1.0 GHz, 5% OCV, 30 ps setup uncertainty | slice +68.9 ps, top +103.4 ps (on the slice's views) |
+| hold, FF | 10 ps uncertainty | slice +4.3 ps, top +4.4 ps |
+| flat timing, top and four slices | met in both modes at SS and FF | met: func setup +92.4 ps at SS, hold +4.3 ps at FF; shift met, `scan_en` tree included |
+| slice ports against one budget set | every port of every instance inside it | all inside in both modes at SS and FF, worst setup margin 86.3 ps (`u_slice_0` `scan_in`, func, SS), worst hold side 9.4 ps (`u_slice_1` `fetch_data`, FF); `scan_en`, timed in shift, 236.8 ps inside its budget (`u_slice_0`, SS) |
 | budget revision | exactly one, after the first flat run | one, both sets and the reason in the slice port budgets |
-| sustained rate, 30% density, each tile decoded four times | at least 124 weights a cycle | 128 with tiles of 12 to 40 vectors (`workload`), and 128 with tiles of 12, 8 and 4 vectors (`extract`) |
+| sustained rate, 30% density, each tile decoded four times | at least 124 weights a cycle | 128 with tiles of 12 to 40 vectors (`workload`), 128 with tiles of 12, 8 and 4 vectors and 127.42 with 2 or 3 unused words after each tile (`extract`) |
+| tile boundaries | no empty cycle between tiles (interface specification, Records) | none at any counted boundary of tiles of 2 to 64 one-cycle records, with 0 to 16 unused words; one at most after tiles of one-word records with unused words, as the Records section allows (`extract`) |
 | latency, descriptor to first strobe | at most 20 cycles | 16 |
-| clock across the levels | slices and their port registers within 30 ps of the shared mean | met: slices +7.8 to +16.6 ps at SS and +10.9 to +24.9 ps at FF, port registers within 16.9 ps |
-| static IR drop, slice | 1.0% per rail | 0.51% VDD, 0.61% VSS |
+| clock across the levels | slices and their port registers within 30 ps of the shared mean | met: slices -3.2 to +22.1 ps at SS and +3.1 to +24.8 ps at FF, port registers within 19.8 ps |
+| static IR drop, slice | 1.0% per rail | 0.51% VDD, 0.52% VSS |
 | static IR drop, top | 2.0% per rail | 1.33% VDD, 1.29% VSS, at the slices' supply pins |
-| IR drop of both levels | 3% per rail | 1.85% VDD, 1.90% VSS |
+| IR drop of both levels | 3% per rail | 1.84% VDD, 1.81% VSS |
 | SLVT share | at most 28% at each level | 0% at both levels |
-| partition utilization | 52% at the floorplan, outline fixed at RTL freeze | 52.2% at the floorplan, 57.5% routed (at most 60%) |
+| partition utilization | 52% at the floorplan, outline fixed at RTL freeze | 52.4% at the floorplan, 57.4% routed (at most 60%) |
 | die | strip about 5:1 | 833.814 x 173.61 um (4.80:1), 144,758 um2 |
 | channels between slices | at most 12 um | 4.32 to 4.54 um, no rows |
-| coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% |
+| coverage | 90% of lines and branches | slice 99.3% and 99.5%, top 99.6% and 99.5% |
 | mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 |
-| cells | slice about 22,000, top about 14,000 of its own | slice 20,343, top 15,411 of its own after synthesis (sign-off's count), and 1,156 hold cells in the routed top |
-| power in the sustained run | no target | slice 43.3 mW, top with its slices 253.1 mW |
+| cells | slice about 22,000, top about 14,000 of its own | slice 20,549, top 15,411 of its own after synthesis (sign-off's count), and 967 hold cells in the routed top |
+| power in the sustained run | no target | slice 43.3 mW, top with its slices 252.9 mW |
 | hand-off timed alone | every level and the flat design match sign-off within 0.5 ps | both levels and the flat design at SS, TT and FF in both modes match to 0.000 ps, every port included |
-| release 1.3: top setup at SS | at least +60 ps in sign-off, +55 ps in flat timing | +105.4 ps and +76.9 ps (release 1.3: +84.6 and +67.7 ps) |
-| release 1.3: the top's registers on sign-off's parasitics | spread at most 60 ps at SS | 49.3 ps at SS and 23.7 ps at FF (release 1.3: 31.0 and 22.8 ps) |
-| release 1.3: mean clock arrival at the top's registers, SS, ideal edge | no later than 481.8 ps | missed: 487.6 ps (release 1.3: 428.2 ps; open, see below) |
-| release 1.3: hold cells in the routed top, three builds | at most 2,000 each, at most 1,200 at die inputs and 100 on leaf outputs | 1,156, 1,214 and 967; 929, 1,023 and 905 at die inputs; 0, 88 and 0 on leaf outputs (release 1.3: 1,239, 1,028 and 1,078) |
-| release 1.3: clock network in the sustained run | at most 1.882 mW | 1.689 mW (release 1.3: 1.684 mW) |
-| release 1.3: top cell area and power | at most 1% over release 1.2's 4,428.6 um2 and 253.2 mW | 3,960.2 um2 and 253.1 mW |
-| release 1.2: slice hold at FF | at least +3 ps in both modes, in sign-off and on the hand-off files | +4.2 ps in both modes, in sign-off and on the hand-off files |
-| release 1.2: slice setup, cell area and power | setup at most 5 ps below 68.4 ps, area and power at most 1% over release 1.1 | +64.1 ps, 4,461.2 um2 (4,443.3), 43.31 mW (43.25) |
-| hold buffers in the routed top, release 1.1's target | at most 4,000 in the worst of three builds | 1,156, 1,214 and 967 |
-| top cell area, release 1.1's target | no worse than release 1.0's 5,161.8 um2 | 3,960.2 um2 |
+| release 1.3: top setup at SS | at least +60 ps in sign-off, +55 ps in flat timing | +103.4 ps and +92.4 ps (release 1.3: +84.6 and +67.7 ps) |
+| release 1.3: the top's registers on sign-off's parasitics | spread at most 60 ps at SS | 41.8 ps at SS and 24.4 ps at FF (release 1.3: 31.0 and 22.8 ps) |
+| release 1.3: mean clock arrival at the top's registers, SS, ideal edge | no later than 481.8 ps | 429.1 ps (release 1.3: 428.2 ps, release 1.4.1: 487.6 ps) |
+| release 1.3: hold cells in the routed top, three builds | at most 2,000 each, at most 1,200 at die inputs and 100 on leaf outputs | 967, 1,069 and 990; 824, 717 and 868 at die inputs; none on leaf outputs (release 1.3: 1,239, 1,028 and 1,078) |
+| release 1.3: clock network in the sustained run | at most 1.882 mW | 1.831 mW (release 1.3: 1.684 mW) |
+| release 1.3: top cell area and power | at most 1% over release 1.2's 4,428.6 um2 and 253.2 mW | 3,906.0 um2 and 252.9 mW |
+| release 1.2: slice hold at FF | at least +3 ps in both modes, in sign-off and on the hand-off files | +4.3 ps in both modes, in sign-off and on the hand-off files |
+| release 1.2: slice setup, cell area and power | setup at most 5 ps below 68.4 ps, area and power at most 1% over release 1.1 | +68.9 ps, 4,454.1 um2 (4,443.3), 43.30 mW (43.25) |
+| hold buffers in the routed top, release 1.1's target | at most 4,000 in the worst of three builds | 967, 1,069 and 990 |
+| top cell area, release 1.1's target | no worse than release 1.0's 5,161.8 um2 | 3,906.0 um2 |
 
 ## Releases
 
-Release 1.4.1 is commit `f04b31d`, where the record run was made, and it is
+Release 1.5 is commit `767075c`, where the record run was made, and it is
 the current release. The commits after it add the run's record and documents.
-It keeps release 1.4's RTL, limits, budgets, outline and die, and lays both
-levels out again with three flow changes (`runs/2026-12-27-release-1.4.1.rst`):
+It changes the slice's RTL and lays both levels out again
+(`runs/2026-12-27-release-1.5.rst`):
 
-- The slice's clock tree is built in sink clusters of up to 40. The builder
-  had drawn one more branching level above the clock gates for release 1.4's
-  netlist; the slice's insertion delay falls from 304.3 to 282.5 ps at SS,
-  and every slice now lies within 30 ps of the top's mean.
-- The slice's global route repairs the input ports' hold 6 ps past its
-  margin, since sign-off counts their delays at FF from a register a few
-  picoseconds earlier than the layout's two-corner sessions do.
-- The top's clock tree aims at a 55 ps slew.
+- A tile's unused words cost the next tile no cycle. Once a tile's last
+  records are known to end within the words that the aligner holds, it keeps
+  those, drops the tile's later words at once, and the FIFO skips those that
+  it stores; the next tile's first word is read in the same cycle. The
+  `extract` run counts the empty cycles after 1 to 16 unused words.
+- The slice's global route repairs hold to 10 ps, takes out the delay cells
+  that a slow input port carries past its need, and gives such a port a
+  four-fold input buffer.
+- The top's clock and routing stages bound the scan enable's way from the
+  die's pin to each slice's pin, which slew and load repair alone had left
+  outside the slices' shift budget.
 
 `make release-targets` measures the targets of releases 1.1, 1.2 and 1.3
-together. Every one is met but the mean clock arrival at the top's registers
-at SS from an ideal edge, 487.6 ps against 481.8 ps, which is open (see
-Closed and open).
+together. Every one is met in the record run, release
+1.3's mean clock arrival at the top's registers among them (429.1 ps at SS
+from an ideal edge, against 481.8 ps), which releases 1.4 and 1.4.1 had
+missed.
+
+Release 1.4.1 is commit `f04b31d` (`runs/2026-12-27-release-1.4.1.rst`): the
+slice's clock tree is built in sink clusters of up to 40, the slice's global
+route repairs the input ports' hold 6 ps past its margin, and the top's
+clock tree aims at a 55 ps slew.
 
 Release 1.4 is commit `2c596d5` (`runs/2026-12-27-release-1.4.rst`): the
 top keeps tile commands and mask-table writes in the order in which they
@@ -92,9 +103,10 @@ release 1.2 is commit `2417541` (`runs/2026-12-26-release-1.2.rst`), release
 commit `4f13fec` (`runs/2026-12-26-release-1.0.1.rst`) and release 1.0 is
 commit `b3e7b96` (`runs/2026-12-25-release.rst`). Release 1.0.1 is release
 1.0 with a metal-only ECO that cut the top's M9 strap ends back to the die,
-judged by its own configuration `signoff/wbd-1.0.1.toml`. That stage and that
-configuration exist only at `4f13fec` and earlier, so build 1.0.1 from that
-commit.
+judged by its own configuration. The ECO stage, its make rules and that
+configuration stand in `eco/release-1.0.1/`, outside the build and CI; they
+run at commit `4f13fec`, where they stand in the flow, so build 1.0.1 from
+that commit.
 
 ## Closed and open
 
@@ -103,57 +115,55 @@ table; the protocol models; the reference model and the testbench, whose runs
 pass on the RTL and both levels' netlists; both levels through GDS with
 `SIGNOFF PASS`; flat timing across both levels with every slice port inside
 the one budget set, `scan_en` in shift mode included; the one budget
-revision; the clock across the levels; utilization; the SLVT share; the scan shift of every chain through
-the routed netlists and the four-state reset check; the summed IR drop; RTL
-freeze with the outline; the hand-off views of both levels on sign-off's
-parasitics, their comparison with the layouts at every corner and mode, the
-stand-alone hand-off constraints, the hand-off timed alone and the outline
-check; the targets of releases 1.1, 1.2 and 1.3 but the one below.
+revision; the clock across the levels; utilization; the SLVT share; the scan
+shift of every chain through the routed netlists and the four-state reset
+check; the summed IR drop; RTL freeze with the outline; the hand-off views
+of both levels on sign-off's parasitics, their comparison with the layouts
+at every corner and mode, the stand-alone hand-off constraints, the hand-off
+timed alone and the outline check; every target of releases 1.1, 1.2 and
+1.3; no empty cycle between tiles after a tile's unused words.
 
 Open, in `signoff/pending` with its figure:
 
-- Release 1.3's target for the mean clock arrival at the top's registers at
-  SS from an ideal edge: 487.6 ps against at most 481.8 ps (`make
-  release-targets`; release 1.3 read 428.2 ps, release 1.4 484.9 ps). Three
-  attempts missed it. The slice's tree in clusters of 40 cut the slice's
-  insertion delay by 21.8 ps at SS but left the mean at 485.7 ps in a
-  development build whose top then failed sign-off's port skew (51.5 ps
-  against 50); the slice's clock gates at four-fold drive cut its insertion
-  further but cost its scan inputs' setup (47.2 ps against 63.4) or its hold
-  (0.6 ps against 3); the top's tree aimed at a 55 ps slew gave 487.6 ps,
-  though the clock stage had estimated 472.6 ps. The top's tree is balanced
-  to the slices, whose clock pins it reaches 190 to 200 ps after the die's
-  clock pin, and the builder's result moves by tens of picoseconds between
-  placements. This miss makes `make signoff` end with an error.
 - One slice control mutant survives (a lost reset of the expansion stage's
   `prefix_valid`). It differs only under a reset of one cycle, below the
   specified minimum of four, so no legal test catches it. The bars are met.
 
 Weaknesses seen and left:
 
-- The top's hold at FF is +1.1 ps in sign-off. The routed stage repairs
-  hold to 5 ps on the router's own extraction, which reads a few ps more
-  than sign-off's on these paths.
-- The slice keeps +4.2 ps of hold at FF against its release target of 3 ps
-  and +64.1 ps of setup against 63.4 ps: both bind at the scan inputs, whose
-  paths lie between the 680 ps setup budget and the hold repair. Its
-  sustained-run power of 43.31 mW lies 0.37 mW under its target of 1% over
-  release 1.1.
+- The top's hold at FF is +4.4 ps in sign-off (release 1.4.1: +1.1 ps). The
+  routed stage repairs hold to 5 ps on the router's own extraction, which
+  reads a few ps more than sign-off's on the die's input paths.
+- The slice keeps +4.3 ps of hold at FF against its release target of 3 ps,
+  between two registers of the delivery tree, and +68.9 ps of setup against
+  63.4 ps at the scan inputs, whose paths lie between the 680 ps setup
+  budget and the hold repair. Its sustained-run power of 43.30 mW lies
+  0.38 mW under its target of 1% over release 1.1, and its cell area
+  33.7 um2 under.
 - The slice's input ports are repaired for hold 6 ps past the margin to
-  cover sign-off's choice of reference register at FF; output ports and the
-  top have no such guard.
+  cover sign-off's choice of reference register at FF, and a slow input's
+  delay cells are taken out down to 6 ps past the guard; output ports and
+  the top have no such guard.
 - A tile whose last records take a word a cycle and which leaves unused words
   after its last record costs the next tile's first record one cycle: the
   aligner's ring of four words then holds none ahead of the records, so the
   tile is ended at its last vector and the next tile's first word is read a
   cycle late. The interface specification's Records section allows that
   cycle, and the `extract` run holds such boundaries to one empty cycle.
+- The aligner's jump over four words at a tile's end is reached by no run:
+  three lines and one branch of the slice stay uncovered
+  (`rtl/slice/wbd_aligner.v`, lines 329 to 331).
+- The FIFO returns the credits of words that it skips at a tile's end one a
+  cycle after the issued ones, so the `CREDITS` register can read a few
+  credits low for a few cycles after such a tile.
 - A mask-table write stays at the fill head until it has entered the command
   queue of every slice that it names, so a readback or any other fill beat
   behind it waits while one of those queues is full.
 - `scan_en` is timed only as data at the shift clock. A tester that changes
   it within 5 ns of a capture edge, as an at-speed capture would, is outside
-  what sign-off checked (integration notes, Scan).
+  what sign-off checked (integration notes, Scan). The layout bounds its way
+  from the die's pin to each slice pin at 560 ps, against the 640 ps that
+  the two levels' shift budgets leave; sign-off's flat timing is the check.
 - The testbench's reference model orders a mask-table write by its capture
   on the fill port, not by its arrival at the fill head. That is exact only
   while the fill port is idle before the write, so the ordering cases keep
@@ -164,29 +174,32 @@ Weaknesses seen and left:
   latency run holds only its worst case to 20 edges, and the 15-edge case of
   a two-cycle bitmask record of at most 27 nonzeros cannot occur at the
   width of 27.
-- The slew aim of 55 ps rests on one placement's clock stage estimates, and
-  the builder's result moves with the aim and the placement: the release
-  build's estimate of 472.6 ps became 487.6 ps in its timing view. In
-  release 1.3 the build at density 0.72 put the registers' mean at 497.6 ps
-  at SS on its own extraction, against 464.5 ps for the release build
-  (design review R5-3). The release 1.4.1 density builds were not measured
-  so.
+- The top's tree moves by tens of picoseconds between placements, and the
+  slice trim only delays a slice, in whole buffers. The three builds of
+  release 1.5 put the top's registers' mean at 457.5, 460.6 and 473.1 ps at
+  SS at the clock stage, and the slices 3.1 to 24.8 ps after it at FF; a
+  density build at 0.72 on an earlier slice of this release put the mean at
+  572.2 ps and two slices 6.5 and 9.8 ps before it at FF, and its routed
+  repair put a delay cell on 826 leaf outputs. In release 1.3 the build at
+  0.72 put the mean at 497.6 ps at SS against 464.5 ps for the release
+  build (design review R5-3).
 - The slice's tree builder moves by tens of picoseconds with its cluster
-  size (288 to 351 ps at the clock stage in the trials of the run record), so
-  the cluster size of 40 is where the extra branching level went away on
-  this placement, not a setting shown to hold on others.
+  size (288 to 351 ps at the clock stage in the trials of release 1.4.1's
+  run record), so the cluster size of 40 is where the extra branching level
+  went away on that placement, not a setting shown to hold on others.
 - The estimates foretell extraction only through a layout hook that OpenROAD
   lacks, and no check compares a stage's estimates with extraction (design
   review R5-4).
 - The delay cells overshoot the hold margin by about one cell: in release
   1.3 a typical fill port bit held by 29 ps at FF with two cells (design
-  review R5-5).
+  review R5-5). The slice now takes surplus cells out at its slow input
+  ports only.
 - The largest part of a die input's hold requirement is the 5% derate on the
   reference register's clock and the capture register's clock, some 29 ps at
   FF. Clocking the input registers early by plan was tried and not kept.
-- The builder's tree moves between placements. Release 1.3's three builds
-  estimated 1.73, 1.86 and 1.84 mW of clock network (design review R4-1);
-  the release 1.4.1 builds were not measured so.
+- Release 1.3's three builds estimated 1.73, 1.86 and 1.84 mW of clock
+  network (design review R4-1); the density builds of later releases were
+  not measured so.
 - The timing views' margin for the missing arcs is measured at zero input
   slew and added across each whole table. Shift mode is compared on the
   views written in functional mode with `scan_en` left free.
@@ -195,7 +208,7 @@ Weaknesses seen and left:
 
 The RTL was frozen at commit `5f09b90`, after the budget revision, with the
 slice outline that 52% utilization gave. Later RTL changes need a reason from
-a report, a review or a failing test. Three were made, and the outline
+a report, a review or a failing test. Four were made, and the outline
 stayed as frozen:
 
 - the slice's SRAM clock gates, from the slice's power report
@@ -207,7 +220,13 @@ stayed as frozen:
   order in which they entered the command path;
 - in release 1.4, the slice's tile boundary, from the failing `extract` run
   (design review R6-2): a tile command leaves for the aligner's slot, and
-  masks are read in tile order once the tile's set is free.
+  masks are read in tile order once the tile's set is free;
+- in release 1.5, the slice's tile end, from the `extract` run's boundary
+  count after unused words, which failed on release 1.4.1 (design review
+  R6-6): once a tile's last records are known to end within the words that
+  the aligner holds, it drops the tile's later words at once and the FIFO
+  skips those that it stores, so the next tile's first word is read in the
+  same cycle.
 
 ## Test command
 
@@ -241,8 +260,8 @@ at each corner) into `build/handoff/` with a file list. It then checks that
 the hand-off constraints give the project's slack at every port, that the
 hand-off folder timed alone, each level and the flat design, matches
 sign-off within 0.5 ps, and that no LEF or GDS shape lies outside its level's
-outline. Its timing sessions are independent: `make -j2 handoff` took 21
-minutes in the release 1.4.1 record run's clone, and `make handoff` took 36
+outline. Its timing sessions are independent: `make -j2 handoff` took 13
+minutes in the release 1.5 record run's clone, and `make handoff` took 36
 in an earlier release's. `make compare-views`
 checks every view of both levels at SS, TT and FF in both modes against its
 own routed timing. Each of these checks has a `test-` target that shows it
