@@ -97,8 +97,8 @@ cycles where a tile can be trimmed no earlier than its last vector. The
 one-word-record case was added for it (``0485f05``): with that mutant it
 shows 3 and 5 empty cycles at a boundary. The CI dry run of ``0485f05``
 ended on one sign-off mutant run that could not start ("Text file busy",
-while three other runs loaded the machine); the dry run of ``e10c136`` passed
-in 10 minutes.
+while three other runs loaded the machine); the dry runs of ``e10c136`` and
+``767075c`` passed in 10 minutes each.
 
 Slice layout
 ------------
@@ -174,12 +174,13 @@ top's registers' mean at 572.2 ps at SS, against 490.7 ps at 0.68 and
 before the top's mean at FF (the layout's own extraction), where a leaf
 output held by 0.6 ps without its cell. The slice trim only delays a slice,
 in whole buffers that add some 17 ps at FF and 35 ps at SS, so it could not
-bring either nearer. The slice of build e had also moved the leaf outputs
-3.7 ps earlier against the slice's mean at FF than release 1.4.1's (its
-second setup repair had left 878 of the leaf outputs' buffers at the faster
-threshold), which build g tried to undo. On the release's slice (build f)
-the three builds of the top put the slices 4.4 to 23.6 ps after the top's
-mean at FF, with no cell on a leaf output. A bidirectional slice trim, which
+bring either nearer. The slice of build e also put its leaf outputs 3.7 ps earlier against its
+mean at FF than release 1.4.1's slice (its views' clock-to-output arcs less
+its insertion delay), with 1,075 of its 1,156 leaf output buffers at the
+faster threshold against 547, which build g tried to undo. On the release's
+slice (build f) the three builds of the top put no cell on a leaf output
+(``runs/hold_buffers/``), and the record build's slices lie 3.1 to 24.8 ps
+after the top's mean at FF on sign-off's parasitics. A bidirectional slice trim, which
 feeds a late slice from higher in the tree, was written and not used.
 
 Scan enable to the slices
@@ -203,8 +204,8 @@ that aims at 560 ps (``1abfcb1``, proc ``bound_slice_scan_enable``): the
 port's input delay, the aim, and the setup uncertainty with the slice's own
 setup time at the pin, measured under a first bound of 2000 ps. The
 development build reached the pins in 283 to 377 ps on the layout's
-extraction. That run was stopped after its project checks; its figures are
-kept here and in ``runs/runs.csv``.
+extraction. That run ended with ``make signoff`` exiting 2 on this miss; its
+figures are kept here and in ``runs/runs.csv``.
 
 Record run
 ----------
