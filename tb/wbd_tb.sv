@@ -1544,10 +1544,34 @@ module wbd_tb;
              records, empty, counted);
   endtask
 
+  // One-cycle bitmask records whose next-to-last starts at byte 31 of a word, the last ending in the next word
+  function automatic void build_late_head_tile(int records);
+    int lengths [$];
+    int target;
+    int total;
+    target = 32 * ((records - 2) * 9 / 32) + 31;
+    do begin
+      lengths.delete();
+      total = 0;
+      repeat (records - 3) begin
+        lengths.push_back(random_range(5, 13));
+        total += lengths[$];
+      end
+      lengths.push_back(target - total);
+    end while (lengths[$] < 5 || lengths[$] > 13);
+    start_tile();
+    foreach (lengths[index])
+      encode_vector(vector_with_count(lengths[index] - 5), BITMASK);
+    if (build_bytes.size() != target)
+      fail("bench: a late-head tile's next-to-last record does not start at byte 31 of a word");
+    repeat (2) encode_vector(vector_with_count(random_range(0, 8)), BITMASK);
+  endfunction
+
   // Tile boundaries after unused words: twelve tiles of `records` one-cycle records, each followed by `unused`
   // whole words that no decoded record reads, one descriptor a tile for all four slices on layers 0 and 1 in turn
+  // With late_head, each tile's next-to-last record starts at byte 31 of a word.
   // Boundaries count as in check_boundaries, and none may have an empty cycle.
-  task automatic check_unused_words(int records, int unused, int half);
+  task automatic check_unused_words(int records, int unused, int half, bit late_head = 1'b0);
     tile_t tiles [$];
     int address;
     int first_id;
@@ -1560,8 +1584,12 @@ module wbd_tb;
 
     address = half * HALF_WORDS;
     for (int index = 0; index < 12; index++) begin
-      start_tile();
-      repeat (records) encode_vector(vector_with_count(random_range(0, 8)), BITMASK);
+      if (late_head) begin
+        build_late_head_tile(records);
+      end else begin
+        start_tile();
+        repeat (records) encode_vector(vector_with_count(random_range(0, 8)), BITMASK);
+      end
       tiles.push_back(prepare_unused_tile(address, unused));
       if (int'(tiles[index].length) >= records)
         fail($sformatf("bench: a tile of %0d records and %0d unused words has %0d words", records, unused,
@@ -1596,13 +1624,66 @@ module wbd_tb;
       end
     end
     if (empty != 0)
-      fail($sformatf("unused words: tiles of %0d records and %0d unused words leave %0d empty cycles over %0d boundaries, %0d at the worst",
-                     records, unused, empty, counted, worst));
+      fail($sformatf("unused words: tiles of %0d records%s and %0d unused words leave %0d empty cycles over %0d boundaries, %0d at the worst",
+                     records, late_head ? " (next-to-last at byte 31)" : "", unused, empty, counted, worst));
     if (counted < 16)
       fail($sformatf("bench: only %0d of 44 boundaries after unused words had their next descriptor 16 cycles ahead",
                      counted));
-    $display("[%0d] unused words: %0d records and %0d unused words a tile, %0d empty cycles over %0d boundaries",
-             cycle, records, unused, empty, counted);
+    $display("[%0d] unused words: %0d records%s and %0d unused words a tile, %0d empty cycles over %0d boundaries",
+             cycle, records, late_head ? " (next-to-last at byte 31)" : "", unused, empty, counted);
+  endtask
+
+  // Unused words still arriving at a tile's end: on an idle block with no fill, tile A of `records` one-cycle
+  // records in its first words and then `unused` words of random bytes, and tile B of eight such records, one
+  // descriptor each for all four slices, sent back to back
+  // The store sends each slice A's words and then B's, one a cycle, so B's first word reaches a slice A's length
+  // in words after A's first; A's first vector comes at the idle latency after its first word, and B's may come no
+  // later after its own, or one cycle later if that word passes the FIFO's macros.
+  // With error_at of 0 or more, a record of type 3 stands before record error_at, and A ends there on a format error.
+  task automatic check_unused_arriving(int records, int unused, int half, int error_at = -1);
+    tile_t tiles [2];
+    int address;
+    int first_id;
+    int gap;
+    int worst;
+
+    address = half * HALF_WORDS;
+    start_tile();
+    for (int index = 0; index < records; index++) begin
+      if (index == error_at)
+        bad_record(0);
+      encode_vector(vector_with_count(random_range(0, 8)), BITMASK);
+    end
+    tiles[0] = prepare_unused_tile(address, unused);
+    for (int index = (build_bytes.size() + 31) / 32; index < int'(tiles[0].length); index++)
+      build_words[index] = {8{random32()}};
+    push_tile(tiles[0], 1'b0);
+    address += int'(tiles[0].length);
+    start_tile();
+    repeat (8) encode_vector(vector_with_count(random_range(0, 8)), BITMASK);
+    tiles[1] = place_tile(address, 1'b1);
+    send_readback(REG_ID, CHECK_EXACT);
+    wait_idle();
+    wait_cycles(8);
+
+    first_id = next_desc_id();
+    send_desc(tile_desc(tiles[0], 4'hF, 0, 1'b0));
+    send_desc(tile_desc(tiles[1], 4'hF, 1, 1'b1));
+    wait_idle();
+
+    worst = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      gap = int'(first_strobe[(first_id + 1) * 4 + slice] - first_strobe[first_id * 4 + slice]);
+      if (gap > worst)
+        worst = gap;
+    end
+    if (worst > int'(tiles[0].length) + 1)
+      fail($sformatf("unused words: after a tile of %0d records%s and %0d unused words still arriving, the next tile's first vector comes %0d cycles after the tile's first, against %0d",
+                     records, error_at >= 0 ? $sformatf(" (format error at record %0d)", error_at) : "", unused, worst,
+                     tiles[0].length + 1));
+    $display("[%0d] unused words: %0d records%s and %0d unused words arriving, next tile's first vector %0d cycles after the tile's first, bound %0d",
+             cycle, records, error_at >= 0 ? $sformatf(" (format error at record %0d)", error_at) : "", unused, worst,
+             tiles[0].length + 1);
   endtask
 
   // Unused words behind records that take a word each: a long tile of one-nonzero records, during which the
@@ -1735,6 +1816,7 @@ module wbd_tb;
     int lengths [3] = '{12, 8, 4};
     int unused_cases [6][2] = '{'{4, 1}, '{8, 2}, '{12, 3}, '{24, 4}, '{48, 8}, '{64, 16}};
     int unused_vectors [2][3] = '{'{33, 36, 2}, '{24, 27, 3}};
+    int arriving_cases [7][2] = '{'{8, 16}, '{8, 30}, '{16, 24}, '{16, 40}, '{32, 48}, '{8, 100}, '{4, 300}};
     real unused_lowest;
     longint window_start;
     longint window_end;
@@ -1755,6 +1837,12 @@ module wbd_tb;
         check_unused_words(unused_cases[index][0], unused_cases[index][1], (trial + index) % 2);
     check_dense_unused(3, 3, 4, 0);
     check_dense_unused(4, 5, 4, 1);
+    check_unused_words(8, 2, 0, 1'b1);
+    check_unused_words(12, 2, 1, 1'b1);
+    foreach (arriving_cases[index])
+      check_unused_arriving(arriving_cases[index][0], arriving_cases[index][1], index % 2);
+    check_unused_arriving(8, 16, 0, 3);
+    check_unused_arriving(16, 40, 1, 6);
 
     lowest = 128.0;
     foreach (lengths[index]) begin

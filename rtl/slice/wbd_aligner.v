@@ -14,8 +14,7 @@ module wbd_aligner #(
 
   output             word_take,
   output             word_skip,
-  output     [6:0]   skip_words,
-  input      [6:0]   stored_words,
+  output     [9:0]   skip_words,
   input              word_waiting,
   input              word_issue,
   input              word_read,
@@ -50,14 +49,15 @@ module wbd_aligner #(
   end
 
   // Input side: tag every word that leaves the FIFO stage
-  // A skip (below) drops the rest of the window's tile in the FIFO, and the word issued in the same cycle is the
-  // next tile's first.
+  // A skip (below) drops the rest of the input side's tile in the FIFO, and the word issued in the same cycle is
+  // the next tile's first.
   reg        in_set;
   reg        in_active;
   reg  [9:0] in_left;
   reg        issue_last_held;
   wire       trim;
   wire       skip;
+  wire       skip_drop;
 
   wire       set_now     = in_set ^ skip;
   wire       active_now  = in_active && !skip;
@@ -119,8 +119,9 @@ module wbd_aligner #(
 
   wire [2:0] count_read = word_count + {2'b00, word_read};
 
-  // A trim keeps at most three words, so the word issued with it has a slot in the next cycle
-  assign word_take = in_known && (trim || (count_read <= 3'd3));
+  // A trim keeps at most three words, or four whose head record leaves in the same cycle, and a skip while dropping
+  // keeps none, so the word issued with either has a slot in the next cycle
+  assign word_take = in_known && (trim || skip_drop || (count_read <= 3'd3));
 
   genvar slot;
   generate
@@ -257,10 +258,12 @@ module wbd_aligner #(
   // the tile's later words, and the next tile's first word is issued in the same cycle. Only registers decide a
   // trim. With four words kept, the record at the head must leave in the same cycle: at byte 31 it advances the
   // head by a word at least, and it leaves for certain when the window is ready and holds a second word.
-  // - A skip: the input side is still on the window's tile, so no word of the ring ends a tile. The FIFO holds the
-  //   tile's unissued words and drops them.
-  // - The ring's newest word is the last of the window's tile and lies past the words kept, and no word of the next
-  //   tile has been issued or can pass the FIFO's macros in this cycle.
+  // - A skip: the input side is still on the window's tile, so no word of the ring ends a tile. The FIFO drops the
+  //   tile's unissued words, those it stores at once and the rest as they arrive.
+  // - The ring's newest word is the last of the window's tile and lies no later than the words kept, and no word
+  //   of the next tile has been issued or can pass the FIFO's macros in this cycle.
+  // A tile that ends with words still to drop (dropping) skips its unissued words the same way, and the ring drops
+  // every word that it holds or receives in that cycle.
   wire       late_head  = (head_byte == 5'd31);
   wire [1:0] trim_bound = (vectors_left != 16'd2) ? 2'd1 : late_head ? 2'd3 : 2'd2;
   wire       trim_near  = (vectors_left == 16'd1) || ((vectors_left == 16'd2) && (!late_head || (ready && second_valid)));
@@ -272,20 +275,21 @@ module wbd_aligner #(
   wire [2:0] newest     = count_read - 3'd1;
   wire       trim_state = window_active && !dropping && !error_end && !tile_gone && trim_near
                        && (count_read > {1'b0, trim_bound});
+  wire       tile_open  = in_active && (read_last == 4'b0000);
+  wire       skip_trim  = trim_state && tile_open && (in_set == window_set);
+  assign skip_drop = dropping && tile_open;
 
-  assign skip = trim_state && in_active && (in_set == window_set) && (read_last == 4'b0000)
-              && (in_left[9:7] == 3'd0) && (stored_words >= in_left[6:0]);
-  assign trim = skip || (trim_state && (read_last == (4'b0001 << newest[1:0])) && (newest[1:0] != trim_bound)
-                       && !word_waiting);
+  assign skip = skip_trim || skip_drop;
+  assign trim = skip_trim || (trim_state && (read_last == (4'b0001 << newest[1:0])) && !word_waiting);
 
   assign word_skip  = skip;
-  assign skip_words = in_left[6:0];
+  assign skip_words = in_left;
   assign trim_mark  = trim ? (4'b0001 << (head_word + trim_bound)) : 4'b0000;
 
   // Skip to the word after the tile's last word, all held words if none of them is the last
   wire [2:0] count_in   = word_count + {2'b00, word_valid};
   wire [2:0] count_kept = trim ? ({1'b0, trim_bound} + 3'd1) : count_in;
-  wire [2:0] jump_held  = trim ? count_kept : word_count;
+  wire [2:0] jump_held  = (trim || skip_drop) ? count_kept : word_count;
   wire [3:0] jump_valid = {jump_held >= 3'd4, jump_held >= 3'd3, jump_held >= 3'd2, jump_held >= 3'd1};
   wire [3:0] end_mark   = held_last | (trim ? (4'b0001 << trim_bound) : 4'b0000);
   wire [3:0] end_seen   = end_mark & jump_valid;
@@ -368,7 +372,7 @@ module wbd_aligner #(
       else if (restart)
         tile_gone <= 1'b0;
       if (jump || (issue && last_vector))
-        dropping <= jump_drop;
+        dropping <= jump_drop && !skip_drop;
     end
   end
 

@@ -9,8 +9,7 @@ module wbd_fifo (
 
   input          word_take,
   input          word_skip,
-  input  [6:0]   skip_words,
-  output [6:0]   stored_words,
+  input  [9:0]   skip_words,
   output         word_waiting,
   output         word_issue,
   output         word_read,
@@ -43,26 +42,30 @@ module wbd_fifo (
   wire [255:0] read_data;
 
   // Skip a tile's unused words at its end
-  // The aligner skips only words that are stored, so the pop below reads the word after them.
-  wire [6:0] skipped      = word_skip ? skip_words : 7'd0;
+  // The skipped words follow the last word issued. Those that are stored are skipped by the read address, so the
+  // pop below reads the word after them; the rest are dropped as they arrive, the word captured now first.
+  reg  [9:0] discard_left;
+  wire       skip_past    = word_skip && (skip_words > {3'b000, stored});
+  wire [6:0] skipped      = !word_skip ? 7'd0 : skip_past ? stored : skip_words[6:0];
+  wire [9:0] discard_from = skip_past ? (skip_words - {3'b000, stored}) : discard_left;
+  wire       discard      = in_valid && (skip_past || (discard_left != 10'd0));
   wire [6:0] stored_left  = stored - skipped;
   wire [5:0] pop_address  = read_address + skipped[5:0];
 
   wire empty  = (stored == 7'd0);
-  wire bypass = word_waiting && word_take;
+  wire bypass = word_waiting && word_take && !skip_past;
   wire pop    = (stored_left != 7'd0) && word_take;
-  wire push   = in_valid && !bypass;
+  wire push   = in_valid && !bypass && !discard;
 
   assign word_issue   = bypass || pop;
   assign word_read    = read_valid;
   assign word_valid   = read_valid || bypass;
   assign word_data    = read_valid ? read_data : in_data;
-  assign stored_words = stored;
-  assign word_waiting = in_valid && empty && !read_valid;
+  assign word_waiting = in_valid && empty && !read_valid && (discard_left == 10'd0);
 
   // Return one credit a cycle, those of skipped words as soon as the issued ones allow
   reg  [6:0] credits_owed;
-  wire [7:0] credits_due = {1'b0, credits_owed} + {1'b0, skipped} + {7'd0, word_issue};
+  wire [7:0] credits_due = {1'b0, credits_owed} + {1'b0, skipped} + {7'd0, word_issue} + {7'd0, discard};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -72,6 +75,7 @@ module wbd_fifo (
       read_valid    <= 1'b0;
       credit_return <= 1'b0;
       credits_owed  <= 7'd0;
+      discard_left  <= 10'd0;
     end else begin
       if (push)
         write_address <= write_address + 6'd1;
@@ -80,6 +84,7 @@ module wbd_fifo (
       read_valid    <= pop;
       credit_return <= (credits_due != 8'd0);
       credits_owed  <= (credits_due != 8'd0) ? credits_due[6:0] - 7'd1 : 7'd0;
+      discard_left  <= discard_from - {9'd0, discard};
     end
   end
 

@@ -52,8 +52,7 @@ module wbd_slice #(
   // Fetched words
   wire         word_take;
   wire         word_skip;
-  wire [6:0]   skip_words;
-  wire [6:0]   stored_words;
+  wire [9:0]   skip_words;
   wire         word_waiting;
   wire         word_issue;
   wire         word_read;
@@ -69,7 +68,6 @@ module wbd_slice #(
     .word_take    (word_take),
     .word_skip    (word_skip),
     .skip_words   (skip_words),
-    .stored_words (stored_words),
     .word_waiting (word_waiting),
     .word_issue   (word_issue),
     .word_read    (word_read),
@@ -147,7 +145,6 @@ module wbd_slice #(
     .word_take    (word_take),
     .word_skip    (word_skip),
     .skip_words   (skip_words),
-    .stored_words (stored_words),
     .word_waiting (word_waiting),
     .word_issue   (word_issue),
     .word_read    (word_read),
