@@ -138,10 +138,11 @@ proc trim_input_hold {floor setup_aim} {
 }
 
 # Give a slow input port a stronger input buffer
-# On a port whose setup slack lies under the aim, a two-fold input buffer is swapped for the four-fold
-# one of its threshold, and swapped back if the port's setup gains under 2 ps or its hold falls under the
-# floor. The delay cells that the hold repair puts near the registers can leave the input buffer alone on a
-# long wire.
+# On a port whose setup slack lies under the aim, a two-fold input buffer is swapped in turn for the four-fold
+# and the six-fold one of its threshold, and the one that gives the port the most setup is kept, provided the
+# port gains 2 ps at least and its hold stays at the floor or above; else the two-fold one stays. The delay
+# cells that the hold repair puts near the registers can leave the input buffer alone on a long wire, where
+# the four-fold one can be slower than the two-fold one and the six-fold one faster.
 proc strengthen_input_buffers {floor setup_aim} {
   set swapped {}
   foreach port [all_inputs -no_clocks] {
@@ -152,14 +153,21 @@ proc strengthen_input_buffers {floor setup_aim} {
       set cell [get_property $pin instance]
       set master [get_property $cell ref_name]
       if {![regexp {^BUFx2_ASAP7_75t_([RL])$} $master -> vt]} continue
-      replace_cell $cell BUFx4_ASAP7_75t_$vt
-      set new_setup [port_slack $port max]
-      set new_hold [port_slack $port min]
-      if {$new_setup >= $setup + 2 && $new_hold >= $floor} {
-        lappend swapped [get_full_name $cell]
-        set setup $new_setup
-      } else {
-        replace_cell $cell $master
+      set best $master
+      set best_setup [expr {$setup + 2}]
+      foreach stronger [list BUFx4_ASAP7_75t_$vt BUFx6f_ASAP7_75t_$vt] {
+        replace_cell $cell $stronger
+        set new_setup [port_slack $port max]
+        set new_hold [port_slack $port min]
+        if {$new_setup >= $best_setup && $new_hold >= $floor} {
+          set best $stronger
+          set best_setup $new_setup
+        }
+      }
+      replace_cell $cell $best
+      if {$best ne $master} {
+        lappend swapped "[get_full_name $cell] $best"
+        set setup [port_slack $port max]
       }
     }
   }

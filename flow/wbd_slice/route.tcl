@@ -36,7 +36,8 @@ if {$step eq "global"} {
   # setup lies between their 680 ps budget and that repair, and one of them kept 26 ps of hold at FF
   # with four delay cells and 45.5 ps of setup at sign-off: on ports with under 75 ps of setup, delay
   # cells are taken out where 6 ps past the guard remain. The hold repair had also left a scan input's
-  # two-fold input buffer alone on a long wire, at 11 ps of setup here: such ports get a four-fold one.
+  # two-fold input buffer alone on a long wire, at 11 ps of setup here: such ports get a four- or six-fold one,
+  # whichever gives more setup.
   # A second setup repair of the whole slice mended that too, but changed far more: the slice read
   # +66.5 ps against +68.9 ps of setup at sign-off this way.
   set flow(route_hold_margin) 10
