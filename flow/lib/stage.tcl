@@ -137,22 +137,32 @@ proc trim_input_hold {floor setup_aim} {
   return [llength $removed]
 }
 
-# Give a slow input port a stronger input buffer
-# On a port whose setup slack lies under the aim, a two-fold input buffer is swapped in turn for the four-fold
-# and the six-fold one of its threshold, and the one that gives the port the most setup is kept, provided the
-# port gains 2 ps at least and its hold stays at the floor or above; else the two-fold one stays. The delay
-# cells that the hold repair puts near the registers can leave the input buffer alone on a long wire, where
-# the four-fold one can be slower than the two-fold one and the six-fold one faster.
+# Give a slow input port stronger buffers
+# On a port whose setup slack lies under the aim, each two- or three-fold buffer on its latest path that is not
+# a delay cell of the hold repair (the input buffer, or one that the slew repair added) is swapped in turn for
+# the four-fold and the six-fold one of its threshold, and the one that gives the port the most setup is kept,
+# provided the port gains 2 ps at least and its hold stays at the floor or above; else the buffer stays. The
+# delay cells that the hold repair puts near the registers can leave the input buffer alone on a long wire,
+# where the four-fold one can be slower than the two-fold one and the six-fold one faster, and a two-fold slew
+# buffer on a long wire gave a scan input's register a 135 ps slew.
 proc strengthen_input_buffers {floor setup_aim} {
   set swapped {}
   foreach port [all_inputs -no_clocks] {
     if {[get_full_name $port] eq "scan_en"} continue
     set setup [port_slack $port max]
     if {$setup eq "" || $setup >= $setup_aim} continue
-    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+    set cells {}
+    foreach point [get_property [lindex [find_timing_paths -from $port -path_delay max] 0] points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
       set cell [get_property $pin instance]
+      if {![string match hold* [get_full_name $cell]]} {
+        lappend cells $cell
+      }
+    }
+    foreach cell $cells {
       set master [get_property $cell ref_name]
-      if {![regexp {^BUFx2_ASAP7_75t_([RL])$} $master -> vt]} continue
+      if {![regexp {^BUFx[23]_ASAP7_75t_([RL])$} $master -> vt]} continue
       set best $master
       set best_setup [expr {$setup + 2}]
       foreach stronger [list BUFx4_ASAP7_75t_$vt BUFx6f_ASAP7_75t_$vt] {
