@@ -30,4 +30,9 @@ set flow(scan_chains) 8
 set flow(scan_band) 5.4
 
 # Clock tree
-set flow(clock_buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# The builder takes the strongest buffer for branches and leaves and the smallest for delays. Given the
+# eight-fold one as well, it drove the delivery stage's gated registers from eight-fold leaves of about 24
+# registers under eight-fold branches, 167 ps from that gate to its registers, against 135 ps with twelve-fold
+# leaves of about 38, and every other branch was delayed to match (mean arrival 338.8 ps at SS at the clock
+# stage, against 293.5 ps without the eight-fold buffer).
+set flow(clock_buffers) {BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
