@@ -66,10 +66,12 @@ set flow(route_adjustment) 0.25
 set flow(route_setup_floor) -20
 
 # Repair setup to the release's 60 ps before routing and to 50 ps on the router's own extraction
-# The stages' estimates read setup a few ps worse than sign-off on the release 1.2 layout.
+# The stages' estimates read setup a few ps worse than sign-off on the release 1.2 layout. Hold is
+# repaired to 8 ps on the router's extraction: a crossbar register's hold at FF read 5.8 ps there and
+# -0.5 ps on sign-off's, with the same cells and wires.
 set flow(setup_margin) 60
 set flow(routed_setup_margin) 50
-set flow(routed_hold_margin) 5
+set flow(routed_hold_margin) 8
 
 # Placement
 set flow(density) 0.70
