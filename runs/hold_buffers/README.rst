@@ -5,14 +5,26 @@ Generated files. Each ``*_STAGE.txt`` is the output of ``make hold-buffers-top
 HOLD_STAGE=STAGE`` (``scripts/hold_buffers.tcl``) on one build of the top at
 six threads, with the tool's own lines left out.
 
-Release 1.5 (run record *Release 1.5: a tile's unused words*):
+Release 1.6 (run record *Release 1.6: unused words still arriving, and the
+slice's clock tree*):
 
-* ``base``: the release 1.5 layout, from the record run of commit
-  ``767075c``, whose flow is that of ``1abfcb1``.
-* ``density_0.68`` and ``density_0.72``: commit ``1abfcb1`` with the one line
+* ``base``: the release 1.6 layout, from the development build of commit
+  ``bf307a1``, whose flow the record run's commit keeps unchanged.
+* ``density_0.68`` and ``density_0.72``: commit ``bf307a1`` with the one line
   ``set flow(density)`` of ``flow/wbd/setup.tcl`` set to 0.68 and to 0.72,
-  built in a work tree of their own on a development build's synthesis and
-  slice, whose slice DEF equals the record run's.
+  built in a work tree of their own on that development build's synthesis and
+  slice.
+
+Release 1.5 (run record *Release 1.5: a tile's unused words*), with the prefix
+``release_1.5_``:
+
+* ``release_1.5_base``: the release 1.5 layout, from the record run of commit
+  ``767075c``, whose flow is that of ``1abfcb1``.
+* ``release_1.5_density_0.68`` and ``release_1.5_density_0.72``: commit
+  ``1abfcb1`` with the one line ``set flow(density)`` of
+  ``flow/wbd/setup.tcl`` set to 0.68 and to 0.72, built in a work tree of
+  their own on a development build's synthesis and slice, whose slice DEF
+  equals the record run's.
 
 Release 1.4.1 (run record *Release 1.4.1: the slice's clock tree and the
 top's clock latency*), with the prefix ``release_1.4.1_``:
