@@ -97,6 +97,24 @@ They are:
   word each, with three or five unused words, whose words wait in the FIFO
   behind a long tile of one-nonzero records. Each boundary may have one
   empty cycle and no more (interface specification, Records),
+* twelve tiles of 8 and of 12 one-cycle bitmask records whose next-to-last
+  record starts at byte 31 of a word and whose last ends in the next word,
+  each followed by 2 unused words, counted as above with no empty cycle
+  allowed,
+* on an idle block with no fill, a tile A of n one-cycle records and P words
+  of random bytes, then a tile B of 8 records, one descriptor each for all
+  four slices, for (n, P) = (8, 16), (8, 30), (16, 24), (16, 40), (32, 48),
+  (8, 100) and (4, 300), and twice more with A ending on a format error (a
+  record of type 3 before record 3 of 8 and record 6 of 16). The store sends
+  each slice A's words and then B's one a cycle, so B's first vector may
+  come at most A's length plus one cycle after A's first (the cycle for a
+  first word that passes the FIFO's macros),
+* on an idle block, a tile of 118 one-byte records (run-length, no pairs)
+  and 100 words of random bytes, then a tile of 8 records. A ring word
+  leaves the FIFO only every 32 cycles, so the FIFO is full (64 words) when
+  the first tile is trimmed, with more unused words still to come. The
+  second tile must decode exactly, and its first vector may come at most the
+  first tile's length less 64 plus 16 cycles after the first tile's last,
 * the workload with tiles of 12, 8 and 4 vectors, each held to the
   specification's sustained rate. Each prints
   ``FIGURE weights_per_cycle_N_vectors``, and the run prints the lowest as

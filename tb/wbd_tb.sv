@@ -1686,6 +1686,55 @@ module wbd_tb;
              tiles[0].length + 1);
   endtask
 
+  // Unused words behind a full FIFO: a tile of `records` one-byte records (run-length, no pairs), which frees a ring
+  // word only every 32 cycles, so the FIFO fills with its `unused` words of random bytes, more than the FIFO holds,
+  // then a tile of 8 one-cycle records, one descriptor each for all four slices
+  // The first tile's next-to-last record stands at byte 20 of a word, 20 cycles after the last word left the FIFO,
+  // so the FIFO is full when the tile is trimmed. Every unused word must be dropped, the 64 stored ones among them,
+  // and the second tile must decode exactly. The unused words not stored, at most the tile's length less 64, arrive
+  // one a cycle as the skipped words' credits come back, and the second tile then needs no more than the latency of
+  // 16 cycles, so its first vector may come at most that many cycles after the first tile's last.
+  task automatic check_full_unused(int records, int unused, int half);
+    tile_t tiles [2];
+    int address;
+    int first_id;
+    int gap;
+    int worst;
+
+    address = half * HALF_WORDS;
+    start_tile();
+    repeat (records) encode_vector('0, RUN_LENGTH);
+    if ((records - 2) % 32 != 20)
+      fail("bench: the full-FIFO tile's next-to-last record is not at byte 20 of a word");
+    tiles[0] = prepare_tile(address, unused);
+    for (int index = (build_bytes.size() + 31) / 32; index < int'(tiles[0].length); index++)
+      build_words[index] = {8{random32()}};
+    push_tile(tiles[0], 1'b0);
+    address += int'(tiles[0].length);
+    start_tile();
+    repeat (8) encode_vector(vector_with_count(random_range(0, 8)), BITMASK);
+    tiles[1] = place_tile(address, 1'b1);
+    send_readback(REG_ID, CHECK_EXACT);
+    wait_idle();
+
+    first_id = next_desc_id();
+    send_desc(tile_desc(tiles[0], 4'hF, 0, 1'b0));
+    send_desc(tile_desc(tiles[1], 4'hF, 1, 1'b1));
+    wait_idle();
+
+    worst = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      gap = int'(first_strobe[(first_id + 1) * 4 + slice] - last_strobe[first_id * 4 + slice]);
+      if (gap > worst)
+        worst = gap;
+    end
+    if (worst > int'(tiles[0].length) - 64 + 16)
+      fail($sformatf("unused words: after a full FIFO and a tile of %0d records and %0d unused words, the next tile's first vector comes %0d cycles after the tile's last, against %0d",
+                     records, unused, worst, int'(tiles[0].length) - 64 + 16));
+    $display("[%0d] unused words: a full FIFO, %0d one-byte records and %0d unused words, next tile's first vector %0d cycles after the tile's last, bound %0d",
+             cycle, records, unused, worst, int'(tiles[0].length) - 64 + 16);
+  endtask
+
   // Unused words behind records that take a word each: a long tile of one-nonzero records, during which the
   // FIFO takes the words of `count` tiles of `records` records at the extraction width, each record a whole
   // word, each tile followed by `unused` words of random bytes
@@ -1843,6 +1892,7 @@ module wbd_tb;
       check_unused_arriving(arriving_cases[index][0], arriving_cases[index][1], index % 2);
     check_unused_arriving(8, 16, 0, 3);
     check_unused_arriving(16, 40, 1, 6);
+    check_full_unused(118, 100, 0);
 
     lowest = 128.0;
     foreach (lengths[index]) begin
