@@ -111,3 +111,16 @@ date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-27,wbd_slice,signoff,767075c,68.9,0,4.25,,0,4454,release 1.5 record run (clean clone); SIGNOFF PASS 28; insertion 277.2 ps SS; IR 0.51% VDD 0.52% VSS; 43.30 mW
 2026-12-27,wbd,signoff,767075c,103.4,0,4.4,,0,3906,release 1.5 record run (clean clone); SIGNOFF PASS 29; port skew 29.4 ps SS; IR 1.33% VDD 1.29% VSS; 252.9 mW; clock network 1.831 mW; clock-levels met; release 1.3 mean arrival met at 429.1 ps; make signoff exit 0
 2026-12-27,wbd,final,767075c,,,,,,,release 1.5 density builds at 0.68 and 0.72 (flow of 1abfcb1): 1069 and 990 hold cells, none on leaf outputs; clock stage mean at SS 460.6 and 473.1 ps
+2026-12-27,wbd_slice,signoff,eb16761,50.0,0,4.4,,,,release 1.6 dev a: release 1.5's flow on the new RTL; scan_in[6] binds (two-fold input buffer on a long wire to three delay cells); clock stage mean 338.8 ps SS
+2026-12-27,wbd_slice,signoff,745efb1,63.9,0,6.0,,,,release 1.6 dev b: six-fold input buffer tried beside the four-fold one; 34 swapped; views insertion 307.0 ps SS
+2026-12-27,wbd,signoff,745efb1,66.1,0,6.2,,,,release 1.6 top on dev slice b: flat +66.0/+6.1 ps; mean at SS from an ideal edge 519.4 ps against 481.8 (missed); hold cells 987 and 1268/1036 at densities 0.68/0.72
+2026-12-27,wbd_slice,signoff,3624dd3,62.2,0,5.5,,,,release 1.6 dev c: slice tree without the eight-fold buffer (clock stage mean 293.5 ps SS); scan_in[0] binds behind a two-fold slew buffer (135 ps slew)
+2026-12-27,wbd,signoff,3624dd3,89.6,0,-13.6,,,,release 1.6 top on dev slice c: hold missed at FF through a delay cell to u_fetch.g_engine[3].beat_data; not analysed (slice replaced)
+2026-12-27,wbd_slice,signoff,e44b0b3,72.1,0,5.2,,,,release 1.6 dev d: every two- or three-fold buffer on a slow input's latest path tried at four- and six-fold; views insertion 271.7 ps SS
+2026-12-27,wbd,signoff,e44b0b3,99.2,0,-0.5,,,,release 1.6 top on dev slice d: hold -0.5 ps at FF (u_fetch.g_engine[0].select_from[0] to u_crossbar.g_slice[0].reading_from[0]; +5.8 ps on the router's extraction); mean at SS from an ideal edge 449.5 ps
+2026-12-27,wbd,signoff,bf307a1,99.2,0,5.6,,,,release 1.6 dev e: routed hold repair at 8 ps; flat +83.5/+5.3 ps; spread 39.6/26.1 ps; hold cells 728
+2026-12-27,wbd,final,bf307a1,,,,,,,release 1.6 density builds at 0.68 and 0.72: 1103 and 1250 hold cells (1018 and 1050 at die inputs); none on leaf outputs; clock stage mean at SS 521.5 and 556.4 ps
+2026-12-27,wbd_slice,signoff,8e59d91,72.1,0,5.2,,0,4478,release 1.6 first record run (clean clone); SIGNOFF PASS 28; mutants 29 of 30 (FIFO stored[6] survivor); make signoff exit 0
+2026-12-27,wbd,signoff,8e59d91,99.2,0,5.6,,0,3933,release 1.6 first record run (clean clone); SIGNOFF PASS 29; make signoff exit 0; layout equal to the record's
+2026-12-27,wbd_slice,signoff,5b037b2,72.1,0,5.2,,0,4478,release 1.6 record run (clean clone); SIGNOFF PASS 28; insertion 271.7 ps SS; IR 0.61% VDD 0.62% VSS; 43.50 mW; mutants 30 of 30 and 20 of 20
+2026-12-27,wbd,signoff,5b037b2,99.2,0,5.6,,0,3933,release 1.6 record run (clean clone); SIGNOFF PASS 29; port skew 29.2 ps SS; IR 1.34% VDD 1.30% VSS; 253.7 mW; clock network 1.614 mW; clock-levels met; mean at SS from an ideal edge 449.5 ps; make signoff exit 0
