@@ -263,7 +263,9 @@ the layout's sessions, with SS and FF loaded together, count from (design
 review R6-5). On an input whose setup lies under 75 ps there, such as the
 scan inputs between their 680 ps budget and that repair, the stage then
 takes out the delay cells that the port carries past 6 ps beyond the guard,
-and gives a two-fold input buffer a four-fold one.
+and gives each two- or three-fold buffer on the port's latest path that is
+not such a delay cell (its input buffer, or a slew buffer) the four- or
+six-fold one, whichever gives the port more setup.
 
 Drivers and loads
 -----------------

@@ -512,9 +512,9 @@ are the Murphi models that ``make model`` runs.
        bound the way from the die's pin to each slice pin at 560 ps.
      - sign-off's ``shift`` timing at both levels, and the flat per-instance
        port report in ``shift``
-     - closed: in the release 1.5 record run both levels' sign-off time
+     - closed: in the release 1.6 record run both levels' sign-off time
        ``shift`` with ``scan_en`` free, and flat timing puts the slice pin
-       ``scan_en`` at least 236.8 ps inside its budget at SS and 419.6 ps at
+       ``scan_en`` at least 260.4 ps inside its budget at SS and 411.0 ps at
        FF on every instance
    * - R6-4
      - The release 1.4 slice netlist's clock tree reached its registers
@@ -526,12 +526,15 @@ are the Murphi models that ``make model`` runs.
      - medium
      - The slice's tree is built in sink clusters of up to 40, which takes
        out the extra level (insertion 282.5 ps at SS, 155.3 ps at FF). The
-       top's tree aims at a 55 ps slew.
+       top's tree aims at a 55 ps slew. Since release 1.6 the slice's tree
+       uses only the four- and twelve-fold buffers: on that netlist the
+       eight-fold one gave the delivery stage's gated registers slower
+       leaves and the views 307.0 ps at SS, against 271.7 ps without it.
      - ``make clock-levels`` at SS and FF in both modes, ``make
        release-targets``
-     - closed: the slices lie within 22.1 ps of the top's mean at SS and
-       24.8 ps at FF, and the top's registers' mean at SS from an ideal edge
-       is 429.1 ps against 481.8 ps (release 1.5 record run); release 1.4.1
+     - closed: the slices lie within 13.3 ps of the top's mean at SS and
+       20.0 ps at FF, and the top's registers' mean at SS from an ideal edge
+       is 449.5 ps against 481.8 ps (release 1.6 record run); release 1.4.1
        read 487.6 ps, and the slice's clock gates at four-fold drive were
        tried there and not kept
    * - R6-5
@@ -546,7 +549,7 @@ are the Murphi models that ``make model`` runs.
        minimum delays 6 ps lower, and reads the constraints again after.
      - the slice's sign-off hold at FF, and ``make release-targets``
        (at least 3 ps)
-     - closed: +4.3 ps in both modes (release 1.5 record run), where the
+     - closed: +5.2 ps in both modes (release 1.6 record run), where the
        global route also takes out the delay cells that a slow input port
        carries past 6 ps beyond the guard; the top and the output ports keep
        no such guard
@@ -572,7 +575,37 @@ are the Murphi models that ``make model`` runs.
        one at most after one-word records (interface specification,
        Records), 127.42 weights a cycle with unused words (release 1.5
        record run); release 1.4.1's RTL leaves 16 to 664 empty cycles a case
-       and 116.58 weights a cycle
+       and 116.58 weights a cycle; the two cases that release 1.5 left are
+       R6-7
+   * - R6-7
+     - Two cases of release 1.5. Twelve tiles of 8 or 12 one-cycle bitmask
+       records whose next-to-last starts at byte 31 of a word, each with 2
+       unused words: every boundary left one empty cycle, since the ring then
+       kept all four words, the fourth was the tile's last, and the full ring
+       took no word in that cycle. On an idle block, a tile of 8 records in
+       3 words and 16 unused words, then a tile of 8: the second tile's first
+       vector came 3 cycles past the first tile's first vector plus its
+       length and one cycle (poppy), since the FIFO skipped unused words only
+       when all of them were stored and otherwise the ring dropped them one a
+       cycle.
+     - medium
+     - The FIFO skips a tile's stored unused words by its read address and
+       drops those still to come as they arrive; a tile ending on a format
+       error or at its last vector with words still to drop skips them the
+       same way. With four words kept and the newest the tile's last, the
+       next tile's first word is read beside the record at byte 31, which
+       leaves in that cycle.
+     - ``test=extract`` (the boundary count with the next-to-last record at
+       byte 31, 8 and 12 records; the next tile's first vector after 16 to
+       300 unused words still arriving, and after a format error, against
+       the first tile's length; a full FIFO of unused words)
+     - closed: none of the 44 counted boundaries of either byte-31 case has
+       an empty cycle, and in every case of words still arriving the next
+       tile's first vector lies within its bound (poppy, seed 1, and
+       sign-off's bench on the RTL and both levels' netlists in the release
+       1.6 record run); release 1.5's RTL leaves 44 empty cycles in each
+       byte-31 case and comes 1 to 20 cycles past the bound, and 100 cycles
+       against 56 after a full FIFO of unused words
 
 The review also checked these and found them sound: the throughput at 30%
 density, 64 credits against a loop of about 12 cycles, the store address

@@ -322,8 +322,11 @@ the mean at 482.8, 481.2, 472.6 and 464.9 ps at SS, the registers' clock
 slewing at up to 44.1, 47.6, 45.3 and 58.6 ps, so the tree aims at 55 ps;
 its timing view then read 487.6 ps on sign-off's parasitics, against release
 1.3's target of 481.8 ps. On the release 1.5 placement the same aim gave
-457.5 ps at the clock stage and 429.1 ps in the timing view, which meets
-that target. Releases 1.3 and 1.4 aimed at 50 ps, and release 1.2 at 60 ps.
+457.5 ps at the clock stage and 429.1 ps in the timing view, and on release
+1.6's 466.6 ps and 449.5 ps, which meet that target. The top's mean follows
+the slices' insertion delay (below), which release 1.6 took back from
+307.0 ps to 271.7 ps at SS by building the slice's tree without the
+eight-fold buffer. Releases 1.3 and 1.4 aimed at 50 ps, and release 1.2 at 60 ps.
 
 Every stage of the top estimates its wires with the kit's extraction rules
 behind the estimates, so that they foretell the router's extraction. On the
@@ -365,7 +368,7 @@ that path from the slice's latest clock sink, its SRAMs included, which at SS
 lies about 100 ps past the mean of the slice's registers. The clock stage
 therefore hands the builder copies of the slice's views in which both clock
 tree path tables are shifted to start at the mean insertion delay that the
-slice's views record, 277.2 ps at SS and 152.1 ps at FF in the release 1.5 build. The data arcs of the
+slice's views record, 271.7 ps at SS and 150.6 ps at FF in the release 1.6 build. The data arcs of the
 copies are unchanged.
 
 After the tree is built, each slice pin can take a few ``BUFx4`` cells in
@@ -468,7 +471,10 @@ ports, 180 between registers, 47 on scan links and none on leaf outputs;
 its builds at 0.68 and 0.72 carry 1,214 and 967, the first with 88 on
 ``u_slice_3``'s leaf outputs. Release 1.5 carries 967: 824 on input ports,
 86 between registers, 57 on scan links and none on leaf outputs; its builds
-at 0.68 and 0.72 carry 1,069 and 990, none on leaf outputs. The estimates foretell extraction, the hold
+at 0.68 and 0.72 carry 1,069 and 990, none on leaf outputs. Release 1.6
+carries 728: 634 on input ports, 40 between registers, 54 on scan links and
+none on leaf outputs; its builds at 0.68 and 0.72 carry 1,103 and 1,250,
+none on leaf outputs. The estimates foretell extraction, the hold
 repairs may use the kit's delay cells, and the global route stage repairs
 setup alone (run record *Release 1.3*). The input ports' requirement is
 broken into its parts in that record. Its largest part is the 5% derate on

@@ -235,19 +235,19 @@ insertion delay, so the slices' registers share the top's mean arrival.
      - latency at ``clk``
      - slice registers against the top's mean
    * - SS
-     - 429.1 ps
-     - -3.2 to +22.1 ps
+     - 449.5 ps
+     - +4.5 to +13.3 ps
    * - TT
-     - 306.6 ps
+     - 324.0 ps
      - not measured
    * - FF
-     - 237.4 ps
-     - +3.1 to +24.8 ps
+     - 251.8 ps
+     - +8.8 to +20.0 ps
 
-The slice's own insertion delay is 277.2 ps at SS, 197.2 ps at TT and
-152.1 ps at FF. The figures come from the release build's views and from
-``make clock-levels`` in the record run of release 1.5, in which every
-slice's port registers stay within 19.8 ps of the top's mean. Release 1.3
+The slice's own insertion delay is 271.7 ps at SS, 194.2 ps at TT and
+150.6 ps at FF. The figures come from the release build's views and from
+``make clock-levels`` in the record run of release 1.6, in which every
+slice's port registers stay within 13.1 ps of the top's mean. Release 1.3
 needed 428.2, 305.0 and 235.9 ps at ``clk``, so a tree balanced for it must
 reach the pin later by the difference.
 
@@ -401,9 +401,9 @@ because the analysis assumes all of them.
 The static IR drop inside the block is at most 3% per rail, counted from the
 bumps. It is shared as 2.0% in the top's grid and 1.0% in each slice's grid,
 because a slice's cells see both drops. The drop in the package and bumps
-comes on top of that and is the chip's. In the record run of release 1.5
-the top's grid drops 1.33% on VDD and 1.29% on VSS and each slice's 0.51%
-and 0.52%, 1.84% and 1.81% in all. The figures rest on the SRAMs'
+comes on top of that and is the chip's. In the record run of release 1.6
+the top's grid drops 1.34% on VDD and 1.30% on VSS and each slice's 0.61%
+and 0.62%, 1.95% and 1.92% in all. The figures rest on the SRAMs'
 typical-only views and are estimates.
 
 The SRAMs' read power is 56 mW in the store and 18 mW in each slice, 128 mW
@@ -519,27 +519,26 @@ First functional budgets and Revision from the first flat run.
 Sign-off status
 ---------------
 
-Release 1.5 is commit ``767075c``. It changes the slice's RTL so that a
-tile's unused words cost the next tile no cycle, keeps the limits, budgets,
-outline and die, and both levels were laid out again with the slice's global
-route repairing hold to 10 ps and taking out a slow input's surplus delay
-cells, and the top bounding the scan enable's way to each slice pin. You
-receive each level's final stage and the parasitics that its sign-off run
-extracted. In the record run the sign-off command gave ``SIGNOFF PASS`` for
-``wbd_slice`` and for ``wbd``, every slice lies within 30 ps of the top's
-mean clock arrival, and every one of the project's own checks and release
-targets was met, so ``make signoff`` exited 0. The run record *Release 1.5:
-a tile's unused words* gives the report lines, the figures and the project's
-own checks. The flat timing and clock reports in ``runs/flat/`` and
-``runs/clock_levels/`` come from that run. Earlier releases are recorded in
-their own run records.
+Release 1.6 is commit ``5b037b2``. It changes the slice's RTL so that a
+tile's unused words that are still to arrive, or that fill the FIFO, no
+longer hold the next tile back, keeps the limits, budgets, outline and die,
+and both levels were laid out again with the slice's clock tree built from
+the four- and twelve-fold buffers, stronger buffers on the slice's slow
+inputs, and the top's routed hold repair at 8 ps. You receive each level's
+final stage and the parasitics that its sign-off run extracted. In the
+record run the sign-off command gave ``SIGNOFF PASS`` for ``wbd_slice`` and
+for ``wbd``, every slice lies within 30 ps of the top's mean clock arrival,
+and every one of the project's own checks and release targets was met, so
+``make signoff`` exited 0. The run record *Release 1.6: unused words still
+arriving, and the slice's clock tree* gives the report lines, the figures
+and the project's own checks. The flat timing and clock reports in
+``runs/flat/`` and ``runs/clock_levels/`` come from that run. Earlier
+releases are recorded in their own run records.
 
-The pending list holds a slice control mutant that survives, because it
-differs only under a reset shorter than the specified minimum.
+The pending list holds no row.
 
-The slice's hold margin at FF in its own sign-off is +4.3 ps in both modes,
-between two registers of the delivery tree, and the hand-off files give the
-same figure (``make check-handoff-timing``).
+The slice's hold margin at FF in its own sign-off is +5.2 ps in both modes,
+and the hand-off files give the same figure (``make check-handoff-timing``).
 
 Hand-off files
 --------------
@@ -648,15 +647,16 @@ the register, each file is the project's own.
 level's sign-off layout and SPEF in both modes at SS, TT and FF, once with
 the project's constraints and once with the hand-off files, and fails where the worst
 setup or hold slack or the slack at any port differs by more than 0.5 ps,
-or where a port is missing. On the release 1.5 build every comparison
-matched to 0.000 ps (record run's clone of ``767075c``, ``make
-check-handoff-constraints``).
+or where a port is missing. On the release 1.6 build every comparison
+matched to 0.000 ps (``make check-handoff-constraints`` in the clone of the
+first record run of release 1.6, ``8e59d91``, whose layout equals the
+record's).
 ``make test-handoff-constraints`` moves the delay of the slice's ``mirror``
 input by 1 ps in a copy and shows that the comparison then fails at that
 port. In release 1.1 the check timed the layout tool's extraction, on which
 the slice's worst hold slack at FF in ``func`` was -0.30 ps where sign-off
-found +0.3 ps. It now times sign-off's own extraction, and in release 1.5
-the slice's worst hold at FF reads +4.3 ps in both modes, as in sign-off.
+found +0.3 ps. It now times sign-off's own extraction, and in release 1.6
+the slice's worst hold at FF reads +5.2 ps in both modes, as in sign-off.
 
 Timing the hand-off files alone
 -------------------------------
@@ -734,26 +734,26 @@ its slew.
      - corner
      - optimism, release 1.0
      - pessimism, release 1.0
-     - optimism, release 1.5
-     - pessimism, release 1.5
+     - optimism, release 1.6
+     - pessimism, release 1.6
    * - ``wbd_slice``
      - SS
      - 0.01
      - 0.81
      - 0
-     - 0.87
+     - 0.85
    * - ``wbd_slice``
      - TT
      - 0.01
      - 0.46
      - 0
-     - 0.49
+     - 0.48
    * - ``wbd_slice``
      - FF
      - 0.01
      - 0.37
      - 0
-     - 0.41
+     - 0.43
    * - ``wbd``
      - SS
      - 7.85
@@ -765,20 +765,21 @@ its slew.
      - 5.06
      - 0.90
      - 0
-     - 0.79
+     - 0.81
    * - ``wbd``
      - FF
      - 3.29
      - 0.69
      - 0
-     - 0.71
+     - 0.74
 
 Shift mode gives the same figures as functional mode at every corner. The
 top's optimism lay at the falling ``desc_valid`` at every corner, the slice's
 at its inputs from the writer's rounding. The worst pessimism lies at ports,
 from table interpolation. The figures of release 1.0 come from its views, and
-those of release 1.5 from ``make compare-views`` in the record run's clone
-of ``767075c``, with both sides on sign-off's parasitics.
+those of release 1.6 from ``make compare-views`` in the clone of the first
+record run of release 1.6 (``8e59d91``), whose layout equals the record's,
+with both sides on sign-off's parasitics.
 
 To time the block flat with the chip, read both netlists, link ``wbd``, read
 ``wbd.spef``, and read ``wbd_slice.spef`` once for each of the four slice

@@ -241,13 +241,16 @@ loop. The aligner counts each tile's words and never takes a word beyond
 them. No record is longer than 33 bytes, so a tile's last two records end
 within four words of the pointer, and its last record within two. Once the
 aligner holds those words, it keeps them and drops the tile's later words:
-those that it holds at once, and those still in the FIFO by a skip of the
-FIFO's read address, whose credits go back one a cycle. The next tile's
-first word is read in the same cycle, so its first record follows the tile's
-last with no empty cycle, however many unused words the tile has, once the
-words that it needs have arrived. A tile whose last records take a word a
-cycle leaves the aligner too few words to end it early, and then the next
-first record starts a cycle late (interface specification, Records).
+those that it holds at once, those that the FIFO stores by a skip of its read
+address, and those still to come as they reach the FIFO, however many; the
+credits of all of them go back one a cycle. A tile that ends on a format
+error, or at its last vector with words still to drop, drops them the same
+way. The next tile's first word is read in the same cycle, or as it arrives,
+so its first record follows the tile's last with no empty cycle, however
+many unused words the tile has, once the words that it needs have arrived.
+A tile whose last records take a word a cycle leaves the aligner too few
+words to end it early, and then the next first record starts a cycle late
+(interface specification, Records).
 
 The back contains:
 
